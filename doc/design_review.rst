@@ -1,0 +1,99 @@
+GADWALL-HTF design review
+=========================
+
+The plan was reviewed against the statement of work before design work started, and a second time later. Each finding below is a concrete case that breaks the plan. The table gives its severity, the fix that the specification now carries (or why there is none), and the testbench run or layout run that covers it. Cycle numbers count from the cycle that carries a region's last hits and ``hit_eor``. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - Under sustained traffic, with ``hit_eor`` in cycle 19 and the next region's only hits 21 cycles later, the last use of the threshold by one region and the first base lookup of the next fall on one edge as soon as a stage is added. No single load edge keeps both regions on one configuration, and waiting for an idle core never ends.
+     - serious
+     - The threshold travels with its region from the accepted ``hit_eor``. Base, step and shift load only while no region is open.
+     - ``commit``: a commit at every cycle offset of a sustained workload, each region checked against the old or the new configuration wholly
+   * - R2
+     - A hit 1 to 16 cycles after ``hit_eor`` lands in rows not yet scanned and changes the region's candidates, and the clear then wipes it without a count. A second ``hit_eor`` within 16 cycles restarts the busy scanner.
+     - serious
+     - Cycles 1 to 20 after ``hit_eor`` form the framing window. Hits and ``hit_eor`` inside it are dropped at the input stage and counted as framing errors.
+     - ``framing``: stray hits at 1, 3, 16, 17 and 20 cycles and an early ``hit_eor``, candidates unchanged and the framing counter exact
+   * - R3
+     - With toggle handshakes reset by their own domains, a core reset after two commits runs the reset values while software reads the second commit and nothing is pending. A configuration reset alone can fake a request, and a hold register that resets can change while the core samples it.
+     - serious
+     - Four-phase level handshakes. A core reset ends with the last commit reloaded before hits are accepted, with the commit pending until then. A configuration reset never causes a load. The snapshot handshake ends in data or SLVERR.
+     - ``core_reset``, ``cfg_reset``, ``resets_min``: each reset alone, at its minimum length, in every cycle of a commit and of a counter read, with the configuration in force and the AXI response checked, and an access in the first cycle after each reset
+   * - R4
+     - At IHP's slow corner a one-stage compaction needs about 6.5 ns against 5.5 ns, and a one-stage row slice 5.3 to 6.0 ns. On ASAP7 the compaction needs about 0.90 ns against 0.915 ns.
+     - serious
+     - Row slice and compaction take two stages each, and the latency is 33 of 36 cycles at 16 rows.
+     - placed timing at the slow corner on both kits, with the worst path of each pipeline stage in the placement record
+   * - R5
+     - The locked cell ceilings (92,000 and 64,000) are twice the estimates, so a netlist of 100,000 cells would pass the size check.
+     - serious, declined
+     - No change. The ceiling allows for synthesis settings, which alone move the count by half. The estimate is met by choosing ROWS from the first synthesis, and the outline fixed at RTL freeze at 58% utilization binds the area.
+     - first synthesis on both kits and the ROWS decision in the synthesis record
+   * - R6
+     - Region N has eight peaks draining at edges 26 to 33 while region N + 1, whose ``hit_eor`` came 21 or 22 cycles later, writes the peaks of its first rows. A single queue of eight is then exactly full, so any slip drops a candidate or flags overflow wrongly.
+     - minor
+     - Two banks of eight slots, one for each region in flight.
+     - ``peaks``: eight peaks in region N and the next ``hit_eor`` 21 and 22 cycles later with peaks in its first rows
+   * - R7
+     - A row is read in one cycle, so bin (r, b - 1) is not scanned before (r, b) in time. Read literally, two equal bins side by side are both peaks, and a flat row gives 32.
+     - minor
+     - The specification reads "scanned before" in raster order, so the left neighbour counts as scanned.
+     - ``peaks``: a horizontal pair, a 2 x 2 block and a flat row at threshold
+   * - R8
+     - About 600 ``cfg_clk`` flops against about 800 for each ``clk`` chain, so eight chains can't be balanced within 10% without mixing clocks.
+     - minor
+     - The 10% balance applies to the seven ``clk`` chains. The ``cfg_clk`` chain is shorter.
+     - the floorplan and scan check, and the scan shift simulation
+   * - R9
+     - On ASAP7 the only flop with an asynchronous clear has no scan input, so a scan flop as the reset synchronizer's second stage can't assert asynchronously, and outputs stay active for two edges of a reset.
+     - minor
+     - Both stages of each reset synchronizer are non-scan flops, bypassed in scan mode. Every flop behind them resets synchronously, and the specification gives each reset's minimum length in cycles of both clocks. See also S2.
+     - ``resets_min``: each reset at its minimum length, alone and together, from a random start state
+   * - R10
+     - The port table gave the clock gates' test enable to ``scan_mode`` and the test section gave it to ``scan_en``. With ``scan_mode`` the row-bank gates stay open in capture and their enables go untested.
+     - minor
+     - Test enable on ``scan_en`` only. ``scan_mode`` only bypasses the reset synchronizers.
+     - scan shift simulation through chains that cross gated banks
+   * - R11
+     - A counter read while ``clk`` is stopped and ``rst_n`` is high waits forever for the snapshot acknowledgement.
+     - minor
+     - SLVERR after 16 ``cfg_clk`` cycles with no acknowledgement.
+     - ``snapshot``: a counter read with the core clock stopped
+   * - S1
+     - Region A has ``hit_eor`` in its cycle 19. Region B has its only hits and its ``hit_eor`` in its first cycle, 21 cycles later, and a commit between them raises the threshold from 3 to 5. If the threshold is copied into the scanner when B's ``hit_eor`` is registered, A's row 15 is judged with 5 and a 4-layer track there is lost.
+     - serious
+     - The threshold is sampled with the accepted ``hit_eor`` and travels with its region to the peak finder.
+     - ``commit``: this exact sequence, with A's track in row 15 still found
+   * - S2
+     - With the reset asserted asynchronously into the synchronizer, its output falls at any phase of ``clk`` and reaches thousands of synchronously reset flops at different times. Some ``cand_data`` bits clear while ``cand_valid`` stays high, and the sorter takes a false candidate. Timing analysis does not check this edge and zero-delay simulation resets every flop together.
+     - serious
+     - The reset synchronizers have no asynchronous clear, so assertion is synchronous too. The clock must run during reset, and the synchronizer's cycles are part of the minimum reset length.
+     - ``resets_min``, and the sign-off crossing and timing checks of the reset path
+   * - S3
+     - A commit is outstanding when ``cfg_rst_n`` alone is asserted. The request falls, but the core's synchronizer still shows it for two cycles, and if the region closes then, the core loads a hold register that is being cleared. In a second case, a commit completes, a configuration reset follows, then a core reset, and the core reloads the reset values while a model keeps the commit.
+     - serious
+     - The hold register clears only after the request has been low for three ``cfg_clk`` cycles inside the reset. The specification states that after a configuration reset the last committed configuration is the reset values. The delay is part of the minimum reset length.
+     - ``cfg_reset``: a configuration reset in every cycle of a commit, then a core reset
+   * - S4
+     - The lanes carry on through a core reset. If the core starts accepting hits in mid-region, it scans the tail of that region as a whole region and sends candidates with a normal tag and reduced masks. Setting the enable in mid-region has the same effect.
+     - serious
+     - After a core reset, and when a commit turns the enable on, the core discards every hit up to and including the next ``hit_eor`` and emits nothing for that region.
+     - ``core_reset`` and ``commit``: a reset and an enable in mid-region, nothing sent for the cut region
+   * - S5
+     - Software commits while a commit is still pending. The hold register can't change, so the second commit is lost while the registers show it and pending clears, and software believes it is active.
+     - minor
+     - A commit write while a commit is pending answers SLVERR and has no effect.
+     - ``commit``: a second commit while the first is pending
+   * - S6
+     - The plan promised one peak per plateau, but with count 4 at (2, 5), (2, 7) and (3, 6) and threshold 4 the comparison rule gives peaks at (2, 5) and (2, 7).
+     - minor
+     - The neighbour comparison is the only definition, and the claim of one peak per plateau is gone.
+     - ``peaks``: this pattern gives exactly two candidates

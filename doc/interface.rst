@@ -1,0 +1,322 @@
+GADWALL-HTF interface
+=====================
+
+The macro has two clock domains. The core runs on ``clk`` and takes hits on two lanes and sends candidates on one output. The configuration side runs on ``cfg_clk`` and holds an AXI4-Lite slave with the register file and the status readout. This document gives everything that can be seen at the ports and registers. The reasoning behind it is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - configuration reset, active low
+   * - ``hit_lane0``, ``hit_lane1``
+     - in
+     - 16
+     - clk
+     - hit word {valid[15], layer[14:12], strip[11:0]}
+   * - ``hit_eor``
+     - in
+     - 1
+     - clk
+     - end of region, high in the cycle that carries the region's last hits
+   * - ``hit_tag``
+     - in
+     - 6
+     - clk
+     - region tag, read in the cycle of ``hit_eor``
+   * - ``cand_valid``
+     - out
+     - 1
+     - clk
+     - candidate strobe
+   * - ``cand_data``
+     - out
+     - 32
+     - clk
+     - candidate word
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``
+     - in, out, in
+     -
+     - cfg_clk
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - cfg_clk
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - cfg_clk
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``
+     - in, out, in
+     -
+     - cfg_clk
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - cfg_clk
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode; it only bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, seven chains on ``clk`` (bits 6:0) and one on ``cfg_clk`` (bit 7)
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, as ``scan_in``
+
+In functional use ``scan_en`` and ``scan_mode`` are held low. Both reset ports are sampled by their own clock, so both clocks must run while either reset is asserted.
+
+Hits and regions
+----------------
+
+A hit is accepted when its valid bit is set, its layer is 0 to 5 and the core is accepting regions. A region is the set of hits that arrive from the end of the previous region up to and including the cycle in which ``hit_eor`` is high. ``hit_tag`` is read in that cycle. Hits in the cycle of ``hit_eor`` belong to the region that it ends.
+
+The lanes have no back-pressure. The region contract is one region every 40 cycles at most, with its hits in its first 20 cycles. Only one rule is enforced: the 20 cycles after an ``hit_eor`` form the framing window. Any valid hit or ``hit_eor`` that arrives in cycles 1 to 20 after an ``hit_eor`` is dropped and counted as a framing error, one count for each valid hit and one for the ``hit_eor``. A dropped ``hit_eor`` neither ends a region nor starts a new window. A region may last longer than 20 cycles.
+
+A valid hit with layer 6 or 7 is dropped and counted in DROPPED. Such a hit inside the framing window counts as a framing error only.
+
+The two lanes are equal. Two hits that reach the same bin in the same or different cycles merge by OR into its layer mask, whatever lane they came on.
+
+The core accepts hits only when it is enabled and synchronized to the region boundaries. After a core reset (once its configuration reload is done) and after every commit that turns the enable from 0 to 1, the core discards every hit up to and including the next ``hit_eor``. That ``hit_eor`` starts a framing window, but its region is not scanned and emits nothing. While the active enable is 0, every hit and ``hit_eor`` is discarded. Discarded hits and ``hit_eor`` are not counted anywhere, except that those inside a framing window count as framing errors.
+
+Candidates
+----------
+
+For each region the core sends up to eight candidates, one per cycle in consecutive cycles, in raster order (increasing row, then increasing bin). A region with no peak sends nothing. ``cand_data`` is meaningful only while ``cand_valid`` is high and reads zero otherwise.
+
+.. list-table:: Candidate word
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - row
+     - slope row of the peak
+   * - 8:4
+     - bin
+     - intercept bin of the peak
+   * - 14:9
+     - mask
+     - layer mask of the bin, bit n for layer n
+   * - 17:15
+     - count
+     - number of bits set in mask
+   * - 23:18
+     - tag
+     - the region's ``hit_tag``
+   * - 24
+     - overflow
+     - the region found more than eight peaks; set on all of its candidates
+   * - 25
+     - last
+     - the region's final candidate
+   * - 31:26
+     -
+     - zero
+
+When a region finds more than eight peaks, the first eight in raster order are sent. The last candidate of a region leaves the output port at most 36 cycles after the cycle that carries the region's last hits and ``hit_eor``. The pipeline as built, with its latency for each ``ROWS`` value, is given in the specification, section Pipeline.
+
+Registers
+---------
+
+The register file is on ``cfg_clk``. Addresses are byte addresses and every register is one 32-bit word. Address bits 1:0 are ignored. Bits not listed read as zero and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 50 16
+
+   * - offset
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x00 + 4n, n = 0 to 5
+     - LAYER0 to LAYER5
+     - RW
+     - base[13:0], step[29:16], both two's complement
+     - 0
+   * - 0x18
+     - SCAN
+     - RW
+     - shift[2:0], threshold[10:8]
+     - 0
+   * - 0x1C
+     - CONTROL
+     - RW
+     - enable[0], commit[1] (write 1 to commit, reads 0)
+     - 0
+   * - 0x20
+     - STATUS
+     - RO
+     - commit_pending[0], core_ready[1]
+     - 0
+   * - 0x24
+     - REGIONS
+     - RO
+     - regions scanned
+     - 0
+   * - 0x28
+     - CANDIDATES
+     - RO
+     - candidates sent
+     - 0
+   * - 0x2C
+     - OVERFLOWS
+     - RO
+     - regions that found more than eight peaks
+     - 0
+   * - 0x30
+     - DROPPED
+     - RO
+     - valid hits with layer 6 or 7 dropped outside a framing window
+     - 0
+   * - 0x34
+     - FRAMING
+     - RO
+     - framing errors
+     - 0
+
+A write to SCAN with a shift above 4 stores 4. The registers from 0x00 to 0x1C are staging registers. They take effect in the core only through a commit. Writes honour ``s_axi_wstrb`` byte by byte.
+
+REGIONS counts every accepted ``hit_eor``, including regions without peaks and without hits. CANDIDATES counts every cycle with ``cand_valid`` high. The counters live in the core, are 32 bits wide, wrap, and are cleared by a core reset only. A counter read returns a value taken in the core during the read, so it may lag an event by a few ``clk`` cycles.
+
+STATUS.core_ready is 1 when the core is out of reset and has loaded its configuration. STATUS.commit_pending is 1 from a commit until the core has loaded it and the handshake is idle again, and also while the core reloads after its reset.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave serves one transaction at a time. A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle, and the response is held on the B channel until ``s_axi_bready``. A read is taken on ``s_axi_arvalid`` and its data is held on the R channel until ``s_axi_rready``. When a write and a read are both waiting in the same cycle, the write is served first, so the read returns the value just written.
+
+.. list-table:: Responses
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - access
+     - response
+     - effect
+   * - read or write of 0x00 to 0x1C
+     - OKAY
+     - as the register table
+   * - read of STATUS
+     - OKAY
+     -
+   * - read of a counter with the core ready
+     - OKAY
+     - data from the core, within 16 ``cfg_clk`` cycles
+   * - read of a counter while STATUS.core_ready is 0
+     - SLVERR
+     - rdata 0, at once
+   * - read of a counter that gets no answer from the core within 16 ``cfg_clk`` cycles (core clock stopped)
+     - SLVERR
+     - rdata 0
+   * - write with commit = 1 while STATUS.commit_pending is 1
+     - SLVERR
+     - the whole write is ignored
+   * - write of 0x20 to 0x34
+     - SLVERR
+     - none
+   * - any access to 0x38 to 0xFC
+     - SLVERR
+     - none, rdata 0
+
+While ``cfg_rst_n`` is asserted and until the configuration side has left reset, no AXI handshake is accepted: every ready and valid output of the slave is low.
+
+Commit
+------
+
+A write to CONTROL with ``s_axi_wstrb[0]`` set and commit = 1 first stores its enable bit, then copies all staging registers into the hold register and sends a request to the core. The write answers OKAY at once. The core loads the new configuration only while no region is open. A region opens when its first accepted hit enters the core and closes when its ``hit_eor`` has passed the row-value generator, about four cycles later. When no region is open the load takes place within a few cycles of the request. The threshold is taken from the configuration in force when a region's ``hit_eor`` is accepted, and stays with that region. Every region is therefore judged wholly under one configuration, the old one or the new one.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - both lanes, or two cycles, set the same bin
+     - the layer bits merge by OR, so the result does not depend on lane or order
+   * - a commit arrives as a region opens
+     - the load happens either before the first hit of that region is looked up, and the region uses the new configuration, or after the region closes, and it uses the old one; which one is free
+   * - an AXI read and write to one register wait in the same cycle
+     - the write goes first and the read returns the new value
+   * - a counter read during a core reset, or before the reload after it has finished
+     - SLVERR with rdata 0
+   * - a counter read while an event is counted in the core
+     - the value before or after the event; which one is free
+   * - a commit while one is pending
+     - SLVERR, the write has no effect, and the pending commit completes unchanged
+   * - a configuration reset while a commit is pending
+     - the core either loads the committed configuration or keeps its old one; which one is free. It never loads a mixture or the reset values because of this reset
+   * - a core reset while a commit is pending
+     - the core reloads from the hold register after the reset, which holds the last commit; STATUS.commit_pending stays 1 until that load
+   * - a hit or ``hit_eor`` in the first cycle after a core reset ends
+     - discarded, because the core first reloads its configuration and then waits for a region boundary
+
+Resets
+------
+
+``rst_n`` resets the core alone. The region in flight, the candidates not yet sent and the counters are lost, the core's configuration returns to the reset values, and the core then reloads the last committed configuration from the configuration side. Hits are accepted again only from the region after the first ``hit_eor`` that follows that reload.
+
+``cfg_rst_n`` resets the configuration side alone. The staging and hold registers return to their reset values and a pending request is withdrawn. The core keeps running on its own copy, and this reset never makes it load a configuration. After a configuration reset, the last committed configuration is the reset values, so a later core reset reloads those.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - ``clk`` cycles
+     - ``cfg_clk`` cycles
+   * - ``rst_n``
+     - 4
+     - 2
+   * - ``cfg_rst_n``
+     - 16
+     - 8
+
+A reset must be held for both figures of its row, with both clocks running. Shorter pulses are not supported. The derivation is in the specification, section Resets.

@@ -1,0 +1,246 @@
+GADWALL-HTF specification
+=========================
+
+GADWALL-HTF finds straight muon tracks in one detector sector with a Hough transform. Hits arrive on two lanes. Each hit votes into one intercept bin of every slope row, and once a region has ended we scan the rows for local maxima, which leave the block as 32-bit candidates. The same RTL is hardened twice, as ``gadwall_asap7`` on ASAP7 with a 1.06 GHz core clock and as ``gadwall_ihp`` on IHP SG13G2 with a 175 MHz core clock. Both are flat blocks with no SRAM and no partition, so each kit has one sign-off level. The ASAP7 macro is placed twelve times in a Level-1 trigger processor, one per sector. The IHP macro is the only engine of an on-chamber trigger chip.
+
+Everything seen at the ports and registers, and the outcome wherever two requests meet, is given in the interface document. This document explains how the block works and derives its sizes and budgets.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - name
+     - value
+     - note
+   * - ``ROWS``
+     - 16
+     - slope rows, the one sizing parameter of ``gadwall_htf`` (12 to 16)
+   * - bins
+     - 32
+     - intercept bins per row
+   * - layers
+     - 6
+     - layer codes 6 and 7 are invalid
+   * - accumulator
+     - ROWS x 32 x 6
+     - flops, 3,072 at 16 rows
+   * - candidates
+     - 8
+     - per region, 32 bits each
+   * - region period
+     - 40 cycles
+     - hits in the first 20
+
+``ROWS`` is set from the first synthesis so that the cell counts come nearest 46,000 on ASAP7 and 32,000 on IHP. The record of that synthesis is in the run records, section Synthesis.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - clock
+     - ASAP7
+     - IHP
+     - scan shift (ASAP7 / IHP)
+   * - ``clk``
+     - 0.943 ns
+     - 5.714 ns
+     - 10 ns / 40 ns
+   * - ``cfg_clk``
+     - 1.886 ns
+     - 11.428 ns
+     - 10 ns / 40 ns
+
+The two clocks are asynchronous in every mode. The slow corners are SS 0.63 V 100 C on ASAP7 and 1.08 V 125 C on IHP, and hold is also met at the fast corners. Setup uncertainty is 28 ps and 170 ps, hold uncertainty 8 ps and 50 ps, with 5% on-chip variation on cells and wires, early and late.
+
+The port budgets are shares of the period of the port's clock, counted from the mean clock arrival at the registers. Hits arrive 45% of the period after the clock edge (424 ps, 2.57 ns), candidates must leave 40% of the period before it (377 ps, 2.29 ns), and the AXI4-Lite port has 50% of the ``cfg_clk`` period on both sides (943 ps, 5.7 ns). This leaves about half a period for logic on each port path, so every port is registered right at the port and drives or is driven by a flop with no logic in between.
+
+Units and pipeline
+------------------
+
+The core is a straight pipeline with no stall. Its units, in the order of the data flow, are the input stage, two row-value generators (one per lane), the accumulator, the row scanner, the peak finder and the candidate queue. The configuration side, with the AXI4-Lite slave, the register file and the status readout, runs on ``cfg_clk``.
+
+Pipeline
+~~~~~~~~
+
+The edges below count from the cycle in which a region's last hits and ``hit_eor`` are at the ports (cycle 0), at 16 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - edge
+     - unit
+     - work
+   * - 1
+     - input stage
+     - hits, ``hit_eor`` and ``hit_tag`` registered. Invalid layers and everything inside the framing window dropped and counted. The threshold is sampled with an accepted ``hit_eor``.
+   * - 2
+     - row-value front end
+     - base and step of the hit's layer looked up, v0 = strip - base
+   * - 3
+     - row slices
+     - v_i = v0 - i x step for each row i
+   * - 4
+     - row slices
+     - arithmetic shift right by 0 to 4, range check 0 to 31, registered set port {valid, bin, layer}
+   * - 5
+     - accumulator
+     - each row bank ORs its two set ports into its 32 x 6 mask flops
+   * - 6 to 21
+     - row scanner
+     - one row per cycle through a 16-way select, popcount of each bin, three-row window
+   * - 22
+     - row scanner
+     - a zero row shifts in so that the last row is judged. The accumulator clear takes effect.
+   * - 23
+     - peak finder
+     - peak flags, mask and count of the middle row's 32 bins
+   * - 24
+     - candidate queue
+     - rank of each peak among the row's peaks, and the region's fill count
+   * - 25
+     - candidate queue
+     - up to 16 peaks of a row written into free slots in bin order
+   * - 26 to 33
+     - candidate queue
+     - drained one per cycle through the output register
+
+In general the last row is read at edge 5 + ROWS and the last of eight candidates leaves at edge 17 + ROWS, which is 33 cycles at 16 rows against the limit of 36. The row slice and the compaction take two stages each, because one stage would not close at IHP's slow corner (the compaction alone needs about 6.5 ns there). That leaves three cycles for stages that the layout may still ask for, such as a repeater stage on the set ports or a split row select. Every stage added later goes into this table and into the testbench's latency figure.
+
+Throughput
+~~~~~~~~~~
+
+The accumulator is busy from the landing of a region's first hit until its clear. That is 20 cycles of hits, ROWS reads and the clear, so ROWS + 21 cycles, within the ROWS + 24 that the statement of work allows. The next region's first hit may reach the ports 21 cycles after ``hit_eor`` (40 minus the latest ``hit_eor`` cycle, 19) and reaches the banks at edge 26, four edges after the clear. A region every 40 cycles is therefore sustained with no gap, and the testbench's workload run measures it.
+
+Row values
+~~~~~~~~~~
+
+Each lane has its own row-value generator. The front end looks up the 14-bit base and step of the hit's layer and forms v0 = strip - base. Each of the ROWS row slices then forms v_i = v0 - i x step, shifts it right arithmetically by the programmed 0 to 4 bits, and sets bit ``layer`` of bin v_i of row i when 0 <= v_i <= 31. Otherwise the hit leaves no mark in that row.
+
+We compute in 19-bit two's complement. The extremes are strip 4095 with base -8192 and step -8192, which gives 4095 + 8192 + 15 x 8192 = 135,167, and strip 0 with base 8191 and step 8191, which gives -131,056. Both fit in 19 bits (-262,144 to 262,143), so no case wraps.
+
+The row slices sit next to their row bank, so each lane only broadcasts v0, step, layer and valid (about 36 bits) up the west edge instead of ROWS row values.
+
+Accumulator
+~~~~~~~~~~~
+
+The accumulator holds ROWS x 32 bins, each a 6-bit layer mask in flops. Each row bank has two set ports, one per lane. A set port sets one bit of one bin, so hits on the same bin merge by OR, whatever lane or cycle they come in, and no read-modify-write is needed. The whole accumulator is cleared in one cycle, at the edge after the scanner has read the last row. A core reset drives the same clear, so the accumulator has no reset of its own.
+
+Each row bank has its own clock gate, enabled by either of its set ports or by the clear. An idle bank therefore draws no clock power.
+
+Row scan and peaks
+~~~~~~~~~~~~~~~~~~
+
+The scanner reads one row per cycle, from row 0 upwards, through a ROWS-way select of 192 bits. It counts the layers of each bin and keeps a window of three rows, so that when row r + 1 enters, row r is in the middle with both its neighbours present. After the last row a zero row enters, because the grid ends there.
+
+A bin at row r and bin b is a peak when all three of these hold:
+
+* its count is at least max(threshold, 1),
+* its count is at least the count of each of its eight neighbours,
+* its count is strictly greater than the counts of the four neighbours scanned before it: (r - 1, b - 1), (r - 1, b), (r - 1, b + 1) and (r, b - 1).
+
+Neighbours outside the grid count as zero. We read "scanned before" in raster order, with bins in increasing order inside a row, even though a whole row is read in one cycle. With this reading two equal bins side by side give one peak, the left one, a 2 x 2 block of equal bins gives one peak at its top-left bin, and a flat row at threshold gives one peak at bin 0. Two peaks can't be adjacent in a row, so a row gives at most 16.
+
+This comparison is the only definition of a peak. A connected plateau can still give more than one peak. For example, with count 4 at (2, 5), (2, 7) and (3, 6), zero elsewhere and threshold 4, both (2, 5) and (2, 7) are peaks, because (2, 6) is empty, and (3, 6) is not, because (2, 5) was scanned before it with an equal count. A downstream sorter must not assume one candidate per plateau.
+
+Candidate queue
+~~~~~~~~~~~~~~~
+
+The queue has two banks of eight slots, one for each region in flight. The next region's first peaks can be written while the previous region still drains, because its ``hit_eor`` may come only 21 cycles after the previous one.
+
+For each row, the peak finder's flags are ranked among the row's peaks, and the region's fill count tells which slots are free. Up to 16 peaks of one row are then written in bin order into the free slots. Peaks beyond the eighth of a region are not stored, and the region is marked as overflowed. Once the last row of a region has been judged, its bank drains one candidate per cycle through the output register. Overflow and last must be known before the first candidate leaves, which is why the queue waits for the end of the scan.
+
+Configuration and status
+------------------------
+
+The register file on ``cfg_clk`` holds staging registers for the six layers' base and step, the shift, the threshold and the enable. A commit copies them into a hold register and raises a request to the core. The core keeps its own copy, the shadow, which the row-value generators and the input stage read. The register map is in the interface document.
+
+Commit handshake
+~~~~~~~~~~~~~~~~
+
+The request and its acknowledgement are levels, each passed through a two-flop synchronizer, in a four-phase handshake. The hold register never changes while the request or the synchronized acknowledgement is high, so the core samples it only while it is stable. This qualifies the wide crossing.
+
+The core loads base, step and shift only while no region is open. A region opens when its first accepted hit is registered and closes when its ``hit_eor`` has left the row-value generator. When no region is open, the load happens as soon as the request arrives. The threshold is not read from the shadow during the scan. It is sampled when a region's ``hit_eor`` is accepted and travels with the region down to the peak finder. So a commit between two regions changes the second region only, even when it comes 21 cycles after the first and the first is still in its last rows.
+
+A commit write while a commit is pending, or while the core reloads after its reset, answers SLVERR and changes nothing. Software must poll STATUS.commit_pending, or accept the error and try again.
+
+The enable is part of the committed configuration. When a commit turns it from 0 to 1, the core discards every hit up to and including the next ``hit_eor`` and starts at the region after it, because the region in progress has lost its first hits.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+The counters (regions, candidates, overflowed regions, dropped hits, framing errors) live in the core and count there. A read of a counter sends a snapshot request with the counter's index, the core copies that counter into a snapshot register that it holds stable, and acknowledges. The configuration side then returns the value. The same four-phase handshake and two-flop synchronizers serve, and the index and the snapshot register are held stable while their request or acknowledgement is high.
+
+A read while the core is not ready answers SLVERR at once. A read that gets no acknowledgement within 16 ``cfg_clk`` cycles answers SLVERR, so a stopped core clock can't hang the AXI port. The handshake then returns to idle before the next snapshot starts.
+
+Resets
+------
+
+Each reset port passes through a synchronizer of two plain flops in its own clock domain, so both its assertion and its release are synchronous to that clock. Every flop behind it resets synchronously. We synchronize the assertion too because an asynchronous assertion would reach the synchronously reset flops at any phase of the clock. Some of them would then take the reset one cycle before the others, and a candidate could leave with its valid bit high and part of its data cleared. The clock must therefore run during reset. In scan mode the synchronizer is bypassed and the reset comes straight from the port.
+
+The accumulator has no reset of its own. A core reset drives its one-cycle clear.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears the pipeline, the candidate queue, the counters and the shadow, and withdraws the core's acknowledgements. When it ends, the core raises a reload request to the configuration side, which answers with a request from the unchanged hold register, that is, from the last commit. Only after this load does the core accept hits, and then only from the region after the next ``hit_eor``. The tail of a region that was cut by the reset is therefore never scanned as a complete region. STATUS.commit_pending reads 1 while the reload is in progress, and STATUS.core_ready reads 0 until it is done.
+
+Configuration reset
+~~~~~~~~~~~~~~~~~~~
+
+A configuration reset clears the staging registers and withdraws a pending request at once. The hold register must also reset, because a later core reset would otherwise reload whatever it held at power-up. It must not change while the core may still be sampling it, so it clears only after the request has been low for three ``cfg_clk`` cycles inside the reset. By then the core's synchronizer has seen the request fall. The core keeps running on its shadow, and a configuration reset never makes it load. From then on the last committed configuration is the reset values, and a later core reset reloads those.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must be long enough for its synchronizer to assert, for one cycle of synchronous reset behind it, and for every handshake that it must clear. Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - reset
+     - ``clk`` cycles
+     - ``cfg_clk`` cycles
+     - made up of
+   * - ``rst_n``
+     - 4
+     - 2
+     - two synchronizer stages, one reset cycle, one cycle of margin for the clear
+   * - ``cfg_rst_n``
+     - 16
+     - 8
+     - two synchronizer stages, three cycles with the request low before the hold register clears, one reset cycle, margin
+
+Because ``cfg_clk`` runs at half the core clock in both kits, each row's two figures describe the same time.
+
+Test and clock gating
+---------------------
+
+The block has full scan. Every flop is a scan flop except the first stage of each data synchronizer and both stages of the reset synchronizers. The chains are stitched by placement after the first global placement and never mix clocks: seven chains on ``clk``, balanced within 10%, and one shorter chain on ``cfg_clk``. The scan ports are in the RTL, with ``scan_out`` tied low there, and the chains are added by the layout flow.
+
+The clock gates are the kit's integrated clock gates behind one wrapper. Their test enable is ``scan_en``, so every gate is open during shift and works normally in capture. ``scan_mode`` only bypasses the reset synchronizers.
+
+The synchronizers and clock gates are the only kit cells in the RTL. Each has a wrapper for each kit, with the same name and ports, and each kit's design file lists its own wrappers.
+
+Floorplan
+---------
+
+The outline is an L in a 4:3 bounding box, with the northeast corner, 40% of the width by 35% of the height, cut away for the neighbouring block (the link receiver on ASAP7, the readout serializer on IHP). The L keeps 1 - 0.4 x 0.35 = 86% of the box. With a box of width W = 4k and height H = 3k, the L's area is 0.86 x 12 k^2 = 10.32 k^2. The core is sized so that the scan netlist fills 58% of the L, so k = sqrt(cell area / (0.58 x 10.32)).
+
+From the cell estimates this gives about 123 x 92 um on ASAP7 and 1,340 x 1,000 um on IHP. The outline is fixed at RTL freeze from the measured area of the scan netlist, and the measured figures of each layout are in the run records.
+
+Data flows from west to east. Hits enter on the west edge, at its middle. The two lane front ends sit next to the hit pins, and the row slices form a column along the west edge, one slice per row band. The accumulator is a grid of ROWS horizontal row bands by 32 bin columns, and each row's set ports run east along its band. Each bin column's row select runs south to a peak-finder band that crosses the whole width just above the south edge, so bin b always sits next to bins b - 1 and b + 1. The candidate queue sits at the east end of that band, next to the candidate pins on the east edge below the notch. The AXI slave and register file sit in the southwest corner, near their pins on the south edge and near the front ends that read the shadow.
+
+The grid folds into the L by bin columns. About 23 bins stand as tall, narrow columns in the west arm and the rest as short, wide columns under the notch, sized so that every (row, bin) slice has the same area. Row bands therefore step down where they cross into the east arm, while the neighbour compares stay in the straight peak-finder band. The flow places every accumulator flop in its slice before global placement, and a check of our own confirms after routing that every one is still inside it.
+
+Power
+-----
+
+ASAP7 routes signals on M2 to M7 and carries the grid on M8 and M9, with the block's supply pins on M9 straps. IHP routes signals on Metal1 to Metal5 and carries the grid on Metal5 and TopMetal1, with the supply pins on TopMetal1. TopMetal2 is left to the chip. The static drop is at most 2% per rail on ASAP7 and 3% on IHP, and the IHP grid stays within the kit's DC current limits.
