@@ -1,0 +1,82 @@
+# gadwall_htf in functional mode
+
+if {![info exists KIT]} { set KIT $::env(KIT) }
+source constraints/kit_$KIT.tcl
+
+# Clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_clk_period [get_ports cfg_clk]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test controls
+# Functional mode: the scan flops take their data inputs and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the reset synchronizers drive the resets, with no bypass from the ports.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell $driver_cell -pin $driver_pin [all_inputs]
+set_load $port_load [all_outputs]
+if {$max_fanout > 0} {
+    set_max_fanout $max_fanout [current_design]
+}
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set config_clock [at_mean_arrival cfg_clk]
+
+# Hit lanes from the link decoder
+set_input_delay {*}$core_clock -max $hit_input_delay [get_ports hit_*]
+set_input_delay {*}$core_clock -min 0 [get_ports hit_*]
+
+# Candidates to the sector sorter
+set_output_delay {*}$core_clock -max $cand_output_delay [get_ports cand_*]
+set_output_delay {*}$core_clock -min 0 [get_ports cand_*]
+
+# AXI4-Lite slave
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$config_clock -max $axi_delay $axi_inputs
+set_input_delay {*}$config_clock -min 0 $axi_inputs
+set_output_delay {*}$config_clock -max $axi_delay $axi_outputs
+set_output_delay {*}$config_clock -min 0 $axi_outputs
+
+# Scan ports, chains 0 to 6 on clk and chain 7 on cfg_clk, at half of each period
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max [expr {$clk_period / 2}] $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max [expr {$clk_period / 2}] $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$config_clock -max [expr {$cfg_clk_period / 2}] [get_ports {scan_in[7]}]
+set_input_delay {*}$config_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$config_clock -max [expr {$cfg_clk_period / 2}] [get_ports {scan_out[7]}]
+set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[7]}]
+
+# Reset ports
+# rst_n is asynchronous to clk and enters a two-flop synchronizer, so only its wire delay is bounded.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# rst_n has no timing relation to clk, so a hold check on it means nothing.
+set_false_path -hold -from [get_ports rst_n]
+# cfg_rst_n is asynchronous to cfg_clk and enters a two-flop synchronizer, so only its wire delay is bounded.
+set_max_delay -ignore_clock_latency $cfg_clk_period -from [get_ports cfg_rst_n]
+# cfg_rst_n has no timing relation to cfg_clk, so a hold check on it means nothing.
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# Crossings between clk and cfg_clk
+# Each crossing bus is held still by its handshake until the synchronized request or acknowledge arrives,
+# so only the skew between its bits matters. One core period bounds it.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks cfg_clk]
+# The two clocks are asynchronous, so a hold check across them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Same bound in the other direction, for the hold register, the request and the snapshot index.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks cfg_clk] -to [get_clocks clk]
+# The two clocks are asynchronous, so a hold check across them means nothing.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -1,0 +1,19 @@
+# IHP SG13G2 figures for the mode constraints, in ns and pF
+
+set clk_period 5.714
+set cfg_clk_period 11.428
+set shift_period 40.0
+
+set setup_uncertainty 0.17
+set hold_uncertainty 0.05
+
+set hit_input_delay 2.57
+set cand_output_delay 2.29
+set axi_delay 5.7
+
+set driver_cell sg13g2_buf_4
+set driver_pin X
+set port_load 0.020
+
+# The kit's cells are characterized for a fanout of eight, and this is checked on clock nets too.
+set max_fanout 8
