@@ -1,0 +1,43 @@
+# Tool commands of the flow, included by the Makefile
+
+SYNTH := gatesyn
+PNR := laypnr
+PNR_FLAGS := -exit -no_splash -threads $(THREADS)
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesis
+
+synth_script := tools/synth.tcl
+synth_version := $(shell $(SYNTH) --version 2>/dev/null)
+
+$(BUILD)/%/synth/inputs.sha1: FORCE
+	$(call update_stamp,$(call rtl_files,$*) constraints/func.sdc constraints/kit_$($*.kit).tcl \
+	    /opt/signoff/sdc.tcl $(synth_script),ROWS=$(ROWS) $($($*.kit).slow_libs) $($($*.kit).lefs) \
+	    $($($*.kit).synth_dont_use) $(synth_version))
+
+$(BUILD)/%/synth/$(TOP).v: $(BUILD)/%/synth/inputs.sha1
+	rm -rf $(@D)/stages
+	KIT=$($*.kit) THREADS=$(THREADS) SYNTH_OUT=$(@D) SYNTH_TOP=$(TOP) \
+	SYNTH_FILES='$(call rtl_files,$*)' SYNTH_PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
+	SYNTH_LIBS='$($($*.kit).slow_libs)' SYNTH_LEFS='$($($*.kit).lefs)' \
+	SYNTH_DONT_USE='$($($*.kit).synth_dont_use)' SYNTH_SDC=constraints/func.sdc \
+	$(SYNTH) --run-record $(@D)/run.json $(synth_script) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/summary.rpt
+
+# Equivalence
+# NETLIST is a netlist file, or the name of a stage whose netlist is proved
+# (synth by default). Synthesis's stages guide the proof. Only a proof passes.
+
+NETLIST ?= synth
+EQ_BUDGET_S ?= 3600
+eq_netlist = $(if $(findstring /,$(NETLIST)),$(NETLIST),$(BUILD)/$(1)/$(NETLIST)/$(TOP).v)
+
+equivalence-%: $(BUILD)/$$*/synth/$(TOP).v $$(call eq_netlist,$$*)
+	$(if $(and $(findstring /,$(NETLIST)),$(word 2,$(LEVEL))),$(error a netlist file belongs to one LEVEL))
+	TOP=$(TOP) THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+	FILES='$(call rtl_files,$*)' PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
+	LIBS='$($($*.kit).slow_libs)' \
+	tools/eqcheck/prove.sh $(call eq_netlist,$*) $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
