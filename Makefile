@@ -1,0 +1,81 @@
+# GADWALL-HTF build: synthesis, layout and equivalence for both kits
+
+LEVELS := gadwall_asap7 gadwall_ihp
+LEVEL ?= $(LEVELS)
+THREADS ?= 4
+BUILD ?= build
+TOP := gadwall_htf
+
+# Slope rows, left empty for the RTL default
+ROWS ?=
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+# Levels and kits
+gadwall_asap7.kit := asap7
+gadwall_ihp.kit := ihp
+
+# ASAP7 cells, three thresholds, slow and fast corners
+asap7.platform := $(FLOW_HOME)/platforms/asap7
+asap7.vts := LVT RVT SLVT
+asap7.lib_files = \
+    $(foreach vt,$(asap7.vts), \
+        $(asap7.platform)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+        $(asap7.platform)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+        $(asap7.platform)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+        $(asap7.platform)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+        $(asap7.platform)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+asap7.slow_libs := $(call asap7.lib_files,SS)
+asap7.fast_libs := $(call asap7.lib_files,FF)
+asap7.lefs := $(asap7.platform)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(asap7.platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# IHP SG13G2 cells, slow and fast corners
+ihp.platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+ihp.slow_libs := $(ihp.platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ihp.fast_libs := $(ihp.platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+ihp.lefs := $(ihp.platform)/lef/sg13g2_tech.lef $(ihp.platform)/lef/sg13g2_stdcell.lef
+
+# Cells that synthesis must not use
+# Only flops with a scan twin are allowed, since layout swaps every flop for its
+# scan version. Scan flops, latches and the weakest ASAP7 sizes stay out, as in
+# the stock platforms.
+asap7.synth_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+ihp.synth_dont_use := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
+    sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# RTL sources of a level, from its design file
+rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+# Content stamps
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp lists the sums of its input files and its settings, and is rewritten
+# only when that list changes.
+define update_stamp
+@mkdir -p $(@D)
+@sha1sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth equivalence ci FORCE
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+.SECONDEXPANSION:
+
+all: synth
+
+synth: $(foreach level,$(LEVEL),$(BUILD)/$(level)/synth/$(TOP).v)
+
+equivalence: $(addprefix equivalence-,$(LEVEL))
+
+# CI takes both levels through global placement, then proves the placed netlists.
+ci: place check-floorplan
+	$(MAKE) equivalence LEVEL='$(LEVEL)' NETLIST=place
+
+include tools/tools.mk
+include flow/flow.mk
+
+FORCE:

@@ -1,0 +1,16 @@
+# Clock tree settings of gadwall_asap7
+
+# tree cells
+# LVT buffers keep the tree out of the SLVT share; the first Vt of synthesis also gives the flops.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# clock wires
+# The platform prices clock wires at 51 ohm/um. Trees are routed on M5 and above, so estimates
+# take M5's own values.
+set clock_wire_layer M5
+set clock_layers M4-M7
+
+# sign-off bounds on the tree, in ps
+set clock_max_slew 60
+set clock_port_skew 30

@@ -1,0 +1,41 @@
+# Kit and stage settings of gadwall_ihp
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# libraries
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set libraries(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set slow_corner slow
+set rc_script $platform/setRC.tcl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
+
+# floorplan
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set outline_step_x 0.48
+set core_margin {7.68 7.56}
+set pin_layers {horizontal Metal3 vertical Metal2}
+set signal_layers Metal2-Metal5
+set supply_pin_layer TopMetal1
+
+# scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_flop_masters sg13g2_sdf*
+set scan_enable_pin SCE
+set scan_data_pin SCD
+set scan_tie_tile 40.0
+# The kit's fanout limit of 8 holds on tie nets too.
+set scan_tie_fanout 8
+set tie_low_cell {sg13g2_tielo L_LO}
+
+# placement
+set place_density 0.66

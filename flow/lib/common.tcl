@@ -1,0 +1,117 @@
+# Settings and procs shared by the layout stages and the floorplan check
+
+set level $::env(LEVEL)
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set project_dir [file dirname $flow_dir]
+set block_dir $flow_dir/$level
+source $flow_dir/lib/design.tcl
+source $block_dir/setup.tcl
+
+proc read_libraries {corner} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  foreach library $::libraries($corner) { read_liberty $library }
+}
+
+# The mode SDC takes the kit's numbers from KIT, as in sign-off.
+proc read_mode_constraints {mode} {
+  set ::KIT $::env(KIT)
+  read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
+  source $::rc_script
+}
+
+proc save_stage {folder} {
+  file mkdir $folder
+  write_db $folder/gadwall_htf.odb
+  write_def $folder/gadwall_htf.def
+  write_verilog $folder/gadwall_htf.v
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Core L from the rows, in microns: its box and the inner corner of the notch.
+proc core_outline {} {
+  set rows [[ord::get_db_block] getRows]
+  set boxes [lmap row $rows { $row getBBox }]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  set notch_x $x1
+  set notch_y $y1
+  foreach box $boxes {
+    if {[$box xMax] < $x1} {
+      set notch_x [expr {min($notch_x, [$box xMax])}]
+      set notch_y [expr {min($notch_y, [$box yMin])}]
+    }
+  }
+  lmap value [list $x0 $y0 $x1 $y1 $notch_x $notch_y] { microns $value }
+}
+
+# Names in the database escape their brackets; patterns are written without.
+proc matches_any {name patterns} {
+  set name [string map {\\ ""} $name]
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# Placed figures: slack by clock and by pipeline stage, threshold-voltage share and utilization.
+# Full paths of each stage go to timing.rpt in the stage's folder.
+proc report_layout {folder} {
+  set unit [expr {[sta::unit_scale time] < 1e-10 ? "ps" : "ns"}]
+  set block [ord::get_db_block]
+
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst [lindex [find_timing_paths -path_group $name -path_delay max -group_path_count 1] 0]
+    set failing [find_timing_paths -path_group $name -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach end $failing { set total [expr {$total + [get_property $end slack]}] }
+    puts [format "timing: clock %-8s WNS %8.3f %s  TNS %10.3f %s  failing ends %d" \
+      $name [get_property $worst slack] $unit $total $unit [llength $failing]]
+  }
+
+  set registers [all_registers -cells]
+  set paths [open $folder/timing.rpt w]
+  foreach {stage patterns} $::pipeline_stages {
+    set ends {}
+    foreach register $registers {
+      if {[matches_any [get_name $register] $patterns]} { lappend ends $register }
+    }
+    if {![llength $ends]} {
+      puts "timing: stage \"$stage\" has no registers"
+      continue
+    }
+    set path [lindex [find_timing_paths -to $ends -path_delay max -sort_by_slack -group_path_count 1] 0]
+    puts [format "timing: stage %-20s slack %8.3f %s  from %s to %s" "\"$stage\"" [get_property $path slack] $unit \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $paths "Stage $stage"
+    with_output_to_variable text { report_checks -to $ends -path_delay max -fields {fanout capacitance slew} -digits 3 }
+    puts $paths $text
+  }
+  close $paths
+
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getType] in {CORE_WELLTAP CORE_ENDCAP ENDCAP}} continue
+    incr cells
+    if {[info exists ::slvt_pattern] && [string match $::slvt_pattern [$master getName]]} { incr slvt }
+  }
+  lassign [core_outline] x0 y0 x1 y1 notch_x notch_y
+  set core_area [expr {($x1 - $x0) * ($y1 - $y0) - ($x1 - $notch_x) * ($y1 - $notch_y)}]
+  puts [format "cells: %d logic cells, %.1f um2 with taps, utilization %.1f%% of the core L (%.1f um2)" \
+    $cells $cell_area [expr {100 * $cell_area / $core_area}] $core_area]
+  if {[info exists ::slvt_pattern]} {
+    puts [format "cells: SLVT %d of %d, %.1f%% (limit %.0f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}] \
+      [expr {100 * $::slvt_max_share}]]
+  }
+}

@@ -1,0 +1,84 @@
+# Floorplan stage: scan flops, L outline, rows, taps, grid and pins
+
+source [file join [file dirname [info script]] common.tcl]
+set stage_dir $::env(STAGE_DIR)
+
+read_libraries $slow_corner
+read_verilog $::env(NETLIST)
+link_design gadwall_htf
+
+# scan flops first, so that the outline follows the scan netlist
+source $flow_dir/lib/scan.tcl
+
+# outline
+# The die is a 4:3 box less the northeast notch, and the core is the same L set in by the margin.
+# The width solves (W - 2mx)(H - 2my) - notch = cell area / utilization with H = 0.75 W.
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_target [expr {$cell_area / $start_utilization}]
+lassign $core_margin margin_x margin_y
+set notch_share [expr {$notch_width_share * $notch_height_share}]
+set a [expr {$outline_aspect * (1.0 - $notch_share)}]
+set b [expr {-2.0 * ($margin_y + $outline_aspect * $margin_x)}]
+set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
+set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+set die_x [expr {round($width / $outline_step_x) * $outline_step_x}]
+set die_y [expr {round(($outline_aspect * $width - 2 * $margin_y) / $row_height) * $row_height + 2 * $margin_y}]
+set die_notch_x [expr {$die_x - round($notch_width_share * $die_x / $outline_step_x) * $outline_step_x}]
+set die_notch_y [expr {$die_y - round($notch_height_share * $die_y / $row_height) * $row_height}]
+set core_x1 [expr {$die_x - $margin_x}]
+set core_y1 [expr {$die_y - $margin_y}]
+set core_notch_x [expr {$die_notch_x - $margin_x}]
+set core_notch_y [expr {$die_notch_y - $margin_y}]
+
+set die_polygon [list 0 0 $die_x 0 $die_x $die_notch_y $die_notch_x $die_notch_y $die_notch_x $die_y 0 $die_y]
+set core_polygon [list $margin_x $margin_y $core_x1 $margin_y $core_x1 $core_notch_y \
+  $core_notch_x $core_notch_y $core_notch_x $core_y1 $margin_x $core_y1]
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
+
+set die_area [expr {$die_x * $die_y - ($die_x - $die_notch_x) * ($die_y - $die_notch_y)}]
+set core_area [expr {($core_x1 - $margin_x) * ($core_y1 - $margin_y) - ($core_x1 - $core_notch_x) * ($core_y1 - $core_notch_y)}]
+puts [format "outline: die %.3f x %.3f um, L area %.1f um2, notch %.3f x %.3f um (%.1f%% x %.1f%%)" \
+  $die_x $die_y $die_area [expr {$die_x - $die_notch_x}] [expr {$die_y - $die_notch_y}] \
+  [expr {100 * ($die_x - $die_notch_x) / $die_x}] [expr {100 * ($die_y - $die_notch_y) / $die_y}]]
+puts [format "outline: core L %.1f um2 for %.1f um2 of scan netlist, utilization %.1f%%" \
+  $core_area $cell_area [expr {100 * $cell_area / $core_area}]]
+
+# tracks, taps and power grid
+source $block_dir/floorplan.tcl
+set_routing_layers -signal $signal_layers
+
+# pins
+dict for {edge layer} {left horizontal right horizontal bottom vertical top vertical} {
+  set edge_layer($edge) [dict get $pin_layers $layer]
+}
+set placed_ports {}
+foreach {patterns edge from to} $pin_plan {
+  set names {}
+  foreach port [get_ports $patterns] {
+    set name [get_name $port]
+    if {$name ni $placed_ports} {
+      lappend names $name
+      lappend placed_ports $name
+    }
+  }
+  set length [expr {$edge in {left right} ? $die_y : $die_x}]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge [expr {$from * $length}] [expr {$to * $length}]]
+}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_ports} {
+    lappend unplanned [$bterm getName]
+  }
+}
+if {[llength $unplanned]} {
+  error "pins: no edge planned for [join $unplanned {, }]"
+}
+place_pins -hor_layers $edge_layer(left) -ver_layers $edge_layer(bottom)
+
+save_stage $stage_dir

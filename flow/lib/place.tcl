@@ -1,0 +1,214 @@
+# Placement stage: accumulator slices, timing-driven global placement, repair and legalization
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/lib/slices.tcl
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+read_libraries $slow_corner
+read_db $::env(FLOORPLAN_DB)
+
+# constraints
+# Every name query of the SDC is repeated for each of its patterns, so that a constraint that
+# matches nothing stops the run.
+set unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query sdc_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set word [lindex $args $index]
+      if {$word in {-filter -hsc}} {
+        lappend options $word [lindex $args [incr index]]
+      } elseif {$word eq "-of_objects" || $word eq "-quiet"} {
+        return [uplevel 1 [list sdc_QUERY {*}$args]]
+      } elseif {[string match -* $word]} {
+        lappend options $word
+      } else {
+        lappend patterns {*}$word
+      }
+    }
+    foreach pattern $patterns {
+      if {![llength [uplevel 1 [list sdc_QUERY -quiet {*}$options $pattern]]]} {
+        lappend ::unmatched "QUERY $options $pattern"
+      }
+    }
+    uplevel 1 [list sdc_QUERY {*}$args]
+  }]
+}
+read_mode_constraints func
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query {}
+  rename sdc_$query $query
+}
+if {[llength $unmatched]} {
+  error "constraints: nothing matches [join $unmatched {, }]"
+}
+set_dont_use $dont_use_cells
+
+# Endpoints timed by a set_max_delay alone, such as the reset synchronizers' inputs, count as
+# constrained, as in sign-off.
+with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+foreach line [split $report \n] {
+  if {![string match "  *" $line]} continue
+  set name [string trim $line]
+  set object [get_pins -quiet $name]
+  if {![llength $object]} { set object [get_ports -quiet $name] }
+  set path [lindex [find_timing_paths -to $object -path_delay max] 0]
+  if {$path eq "" || [$path is_unconstrained]} { lappend unconstrained $name }
+}
+if {[llength $unconstrained]} {
+  error "constraints: [llength $unconstrained] unconstrained endpoints, such as [join [lrange $unconstrained 0 9] {, }]"
+}
+with_output_to_variable report { check_setup -verbose -no_clock -loops -generated_clocks }
+if {[string trim $report] ne ""} {
+  puts $report
+  error "constraints: check_setup found unclocked registers, loops or detached generated clocks"
+}
+
+# accumulator slices
+# Each flop is set on a free site of its slice and marked FIRM, so that placement, repair and
+# routing leave it there. The band and column are sized for their units at the start utilization.
+set block [ord::get_db_block]
+set flops [accumulator_flops]
+set rows [expr {1 + [tcl::mathfunc::max {*}[lmap slice [dict keys $flops] { lindex $slice 0 }]]}]
+lassign [core_outline] x0 y0 x1 y1 notch_x notch_y
+set band_height [expr {[unit_area $band_units] / ($start_utilization * ($x1 - $x0))}]
+set column_width [expr {[unit_area $column_units] / ($start_utilization * ($y1 - $y0 - $band_height))}]
+set plan [slice_plan $rows $band_height $column_width]
+puts [format "slices: %d rows by %d bins, band %.2f um, column %.2f um, %d flops" \
+  $rows $accumulator_bins $band_height $column_width [llength [concat {*}[dict values $flops]]]]
+set plan_file [open $stage_dir/slices.tsv w]
+puts $plan_file "row\tbin\tx0\ty0\tx1\ty1"
+dict for {slice box} $plan {
+  puts $plan_file [join [concat $slice [lmap value $box { format %.4f $value }]] \t]
+}
+close $plan_file
+
+proc nearest_row {rows goal first second} {
+  expr {abs([lsearch $rows $first] - $goal) - abs([lsearch $rows $second] - $goal)}
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach row [$block getRows] {
+  set taken([[$row getBBox] yMin]) {}
+  set row_at([[$row getBBox] yMin]) $row
+}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+dict for {slice insts} $flops {
+  lassign [lmap value [dict get $plan $slice] { expr {round($value * $dbu)} }] left bottom right top
+  set slice_rows [lsort -integer [lmap y [array names row_at] {
+    expr {$y >= $bottom && $y + [[$row_at($y) getBBox] dy] <= $top ? $y : [continue]}
+  }]]
+
+  # The flops stand in a small grid shaped like the slice, as many across as fit.
+  set count [llength $insts]
+  set width [[[lindex $insts 0] getMaster] getWidth]
+  set across [expr {int(ceil(sqrt($count * double($right - $left) / ($top - $bottom))))}]
+  set across [expr {max(1, min($across, $count, ($right - $left) / $width))}]
+  set down [expr {int(ceil(double($count) / $across))}]
+  if {$down > [llength $slice_rows]} {
+    error "slices: slice $slice has [llength $slice_rows] rows for $down rows of flops"
+  }
+
+  set index 0
+  foreach inst $insts {
+    set goal_row [expr {int(($index / $across + 0.5) * [llength $slice_rows] / $down)}]
+    set width [[$inst getMaster] getWidth]
+    set goal_x [expr {$left + (($index % $across) + 0.5) * ($right - $left) / $across - $width / 2}]
+    set found ""
+    foreach y [lsort -command [list nearest_row $slice_rows $goal_row] $slice_rows] {
+      set row $row_at($y)
+      set site [[$row getSite] getWidth]
+      set origin [[$row getBBox] xMin]
+      set goal [expr {$origin + round(double($goal_x - $origin) / $site) * $site}]
+      for {set step 0} {$found eq "" && $step * $site <= $right - $left} {incr step} {
+        foreach x [list [expr {$goal + $step * $site}] [expr {$goal - $step * $site}]] {
+          if {$x < $left || $x + $width > $right} continue
+          set free 1
+          foreach span $taken($y) {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0; break }
+          }
+          if {$free} { set found $x; break }
+        }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} {
+      error "slices: no free site for [$inst getName] in slice $slice"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $found $y
+    $inst setPlacementStatus FIRM
+    lappend taken($y) [list $found [expr {$found + $width}]]
+    incr index
+  }
+}
+
+# global placement
+# The shared scan tie is kept whole here and split by place below.
+set_dont_touch [get_nets scan_tie_low]
+global_placement -timing_driven -density $place_density
+
+# scan ties
+# The scan data pins share one tie until the chains are stitched. Each tile of the core gets ties
+# of its own amid its flops, up to the fanout limit, so that these wires stay short. Repairs leave
+# these nets as they are, since they would give every pin its own tie.
+unset_dont_touch [get_nets scan_tie_low]
+set tie_net [$block findNet scan_tie_low]
+set tie_inst [$block findInst scan_tie_low]
+set tie_master [$tie_inst getMaster]
+set tie_pin [lindex $tie_low_cell 1]
+set tile [expr {round($scan_tie_tile * $dbu)}]
+set tiles {}
+foreach iterm [$tie_net getITerms] {
+  if {[$iterm getInst] eq $tie_inst} continue
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+}
+set groups {}
+dict for {key iterms} $tiles {
+  for {set first 0} {$first < [llength $iterms]} {incr first $scan_tie_fanout} {
+    lappend groups [lrange $iterms $first [expr {$first + $scan_tie_fanout - 1}]]
+  }
+}
+set index 0
+foreach iterms $groups {
+  set net [odb::dbNet_create $block scan_tie_low_$index]
+  set tie [odb::dbInst_create $block $tie_master scan_tie_low_$index]
+  [$tie findITerm $tie_pin] connect $net
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $tie setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $tie setPlacementStatus PLACED
+  set_dont_touch [get_nets scan_tie_low_$index]
+  incr index
+}
+odb::dbInst_destroy $tie_inst
+odb::dbNet_destroy $tie_net
+puts "scan: $index ties for the scan data pins"
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+save_stage $stage_dir
+report_layout $stage_dir

@@ -1,0 +1,417 @@
+# Holds the placed design and the flow's settings to the floorplan and scan targets
+
+source [file join [file dirname [info script]] .. flow lib common.tcl]
+source $flow_dir/lib/slices.tcl
+set stage_dir $::env(STAGE_DIR)
+
+set passed 0
+set failed 0
+proc verdict {name faults detail} {
+  if {[llength $faults]} {
+    incr ::failed
+    puts "FAIL $name: [llength $faults] faults, such as [join [lrange $faults 0 4] {; }]"
+  } else {
+    incr ::passed
+    puts "PASS $name: $detail"
+  }
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+# Top metal of a wire or via box
+proc box_layer {box} {
+  if {![$box isVia]} { return [$box getTechLayer] }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getBlockVia] }
+  $via getTopLayer
+}
+
+proc area_of {master} {
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# The output net of a cell on a chain: the one that feeds a scan data pin or a port, where a flop
+# has two outputs.
+proc chain_output {inst} {
+  set found "NULL"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {$found eq "NULL"} { set found $net }
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getName] eq $::scan_data_pin} { return $net }
+    }
+    if {[llength [$net getBTerms]]} { return $net }
+  }
+  return $found
+}
+
+# The port that a clock pin's net comes from, through buffers and clock gates.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inputs [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set clock_inputs [lmap iterm $inputs { expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]} }]
+    if {[llength $clock_inputs]} { set inputs $clock_inputs }
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set limits [read [open $project_dir/signoff/$level.limits.toml]]
+regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> top_layer
+regexp {\ntop_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer
+
+suppress_message STA 1212
+read_libraries $slow_corner
+read_def $stage_dir/gadwall_htf.def
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# The die must be the 4:3 box less the northeast notch, to within one site or row of rounding.
+set corners [[$block getDieAreaPolygon] getPoints]
+set points {}
+for {set index 0} {$index < [$corners size]} {incr index} {
+  set point [$corners get $index]
+  set point [list [microns [$point getX]] [microns [$point getY]]]
+  if {$point ni $points} { lappend points $point }
+}
+set die [$block getDieArea]
+set die_x [microns [$die xMax]]
+set die_y [microns [$die yMax]]
+set faults {}
+if {[llength $points] != 6 || [microns [$die xMin]] != 0 || [microns [$die yMin]] != 0} {
+  lappend faults "die is not an L from the origin: $points"
+  set die_notch_x $die_x
+  set die_notch_y $die_y
+} else {
+  set die_notch_x [tcl::mathfunc::min {*}[lmap point $points { lindex $point 0 }] $die_x]
+  set die_notch_y $die_y
+  foreach point $points {
+    lassign $point x y
+    if {$x > 0 && $x < $die_x && $y > 0 && $y < $die_y} {
+      set die_notch_x $x
+      set die_notch_y $y
+    }
+  }
+  if {[list $die_x $die_notch_y] ni $points || [list $die_notch_x $die_y] ni $points} {
+    lappend faults "the notch is not at the northeast corner: $points"
+  }
+}
+set aspect [expr {$die_y / $die_x}]
+set width_share [expr {($die_x - $die_notch_x) / $die_x}]
+set height_share [expr {($die_y - $die_notch_y) / $die_y}]
+if {abs($aspect - $outline_aspect) > $row_height / $die_y + $outline_step_x / $die_x} {
+  lappend faults [format "height over width %.4f, planned %.4f" $aspect $outline_aspect]
+}
+if {abs($width_share - $notch_width_share) > $outline_step_x / $die_x} {
+  lappend faults [format "notch %.2f%% of the width, planned %.0f%%" [expr {100 * $width_share}] [expr {100 * $notch_width_share}]]
+}
+if {abs($height_share - $notch_height_share) > $row_height / $die_y} {
+  lappend faults [format "notch %.2f%% of the height, planned %.0f%%" [expr {100 * $height_share}] [expr {100 * $notch_height_share}]]
+}
+verdict outline $faults [format "die %.3f x %.3f um, notch %.3f x %.3f um (%.1f%% x %.1f%%)" \
+  $die_x $die_y [expr {$die_x - $die_notch_x}] [expr {$die_y - $die_notch_y}] [expr {100 * $width_share}] [expr {100 * $height_share}]]
+
+# keep-outs
+# Nothing of the block may stand in the notch: rows, cells, supply or signal wires, or pins.
+set nx [expr {round($die_notch_x * $dbu)}]
+set ny [expr {round($die_notch_y * $dbu)}]
+set ux [$die xMax]
+set uy [$die yMax]
+set faults {}
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $nx $ny $ux $uy]} { lappend faults "row [$row getName]" }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlaps [$inst getBBox] $nx $ny $ux $uy]} { lappend faults "cell [$inst getName]" }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[overlaps $wire $nx $ny $ux $uy]} { lappend faults "[$net getName] wire on [[box_layer $wire] getName]"; break }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    if {$box ne "NULL" && [overlaps $box $nx $ny $ux $uy]} { lappend faults "[$net getName] routing" }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps $box $nx $ny [expr {$ux + 1}] [expr {$uy + 1}]] || [$box xMin] >= $nx && [$box yMax] > $ny} {
+        lappend faults "pin [$bterm getName]"
+      }
+    }
+  }
+}
+verdict keep-outs $faults "no row, cell, wire or pin in the notch"
+
+# utilization
+# The starting figure counts the cells of the floorplan's scan netlist over the core L.
+lassign [core_outline] x0 y0 x1 y1 notch_x notch_y
+set core_area [expr {($x1 - $x0) * ($y1 - $y0) - ($x1 - $notch_x) * ($y1 - $notch_y)}]
+set floorplan_def [read [open $::env(FLOORPLAN_DIR)/gadwall_htf.def]]
+set start_area 0.0
+foreach {match master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} [string range $floorplan_def [string first "\nCOMPONENTS" $floorplan_def] [string first "\nEND COMPONENTS" $floorplan_def]]] {
+  set master [$db findMaster $master]
+  if {[$master getType] ni {CORE_WELLTAP CORE_ENDCAP ENDCAP}} {
+    set start_area [expr {$start_area + [area_of $master]}]
+  }
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
+}
+set start [expr {$start_area / $core_area}]
+set faults {}
+if {abs($start - $start_utilization) > 0.01} {
+  lappend faults [format "scan netlist fills %.1f%% of the core L, planned %.0f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
+}
+verdict utilization $faults [format "scan netlist fills %.1f%% of the core L (%.1f um2), %.1f%% once placed with taps, ties and repairs" \
+  [expr {100 * $start}] $core_area [expr {100 * $placed_area / $core_area}]]
+
+# pins
+# Every port lies on its planned edge and stretch, on the kit's pin layer for that edge.
+dict for {edge direction} {left horizontal right horizontal bottom vertical top vertical} {
+  set edge_layer($edge) [dict get $pin_layers $direction]
+}
+set faults {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [string map {\\ ""} [$bterm getName]]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set planned ""
+  foreach {patterns edge from to} $pin_plan {
+    if {[matches_any $name $patterns]} {
+      set planned [list $edge $from $to]
+      break
+    }
+  }
+  if {$planned eq ""} {
+    lappend faults "$name has no planned edge"
+    continue
+  }
+  lassign $planned edge from to
+  set boxes [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]]
+  if {![llength $boxes]} {
+    lappend faults "$name is not placed"
+    continue
+  }
+  foreach box $boxes {
+    set layer [[$box getTechLayer] getName]
+    set cx [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set cy [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    switch $edge {
+      left   { set on [expr {[$box xMin] == 0}]; set along [expr {$cy / $die_y}] }
+      right  { set on [expr {[$box xMax] == [$die xMax]}]; set along [expr {$cy / $die_y}] }
+      bottom { set on [expr {[$box yMin] == 0}]; set along [expr {$cx / $die_x}] }
+      top    { set on [expr {[$box yMax] == [$die yMax]}]; set along [expr {$cx / $die_x}] }
+    }
+    if {!$on || $along < $from || $along > $to} {
+      lappend faults [format "%s at (%.3f, %.3f), planned on the %s edge from %.0f%% to %.0f%%" $name $cx $cy $edge [expr {100 * $from}] [expr {100 * $to}]]
+    }
+    if {$layer ne $edge_layer($edge)} {
+      lappend faults "$name on $layer, planned $edge_layer($edge)"
+    }
+  }
+  incr checked
+}
+verdict pins $faults "$checked ports on their planned edges and layers"
+
+# routing layers
+# Signals stay at or under the specification's top layer, supplies at or under its top supply
+# layer, and the block's supply pins lie on that layer.
+set top_signal [lindex [split $signal_layers -] 1]
+set faults {}
+if {$top_signal ne $top_layer} {
+  lappend faults "the flow routes signals up to $top_signal, the specification to $top_layer"
+}
+if {$supply_pin_layer ne $top_supply_layer} {
+  lappend faults "the flow puts supply pins on $supply_pin_layer, the specification on $top_supply_layer"
+}
+set top_signal_level [[$tech findLayer $top_layer] getRoutingLevel]
+set top_supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+  }
+  if {$supply && ![llength $layers]} { lappend faults "supply [$bterm getName] has no pin" }
+  foreach layer [lsort -unique $layers] {
+    if {$supply && $layer ne $top_supply_layer} { lappend faults "supply pin [$bterm getName] on $layer" }
+    if {!$supply && [[$tech findLayer $layer] getRoutingLevel] > $top_signal_level} { lappend faults "pin [$bterm getName] on $layer" }
+  }
+}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  set limit [expr {$supply ? $top_supply_level : $top_signal_level}]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [box_layer $wire]
+      if {[$layer getRoutingLevel] > $limit} {
+        lappend faults "[$net getName] on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+verdict routing-layers $faults "signals to $top_layer, supplies to $top_supply_layer with pins there"
+
+# macros
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
+verdict macros [lmap macro $macros { string cat "macro $macro in a design that has none" }] "none, as planned"
+
+# scan flops
+# Every register is a scan flop but the listed synchronizer stages, which must stay plain.
+set faults {}
+set scan_count 0
+set plain_count 0
+foreach register [all_registers -cells] {
+  set name [get_name $register]
+  set master [get_property $register ref_name]
+  set plain [matches_any $name $plain_flops]
+  if {[string match $scan_flop_masters $master]} {
+    if {$plain} { lappend faults "$name is a scan flop, but stays plain" }
+    incr scan_count
+  } elseif {!$plain} {
+    lappend faults "$name is a plain $master"
+  } else {
+    incr plain_count
+  }
+}
+verdict scan-flops $faults "$scan_count scan flops, $plain_count listed synchronizer stages plain"
+
+# scan chains
+# Before stitching every scan data pin is tied low. After it each chain must run from its scan_in
+# port through scan flops of one clock to its scan_out port, through single buffers at most, and
+# the seven clk chains must be balanced.
+set faults {}
+set data_pins {}
+foreach inst [$block getInsts] {
+  if {[string match $scan_flop_masters [[$inst getMaster] getName]]} {
+    lappend data_pins [$inst findITerm $scan_data_pin]
+  }
+}
+if {!$scan_stitched} {
+  foreach iterm $data_pins {
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_low_cell 0]} {
+      lappend faults "[[$iterm getInst] getName] has its scan data pin untied before stitching"
+    }
+  }
+  verdict scan-chains $faults "not stitched yet, as the flow's settings say: [llength $data_pins] scan data pins tied low"
+} else {
+  set lengths {}
+  set on_chain {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set clocks {}
+    while {$net ne "NULL" && "scan_out\[$chain\]" ni [lmap bterm [$net getBTerms] { $bterm getName }]} {
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set scan_loads [lmap iterm $loads { expr {[[$iterm getMTerm] getName] eq $scan_data_pin ? $iterm : [continue]} }]
+      if {[llength $scan_loads] == 1} {
+        set inst [[lindex $scan_loads 0] getInst]
+        incr length
+        dict set on_chain [$inst getName] $chain
+        dict set clocks [clock_port [[$inst findITerm CLK] getNet]] 1
+      } elseif {[llength $loads] == 1 && [llength [[[lindex $loads 0] getInst] getITerms]] <= 4} {
+        set inst [[lindex $loads 0] getInst]
+      } else {
+        set net "NULL"
+        break
+      }
+      set net [chain_output $inst]
+    }
+    if {$net eq "NULL"} {
+      lappend faults "chain $chain stops after $length flops, short of scan_out\[$chain\]"
+    }
+    if {[dict size $clocks] != 1} {
+      lappend faults "chain $chain mixes clocks [join [dict keys $clocks] {, }]"
+    }
+    lappend lengths $length
+  }
+  if {[dict size $on_chain] != [llength $data_pins]} {
+    lappend faults "[expr {[llength $data_pins] - [dict size $on_chain]}] scan flops are on no chain"
+  }
+  set core_lengths [lrange $lengths 0 end-1]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  if {$longest > (1 + $scan_balance) * $shortest} {
+    lappend faults "clk chains of $shortest to $longest flops"
+  }
+  verdict scan-chains $faults "[llength $lengths] chains of [join $lengths {, }] flops"
+}
+
+# slices
+# The plan itself is held to equal areas, the L and the fold, then each accumulator flop to its box.
+set faults {}
+set plan {}
+set plan_file [open $stage_dir/slices.tsv]
+gets $plan_file
+while {[gets $plan_file line] >= 0} {
+  lassign [split $line \t] row bin sx0 sy0 sx1 sy1
+  dict set plan "$row $bin" [list $sx0 $sy0 $sx1 $sy1]
+}
+close $plan_file
+set flops [accumulator_flops]
+set rows [expr {[dict size $plan] / $accumulator_bins}]
+set areas [lmap box [dict values $plan] { expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])} }]
+set smallest [tcl::mathfunc::min {*}$areas]
+set largest [tcl::mathfunc::max {*}$areas]
+if {$largest > 1.01 * $smallest} {
+  lappend faults [format "slice areas from %.3f to %.3f um2" $smallest $largest]
+}
+dict for {slice box} $plan {
+  lassign $slice row bin
+  lassign $box sx0 sy0 sx1 sy1
+  set west [expr {$bin < $west_arm_bins}]
+  if {$sx0 < $x0 || $sx1 > $x1 || $sy0 < $y0 || $sy1 > $y1 || (!$west && $sy1 > $notch_y + 1e-6) || ($west && $sx1 > $notch_x + 1e-6)} {
+    lappend faults "slice $slice outside its part of the core L"
+  }
+  if {$bin > 0} {
+    lassign [dict get $plan "$row [expr {$bin - 1}]"] left_x0 left_y0 left_x1
+    if {abs($left_x1 - $sx0) > 1e-6} { lappend faults "slice $slice does not abut bin [expr {$bin - 1}]" }
+  }
+  if {$row > 0} {
+    lassign [dict get $plan "[expr {$row - 1}] $bin"] below_x0 below_y0 below_x1 below_y1
+    if {abs($below_y1 - $sy0) > 1e-6} { lappend faults "slice $slice does not sit on row [expr {$row - 1}]" }
+  }
+}
+if {[dict size $flops] != [dict size $plan]} {
+  lappend faults "[dict size $flops] slices hold accumulator flops, the plan has [dict size $plan]"
+}
+set count 0
+dict for {slice insts} $flops {
+  if {![dict exists $plan $slice]} {
+    lappend faults "slice $slice is not in the plan"
+    continue
+  }
+  lassign [lmap value [dict get $plan $slice] { expr {round($value * $dbu)} }] sx0 sy0 sx1 sy1
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < $sx0 || [$box xMax] > $sx1 || [$box yMin] < $sy0 || [$box yMax] > $sy1} {
+      lappend faults "[string map {\\ ""} [$inst getName]] lies outside slice $slice"
+    }
+    incr count
+  }
+}
+verdict slices $faults [format "%d accumulator flops in their slices of %d rows by %d bins, %.2f um2 each" \
+  $count $rows $accumulator_bins $smallest]
+
+puts "floorplan check of $level: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
