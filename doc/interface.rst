@@ -119,7 +119,7 @@ A valid hit with layer 6 or 7 is dropped and counted in DROPPED. Such a hit insi
 
 The two lanes are equal. Two hits that reach the same bin in the same or different cycles merge by OR into its layer mask, whatever lane they came on.
 
-The core accepts hits only when it is enabled and synchronized to the region boundaries. After a core reset (once its configuration reload is done) and after every commit that turns the enable from 0 to 1, the core discards every hit up to and including the next ``hit_eor``. That ``hit_eor`` starts a framing window, but its region is not scanned and emits nothing. While the active enable is 0, every hit and ``hit_eor`` is discarded. Discarded hits and ``hit_eor`` are not counted anywhere, except that those inside a framing window count as framing errors.
+The core accepts hits only when it is enabled and synchronized to the region boundaries. After a core reset (once its configuration reload is done) and after every commit that turns the enable from 0 to 1, the core discards every hit up to and including the next ``hit_eor``. That ``hit_eor`` starts a framing window, but its region is not scanned and emits nothing. While the active enable is 0, every hit and ``hit_eor`` is discarded and no framing window starts. Discarded hits and ``hit_eor`` are never counted, even inside a framing window that is still running.
 
 Candidates
 ----------
@@ -222,7 +222,7 @@ The register file is on ``cfg_clk``. Addresses are byte addresses and every regi
 
 A write to SCAN with a shift above 4 stores 4. The registers from 0x00 to 0x1C are staging registers. They take effect in the core only through a commit. Writes honour ``s_axi_wstrb`` byte by byte.
 
-REGIONS counts every accepted ``hit_eor``, including regions without peaks and without hits. CANDIDATES counts every cycle with ``cand_valid`` high. The counters live in the core, are 32 bits wide, wrap, and are cleared by a core reset only. A counter read returns a value taken in the core during the read, so it may lag an event by a few ``clk`` cycles.
+REGIONS counts every accepted ``hit_eor``, including regions without peaks and without hits. CANDIDATES counts every cycle with ``cand_valid`` high. The counters live in the core, are 32 bits wide, wrap, and are cleared by a core reset only. A counter read returns a value taken in the core during the read, so it may lag an event by a few ``clk`` cycles. While the core clock is stopped a commit stays pending.
 
 STATUS.core_ready is 1 when the core is out of reset and has loaded its configuration. STATUS.commit_pending is 1 from a commit until the core has loaded it and the handshake is idle again, and also while the core reloads after its reset.
 
@@ -287,6 +287,8 @@ Where requests meet
      - the write goes first and the read returns the new value
    * - a counter read during a core reset, or before the reload after it has finished
      - SLVERR with rdata 0
+   * - a counter read that is under way when a core reset starts
+     - SLVERR with rdata 0, or OKAY with the value from before the reset; which one is free
    * - a counter read while an event is counted in the core
      - the value before or after the event; which one is free
    * - a commit while one is pending
@@ -313,8 +315,8 @@ Resets
      - ``clk`` cycles
      - ``cfg_clk`` cycles
    * - ``rst_n``
-     - 4
-     - 2
+     - 16
+     - 8
    * - ``cfg_rst_n``
      - 16
      - 8

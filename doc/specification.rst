@@ -78,38 +78,38 @@ The edges below count from the cycle in which a region's last hits and ``hit_eor
      - unit
      - work
    * - 1
-     - input stage
-     - hits, ``hit_eor`` and ``hit_tag`` registered. Invalid layers and everything inside the framing window dropped and counted. The threshold is sampled with an accepted ``hit_eor``.
+     - input register
+     - hits, ``hit_eor`` and ``hit_tag`` registered straight from the ports, with no logic in front
    * - 2
-     - row-value front end
-     - base and step of the hit's layer looked up, v0 = strip - base
+     - input stage and row-value front ends
+     - each hit accepted or dropped (invalid layer, framing window, discard), base and step of its layer looked up, v0 = strip - base. The threshold and tag are taken with an accepted ``hit_eor``.
    * - 3
      - row slices
-     - v_i = v0 - i x step for each row i
+     - v_i = v0 - i x step for each row i, in 19 bits
    * - 4
      - row slices
-     - arithmetic shift right by 0 to 4, range check 0 to 31, registered set port {valid, bin, layer}
+     - arithmetic shift right by 0 to 4, range check 0 to 31, registered set port {valid, bin} per row and layer per lane
    * - 5
      - accumulator
-     - each row bank ORs its two set ports into its 32 x 6 mask flops
+     - each row bank ORs its two set ports into its 32 x 6 mask flops. The scanner's one-hot row select points at row 0.
    * - 6 to 21
      - row scanner
-     - one row per cycle through a 16-way select, popcount of each bin, three-row window
+     - one row per cycle through a 16-way AND-OR select, popcount of each bin, three-row window
    * - 22
      - row scanner
-     - a zero row shifts in so that the last row is judged. The accumulator clear takes effect.
+     - a zero row shifts in so that the last row is judged. The accumulator clear, registered in each bank at edge 21, takes effect.
    * - 23
      - peak finder
-     - peak flags, mask and count of the middle row's 32 bins
+     - peak flags and masks of the middle row's 32 bins
    * - 24
      - candidate queue
-     - rank of each peak among the row's peaks, and the region's fill count
+     - rank of each peak among the row's peaks, and the region's running count
    * - 25
      - candidate queue
      - up to 16 peaks of a row written into free slots in bin order
    * - 26 to 33
      - candidate queue
-     - drained one per cycle through the output register
+     - drained one per cycle through the output register, with the count field formed from the mask there
 
 In general the last row is read at edge 5 + ROWS and the last of eight candidates leaves at edge 17 + ROWS, which is 33 cycles at 16 rows against the limit of 36. The row slice and the compaction take two stages each, because one stage would not close at IHP's slow corner (the compaction alone needs about 6.5 ns there). That leaves three cycles for stages that the layout may still ask for, such as a repeater stage on the set ports or a split row select. Every stage added later goes into this table and into the testbench's latency figure.
 
@@ -170,14 +170,18 @@ The core loads base, step and shift only while no region is open. A region opens
 
 A commit write while a commit is pending, or while the core reloads after its reset, answers SLVERR and changes nothing. Software must poll STATUS.commit_pending, or accept the error and try again.
 
-The enable is part of the committed configuration. When a commit turns it from 0 to 1, the core discards every hit up to and including the next ``hit_eor`` and starts at the region after it, because the region in progress has lost its first hits.
+The enable is part of the committed configuration. When a commit turns it from 0 to 1, the core discards every hit up to and including the next ``hit_eor`` and starts at the region after it, because the region in progress has lost its first hits. While the core discards, hits and ``hit_eor`` are dropped without a count, even inside a framing window, and the boundary ``hit_eor`` starts a new window. While the enable is 0 no window starts.
+
+A region that never receives its ``hit_eor`` stays open, so a commit waits for it. Software that stops the lanes must end the last region with an ``hit_eor``.
 
 Status counters
 ~~~~~~~~~~~~~~~
 
 The counters (regions, candidates, overflowed regions, dropped hits, framing errors) live in the core and count there. A read of a counter sends a snapshot request with the counter's index, the core copies that counter into a snapshot register that it holds stable, and acknowledges. The configuration side then returns the value. The same four-phase handshake and two-flop synchronizers serve, and the index and the snapshot register are held stable while their request or acknowledgement is high.
 
-A read while the core is not ready answers SLVERR at once. A read that gets no acknowledgement within 16 ``cfg_clk`` cycles answers SLVERR, so a stopped core clock can't hang the AXI port. The handshake then returns to idle before the next snapshot starts.
+A read while the core is not ready answers SLVERR at once. A read that gets no acknowledgement within 16 ``cfg_clk`` cycles of its address transfer answers SLVERR, so a stopped core clock can't hang the AXI port. The 16 cycles include any wait for the previous snapshot to return to idle. A counter read normally returns four or five ``cfg_clk`` cycles after its address, and the counters register their inputs once, so a value may lag an event by a few ``clk`` cycles.
+
+A core reset should follow every restart of a stopped core clock. Otherwise a counter read that races the restart can return a stale value.
 
 Resets
 ------
@@ -189,36 +193,39 @@ The accumulator has no reset of its own. A core reset drives its one-cycle clear
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the pipeline, the candidate queue, the counters and the shadow, and withdraws the core's acknowledgements. When it ends, the core raises a reload request to the configuration side, which answers with a request from the unchanged hold register, that is, from the last commit. Only after this load does the core accept hits, and then only from the region after the next ``hit_eor``. The tail of a region that was cut by the reset is therefore never scanned as a complete region. STATUS.commit_pending reads 1 while the reload is in progress, and STATUS.core_ready reads 0 until it is done.
+A core reset clears the pipeline's valid bits, the candidate queue, the counters and ``core_ready``. The shadow itself is not reset, because nothing reads it before the reload. A low ``core_ready``, synchronized into the configuration side, is the reload request, so no extra crossing is needed. The configuration side answers with a request from the unchanged hold register, that is, from the last commit. Only after this load does the core accept hits, and then only from the region after the next ``hit_eor``. The tail of a region that was cut by the reset is therefore never scanned as a complete region. STATUS.commit_pending reads 1 while the reload is in progress, and STATUS.core_ready reads 0 until it is done.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
 
 A configuration reset clears the staging registers and withdraws a pending request at once. The hold register must also reset, because a later core reset would otherwise reload whatever it held at power-up. It must not change while the core may still be sampling it, so it clears only after the request has been low for three ``cfg_clk`` cycles inside the reset. By then the core's synchronizer has seen the request fall. The core keeps running on its shadow, and a configuration reset never makes it load. From then on the last committed configuration is the reset values, and a later core reset reloads those.
 
+The core loads only when it sees the request and has not yet acknowledged it, and a core reset neither raises nor drops the acknowledgement. A request withdrawn by a configuration reset can therefore still draw a late acknowledgement, so the configuration side counts the handshake as idle only after the request has been low for four cycles with no acknowledgement.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset must be long enough for its synchronizer to assert, for one cycle of synchronous reset behind it, and for every handshake that it must clear. Both clocks must run during either reset.
+A reset must last long enough for its synchronizer, for the synchronous reset behind it, and for every handshake that it must clear. Both clocks must run during either reset.
+
+The configuration side needs four internal reset edges. The first withdraws the request and the fourth clears the hold register, after the request has been low for three cycles. Its synchronizer can lose one edge at each end, so five ``cfg_clk`` cycles are the least that works. We specify eight.
+
+The core side alone needs only two ``clk`` cycles, but the two resets can be asserted together. Until the configuration reset has passed its own synchronizer, the configuration side's logic still runs from whatever state it was in and may raise a request with a random hold register. If the core were already out of reset, it would load that and report ready. The core must therefore stay in reset for four ``cfg_clk`` periods plus three ``clk`` cycles, which is eleven ``clk`` edges at the 2:1 clock ratio. We specify sixteen.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 20 20 20
 
    * - reset
      - ``clk`` cycles
      - ``cfg_clk`` cycles
-     - made up of
    * - ``rst_n``
-     - 4
-     - 2
-     - two synchronizer stages, one reset cycle, one cycle of margin for the clear
+     - 16
+     - 8
    * - ``cfg_rst_n``
      - 16
      - 8
-     - two synchronizer stages, three cycles with the request low before the hold register clears, one reset cycle, margin
 
-Because ``cfg_clk`` runs at half the core clock in both kits, each row's two figures describe the same time.
+Because ``cfg_clk`` runs at half the core clock in both kits, each row's two figures describe the same time. The figures assume that the ``clk`` period is the shorter one.
 
 Test and clock gating
 ---------------------
