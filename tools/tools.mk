@@ -41,3 +41,10 @@ equivalence-%: $(BUILD)/$$*/synth/$(TOP).v $$(call eq_netlist,$$*)
 	FILES='$(call rtl_files,$*)' PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
 	LIBS='$($($*.kit).slow_libs)' \
 	tools/eqcheck/prove.sh $(call eq_netlist,$*) $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
+
+# The four tools must be on the path
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
