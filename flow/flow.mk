@@ -41,3 +41,93 @@ check-floorplan-%: $(BUILD)/%/place/$(TOP).odb
 	LEVEL=$* STAGE_DIR=$(BUILD)/$*/place FLOORPLAN_DIR=$(BUILD)/$*/floorplan \
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/$*/place/check_floorplan.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/place/check_floorplan.log; exit $$status
+
+# Layout stages from scan stitching to the routed GDS
+
+.PHONY: stitch cts route eco final gds layout check-layout
+
+KLAYOUT ?= klayout
+ECO_PARASITICS ?= $(BUILD)/signoff/$(1).layout/parasitics
+
+stitch_scripts = $(layout_library) flow/lib/chains.tcl flow/lib/stitch.tcl flow/$(1)/setup.tcl
+cts_scripts = $(layout_library) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+route_scripts = $(layout_library) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+eco_scripts = $(layout_library) flow/lib/chains.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+    flow/$(1)/eco.tcl $(wildcard $(call ECO_PARASITICS,$(1))/*.spef $(call ECO_PARASITICS,$(1))/../report.json)
+
+stitch: $(foreach level,$(LEVEL),$(BUILD)/$(level)/stitch/$(TOP).odb)
+cts: $(foreach level,$(LEVEL),$(BUILD)/$(level)/cts/$(TOP).odb)
+route: $(foreach level,$(LEVEL),$(BUILD)/$(level)/route/$(TOP).odb)
+eco: $(foreach level,$(LEVEL),$(BUILD)/$(level)/eco/$(TOP).odb)
+final: $(foreach level,$(LEVEL),$(BUILD)/$(level)/final/$(TOP).def)
+gds: $(foreach level,$(LEVEL),$(BUILD)/$(level)/final/$(TOP).gds)
+layout: gds check-layout
+check-layout: $(addprefix check-layout-,$(LEVEL))
+
+# Stitch: scan chains by location, scan_en tree, legalization
+$(BUILD)/%/stitch/inputs.sha1: $(BUILD)/%/place/$(TOP).odb FORCE
+	$(call update_stamp,$(BUILD)/$*/place/inputs.sha1 $(call stitch_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
+
+$(BUILD)/%/stitch/$(TOP).odb: $(BUILD)/%/stitch/inputs.sha1
+	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(@D) PLACE_DB=$(BUILD)/$*/place/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	$(PNR) $(PNR_FLAGS) flow/lib/stitch.tcl > $(@D)/stitch.log 2>&1 \
+	    || { tail -n 30 $(@D)/stitch.log; exit 1; }
+	@grep -h -e "^scan:" -e "^timing: clock" $(@D)/stitch.log
+
+# Clock trees, then setup and hold repair on the propagated clocks
+$(BUILD)/%/cts/inputs.sha1: $(BUILD)/%/stitch/$(TOP).odb FORCE
+	$(call update_stamp,$(BUILD)/$*/stitch/inputs.sha1 $(call cts_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
+
+$(BUILD)/%/cts/$(TOP).odb: $(BUILD)/%/cts/inputs.sha1
+	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(@D) STITCH_DB=$(BUILD)/$*/stitch/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	$(PNR) $(PNR_FLAGS) flow/lib/cts.tcl > $(@D)/cts.log 2>&1 \
+	    || { tail -n 30 $(@D)/cts.log; exit 1; }
+	@grep -h -e "CTS-0901" -e "^timing: clock" -e "^cells:" $(@D)/cts.log
+
+# Global and detailed routing, antennas and fill
+$(BUILD)/%/route/inputs.sha1: $(BUILD)/%/cts/$(TOP).odb FORCE
+	$(call update_stamp,$(BUILD)/$*/cts/inputs.sha1 $(call route_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
+
+$(BUILD)/%/route/$(TOP).odb: $(BUILD)/%/route/inputs.sha1
+	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(@D) CTS_DB=$(BUILD)/$*/cts/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	$(PNR) $(PNR_FLAGS) flow/lib/route.tcl > $(@D)/route.log 2>&1 \
+	    || { tail -n 30 $(@D)/route.log; exit 1; }
+	@grep -h -e "^route:" -e "^timing: clock" -e "^cells:" $(@D)/route.log
+
+# ECO round on the routed database, with sign-off's parasitics where a run has left them
+$(BUILD)/%/eco/inputs.sha1: $(BUILD)/%/route/$(TOP).odb FORCE
+	$(call update_stamp,$(BUILD)/$*/route/inputs.sha1 $(call eco_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
+
+$(BUILD)/%/eco/$(TOP).odb: $(BUILD)/%/eco/inputs.sha1
+	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(@D) ROUTE_DB=$(BUILD)/$*/route/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	PARASITICS_DIR=$(call ECO_PARASITICS,$*) \
+	$(PNR) $(PNR_FLAGS) flow/lib/eco.tcl > $(@D)/eco.log 2>&1 \
+	    || { tail -n 30 $(@D)/eco.log; exit 1; }
+	@grep -h -e "^eco:" -e "^route:" -e "^timing: clock" $(@D)/eco.log
+
+# Final views: the last stage's database, DEF, netlist and chains, a GDS and a picture
+$(BUILD)/%/final/$(TOP).def: $(BUILD)/%/eco/$(TOP).odb
+	mkdir -p $(@D)
+	cp $(BUILD)/$*/eco/$(TOP).odb $(BUILD)/$*/eco/$(TOP).v $(BUILD)/$*/eco/chains.tsv $(@D)/
+	cp $(BUILD)/$*/eco/$(TOP).def $@.new && mv $@.new $@
+	LEVEL=$* STAGE_DIR=$(@D) PICTURE_WIDTH=800 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/picture.tcl \
+	    > $(@D)/picture.log 2>&1 || echo "picture: not drawn, see $(@D)/picture.log"
+
+$(BUILD)/%/final/$(TOP).gds: $(BUILD)/%/final/$(TOP).def flow/lib/gds.py
+	$(KLAYOUT) -zz -r flow/lib/gds.py -rd def_file=$< -rd out=$@.new -rd technology_file=$($($*.kit).lyt) \
+	    -rd lefs='$($($*.kit).lefs)' -rd cells='$($($*.kit).gds)' > $(@D)/gds.log 2>&1 \
+	    || { tail -n 30 $(@D)/gds.log; exit 1; }
+	mv $@.new $@
+	@grep -h "^gds:" $(@D)/gds.log
+
+asap7.gds := $(foreach vt,L R SL,$(asap7.platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+asap7.lyt := $(asap7.platform)/KLayout/asap7.lyt
+ihp.gds := $(ihp.platform)/gds/sg13g2_stdcell.gds
+ihp.lyt := $(ihp.platform)/sg13g2.lyt
+
+# Floorplan and scan check of the routed design, stitched chains and slices included
+check-layout-%: $(BUILD)/%/final/$(TOP).def
+	LEVEL=$* STAGE_DIR=$(BUILD)/$*/final FLOORPLAN_DIR=$(BUILD)/$*/floorplan PLACE_DIR=$(BUILD)/$*/place \
+	STITCH_DIR=$(BUILD)/$*/stitch \
+	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/$*/final/check_floorplan.log 2>&1; \
+	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/final/check_floorplan.log; exit $$status

@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 source $flow_dir/lib/slices.tcl
+source $flow_dir/lib/chains.tcl
 set stage_dir $::env(STAGE_DIR)
+set place_dir [expr {[info exists ::env(PLACE_DIR)] ? $::env(PLACE_DIR) : $stage_dir}]
+
+# Chains are checked as stitched when the stitch stage's table is given, else as tied.
+set stitched [info exists ::env(STITCH_DIR)]
 
 set passed 0
 set failed 0
@@ -28,40 +33,22 @@ proc box_layer {box} {
   $via getTopLayer
 }
 
+# Whether any point of a routed wire lies northeast of (x, y). A straight segment can't cross the
+# notch without ending in it, since the notch reaches the die's edges.
+proc wire_enters {wire x y} {
+  if {![info exists ::wire_decoder]} { set ::wire_decoder [odb::dbWireDecoder] }
+  $::wire_decoder begin $wire
+  while {[set op [$::wire_decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$::wire_decoder getPoint] px py
+      if {$px > $x && $py > $y} { return 1 }
+    }
+  }
+  return 0
+}
+
 proc area_of {master} {
   expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
-}
-
-# The output net of a cell on a chain: the one that feeds a scan data pin or a port, where a flop
-# has two outputs.
-proc chain_output {inst} {
-  set found "NULL"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-    if {$found eq "NULL"} { set found $net }
-    foreach load [$net getITerms] {
-      if {[[$load getMTerm] getName] eq $::scan_data_pin} { return $net }
-    }
-    if {[llength [$net getBTerms]]} { return $net }
-  }
-  return $found
-}
-
-# The port that a clock pin's net comes from, through buffers and clock gates.
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set ports [$net getBTerms]
-    if {[llength $ports]} { return [[lindex $ports 0] getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inputs [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set clock_inputs [lmap iterm $inputs { expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]} }]
-    if {[llength $clock_inputs]} { set inputs $clock_inputs }
-    if {[llength $inputs] != 1} { return "" }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
 }
 
 set limits [read [open $project_dir/signoff/$level.limits.toml]]
@@ -142,10 +129,7 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps $box $nx $ny $ux $uy]} { lappend faults "[$net getName] routing" }
-  }
+  if {$wire ne "NULL" && [wire_enters $wire $nx $ny]} { lappend faults "[$net getName] routing" }
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -172,6 +156,7 @@ foreach {match master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} [string 
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
 }
 set start [expr {$start_area / $core_area}]
@@ -179,7 +164,7 @@ set faults {}
 if {abs($start - $start_utilization) > 0.01} {
   lappend faults [format "scan netlist fills %.1f%% of the core L, planned %.0f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
 }
-verdict utilization $faults [format "scan netlist fills %.1f%% of the core L (%.1f um2), %.1f%% once placed with taps, ties and repairs" \
+verdict utilization $faults [format "scan netlist fills %.1f%% of the core L (%.1f um2), %.1f%% now with taps, ties, trees and repairs, fill aside" \
   [expr {100 * $start}] $core_area [expr {100 * $placed_area / $core_area}]]
 
 # pins
@@ -296,8 +281,9 @@ verdict scan-flops $faults "$scan_count scan flops, $plain_count listed synchron
 
 # scan chains
 # Before stitching every scan data pin is tied low. After it each chain must run from its scan_in
-# port through scan flops of one clock to its scan_out port, through single buffers at most, and
-# the seven clk chains must be balanced.
+# port through scan flops of its own clock to its scan_out port, through buffers and inverters
+# only, with every scan flop on exactly one chain and the clk chains balanced. The order and the
+# inversions must still be those that the stitch stage recorded for the scan shift simulation.
 set faults {}
 set data_pins {}
 foreach inst [$block getInsts] {
@@ -305,7 +291,7 @@ foreach inst [$block getInsts] {
     lappend data_pins [$inst findITerm $scan_data_pin]
   }
 }
-if {!$scan_stitched} {
+if {!$stitched} {
   foreach iterm $data_pins {
     set net [$iterm getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
@@ -313,55 +299,67 @@ if {!$scan_stitched} {
       lappend faults "[[$iterm getInst] getName] has its scan data pin untied before stitching"
     }
   }
-  verdict scan-chains $faults "not stitched yet, as the flow's settings say: [llength $data_pins] scan data pins tied low"
+  verdict scan-chains $faults "not stitched yet: [llength $data_pins] scan data pins tied low"
 } else {
+  set recorded {}
+  set table [open $::env(STITCH_DIR)/chains.tsv]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] chain clock length inversions flops
+    dict set recorded $chain [list $clock $inversions [split $flops " "]]
+  }
+  close $table
+
   set lengths {}
   set on_chain {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set clocks {}
-    while {$net ne "NULL" && "scan_out\[$chain\]" ni [lmap bterm [$net getBTerms] { $bterm getName }]} {
-      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-      set scan_loads [lmap iterm $loads { expr {[[$iterm getMTerm] getName] eq $scan_data_pin ? $iterm : [continue]} }]
-      if {[llength $scan_loads] == 1} {
-        set inst [[lindex $scan_loads 0] getInst]
-        incr length
-        dict set on_chain [$inst getName] $chain
-        dict set clocks [clock_port [[$inst findITerm CLK] getNet]] 1
-      } elseif {[llength $loads] == 1 && [llength [[[lindex $loads 0] getInst] getITerms]] <= 4} {
-        set inst [[lindex $loads 0] getInst]
-      } else {
-        set net "NULL"
-        break
+    set traced [trace_chain $chain]
+    set flops [lmap name [dict get $traced flops] { string map {\\ ""} $name }]
+    set clocks [dict get $traced clocks]
+    if {![dict get $traced end]} {
+      lappend faults "chain $chain stops after [llength $flops] flops, short of scan_out\[$chain\]"
+    }
+    if {$clocks ne [list [lindex $scan_chain_clocks $chain]]} {
+      lappend faults "chain $chain runs on [join $clocks {, }], planned [lindex $scan_chain_clocks $chain]"
+    }
+    foreach name $flops {
+      if {[dict exists $on_chain $name]} { lappend faults "$name is on chains [dict get $on_chain $name] and $chain" }
+      if {[matches_any $name $plain_flops]} { lappend faults "chain $chain takes in the synchronizer stage $name" }
+      dict set on_chain $name $chain
+    }
+    if {![dict exists $recorded $chain]} {
+      lappend faults "chain $chain is not in the stitch stage's table"
+    } else {
+      lassign [dict get $recorded $chain] clock inversions order
+      if {$order ne $flops} {
+        lappend faults "chain $chain no longer has the order of the stitch stage's table"
       }
-      set net [chain_output $inst]
+      if {$inversions % 2 != [dict get $traced inversions] % 2} {
+        lappend faults "chain $chain inverts [dict get $traced inversions] times, the table says $inversions"
+      }
     }
-    if {$net eq "NULL"} {
-      lappend faults "chain $chain stops after $length flops, short of scan_out\[$chain\]"
-    }
-    if {[dict size $clocks] != 1} {
-      lappend faults "chain $chain mixes clocks [join [dict keys $clocks] {, }]"
-    }
-    lappend lengths $length
+    lappend lengths [llength $flops]
   }
   if {[dict size $on_chain] != [llength $data_pins]} {
     lappend faults "[expr {[llength $data_pins] - [dict size $on_chain]}] scan flops are on no chain"
   }
-  set core_lengths [lrange $lengths 0 end-1]
+  set core_lengths {}
+  foreach length $lengths clock $scan_chain_clocks {
+    if {$clock eq "clk"} { lappend core_lengths $length }
+  }
   set longest [tcl::mathfunc::max {*}$core_lengths]
   set shortest [tcl::mathfunc::min {*}$core_lengths]
   if {$longest > (1 + $scan_balance) * $shortest} {
     lappend faults "clk chains of $shortest to $longest flops"
   }
-  verdict scan-chains $faults "[llength $lengths] chains of [join $lengths {, }] flops"
+  verdict scan-chains $faults "[llength $lengths] chains of [join $lengths {, }] flops, from scan_in to scan_out"
 }
 
 # slices
 # The plan itself is held to equal areas, the L and the fold, then each accumulator flop to its box.
 set faults {}
 set plan {}
-set plan_file [open $stage_dir/slices.tsv]
+set plan_file [open $place_dir/slices.tsv]
 gets $plan_file
 while {[gets $plan_file line] >= 0} {
   lassign [split $line \t] row bin sx0 sy0 sx1 sy1

@@ -1,4 +1,4 @@
-# ECO and repair settings of gadwall_asap7, in ps
+# ECO settings and edits of gadwall_asap7, in ps
 
 # hold
 # The block's hold reads 4 to 6 ps worse in flat timing at the processor's top, so repairs keep 6 ps in hand.
@@ -10,3 +10,9 @@ set setup_margin 0
 
 # cells that repairs may not add
 set eco_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICGx*DC_* HB*_ASAP7*}
+
+# sign-off's corner of each flow corner, for its parasitics
+set signoff_corners {SS SS FF FF}
+
+# Edits of the routed database, one Tcl command each, run before the repairs of the round.
+set eco_edits {}

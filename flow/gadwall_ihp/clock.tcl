@@ -1,15 +1,24 @@
 # Clock tree settings of gadwall_ihp
 
 # tree cells
-# The kit's fanout limit of 8 holds on clock nets too, so leaves take at most 8 sinks.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set clock_gate_masters sg13g2_slgcp_*
+
+# sink clusters
+# The kit's fanout limit of 8 holds on clock nets too, so leaves take at most 8 sinks. With
+# clusters of 50 um and buffers at most 160 um apart the tree was 18 levels deep (2.4 ns at the
+# slow corner). Clusters of 100 um and the builder's own trunk give 6 levels (1.3 ns), and a
+# buffer distance of 300 um put four levels back.
 set clock_sink_cluster 8
+set clock_cluster_diameter 100
 
 # clock wires
 set clock_wire_layer Metal4
 set clock_layers Metal2-Metal5
 
 # sign-off bounds on the tree, in ns
+# The tree is held to the port-register bound as a whole, so that every port register stays
+# within it of the mean.
 set clock_max_slew 0.150
 set clock_port_skew 0.114

@@ -1,4 +1,4 @@
-# ECO and repair settings of gadwall_ihp, in ns
+# ECO settings and edits of gadwall_ihp, in ns
 
 # hold
 set hold_margin 0.03
@@ -9,3 +9,9 @@ set setup_margin 0
 
 # cells that repairs may not add
 set eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
+
+# sign-off's corner of each flow corner, for its parasitics
+set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+
+# Edits of the routed database, one Tcl command each, run before the repairs of the round.
+set eco_edits {}

@@ -9,6 +9,7 @@ set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set libraries(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set slow_corner slow
+set fast_corner fast
 set rc_script $platform/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
@@ -32,10 +33,24 @@ set scan_twins {
 set scan_flop_masters sg13g2_sdf*
 set scan_enable_pin SCE
 set scan_data_pin SCD
+set scan_output_pins {Q}
+set scan_inverted_outputs {Q_N}
 set scan_tie_tile 40.0
 # The kit's fanout limit of 8 holds on tie nets too.
 set scan_tie_fanout 8
 set tie_low_cell {sg13g2_tielo L_LO}
 
 # placement
+set port_buffer sg13g2_buf_1
 set place_density 0.66
+
+# routing
+# Metal2 carries most pin access and crowds first, so global routing keeps 40% of it back and 30%
+# of Metal3, the upper layers 15%. At 0.65 and 0.5 some 45 gcell edges under the notch were over
+# their cut capacity.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+# Fill cells alone: the kit's decap cells break its Metal1 rules beside routed wires.
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set extraction_rules $platform/rcx_patterns.rules

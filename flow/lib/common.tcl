@@ -13,11 +13,29 @@ proc read_libraries {corner} {
   foreach library $::libraries($corner) { read_liberty $library }
 }
 
+# Slow and fast corners in one session, for the stages that repair hold.
+proc read_timing_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  define_corners $::slow_corner $::fast_corner
+  foreach corner [list $::slow_corner $::fast_corner] {
+    foreach library $::libraries($corner) { read_liberty -corner $corner $library }
+  }
+}
+
 # The mode SDC takes the kit's numbers from KIT, as in sign-off.
 proc read_mode_constraints {mode} {
   set ::KIT $::env(KIT)
   read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
   source $::rc_script
+}
+
+# From the stitch stage on, the flow times the functional SDC with scan_en left free. Scan data
+# paths then get hold repair as in shift mode, and the gated banks stay timed, which a clock gate
+# with its test enable held at 1 would stop. scan_en itself has no input delay, so it starts no path.
+proc read_flow_constraints {} {
+  read_mode_constraints func
+  unset_case_analysis [get_ports scan_en]
 }
 
 proc save_stage {folder} {
@@ -59,6 +77,75 @@ proc matches_any {name patterns} {
   return 0
 }
 
+# Markers in a router's report; the global router writes none when nothing is congested.
+proc count_markers {report} {
+  if {![file exists $report]} { return 0 }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $file
+  return $count
+}
+
+# The router's own rule check of the whole design, as a count of its markers.
+proc count_rule_faults {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} { error "route: the rule check wrote no report" }
+  count_markers $report
+}
+
+# Routed checks of the route and ECO stages: antennas and the router's own rules, after fill.
+proc routed_checks {folder} {
+  set antennas [check_antennas -report_file $folder/antenna.rpt]
+  set rules [count_rule_faults $folder/drc_final.rpt]
+  puts "route: $antennas antenna faults, $rules router rule faults after fill"
+  return [expr {$antennas + $rules}]
+}
+
+# Extracted wires for the timer, which takes them only through a SPEF file.
+proc time_extracted {folder} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $folder/gadwall_htf.spef
+  read_spef $folder/gadwall_htf.spef
+}
+
+# Counts of the ends and pins that miss: setup and hold slack under the repairs' margins, slew,
+# capacitance and fanout limits.
+proc timing_misses {} {
+  set setup [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::setup_margin]]
+  set hold [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::hold_margin]]
+  dict create setup $setup hold $hold slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]
+}
+
+# buffer, inverter or other, from the cell's Liberty
+proc cell_kind {master} {
+  set name [$master getName]
+  if {![info exists ::cell_kinds($name)]} {
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    set ::cell_kinds($name) [expr {$cell eq "" ? "other" : [$cell is_inverter] ? "inverter" : [$cell is_buffer] ? "buffer" : "other"}]
+  }
+  return $::cell_kinds($name)
+}
+
+# Latency and skew of each clock at each corner, into the log and clocks.rpt.
+proc report_clocks {folder} {
+  set out [open $folder/clocks.rpt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    with_output_to_variable latency { report_clock_latency -scenes $corner -digits 3 }
+    with_output_to_variable skew { report_clock_skew -scenes $corner -digits 3 }
+    puts $out "Corner $corner\n$latency\n$skew"
+    foreach line [split "$latency\n$skew" \n] {
+      if {[string trim $line] ne ""} { puts "clocks: $corner $line" }
+    }
+  }
+  close $out
+}
+
 # Placed figures: slack by clock and by pipeline stage, threshold-voltage share and utilization.
 # Full paths of each stage go to timing.rpt in the stage's folder.
 proc report_layout {folder} {
@@ -74,6 +161,15 @@ proc report_layout {folder} {
     foreach end $failing { set total [expr {$total + [get_property $end slack]}] }
     puts [format "timing: clock %-8s WNS %8.3f %s  TNS %10.3f %s  failing ends %d" \
       $name [get_property $worst slack] $unit $total $unit [llength $failing]]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set worst [lindex [find_timing_paths -path_group $name -path_delay min -group_path_count 1] 0]
+      set failing [find_timing_paths -path_group $name -path_delay min -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach end $failing { set total [expr {$total + [get_property $end slack]}] }
+      puts [format "timing: clock %-8s hold WNS %8.3f %s  TNS %10.3f %s  failing ends %d" \
+        $name [get_property $worst slack] $unit $total $unit [llength $failing]]
+    }
   }
 
   set registers [all_registers -cells]
@@ -101,6 +197,7 @@ proc report_layout {folder} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master getType] in {CORE_WELLTAP CORE_ENDCAP ENDCAP}} continue
     incr cells

@@ -42,5 +42,5 @@ set pipeline_stages {
 
 # scan chains: seven on clk and one on cfg_clk, stitched after the first global placement
 set scan_chains 8
-set scan_stitched 0
+set scan_chain_clocks {clk clk clk clk clk clk clk cfg_clk}
 set scan_balance 0.10

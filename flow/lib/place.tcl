@@ -203,7 +203,10 @@ odb::dbNet_destroy $tie_net
 puts "scan: $index ties for the scan data pins"
 
 # repair
+# Every port that switches gets a buffer of its own, as sign-off wants; clock and constant ports
+# are left out.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement

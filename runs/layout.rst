@@ -1,0 +1,258 @@
+Layout runs
+===========
+
+These runs take both levels from the placement to a routed GDS with ``make layout``: scan
+stitching, clock trees, routing, one ECO round and the GDS merge, then the floorplan check on the
+final DEF. Each level ran on 4 threads, both side by side. The routed layouts were judged with
+``signoff run signoff/LEVEL.toml --only slack,electrical,clocks,placement,routing,antenna``, which
+extracts the wires afresh and times both modes at the slow, typical and fast corners with 5% OCV.
+
+Results
+-------
+
+Figures of the last run, from sign-off where it reports them. Setup and hold are the worst over
+both modes and all corners, and no end fails, so TNS is zero throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gadwall_asap7
+     - gadwall_ihp
+   * - setup WNS (func, slow)
+     - +47.7 ps
+     - +0.343 ns
+   * - hold WNS (fast)
+     - +8.8 ps
+     - +0.062 ns
+   * - clk insertion, mean at the slow corner
+     - 188 ps
+     - 1.29 ns
+   * - cfg_clk insertion, mean at the slow corner
+     - 105 ps
+     - 0.82 ns
+   * - tree skew by the builder, clk and cfg_clk
+     - 18.5 and 7.1 ps
+     - 138.8 and 17.8 ps
+   * - clock skew, worst corner
+     - 20.4 ps
+     - 0.193 ns
+   * - port registers from the mean
+     - 10.9 ps (bound 30)
+     - 0.102 ns (bound 0.114)
+   * - clock slew at the registers, typical
+     - 32 ps (bound 60)
+     - 64 ps (bound 150)
+   * - gcell edges over their cut capacity
+     - 2, by one track each
+     - 1, by one track
+   * - router rule markers
+     - 0
+     - 0
+   * - antenna faults
+     - none (no rules in the kit)
+     - 0
+   * - cells, fill aside
+     - 28,482
+     - 36,200
+   * - cell area with taps
+     - 4,660 um2
+     - 693,544 um2
+   * - utilization of the core L
+     - 62.4%
+     - 62.1%
+   * - wire length
+     - 205,224 um
+     - 2,468,341 um
+
+Setup and hold by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ASAP7 SS
+     - ASAP7 TT
+     - ASAP7 FF
+     - IHP slow
+     - IHP typical
+     - IHP fast
+   * - setup, func
+     - 47.7 ps
+     - 283.3 ps
+     - 326.9 ps
+     - 0.343 ns
+     - 1.761 ns
+     - 2.100 ns
+   * - hold, func
+     - 23.0 ps
+     - 13.4 ps
+     - 8.8 ps
+     - 0.244 ns
+     - 0.124 ns
+     - 0.062 ns
+   * - setup, shift
+     - 4,729 ps
+     - 4,811 ps
+     - 4,855 ps
+     - 18.301 ns
+     - 18.904 ns
+     - 19.243 ns
+   * - hold, shift
+     - 23.0 ps
+     - 13.4 ps
+     - 8.8 ps
+     - 0.244 ns
+     - 0.124 ns
+     - 0.062 ns
+
+From the placement on, a run takes about 80 s of wall time per level: on ASAP7 4 s to stitch,
+11 s for the tree and its repair, 17 s to route, 16 s for an ECO round and 24 s for the picture
+and GDS; on IHP 2, 7, 12, 3 (no round) and 14 s. Detailed routing itself takes 3 to 4 s on both
+kits. The floorplan check of the final DEF takes 10 s.
+
+Scan stitching
+--------------
+
+The chains are cut from a walk over the placed flops of each clock in stripes of rows, west to
+east and back. A stripe of h = sqrt(3 A / n), for n flops over a core of area A, balances the
+length of the stripes against the zigzag within them: 7 rows (1.9 um) on ASAP7 and 6 rows
+(22.7 um) on IHP. The 6,035 ``clk`` flops give seven chains of 862 or 863 and the 419 ``cfg_clk``
+flops the eighth. Between neighbours the walk covers 9,197 um on ASAP7 (1.4 um a flop) and
+112,416 um on IHP (17 um a flop). Every ASAP7 chain inverts once for each flop, since the scan
+flop has only QN, and no IHP chain inverts. ``build/LEVEL/stitch/chains.tsv`` lists each chain in
+order with its inversion count, and the final stage writes it again from the routed netlist.
+
+The flow times the functional SDC with ``scan_en`` left free from here on. With its case analysis
+lifted, the scan data paths get hold repair and the gated banks stay timed, and repair gives
+``scan_en`` a buffer tree by the cells' limits. On IHP the chain loads pushed 413 flop outputs past
+the fanout limit of 8, and repair split them.
+
+Clock trees
+-----------
+
+Each clock gate first moves to the median of its flops, so that each row bank's subtree starts in
+the middle of its band. ASAP7's tree takes the M5 wire values, LVT buffers, clusters of up to 24
+flops within 8 um, and the port-register bound of 30 ps as its skew limit. It came out at once:
+642 buffers in 5 levels on ``clk`` (190 to 209 ps of insertion at SS in the builder's estimate)
+and 38 on ``cfg_clk``.
+
+IHP needed three tries, each judged by the builder's report at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster span
+     - buffer distance
+     - clk buffers
+     - levels
+     - insertion
+     - spread at the registers
+   * - 50 um
+     - 160 um
+     - 2,350
+     - 18
+     - 2.33 to 2.41 ns
+     - 319 ps
+   * - 100 um
+     - 300 um
+     - 1,107
+     - 10
+     - 1.58 to 1.69 ns
+     - 282 ps
+   * - 100 um
+     - none
+     - 1,000
+     - 6
+     - 1.14 to 1.27 ns
+     - 250 ps
+
+With 50 um clusters the leaves held under four flops each, although the fanout limit allows 8,
+and the tree grew deep. The 5% derates then turn the long insertion into spread, so the flow now
+uses 100 um clusters and leaves the trunk to the builder. A span of 150 um was no better
+(1.25 to 1.40 ns). The builder left the gate of the 32 snapshot flops unbuffered, which is fine
+for a branch behind a gate, so only clocks without any buffer at the port are mended.
+
+Routing
+-------
+
+The platform's global-route adjustment of 0.25 on every ASAP7 layer left one to three gcell edges
+over their adjusted capacity, and the closing notes' 0.65, 0.5 and 0.15 on IHP left 45 edges over,
+all under the notch. Adjustments of 0.1 on ASAP7 and 0.4, 0.3, 0.15 and 0.15 on IHP, with the
+congestion rounds given as a number so that the router doesn't end them early, cleared the test
+placements. The last run still has 2 edges on ASAP7 and 1 on IHP over their adjusted capacity by
+one track, each with free tracks left, and the detailed router closed both kits with no marker
+after 8 and 6 iterations (3,497 markers after the first on ASAP7, 422 on IHP). On IHP the antenna
+repair on the global routes put in one diode and the detailed router 30 bridges, and the final
+check found no antenna fault.
+
+Port buffers
+------------
+
+The first sign-off of the routed layouts passed slack, clocks, placement and routing on both kits
+but failed ``electrical``:
+
+.. code-block:: text
+
+   fail port_buffers: 24 ports meet logic with no buffer or pad between: cfg_rst_n, rst_n, ...   (ASAP7)
+   fail port_buffers: 131 ports meet logic with no buffer or pad between: cand_data[0], ...     (IHP)
+
+The placement now buffers every port ahead of its repairs. The next run failed on IHP for
+``scan_in[3]`` to ``scan_in[7]``, which the stitching had tied straight to the first flop of each
+chain, and then on ``scan_in[6]`` alone, whose new buffer timing repair had taken out again. The
+stitch stage now gives each ``scan_in`` a buffer and marks it to stay.
+
+ECO round
+---------
+
+The ECO stage reads sign-off's parasitics only when sign-off's report lists the same routed DEF,
+by its SHA-256, and otherwise extracts the wires itself. The first version took whatever files
+were there: after the placement changed, it timed the new layout on the old layout's parasitics,
+found 52 false hold misses on ASAP7 and 120 false setup misses on IHP, and ran full repair rounds
+on both. Each repair now also runs only for its own kind of miss. In the last run the ASAP7 round
+mended one end under the 6 ps hold margin (0.56 ps on the flow's extraction) with 344 new or
+changed cells, and rerouted them clean. Sign-off then read 8.8 ps of hold at FF, against 2.4 ps
+in the run before, which had no round. IHP had nothing under its margins, so its database passed
+through unchanged. A rebuild from the stitch stage on gave the same final DEFs bit for bit, and
+this time the IHP round read sign-off's own parasitics of that layout and again found nothing to
+mend.
+
+Checks and how they were seen to fail
+-------------------------------------
+
+The floorplan check now also runs on the final DEF (``make check-layout``) and passed all nine
+items on both kits. Its chain item traces every chain from ``scan_in`` to ``scan_out`` through
+buffers and inverters and compares it with the stitch stage's table. Each case below was made on a
+copy of the final IHP DEF (the inversion case on ASAP7's table) and failed as shown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - report
+   * - scan data pin of the 401st flop of chain 0 left open
+     - chain 0 stops after 400 flops, 462 scan flops on no chain, clk chains of 400 to 863 flops
+   * - one flop of chain 0 clocked by ``cfg_clk``
+     - chain 0 runs on clk, cfg_clk, planned clk
+   * - flop 251 of chain 0 fed from flop 101, skipping 149
+     - chain 0 stops after 101 flops, 761 scan flops on no chain
+   * - inversion count of chain 2 raised by one in the table
+     - chain 2 inverts 862 times, the table says 863
+   * - ``bank[2].row_bank.masks[30]`` moved 60 um east
+     - lies outside slice 2 5
+
+A route or ECO stage that ends with any router marker or antenna fault stops with an error, after
+writing its database for a look.
+
+Not run or still open
+---------------------
+
+- DRC and LVS with the kits' decks, the power grid, IR drop and power were not run on these
+  layouts, nor the scan shift simulation that reads ``chains.tsv``.
+- Equivalence was run once on the routed IHP netlist (equivalent with ``scan_en`` held at 0), not
+  on ASAP7.
+- The global routes keep 1 to 2 gcell edges over their adjusted capacity by one track.
+- ASAP7's GDS carries pins on the layer map's pin datatype only; no copy to another datatype was
+  made, since no DRC deck read it yet.
+- The placement figures in the placement record predate the port buffers (for instance 48.6 ps of
+  setup slack on ASAP7 now, against 81.2 ps there on an earlier netlist).
