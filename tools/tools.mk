@@ -48,3 +48,8 @@ tool-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Simulator runs of the project's own checks: a file list, the bench's top module and plusargs,
+# in four states from an all-X start. Netlists run with their cells' specify blocks off.
+simulate = $(SIM) sim --timescale 1ns/1ps --seed 1 -f $(1) --top $(2) $(3)
+simulate_netlist = $(call simulate,$(1),$(2),-nospecify $(3))
