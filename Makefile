@@ -71,11 +71,20 @@ synth: $(foreach level,$(LEVEL),$(BUILD)/$(level)/synth/$(TOP).v)
 
 equivalence: $(addprefix equivalence-,$(LEVEL))
 
-# CI takes both levels through global placement, then proves the placed netlists.
-ci: place check-floorplan
-	$(MAKE) equivalence LEVEL='$(LEVEL)' NETLIST=place
+# The checks of every landing, with a closing line of passed and failed steps
+ci:
+	LEVELS='$(LEVEL)' scripts/ci.sh
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+
+# Sign-off of every level from its GDS, one whole run at a time, then our own checks
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	for level in $(LEVEL); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
+	$(MAKE) scan-sim four-state check-targets LEVEL='$(LEVEL)' || status=1; \
+	exit $$status
 
 FORCE:

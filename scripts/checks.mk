@@ -1,0 +1,105 @@
+# The project's own checks beside sign-off, and the hand-off views
+
+.PHONY: scan-sim four-state check-targets views
+
+TCLSH ?= tclsh
+
+# A bench run, judged by its exit status and by its closing line
+# $(1) folder with files.f, $(2) simulate or simulate_netlist, $(3) top module, $(4) name on the closing line
+define run_bench
+$(call $(2),$(1)/files.f,$(3)) > $(1)/run.log 2>&1; status=$$?; \
+grep -h -e "^PASS" -e "^FAIL" -e "passed," $(1)/run.log; \
+test $$status -eq 0 && grep -q "^$(4): [1-9][0-9]* passed, 0 failed$$" $(1)/run.log
+endef
+
+# Cell models
+# ASAP7's models come in RVT only. The LVT and SLVT cells behave alike, so each file is copied
+# under their names as well. The primitives that the files share are guarded against a second
+# definition.
+asap7.model_dir = $(asap7.platform)/verilog/stdcell
+asap7.models = $(wildcard $(asap7.model_dir)/asap7sc7p5t_*.v) $(asap7.model_dir)/empty.v
+asap7.copy_models = for vt in R L SL; do for model in $(1); do \
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(2)/$$(basename $$model .v)_$$vt.v; done; done
+ihp.model_dir = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+ihp.models = $(ihp.model_dir)/sg13g2_udp.v $(ihp.model_dir)/sg13g2_stdcell.v
+ihp.copy_models = cp $(1) $(2)/
+
+$(BUILD)/%/checks/models.f: $$($$($$*.kit).models)
+	rm -rf $(@D)/models
+	mkdir -p $(@D)/models
+	$(call $($*.kit).copy_models,$^,$(@D)/models)
+	ls $(abspath $(@D))/models/*.v > $@
+
+# Scan shift through every chain of the final netlist
+# SCAN_NETLIST and SCAN_CHAINS put another netlist or chain table in place of the final ones.
+SCAN_NETLIST ?=
+SCAN_CHAINS ?=
+
+scan-sim: $(addprefix scan-sim-,$(LEVEL))
+
+scan-sim-%: $(BUILD)/%/final/$(TOP).def $(BUILD)/%/checks/models.f
+	KIT=$($*.kit) MODELS=$(BUILD)/$*/checks/models.f OUT_DIR=$(BUILD)/$*/checks/scan \
+	NETLIST=$(or $(SCAN_NETLIST),$(BUILD)/$*/final/$(TOP).v) CHAINS=$(or $(SCAN_CHAINS),$(BUILD)/$*/final/chains.tsv) \
+	$(TCLSH) scripts/scan_sim.tcl
+	$(call run_bench,$(BUILD)/$*/checks/scan,simulate_netlist,gadwall_scan_tb,scan shift)
+
+# Four-state start-up of the RTL and of the final netlist
+# FOUR_STATE_FILES puts other RTL files in place of the level's own.
+FOUR_STATE_FILES ?=
+
+four-state: $(addprefix four-state-rtl-,$(LEVEL)) $(addprefix four-state-netlist-,$(LEVEL))
+
+four-state-rtl-%: $(BUILD)/%/checks/models.f
+	@echo "four-state start-up of the RTL of $*"
+	mkdir -p $(BUILD)/$*/checks/x_rtl
+	{ cat $<; printf '%s\n' $(or $(FOUR_STATE_FILES),$(call rtl_files,$*)) tb/gadwall_x_tb.sv; } > $(BUILD)/$*/checks/x_rtl/files.f
+	$(call run_bench,$(BUILD)/$*/checks/x_rtl,simulate,gadwall_x_tb,four-state)
+
+four-state-netlist-%: $(BUILD)/%/final/$(TOP).def $(BUILD)/%/checks/models.f
+	@echo "four-state start-up of the final netlist of $*"
+	mkdir -p $(BUILD)/$*/checks/x_netlist
+	{ cat $(BUILD)/$*/checks/models.f; printf '%s\n' $(BUILD)/$*/final/$(TOP).v tb/gadwall_x_tb.sv; } > $(BUILD)/$*/checks/x_netlist/files.f
+	$(call run_bench,$(BUILD)/$*/checks/x_netlist,simulate_netlist,gadwall_x_tb,four-state)
+
+# Layout targets that sign-off does not measure, beside the routed floorplan check
+# IR_DIR holds sign-off's grid currents, by default those of the level's last whole run.
+IR_DIR ?=
+
+check-targets: $(addprefix layout-targets-,$(LEVEL))
+
+layout-targets-%: $(BUILD)/%/final/$(TOP).def
+	mkdir -p $(BUILD)/$*/checks/layout
+	LEVEL=$* KIT=$($*.kit) FINAL_DIR=$(BUILD)/$*/final OUT_DIR=$(BUILD)/$*/checks/layout \
+	IR_DIR=$(or $(IR_DIR),$(BUILD)/signoff/$*/ir) CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl > $(BUILD)/$*/checks/layout/check_layout.log 2>&1; \
+	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/layout/check_layout.log; \
+	test $$status -eq 0 && grep -q "^layout targets of $*: [1-9][0-9]* passed, 0 failed$$" $(BUILD)/$*/checks/layout/check_layout.log
+
+# Hand-off views: GDS, netlist, LEF abstract, both modes' SDC, and SPEF and Liberty at each corner
+asap7.view_corners := SS TT FF
+ihp.view_corners := slow typ fast
+view_files = $(TOP).gds $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc \
+    $(foreach corner,$($(1).view_corners),$(TOP).$(corner).spef $(TOP).$(corner).lib)
+
+# $(1) level, $(2) log name, $(3) settings of the session
+define write_view
+LEVEL=$(1) KIT=$($(1).kit) FINAL_DIR=$(BUILD)/$(1)/final VIEWS_DIR=$(BUILD)/$(1)/views \
+WORK_DIR=$(BUILD)/$(1)/checks/views CONSTRAINTS_DIR=$(CONSTRAINTS) $(3) \
+$(PNR) $(PNR_FLAGS) scripts/views.tcl > $(BUILD)/$(1)/checks/views/$(2).log 2>&1 \
+    || { tail -n 20 $(BUILD)/$(1)/checks/views/$(2).log; exit 1; }
+
+endef
+
+views: $(addprefix views-,$(LEVEL))
+
+views-%: $(BUILD)/%/final/$(TOP).gds
+	rm -rf $(BUILD)/$*/views $(BUILD)/$*/checks/views
+	mkdir -p $(BUILD)/$*/views $(BUILD)/$*/checks/views
+	cp $(BUILD)/$*/final/$(TOP).gds $(BUILD)/$*/final/$(TOP).v $(BUILD)/$*/views/
+	$(call write_view,$*,lef,VIEW=lef)
+	$(call write_view,$*,func,VIEW=sdc MODE=func)
+	$(call write_view,$*,shift,VIEW=sdc MODE=shift)
+	$(foreach corner,$($($*.kit).view_corners),$(call write_view,$*,$(corner),VIEW=timing CORNER=$(corner)))
+	cd $(BUILD)/$*/views && for file in $(call view_files,$($*.kit)); do \
+	    test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+	@ls -l $(BUILD)/$*/views
