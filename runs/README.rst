@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is a run that decided something, with the stage it reached and its main figures. Slack is the worst over the slow, typical and fast corners and both modes, at the stage's own timing (estimated wires before routing, extracted wires from sign-off after it). The record of each run is in the file named in its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-rows
+     - both
+     - synthesis at 12 to 16 rows
+     - ASAP7 -8.6 ps, IHP -0.49 ns (synthesis estimate, ideal clocks)
+     -
+     -
+     -
+     -
+     - 25,138 and 30,642 cells at 16 rows
+     - synthesis.rst
+   * - place-1
+     - gadwall_asap7
+     - global placement
+     - +81.2 ps
+     - 0
+     -
+     -
+     -
+     - 7,882 um2 L die, 60.5% placed
+     - placement.rst
+   * - place-1
+     - gadwall_ihp
+     - global placement
+     - +0.637 ns
+     - 0
+     -
+     -
+     -
+     - 1.152 mm2 L die, 60.6% placed
+     - placement.rst
+   * - layout-1
+     - gadwall_asap7
+     - routed GDS, sign-off of slack, clocks, electrical, layout
+     - +47.7 ps
+     - 0
+     - +8.8 ps
+     - 2 gcell edges
+     - 0 router markers
+     - 28,482 cells, 62.4% of the L
+     - layout.rst
+   * - layout-1
+     - gadwall_ihp
+     - routed GDS, sign-off of slack, clocks, electrical, layout
+     - +0.343 ns
+     - 0
+     - +0.062 ns
+     - 1 gcell edge
+     - 0 router markers
+     - 36,200 cells, 62.1% of the L
+     - layout.rst
+   * - signoff-1
+     - gadwall_ihp
+     - sign-off without the function group
+     - +0.343 ns
+     - 0
+     - +0.062 ns
+     - 0
+     - 0 (DRC and LVS pass)
+     - 0.694 mm2 of cells
+     - signoff.rst
+   * - signoff-1
+     - gadwall_asap7
+     - sign-off without the function group
+     - +47.7 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 139 markers of two grid rules
+     - 4,628 um2 of cells
+     - signoff.rst
