@@ -303,6 +303,8 @@ Where requests meet
 Resets
 ------
 
+Each reset is sampled by a two-flop synchronizer, so it takes effect on the third edge of its clock after the port falls, and ends the same way after the port rises. Until then the logic behind it runs on, so a candidate or an AXI response that is already under way may still appear in the first two cycles after the port falls.
+
 ``rst_n`` resets the core alone. The region in flight, the candidates not yet sent and the counters are lost, the core's configuration returns to the reset values, and the core then reloads the last committed configuration from the configuration side. Hits are accepted again only from the region after the first ``hit_eor`` that follows that reload.
 
 ``cfg_rst_n`` resets the configuration side alone. The staging and hold registers return to their reset values and a pending request is withdrawn. The core keeps running on its own copy, and this reset never makes it load a configuration. After a configuration reset, the last committed configuration is the reset values, so a later core reset reloads those.
