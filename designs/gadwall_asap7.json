@@ -19,24 +19,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "cfg_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gadwall_tb",
-    "files": ["tb/gadwall_model.sv", "tb/gadwall_tb.sv"],
+    "files": [
+      "tb/gadwall_model.sv",
+      "tb/gadwall_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=peaks",
+      "+test=framing",
+      "+test=commit",
+      "+test=snapshot",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=resets_min +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/gadwall_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/gadwall_asap7/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/gadwall_asap7/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

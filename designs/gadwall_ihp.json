@@ -19,24 +19,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 5.714, "target_ns": 5.714},
-    {"port": "cfg_clk", "period_ns": 11.428, "target_ns": 11.428}
+    {
+      "port": "clk",
+      "period_ns": 5.714,
+      "target_ns": 5.714
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gadwall_tb",
-    "files": ["tb/gadwall_model.sv", "tb/gadwall_tb.sv"],
+    "files": [
+      "tb/gadwall_model.sv",
+      "tb/gadwall_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=peaks",
+      "+test=framing",
+      "+test=commit",
+      "+test=snapshot",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=resets_min +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/gadwall_model.sv",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/gadwall_ihp/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/gadwall_ihp/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Checks of every landing: sign-off's function checks, the flow through
+# global placement, equivalence, the early sign-off and the floorplan check.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+levels=${LEVELS:-"gadwall_asap7 gadwall_ihp"}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench}
+log=build/ci
+mkdir -p "$log"
+
+passed=0
+failed=0
+failures=()
+
+# run NAME COMMAND...: one step, its output in build/ci/NAME.log
+run() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$log/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log/$name.log:"
+        tail -n 15 "$log/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# function checks on the RTL, both levels side by side with the layout
+for level in $levels; do
+    signoff run "signoff/$level.toml" --only "$function_checks" -j 2 \
+        --out "build/signoff/$level.function" >"$log/function_$level.log" 2>&1 &
+    eval "function_pid_$level=$!"
+done
+
+# both kits through global placement, side by side
+run place make place LEVEL="$levels" THREADS=4 -j2
+
+for level in $levels; do
+    run "four_state_$level" make "four-state-rtl-$level"
+    run "floorplan_check_$level" make check-floorplan LEVEL="$level"
+    run "equivalence_$level" make equivalence LEVEL="$level" NETLIST=place
+    run "early_$level" signoff run "signoff/$level.toml" --early "build/$level/place/gadwall_htf.def" \
+        --out "build/signoff/$level.early"
+done
+
+# waited_for NAME PID: the result of a step that ran in the background
+waited_for() {
+    local name=$1
+    if wait "$2"; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name, last lines of $log/$name.log:"
+        tail -n 15 "$log/$name.log" | sed 's/^/      /'
+    fi
+}
+
+for level in $levels; do
+    pid_name="function_pid_$level"
+    waited_for "function_$level" "${!pid_name}"
+done
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
