@@ -88,3 +88,11 @@ signoff: gds
 	exit $$status
 
 FORCE:
+
+# Pictures of the routed layouts for the documents, reduced from the flow's own
+.PHONY: pictures
+pictures: $(foreach level,$(LEVEL),doc/images/$(level).png)
+
+doc/images/%.png: $(BUILD)/%/final/$(TOP).png
+	@mkdir -p $(@D)
+	convert $< -resize 480x -colors 64 -strip $@
