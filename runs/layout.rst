@@ -256,3 +256,88 @@ Not run or still open
   made, since no DRC deck read it yet.
 - The placement figures in the placement record predate the port buffers (for instance 48.6 ps of
   setup slack on ASAP7 now, against 81.2 ps there on an earlier netlist).
+
+ASAP7 grid DRC
+--------------
+
+The first sign-off of the routed ASAP7 GDS failed DRC on two rules that stock blocks do not break:
+
+.. code-block:: text
+
+   fail rule/M6.W.2: 119 of 'Max. vertical width of M6 : 640nm' at (77.17, 19.28) ...
+   fail rule/V7.M7.EN.1: 20 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (44.58, 45.50) ...
+
+Every marker sat in a via stack from an M5 strap up to an M8 strap, and none on a signal wire. The
+grid builder filled the whole crossing of the 0.12 um M5 strap and the 1.6 um M8 strap with one
+column of cuts, 20 of V5 and V6 and 21 of V7. Its M6 pad was therefore 1.536 um tall, while M6 runs
+east to west and may be at most 0.64 um across. The V7 column also reached 28 nm past each end of
+the M7 pad of the V6 column, so the end cuts of V7 sat flush with the end of their own M7. Since
+that M7 is as wide as the cut, the ends are the only sides that can give the 11 nm. Every stack had
+this fault, but the deck reports it only where a sign-off window cuts through a stack, which is why
+all 20 markers lie on two M8 straps (y = 9.26 and 45.50 um, next to the window lines at 9.21 and
+46.05 um).
+
+We now limit the M5 to M8 connection to eight rows of cuts (``-max_rows 8``). Each of the 265
+stacks then has eight cuts on every via layer, centred on the M8 strap. The M6 pad is 0.600 um tall,
+and the V6 and V7 columns have the same length, so the M7 pad of V6 reaches 11 nm past both end cuts
+of V7. A trial with four rows was also clean, and splitting the stack into single cuts on M6 and M7
+broke the spacing rules of both layers (1,236 markers each on a 30 um clip), so we kept the largest
+count that fits.
+
+We checked each change with the kit deck in KLayout on the grid layers (M4 to M9 and their vias) of
+the whole die, in four quarters. The layout before the change was no longer there, so that column
+comes from the grid alone, built on the floorplan with the old settings. The rest of the table is
+from sign-off (``--only drc,lvs,grid,routing,ir``) and from the route and ECO logs of the rebuilt
+layout. Placement is unchanged, since the grid is drawn before it.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 91 s
+   PASS  routing      6 of 6 items passed, 103 s
+   PASS  ir           2 of 2 items passed, 1176 s
+   PASS  drc          3 of 3 items passed, 1296 s
+         note: the deck ran on 36 of the die's 108 windows; --seed draws others
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - M6.W.2, whole die, grid layers
+     - 285 (every stack, those on the quarter lines twice)
+     - 0
+   * - V7.M7.EN.1, whole die, grid layers
+     - 40, all on the quarter lines
+     - 0
+   * - M6.W.2 and V7.M7.EN.1 in sign-off
+     - 119 and 20
+     - 0 and 0
+   * - markers of stock rules in sign-off
+     - 21,633
+     - 18,900
+   * - static drop on VDD
+     - 0.298% (2.09 mV)
+     - 0.382% (2.67 mV)
+   * - static drop on VSS
+     - 0.352% (2.46 mV)
+     - 0.423% (2.96 mV)
+   * - power at the workload
+     - 9.97 mW
+     - 9.96 mW
+   * - clk setup and hold WNS after the ECO round
+     - 42.2 and 8.9 ps
+     - 42.1 and 9.0 ps
+   * - gcell edges over capacity after global routing
+     - 2
+     - 0
+
+The drop rises because each stack now has 8 cuts instead of 20, but it stays far under the 2% limit
+and most of it still lies along the M5 straps. The shorter pads leave more of M6 and M7 to the
+signal router, which is likely why the two overflowing gcell edges are gone. ``make check-layout``
+passed all nine items as before.
+
+Sign-off's slack, clocks and electrical checks were not run on the rebuilt layout, so the timing
+figures above are the flow's own extraction at the slow and fast corners. Sign-off's DRC covers 36
+of the 108 windows with every layer. The grid layers were checked on the whole die, and the lower
+layers only in those windows.

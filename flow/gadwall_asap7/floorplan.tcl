@@ -24,6 +24,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Cuts of V6 and V7 are spread to 78 nm, and V8 to 114 nm, as the deck's via spacing needs.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Each M5 to M8 stack is held to eight rows of cuts (0.6 um). At the full 1.6 um of the M8 strap
+# its M6 pad is taller than the 0.64 um that M6 allows across its direction, and the V7 array
+# outgrows the M7 pad of V6, so the end cuts of V7 lose their 11 nm of M7 enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 pdngen
