@@ -96,6 +96,8 @@ module gadwall_tb;
 
   // Run settings
   string test_name = "workload";
+  bit test_started;
+  bit test_finished;
   int seed = 1;
   real period_ns = 1.0;
   real cfg_ratio = 2.0;
@@ -2014,8 +2016,7 @@ module gadwall_tb;
   task automatic test_core_reset();
     configuration_t setting [2];
     int refused;
-    int answered_old;
-    int answered_zero;
+    int answered;
     hit_t hits[$];
     setting[0] = track_config(4);
     setting[1] = track_config(3, -12);
@@ -2038,8 +2039,7 @@ module gadwall_tb;
 
     // in every cycle of a counter read
     refused = 0;
-    answered_old = 0;
-    answered_zero = 0;
+    answered = 0;
     for (int delay = 0; delay < 26; delay++) begin
       int index;
       bit [31:0] prior;
@@ -2051,19 +2051,17 @@ module gadwall_tb;
       start_core_reset(CORE_RESET_CLK, CORE_RESET_CFG, delay, 1'b1);
       read_counter(index, value, response, lost);
       wait_resets();
-      if (!(response == SLVERR && value == 0) && !(response == OKAY && (value == prior || value == 0)))
+      // The snapshot was taken before the reset, or the read is refused
+      if (!(response == SLVERR && value == 0) && !(response == OKAY && value == prior))
         fail($sformatf("%s read across a core reset answered %0d data %0d, before %0d", counter_name(index), response,
                        value, prior));
-      $display("debug delay %0d %s prior %0d response %0d value %0d", delay, counter_name(index), prior, response, value);
       if (response == SLVERR) refused++;
-      else if (value == prior && prior != 0) answered_old++;
-      else answered_zero++;
+      else answered++;
       settle();
       verify_region(6'(delay));
       expect_counters();
     end
-    $display("reads across a core reset: SLVERR %0d, value before the reset %0d, zero %0d", refused, answered_old,
-             answered_zero);
+    $display("reads across a core reset: SLVERR %0d, value before the reset %0d", refused, answered);
   endtask
 
   // A boundary hit_eor, then one region whose candidates tell the configurations apart
@@ -2074,7 +2072,9 @@ module gadwall_tb;
     add_track(frame_geometry, random_range(0, ROWS - 1), random_range(2, 29), 0, hits);
     add_track(frame_geometry, random_range(0, ROWS - 1), random_range(2, 29), 0, hits);
     for (int noise = 0; noise < 10; noise++) hits.push_back(noise_hit(frame_geometry, 5));
+    hits.push_back(make_hit(7, random_range(0, 4095)));
     push_hits(hits, 1'b1, tag, 8);
+    push_stray(3, make_hit(2, 1700), '0, 1'b0);
     push_idle(25);
     wait_quiet();
   endtask
@@ -2287,6 +2287,89 @@ module gadwall_tb;
     checking_cfg = 1'b1;
   end
 
+  // Tests
+  // Each test runs in a process of its own, so that the simulator builds each as a routine of its own
+  // rather than one routine of every test, which took ten minutes to compile.
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "peaks") begin
+      test_peaks();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "framing") begin
+      test_framing();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "commit") begin
+      test_commit();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "snapshot") begin
+      test_snapshot();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets_min") begin
+      test_resets_min();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin
     int value;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2305,19 +2388,11 @@ module gadwall_tb;
 
     settings_done = 1'b1;
     startup();
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "peaks": test_peaks();
-      "framing": test_framing();
-      "commit": test_commit();
-      "snapshot": test_snapshot();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "resets_min": test_resets_min();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "random", "peaks", "framing", "commit", "snapshot", "registers",
+                            "core_reset", "cfg_reset", "resets_min"}))
+      fail($sformatf("unknown test %s", test_name));
+    test_started = 1'b1;
+    wait (test_finished);
 
     wait_quiet();
     expect_counters();
