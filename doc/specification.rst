@@ -227,6 +227,11 @@ The core side alone needs only two ``clk`` cycles, but the two resets can be ass
 
 Because ``cfg_clk`` runs at half the core clock in both kits, each row's two figures describe the same time. The figures assume that the ``clk`` period is the shorter one.
 
+RTL freeze
+----------
+
+The RTL is frozen at 16 rows with the pipeline above. The first full layouts on both kits met setup and hold at every corner in both modes with the RTL as it stands, so no run called for a change. From here on an RTL change needs a reason from a report, a review finding or a failing test, and the outline above stays fixed.
+
 Test and clock gating
 ---------------------
 
@@ -241,7 +246,35 @@ Floorplan
 
 The outline is an L in a 4:3 bounding box, with the northeast corner, 40% of the width by 35% of the height, cut away for the neighbouring block (the link receiver on ASAP7, the readout serializer on IHP). The L keeps 1 - 0.4 x 0.35 = 86% of the box. With a box of width W = 4k and height H = 3k, the L's area is 0.86 x 12 k^2 = 10.32 k^2. The core is sized so that the scan netlist fills 58% of the L, so k = sqrt(cell area / (0.58 x 10.32)).
 
-From the cell estimates this gives about 123 x 92 um on ASAP7 and 1,340 x 1,000 um on IHP. The outline is fixed at RTL freeze from the measured area of the scan netlist, and the measured figures of each layout are in the run records.
+From the cell estimates this gives about 123 x 92 um on ASAP7 and 1,340 x 1,000 um on IHP. The outline was fixed at RTL freeze from the measured area of the scan netlist (the netlist after the scan-flop swap, before the clock tree and repair) and the core margin of each kit. The die is rounded to the site width and row height.
+
+.. list-table:: Outline fixed at RTL freeze
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ASAP7
+     - IHP
+   * - die width x height
+     - 110.484 x 82.890 um
+     - 1,337.280 x 1,001.700 um
+   * - notch width x height
+     - 44.172 x 28.890 um
+     - 534.720 x 351.540 um
+   * - die area of the L
+     - 7,881.9 um2
+     - 1,151,578 um2
+   * - core area of the L
+     - 7,468.9 um2
+     - 1,116,204 um2
+   * - scan netlist cell area
+     - 4,329.7 um2
+     - 648,465 um2
+   * - starting utilization
+     - 58.0%
+     - 58.1%
+
+The ASAP7 outline is smaller than the plan's because the netlist is: 16 rows give about 25,000 cells there, not 46,000, since the kit's wide AND-OR cells hold the accumulator's set logic in few cells.
 
 Data flows from west to east. Hits enter on the west edge, at its middle. The two lane front ends sit next to the hit pins, and the row slices form a column along the west edge, one slice per row band. The accumulator is a grid of ROWS horizontal row bands by 32 bin columns, and each row's set ports run east along its band. Each bin column's row select runs south to a peak-finder band that crosses the whole width just above the south edge, so bin b always sits next to bins b - 1 and b + 1. The candidate queue sits at the east end of that band, next to the candidate pins on the east edge below the notch. The AXI slave and register file sit in the southwest corner, near their pins on the south edge and near the front ends that read the shadow.
 

@@ -21,6 +21,8 @@ set rc_script $platform/setRC.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICGx*DC_*}
 
 # floorplan
+# die width and height in um, fixed at RTL freeze from the scan netlist at 58% of the L
+set die_size {110.484 82.890}
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27

@@ -14,6 +14,8 @@ set rc_script $platform/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # floorplan
+# die width and height in um, fixed at RTL freeze from the scan netlist at 58% of the L
+set die_size {1337.280 1001.700}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78

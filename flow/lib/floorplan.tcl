@@ -29,6 +29,10 @@ set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 set die_x [expr {round($width / $outline_step_x) * $outline_step_x}]
 set die_y [expr {round(($outline_aspect * $width - 2 * $margin_y) / $row_height) * $row_height + 2 * $margin_y}]
+# A block whose outline was fixed at RTL freeze keeps it, and the solution above only reports the fit.
+if {[info exists die_size]} {
+  lassign $die_size die_x die_y
+}
 set die_notch_x [expr {$die_x - round($notch_width_share * $die_x / $outline_step_x) * $outline_step_x}]
 set die_notch_y [expr {$die_y - round($notch_height_share * $die_y / $row_height) * $row_height}]
 set core_x1 [expr {$die_x - $margin_x}]
