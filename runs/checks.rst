@@ -1,0 +1,90 @@
+Own checks
+==========
+
+These are the checks that sign-off does not make, run on the routed layouts of the run layout-1 (layout record) on both kits. Each was also run once on a damaged copy of its input, kept outside the repository, to see it fail.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ASAP7
+     - IHP
+   * - scan shift through every chain of the final netlist (``make scan-sim``)
+     - 8 of 8 chains; a walking one leaves after exactly 862 shifts (six chains), 863 and 419; 3,454 flops sit behind the 19 clock gates
+     - 8 of 8 chains, same lengths, with the recorded inversions
+   * - four-state start-up of the RTL and the final netlist (``make four-state``)
+     - 9 of 9 control outputs known in every sample after both resets (442 ``clk`` and 220 ``cfg_clk`` samples)
+     - the same
+   * - SLVT share (``make check-targets``)
+     - 673 of 28,482 cells, 2.4% (limit 35%)
+     - no SLVT in the kit
+   * - utilization of the core L
+     - 62.4% routed (limit 66%, the placement density)
+     - 62.1%
+   * - ``clk`` skew and insertion, slow corner
+     - 35.1 ps and 211.4 ps
+     - 0.195 ns and 1.281 ns
+   * - ``clk`` skew and insertion, fast corner
+     - 20.5 ps and 119.5 ps
+     - 0.089 ns and 0.551 ns
+   * - ``cfg_clk`` skew and insertion, slow corner
+     - 13.8 ps and 118.6 ps
+     - 0.061 ns and 0.814 ns
+   * - grid current against the kit's DC limits
+     - the kit gives no limits
+     - worst Metal1 segment 9.0% of its limit on VDD and 11.2% on VSS, vias at most 1.5%
+   * - floorplan and scan targets on the final layout (``make check-layout``)
+     - 9 of 9
+     - 9 of 9
+
+The skew bound is a tenth of the period. The insertion bound is the output budget less a tenth of the period, that is 50% of the core period and 40% of the configuration period. Skew and insertion are read on extracted wires without the derates. The grid currents come from sign-off's own power and IR run of the same layout, which the check accepts only when its report names the same DEF by checksum.
+
+How each was seen to fail
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - damaged input
+     - result
+   * - scan shift
+     - ``scan_in`` tied low, on both kits
+     - FAIL, the walking one never came out
+   * - scan shift
+     - one flop bypassed, on both kits
+     - FAIL, out after 861 shifts
+   * - scan shift
+     - a row-bank clock gate's test enable tied low
+     - FAIL on the three chains through that bank
+   * - four-state
+     - RTL copy with the reset of the candidate drain flag removed
+     - FAIL on ``cand_data``
+   * - four-state
+     - RTL copy with the reset of the write response flag removed
+     - FAIL on ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_bvalid``
+   * - SLVT share
+     - 11,000 cells swapped to SLVT
+     - FAIL, 41.0%
+   * - utilization
+     - 1,500 extra flops
+     - FAIL, 68.8%
+   * - skew and insertion
+     - a chain of 12 buffers in front of one flop's clock
+     - FAIL, skew 352 ps (SS) and 163 ps (FF), insertion 529 ps (SS)
+   * - grid current
+     - one via current raised, one TopMetal1 segment raised, a missing current file, a report of another layout
+     - FAIL, Via4 at 150%, TopMetal1 at 152%, and FAIL on each of the last two
+   * - floorplan and scan
+     - a scan data pin left open, a flop moved to ``cfg_clk``, a scan input fed from 150 flops back, an inversion count off by one, an accumulator flop moved 60 um
+     - FAIL on each, naming the chain or the flop
+
+Weaknesses
+----------
+
+* The RTL four-state run is optimistic: an unknown ``if`` condition takes the else branch, which hid ``cand_valid`` in the first damaged copy. The netlist run has no such gap, but no netlist was damaged for it.
+* The IHP grid currents are taken with each supply fed over its whole TopMetal1 pin straps, so TopMetal1 and Metal5 carry almost no current in that analysis. Segments that lie inside cells are counted but not judged (at most 0.028 mA).
+* The platforms' extraction rules hold one process corner, so the SPEF of each corner among the hand-off views carries the same wires.
