@@ -303,7 +303,7 @@ Where requests meet
 Resets
 ------
 
-Each reset is sampled by a two-flop synchronizer, so it takes effect on the third edge of its clock after the port falls, and ends the same way after the port rises. Until then the logic behind it runs on, so a candidate or an AXI response that is already under way may still appear in the first two cycles after the port falls.
+Each reset is sampled by a two-flop synchronizer, so it takes effect on the third edge of its clock after the port falls, and ends the same way after the port rises. Until then the logic behind it runs on, so in the first two cycles after the port falls candidates and AXI responses may still appear as they would without the reset, including the first candidate of a region whose drain falls due then.
 
 ``rst_n`` resets the core alone. The region in flight, the candidates not yet sent and the counters are lost, the core's configuration returns to the reset values, and the core then reloads the last committed configuration from the configuration side. Hits are accepted again only from the region after the first ``hit_eor`` that follows that reload.
 

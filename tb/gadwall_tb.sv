@@ -573,8 +573,10 @@ module gadwall_tb;
         lenient_until = -1;
       end
       else begin
+        // The core runs on until the reset has passed its synchronizer, so a drain that falls due in
+        // these cycles may still start. A silent cycle ends the stream only once something was due.
         if (!valid) begin
-          expected.delete();
+          if (expected.size() != 0 && expected[0].start <= cycle) expected.delete();
           return;
         end
         if (expected.size() == 0 || expected[0].start > cycle) begin
