@@ -1,0 +1,17 @@
+name,figure,value
+gadwall_asap7,bench_cycles,12717
+gadwall_asap7,bench_latency_cycles,33
+gadwall_asap7,bench_region_cycles,40
+gadwall_asap7,cell_area_um2,4628.64
+gadwall_asap7,core_area_um2,8745
+gadwall_asap7,die_area_um2,9158.02
+gadwall_asap7,excepted_endpoints,2936
+gadwall_asap7,exceptions,24
+gadwall_asap7,hold_slack_ns,0.008842
+gadwall_asap7,max_delays_ns,12.829
+gadwall_asap7,period_ns,0.943
+gadwall_asap7,power_mw,9.96463
+gadwall_asap7,setup_slack_ns,0.049515
+gadwall_asap7,synth_cells,25138
+gadwall_asap7,timed_endpoints,25897
+gadwall_asap7,wire_length_um,205082
