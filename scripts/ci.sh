@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Checks of every landing: sign-off's function checks, the flow through
+# Checks of every landing: sign-off's function checks with coverage and mutants, the flow through
 # global placement, equivalence, the early sign-off and the floorplan check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 levels=${LEVELS:-"gadwall_asap7 gadwall_ihp"}
-function_checks=${FUNCTION_CHECKS:-lock,design,bench}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 log=build/ci
 mkdir -p "$log"
 
@@ -31,7 +31,7 @@ run() {
 
 # function checks on the RTL, both levels side by side with the layout
 for level in $levels; do
-    signoff run "signoff/$level.toml" --only "$function_checks" -j 2 \
+    signoff run "signoff/$level.toml" --only "$function_checks" -j 3 \
         --out "build/signoff/$level.function" >"$log/function_$level.log" 2>&1 &
     eval "function_pid_$level=$!"
 done

@@ -50,7 +50,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks on both levels, takes both kits through global placement, proves the placed netlists equal to the RTL, runs sign-off's early checks on the placed layouts, our own floorplan check and the four-state start-up of the RTL, and ends with a line `N passed, N failed`.
+It runs sign-off's function checks (lock, design, bench, coverage and mutants) on both levels, takes both kits through global placement, proves the placed netlists equal to the RTL, runs sign-off's early checks on the placed layouts, our own floorplan check and the four-state start-up of the RTL, and ends with a line `N passed, N failed`.
 
 Other targets, each for both levels unless `LEVEL=gadwall_asap7` or `LEVEL=gadwall_ihp` is given:
 
