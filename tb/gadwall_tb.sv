@@ -96,8 +96,8 @@ module gadwall_tb;
 
   // Run settings
   string test_name = "workload";
-  bit test_started;
-  bit test_finished;
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
   int seed = 1;
   real period_ns = 1.0;
   real cfg_ratio = 2.0;
@@ -2393,8 +2393,10 @@ module gadwall_tb;
     if (!(test_name inside {"workload", "random", "peaks", "framing", "commit", "snapshot", "registers",
                             "core_reset", "cfg_reset", "resets_min"}))
       fail($sformatf("unknown test %s", test_name));
-    test_started = 1'b1;
-    wait (test_finished);
+    else begin
+      test_started = 1'b1;
+      wait (test_finished);
+    end
 
     wait_quiet();
     expect_counters();
