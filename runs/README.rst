@@ -86,3 +86,33 @@ Each row is a run that decided something, with the stage it reached and its main
      - 139 markers of two grid rules
      - 4,628 um2 of cells
      - signoff.rst
+   * - layout-2
+     - gadwall_asap7
+     - routed GDS with the outline fixed at RTL freeze and eight-row grid via stacks
+     - +42.1 ps (flow's extraction)
+     - 0
+     - +9.0 ps
+     - 0
+     - 0 router markers
+     - 28,479 cells
+     - layout.rst, section ASAP7 grid DRC
+   * - layout-2
+     - gadwall_ihp
+     - routed GDS with the outline fixed at RTL freeze
+     - +0.341 ns (flow's extraction)
+     - 0
+     - +0.062 ns
+     - 1 gcell edge by one track
+     - 0 router markers
+     - 36,200 cells
+     - layout.rst
+   * - signoff-2
+     - gadwall_asap7
+     - whole sign-off of layout-2
+     - +49.5 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 4,629 um2 of cells
+     - signoff.rst, section Whole runs
