@@ -53,15 +53,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=peaks",
-      "+test=framing",
-      "+test=commit",
-      "+test=snapshot",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=resets_min +verilator+rand+reset+2"
+      "+test=random +seed=1 +cfg_ratio=2.03 +cfg_jitter=2",
+      "+test=random +seed=2 +cfg_ratio=1.97 +verilator+rand+reset+2",
+      "+test=peaks +seed=3",
+      "+test=framing +seed=4 +cfg_jitter=3",
+      "+test=commit +seed=5 +cfg_jitter=3",
+      "+test=core_reset +seed=6 +verilator+rand+reset+2",
+      "+test=cfg_reset +seed=7 +cfg_ratio=2.02 +verilator+rand+reset+2",
+      "+test=resets_min +seed=8 +verilator+rand+reset+2",
+      "+test=resets_min +seed=9 +cfg_ratio=2.05 +cfg_jitter=3 +verilator+rand+reset+2",
+      "+test=snapshot +seed=10 +cfg_jitter=2",
+      "+test=registers +seed=11 +cfg_ratio=1.98"
     ]
   },
   "spec": "doc/specification.rst",

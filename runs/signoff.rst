@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-The first routed layouts of both levels were judged with every group of sign-off except the function group (bench, coverage, mutants, gate-level simulation), which waited for the testbench. The runs were
+The first routed layouts of both levels were judged first with every group of sign-off except the function group (bench, coverage, mutants, gate-level simulation), which waited for the testbench. The runs were
 
 .. code-block:: sh
 
@@ -80,7 +80,56 @@ Both sit in the power grid's stacks from the M5 straps to the M8 straps, whose M
    * - cell area
      - 4,628 um2
 
-Not run
--------
+Whole runs
+----------
 
-The function group was not part of these runs, and goals and record could not pass without it: the goals need the bench's region and latency figures, and the record needs a whole run written with ``--record``.
+Once the bench built in under two minutes, whole runs followed on the layouts of layout-2, one level at a time:
+
+.. code-block:: sh
+
+   signoff run signoff/gadwall_asap7.toml -j 8 --record
+   signoff run signoff/gadwall_ihp.toml -j 8 --record
+
+The first whole run of each level (signoff-2) passed every check. What failed were the rows of the pending list that had stood for the function group, goals and record, because nothing failed under them any more:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 4 items passed
+         lines 100 % (at least 90), 431 of 431 covered
+         branches 100 % (at least 90), 124 of 124 covered
+         fail pending/*: nothing fails under the pending row gadwall_*:coverage: remove the row
+   PASS  mutants      all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+                      control 85 % (at least 70), 17 of 20 caught
+   PASS  gatesim      every run on the synthesized and the final netlist, from three random starts and from all ones
+
+The rows were removed, and the list of open items is empty. The ASAP7 run took 12 minutes and the IHP run 18, DRC being the longest check on both.
+
+.. list-table:: Figures of the whole runs
+   :header-rows: 1
+
+   * - figure
+     - ASAP7
+     - IHP
+   * - setup slack, slow corner
+     - +49.5 ps
+     - +0.343 ns
+   * - hold slack, fast corner
+     - +8.8 ps
+     - +0.062 ns
+   * - bench region period and worst latency
+     - 40 and 33 cycles
+     - 40 and 33 cycles
+   * - power at the workload
+     - 9.96 mW
+     - 47.7 mW
+   * - synthesized cells
+     - 25,138
+     - 30,642
+   * - cell area
+     - 4,629 um2
+     - 693,544 um2
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three of the twenty control mutants on ASAP7 survived, all in the candidate queue's slot stage: the hit of one rank entry stuck at 1, and the write enable of one slot at one fill position inverted or stuck at 0. The first only adds writes into slots at or beyond the region's fill count, which a later row writes again or the drain never reaches, so we expect it to change no output. The other two can lose the write of a peak into a slot, which shows only when a row with many peaks meets one particular fill count left by the rows before it. The bench has no region that walks every fill count before a row of eight or more peaks, so these two survivors mark a gap in the bench, not an equivalent change. The bars are met (17 of 20 against 14), and the directed case is open work.

@@ -12,8 +12,8 @@ module gadwall_tb;
   localparam int LATENCY_LIMIT = 36;
 
   // Minimum reset lengths
-  localparam int CORE_RESET_CLK = 4;
-  localparam int CORE_RESET_CFG = 2;
+  localparam int CORE_RESET_CLK = 16;
+  localparam int CORE_RESET_CFG = 8;
   localparam int CFG_RESET_CLK = 16;
   localparam int CFG_RESET_CFG = 8;
 
