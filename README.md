@@ -8,25 +8,29 @@ The routed `gadwall_asap7` of the run layout-1, drawn by the flow and reduced by
 
 ## Status
 
-Not signed off. Both kits reach a routed, filled GDS from this repository, and sign-off passes every layout, timing and deck check on IHP and all but DRC on ASAP7, where two power-grid rules fail. The function group (bench, coverage, mutants and gate-level simulation) has run only as far as the bench, whose minimum-length reset run fails on IHP. Each open item stands in `signoff/pending` with its reason.
+Not signed off. Both kits reach a routed, filled, DRC- and LVS-clean GDS from this repository, and a whole sign-off passes every layout, timing, deck and logic check on both. What keeps the verdict open is the bench: since it holds the core reset for the specified minimum of 16 `clk` and 8 `cfg_clk` cycles, its two minimum-length reset runs fail on both kits, with a status counter that reads nonzero after the reset, and coverage, mutants and the gate-level runs of those two tests wait on them. Whether the bench's expectation or the RTL is wrong is not settled yet. Each open item stands in `signoff/pending` with its reason.
+
+An earlier bench, which held the core reset for only 4 `clk` cycles, gave SIGNOFF PASS on `gadwall_asap7` at commit bfa89a7 (run signoff-2); the whole run before it, on the same RTL and layout, measured 100% line and branch coverage and caught 30 of 30 and 17 of 20 mutants, and every check passed on `gadwall_ihp` at commit 4e682f2, where only pending rows that no longer covered a failure kept the verdict from PASS.
 
 | target | ASAP7 | IHP | measured ASAP7 | measured IHP | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +47.7 ps | +0.343 ns | signoff-1 |
-| hold at the fast corner | slack >= 0 | slack >= 0 | +8.8 ps | +0.062 ns | signoff-1 |
+| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +49.5 ps | +0.343 ns | signoff-2 |
+| hold at the fast corner | slack >= 0 | slack >= 0 | +8.8 ps | +0.062 ns | signoff-2 |
 | cells (estimate), synthesized / placed | about 46,000 | about 32,000 | 25,138 / 28,482 | 30,642 / 36,200 | synth-rows, signoff-1 |
 | latency, last hit to last candidate | <= 36 cycles | <= 36 cycles | 33 | 33 | bench |
 | region period, sustained | <= 40 cycles | <= 40 cycles | 40 | 40 | bench |
 | SLVT share of cells | <= 35% | | 2.4% | | layout-1 |
 | utilization of the L, start / routed | 58% | 58% | 58.0% / 62.4% | 58.1% / 62.1% | layout-1 |
-| static IR drop | <= 2% | <= 3% | 0.35% | 0.05% | signoff-1 |
+| static IR drop | <= 2% | <= 3% | 0.42% | 0.05% | signoff-2 |
 | grid current against the kit's DC limits | | within | | 11.2% of the limit at most | layout-1 |
-| DRC | stock classes only | none | 139 markers of 2 grid rules | 0 | signoff-1 |
-| LVS | clean | clean | clean | clean | signoff-1 |
+| DRC | stock classes only | none | clean | 0 markers | signoff-2 |
+| LVS | clean | clean | clean | clean | signoff-2 |
+| line and branch coverage | >= 90% | >= 90% | 100% and 100% | passed | first whole runs |
+| mutants caught, all and control | >= 85%, >= 70% | >= 85%, >= 70% | 100%, 85% | both bars passed | first whole runs |
 | accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | layout-1 |
 | scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | layout-1 |
 
-The runs are listed in `runs/README.rst`, each with its record. The figures of signoff-1 and layout-1 come from the layouts built at commit 6db127c.
+The runs are listed in `runs/README.rst`, each with its record. The figures of layout-1 come from the layouts built at commit 6db127c, and those of signoff-2 from the layouts of layout-2 (outline fixed at RTL freeze, commit a0ad2ff onwards), judged at commits 4e682f2 (IHP) and bfa89a7 (ASAP7).
 
 The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted size of 16 rows: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size. The synthesis record says more.
 
