@@ -116,3 +116,33 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 4,629 um2 of cells
      - signoff.rst, section Whole runs
+   * - signoff-2
+     - gadwall_ihp
+     - whole sign-off of layout-2, every check passed
+     - +0.343 ns
+     - 0
+     - +0.062 ns
+     - 0
+     - 0
+     - 693,544 um2 of cells
+     - signoff.rst, section Whole runs
+   * - signoff-3
+     - gadwall_asap7
+     - whole sign-off, OPEN on the minimum-length reset runs only
+     - +49.5 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 4,629 um2 of cells
+     - signoff.rst, section Minimum-length core reset
+   * - signoff-3
+     - gadwall_ihp
+     - whole sign-off, OPEN on the minimum-length reset runs only
+     - +0.343 ns
+     - 0
+     - +0.062 ns
+     - 0
+     - 0
+     - 693,544 um2 of cells
+     - signoff.rst, section Minimum-length core reset

@@ -133,3 +133,17 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Three of the twenty control mutants on ASAP7 survived, all in the candidate queue's slot stage: the hit of one rank entry stuck at 1, and the write enable of one slot at one fill position inverted or stuck at 0. The first only adds writes into slots at or beyond the region's fill count, which a later row writes again or the drain never reaches, so we expect it to change no output. The other two can lose the write of a peak into a slot, which shows only when a row with many peaks meets one particular fill count left by the rows before it. The bench has no region that walks every fill count before a row of eight or more peaks, so these two survivors mark a gap in the bench, not an equivalent change. The bars are met (17 of 20 against 14), and the directed case is open work.
+
+Minimum-length core reset
+-------------------------
+
+The bench held the core reset for 4 ``clk`` and 2 ``cfg_clk`` cycles, the figure before the specification raised the minimum to 16 and 8, so it never tested the specified length. With the bench at 16 and 8, and twelve runs in place of ten (two more seeds, clock ratios and jitter), both minimum-length reset runs fail on both kits:
+
+.. code-block:: text
+
+   fail run/test=resets_min,seed=8,verilator+rand+reset+2: BENCH FAIL at clk cycle 12765, cfg_clk cycle 6382:
+        DROPPED reads 6, expected 0
+   fail run/test=resets_min,seed=9,cfg_ratio=2.05,cfg_jitter=3,verilator+rand+reset+2: BENCH FAIL at clk cycle 12861,
+        cfg_clk cycle 6276: counter read after a core reset gave 27
+
+(IHP; on ASAP7 the same runs read DROPPED 5 and 8.) Every candidate still matches the model. Only the counters disagree once traffic has stopped, so either the bench's counter expectation across a longer reset or the counters' reset in the RTL is wrong, and that is not settled yet. The two runs stay in and are listed as open, with the gate-level runs of the same tests, the mutant check (which needs every run to pass with no mutant on) and coverage (which needs every run to pass). The whole runs of both levels at this state (signoff-3, commit 83a7bdb) passed every other check and end SIGNOFF OPEN, with the same slack, drop and power as signoff-2 (ASAP7 +49.5 ps setup, +8.8 ps hold, 0.42% drop, 9.95 mW; IHP +0.343 ns, +0.062 ns, 0.05%, 47.7 mW).
