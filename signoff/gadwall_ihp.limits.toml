@@ -73,3 +73,8 @@ max = 40
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 36
+
+# outline fixed at RTL freeze: the 4:3 bounding box of the L (1,337.280 x 1,001.700 um) at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1339560
