@@ -297,8 +297,10 @@ Where requests meet
      - the core either loads the committed configuration or keeps its old one; which one is free. It never loads a mixture or the reset values because of this reset
    * - a core reset while a commit is pending
      - the core reloads from the hold register after the reset, which holds the last commit; STATUS.commit_pending stays 1 until that load
-   * - a hit or ``hit_eor`` in the first cycle after a core reset ends
-     - discarded, because the core first reloads its configuration and then waits for a region boundary
+   * - a hit or ``hit_eor`` in the cycle in which ``rst_n`` rises, or in the cycle after it
+     - discarded in functional mode, because the core is still in reset. In scan mode the core leaves reset in the cycle in which ``rst_n`` rises, and the rule of the next row applies from that cycle on
+   * - a ``hit_eor`` in the first cycle in which the core is out of reset, after a core reset of the minimum length with the configuration side idle
+     - it is the region boundary: the reload is done at that edge, the ``hit_eor`` opens a framing window, and hits after the window are taken
 
 Resets
 ------
@@ -306,6 +308,8 @@ Resets
 Each reset is sampled by a two-flop synchronizer, so it takes effect on the third edge of its clock after the port falls, and ends the same way after the port rises. Until then the logic behind it runs on, so in the first two cycles after the port falls candidates and AXI responses may still appear as they would without the reset, including the first candidate of a region whose drain falls due then.
 
 ``rst_n`` resets the core alone. The region in flight, the candidates not yet sent and the counters are lost, the core's configuration returns to the reset values, and the core then reloads the last committed configuration from the configuration side. Hits are accepted again only from the region after the first ``hit_eor`` that follows that reload.
+
+The reload takes no time of its own when the configuration side is idle. A core reset of the minimum length, with ``cfg_rst_n`` high and no commit pending, ends with the reload request already seen by the core, so the core loads at the first edge at which it is out of reset, and the port word of that cycle is judged with the loaded configuration. That edge comes two ``clk`` cycles after ``rst_n`` rises in functional mode, and in the same cycle in scan mode.
 
 ``cfg_rst_n`` resets the configuration side alone. The staging and hold registers return to their reset values and a pending request is withdrawn. The core keeps running on its own copy, and this reset never makes it load a configuration. After a configuration reset, the last committed configuration is the reset values, so a later core reset reloads those.
 

@@ -195,6 +195,8 @@ Core reset
 
 A core reset clears the pipeline's valid bits, the candidate queue, the counters and ``core_ready``. The shadow itself is not reset, because nothing reads it before the reload. A low ``core_ready``, synchronized into the configuration side, is the reload request, so no extra crossing is needed. The configuration side answers with a request from the unchanged hold register, that is, from the last commit. Only after this load does the core accept hits, and then only from the region after the next ``hit_eor``. The tail of a region that was cut by the reset is therefore never scanned as a complete region. STATUS.commit_pending reads 1 while the reload is in progress, and STATUS.core_ready reads 0 until it is done.
 
+The input stage judges each word in the cycle after the port register takes it, with the state that the core has in that cycle. A reset of the minimum length with the configuration side idle (out of reset, no commit pending) always ends with the reload request already through the core's synchronizer, so the core loads at the first edge at which it is out of reset. In functional mode that is two ``clk`` cycles after ``rst_n`` rises, because of the reset synchronizer. Words at the port in the cycle in which ``rst_n`` rises and in the cycle after it are judged in reset and discarded, and a ``hit_eor`` at the port from the third cycle on is the boundary. In scan mode the reset comes straight from the port, so a ``hit_eor`` at the port in the very cycle in which ``rst_n`` rises is already the boundary. After a shorter reset, or one that meets a configuration reset or a pending commit, the load comes later, and the boundary is the first ``hit_eor`` after it.
+
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
 

@@ -22,6 +22,9 @@ module gadwall_tb;
   localparam int RESET_SETTLE = 3;
   localparam int RESET_SETTLE_SCAN = 1;
 
+  // The core leaves a core reset this many clk cycles after rst_n rises (none in scan mode)
+  localparam int RESET_RELEASE = 2;
+
   localparam int AXI_TIMEOUT = 64;
   localparam int SNAPSHOT_TIMEOUT = 16;
   localparam int SETTLE_TIMEOUT = 400;
@@ -293,6 +296,17 @@ module gadwall_tb;
   int frame_overflow_percent = 3;
   port_cycle_t after_reset_word = '0;
   bit after_reset_pending = 1'b0;
+  int after_reset_offset = 0;
+  longint core_release_cycle = -1;
+  bit reload_known = 1'b0;
+  longint reload_cycle = -1;
+  bit reload_early = 1'b0;
+  int cfg_resets_at_core_reset = 0;
+  longint cfg_reset_cycle = -1;
+  longint cfg_release_cycle = -100;
+  int cfg_resets = 0;
+  int core_reset_clk_cycles = CORE_RESET_CLK;
+  int core_reset_cfg_cycles = CORE_RESET_CFG;
   longint core_reset_cycle = -1;
   longint lenient_until = -1;
   bit checking_core = 1'b0;
@@ -454,13 +468,23 @@ module gadwall_tb;
     rst_n = !core_reset_request;
     if (!rst_n && !was_low) on_core_reset();
     if (sustained && drive_queue.size() < 2) push_frame();
-    // No hit_eor may reach the core between a core reset and the bench seeing the reload done
+    // No hit_eor may reach the core between a core reset and the bench seeing the reload done,
+    // except the one word that a test places in a chosen cycle after the reset
     if (rst_n && was_low) begin
       sustained = 1'b0;
       drive_queue.delete();
       filler_hits = 1'b1;
+      core_release_cycle = cycle;
+      if (reload_known && cfg_rst_n && cfg_resets == cfg_resets_at_core_reset &&
+          core_reset_clk_cycles >= CORE_RESET_CLK && core_reset_cfg_cycles >= CORE_RESET_CFG)
+        reload_cycle = cycle + (scan_mode ? 0 : RESET_RELEASE);
     end
-    if (rst_n && was_low && after_reset_pending) begin
+    if (rst_n && reload_cycle == cycle) begin
+      reload_cycle = -1;
+      apply_reload();
+      reload_early = 1'b1;
+    end
+    if (rst_n && after_reset_pending && cycle == core_release_cycle + after_reset_offset) begin
       word = after_reset_word;
       after_reset_pending = 1'b0;
     end
@@ -475,7 +499,13 @@ module gadwall_tb;
     if (rst_n) track_input(word);
   endfunction
 
+  // A core reset of the minimum length with the configuration side idle ends with the reload already
+  // requested, so the core loads in its first cycle out of reset (specification, section Core reset).
   function automatic void on_core_reset();
+    reload_known = !config_open && cfg_rst_n && cfg_cycle - cfg_release_cycle > 2 * CORE_RESET_CFG;
+    cfg_resets_at_core_reset = cfg_resets;
+    reload_cycle = -1;
+    reload_early = 1'b0;
     core_reset_cycle = cycle;
     core_resets++;
     core_input.reset();
@@ -665,9 +695,6 @@ module gadwall_tb;
   endfunction
 
   // Configuration side
-  longint cfg_reset_cycle = -1;
-  longint cfg_release_cycle = -100;
-  int cfg_resets = 0;
   bit checking_cfg = 1'b0;
   int bready_delay_max = 0;
   int rready_delay_max = 0;
@@ -989,18 +1016,27 @@ module gadwall_tb;
       end
     end
     if (reload_due) begin
-      reload_due = 1'b0;
+      apply_reload();
       filler_hits = 1'b0;
-      config_old = registers.hold;
-      config_open = 1'b0;
-      config_frozen = 1'b0;
-      epoch++;
-      core_input.disable_input();
-      if (config_old.enable) core_input.start_at_boundary();
-      region_first_cycle = -1;
+    end
+    else if (reload_early) begin
+      reload_early = 1'b0;
+      filler_hits = 1'b0;
     end
     else if (!config_frozen) close_commit(1'b1);
   endtask
+
+  // The core has loaded the hold register after a core reset and waits for a region boundary
+  function automatic void apply_reload();
+    reload_due = 1'b0;
+    config_old = registers.hold;
+    config_open = 1'b0;
+    config_frozen = 1'b0;
+    epoch++;
+    core_input.disable_input();
+    if (config_old.enable) core_input.start_at_boundary();
+    region_first_cycle = -1;
+  endfunction
 
   task automatic stage(configuration_t setting);
     for (int layer = 0; layer < LAYERS; layer++)
@@ -1042,7 +1078,7 @@ module gadwall_tb;
 
   // Under traffic: the value must lie between the events surely counted before the request and those
   // possibly counted before the answer. The check waits until later events are logged.
-  task automatic expect_counter_bounded(int index);
+  task automatic expect_counter_bounded(int index, bit refusal_allowed = 1'b0);
     bit [31:0] value;
     bit [1:0] response;
     bit lost;
@@ -1055,7 +1091,7 @@ module gadwall_tb;
     taken = read_taken_cycle;
     done = read_done_cycle;
     if (response != OKAY) begin
-      fail($sformatf("%s read under traffic answered %0d", counter_name(index), response));
+      if (!refusal_allowed) fail($sformatf("%s read under traffic answered %0d", counter_name(index), response));
       return;
     end
     wait_clk(FIRST_EDGE + 20);
@@ -1093,8 +1129,6 @@ module gadwall_tb;
   // A reset is held for both of its figures, counted in rising edges while it is low. With after_read set
   // it starts delay cycles after the next read address is taken.
   bit core_reset_go = 1'b0;
-  int core_reset_clk_cycles = CORE_RESET_CLK;
-  int core_reset_cfg_cycles = CORE_RESET_CFG;
   int core_reset_delay = 0;
   bit core_reset_after_read = 1'b0;
   bit cfg_reset_go = 1'b0;
@@ -1978,17 +2012,17 @@ module gadwall_tb;
     s_axi_rready = 1'b0;
   endtask
 
-  // A core reset in traffic, then a hit, a STATUS read, a write and a counter read right after it
-  task automatic core_reset_in_traffic();
-    bit [31:0] value;
-    bit [1:0] response;
-    bit lost;
+  // A core reset in traffic, then a hit_eor offset cycles after rst_n rises, a STATUS read, a write and a
+  // counter read right after it. The hit_eor is discarded while the core is still in reset, and is the
+  // region boundary from the cycle in which the core leaves reset.
+  task automatic core_reset_in_traffic(int offset = 0);
     port_cycle_t word;
     sustained = 1'b1;
     wait_clk(random_range(40, 120));
     word = filler_word();
     word.eor = 1'b1;
     after_reset_word = word;
+    after_reset_offset = offset;
     after_reset_pending = 1'b1;
     seen_busy = 1'b0;
     reset_core();
@@ -2001,8 +2035,7 @@ module gadwall_tb;
       read_status(pending, ready);
     end
     write_register(8'h10, random32());
-    read_counter(random_range(0, COUNTERS - 1), value, response, lost);
-    if (response == OKAY && value != 0) fail($sformatf("counter read after a core reset gave %0d", value));
+    expect_counter_bounded(random_range(0, COUNTERS - 1), 1'b1);
     settle();
     if (!seen_busy) fail("STATUS never showed the reload after a core reset");
     expect_counters();
@@ -2025,8 +2058,8 @@ module gadwall_tb;
     frame_geometry = setting[0];
     commit(setting[0]);
     commit(setting[1]);
-    core_reset_in_traffic();
-    core_reset_in_traffic();
+    core_reset_in_traffic(0);
+    core_reset_in_traffic(RESET_RELEASE);
 
     // in every cycle of a commit, the core reloads the commit
     for (int delay = 0; delay < 32; delay++) begin
@@ -2183,7 +2216,7 @@ module gadwall_tb;
     frame_geometry = setting;
     commit(setting);
 
-    core_reset_in_traffic();
+    core_reset_in_traffic(RESET_RELEASE - 1);
 
     sustained = 1'b1;
     wait_clk(random_range(40, 200));
@@ -2231,7 +2264,7 @@ module gadwall_tb;
     verify_region(6'd1);
     @(negedge clk);
     scan_mode = 1'b1;
-    core_reset_in_traffic();
+    core_reset_in_traffic(0);
     sustained = 1'b1;
     wait_clk(random_range(40, 200));
     start_configuration_reset();
