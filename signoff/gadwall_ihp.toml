@@ -2,10 +2,14 @@
 include = "signoff/gadwall_ihp.limits.toml"
 design = "designs/gadwall_ihp.json"
 
+# the build folder; a run on another copy of the layout passes -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/gadwall_ihp/synth/gadwall_htf.v"
-def = "build/gadwall_ihp/final/gadwall_htf.def"
-gds = "build/gadwall_ihp/final/gadwall_htf.gds"
+synth = "$build/gadwall_ihp/synth/gadwall_htf.v"
+def = "$build/gadwall_ihp/final/gadwall_htf.def"
+gds = "$build/gadwall_ihp/final/gadwall_htf.gds"
 
 [[mode]]
 name = "func"
