@@ -146,3 +146,13 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 693,544 um2 of cells
      - signoff.rst, section Minimum-length core reset
+   * - fn-1
+     - both
+     - sign-off's function checks (lock, design, bench, coverage, mutants) at 53c008e, and gate-level runs (gs-1)
+     -
+     -
+     -
+     -
+     -
+     - coverage 100% lines and branches on both; mutants 96.7% / 85% (ASAP7), 100% / 85% (IHP); gate level 24 of 24 on both
+     - resets.rst
