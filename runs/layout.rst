@@ -38,8 +38,8 @@ both modes and all corners, and no end fails, so TNS is zero throughout.
      - 20.4 ps
      - 0.193 ns
    * - port registers from the mean
-     - 10.9 ps (bound 30)
-     - 0.102 ns (bound 0.114)
+     - 10.9 ps (bound 47)
+     - 0.102 ns (bound 0.3)
    * - clock slew at the registers, typical
      - 32 ps (bound 60)
      - 64 ps (bound 150)
@@ -133,7 +133,7 @@ Clock trees
 
 Each clock gate first moves to the median of its flops, so that each row bank's subtree starts in
 the middle of its band. ASAP7's tree takes the M5 wire values, LVT buffers, clusters of up to 24
-flops within 8 um, and the port-register bound of 30 ps as its skew limit. It came out at once:
+flops within 8 um, and 30 ps as its skew limit. It came out at once:
 642 buffers in 5 levels on ``clk`` (190 to 209 ps of insertion at SS in the builder's estimate)
 and 38 on ``cfg_clk``.
 
@@ -341,3 +341,121 @@ Sign-off's slack, clocks and electrical checks were not run on the rebuilt layou
 figures above are the flow's own extraction at the slow and fast corners. Sign-off's DRC covers 36
 of the 108 windows with every layer. The grid layers were checked on the whole die, and the lower
 layers only in those windows.
+
+Global-route overflow and port-register spread
+----------------------------------------------
+
+The IHP layout of layout-2 still left one gcell edge over its adjusted capacity at global route. The
+router's congestion report put it at (792.0, 648.0) to (799.2, 655.2) um, a vertical edge with a
+capacity of 21 tracks and 22 in use (9 on Metal2, 13 on Metal4). That gcell lies at the inner
+corner of the notch, whose core corner is at (794.88, 642.60) um. ASAP7 has had no such edge since
+the eight-row grid stacks of layout-2, and a rebuild from synthesis confirmed it.
+
+The row bands step down at this corner. Rows 9 to 15 reach above the notch in the west arm and lie
+below it in the east arm, so their clears and set wires turn the corner, and so does everything
+that joins the last west bins to the strip under the notch. Of the 22 nets on the edge, 17 belonged
+to the row scanner and peak finder of bins 18 to 22, whose registers the placer had split across the
+corner (``next_counts`` of bin 22 at x = 1,000 um, those of bin 20 at x = 760 um), 3 were the row
+select of bin 22 and 2 the clears of rows 12 and 13. The placer had also packed the corner itself.
+A 30 um square west of the corner was 73% full and one south of it 66%, and the six gcells around
+the edge held 7 cells (55% full). No pin or port buffer lies near the notch.
+
+It is not an artifact of a layer adjustment. On the same database, Metal2 at 0.35 or Metal4 at 0.10
+moved the overflow to the column at x = 784.8 um, Metal4 at 0.20 moved it to the column at
+x = 799.2 um, and Metal2 at 0.45 gave two edges. The detailed router of layout-2 used 23 of the 30
+tracks in that column and 13 of the 14 in the margin beside the notch, so the corner is nearly full
+in fact. A region adjustment over that margin can only cut capacity, and left nine edges over.
+
+The placement stage now caps the cell density at 30% in a 30 um square on each side of the inner
+corner during global placement, and lifts the caps before legalization. Only the IHP setup asks
+for it. The squares came out 44% and 24% full, the gcells around the edge hold 3 cells (10%), and
+global route ends with no edge over capacity, the corner edge at 21 of 21. We also tried giving the
+placer the router's layer adjustments before global placement. Alone it also gave no overflow, but
+with the corner cap it left one edge in the east arm at (892.8, 388.8) um, and it would have
+changed the ASAP7 placement as well, so it was not kept.
+
+Sign-off's bound on the port registers is the larger of 2% of the period and 300 ps on IHP, and of
+5% of the period and 30 ps on ASAP7. The earlier records took the flow's own tree limits of
+0.114 ns and 30 ps for it. Before the change, the earliest IHP port register was the head of chain
+0 behind ``scan_in[0]``, at (353, 19) um, and the hit registers on the west edge came 74 to 78 ps
+early. The latest were chain ends inside the accumulator, up to 73 ps late. The early ones hang on
+free branches of the tree, five buffers from the port, while the accumulator flops, half of the
+``clk`` registers, sit behind the row-bank clock gates and lie near the mean. The tree builder
+balances gated against free branches only coarsely. It has no skew bound for a group of sinks,
+and the whole tree already misses its limit of 114 ps (138.8 ps by the builder, which asks for
+about 160 ps). The hit and candidate registers must stay at their edges for their port budgets,
+and the chain ends follow the stitching. With 0.198 ns of margin, we found nothing to gain that costs nothing, so the tree
+settings stay as they are and only their comments now state sign-off's bound. On the new placement
+the tree came out with 101.1 ps of skew and the spread with 0.065 ns, the earliest being
+``cand_data[16]`` on the east edge.
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/clk | 0.10215 ns (at most 0.3), core_control.overflows[17]$_DFF_P_/CLK at 1.191, mean 1.293   (before)
+   port_skew/func/slow_1p08V_125C/clk | 0.065398 ns (at most 0.3), core.candidate_queue.cand_data[16]$_DFF_P_/CLK at 1.225, mean 1.29   (after)
+   port_skew/func/SS/clk | 0.011294 ns (at most 0.04715), core_control.snapshot_sync.stage2/CLK at 0.176, mean 0.1873   (ASAP7)
+   setup/func/slow_1p08V_125C | 0.18969 ns (at least 0), core.candidate_queue.rank_index[22]$_DFF_P_/Q to core.candidate_queue.slot_store[1][5][6]$_DFFE_PP_/D
+   hold/func/fast_1p32V_m40C | 0.079557 ns (at least 0), core_reset_sync.sync.stage1/Q to core_reset_sync.sync.stage2/D
+
+The new placement costs setup slack. The worst path is still in the candidate queue, as before
+(``rank_index[13]`` to ``slot_store[0][5][3]`` at 0.343 ns), but its cells now spread from
+x = 710 to 1,060 um, far from the corner. The ASAP7 layout is unchanged, and its final DEF is the
+one that the last whole sign-off judged, bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gadwall_ihp, layout-2
+     - gadwall_ihp, layout-3
+     - gadwall_asap7, both runs
+   * - gcell edges over capacity at global route
+     - 1, by one track
+     - 0
+     - 0
+   * - router markers after the first pass, passes to clean
+     - 422, 6
+     - 458, 5
+     - 3,496, 6
+   * - setup WNS (func, slow)
+     - +0.343 ns
+     - +0.190 ns
+     - +49.5 ps
+   * - hold WNS (fast)
+     - +0.062 ns
+     - +0.080 ns
+     - +8.8 ps
+   * - port registers from the mean (bound)
+     - 0.102 ns (0.3)
+     - 0.065 ns (0.3)
+     - 11.3 ps (47)
+   * - tree skew by the builder, ``clk``
+     - 138.8 ps
+     - 101.1 ps
+     - 18.5 ps
+   * - cells, fill aside
+     - 36,200
+     - 36,056
+     - 28,479
+   * - cell area with taps
+     - 693,544 um2
+     - 695,033 um2
+     - 4,660 um2
+   * - utilization of the core L
+     - 62.1%
+     - 62.3%
+     - 62.4%
+   * - wire length
+     - 2,468,341 um
+     - 2,443,807 um
+     - 205,082 um
+
+Layout-3 was built from synthesis in a build folder of its own, from commit faba91c with the
+changes above, and judged with ``signoff run signoff/LEVEL.toml --only
+slack,clocks,electrical,routing`` (each check passed on both kits) and, on IHP, ``--only
+antenna,placement``. The floorplan check of the final DEF passed all nine items on both kits. The
+layout-2 figures come from signoff-2. DRC, LVS, IR drop, power, equivalence, the scan shift
+simulation and the views were not run on layout-3, and the default build folder still holds
+layout-2. The flow's count of edges over capacity after the repair at global route reads the
+report of the first route again, since the incremental route writes none of its own, so in
+layout-2 its second count of 1 was not a new measurement.

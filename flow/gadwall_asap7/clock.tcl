@@ -19,7 +19,7 @@ set clock_wire_layer M5
 set clock_layers M4-M7
 
 # sign-off bounds on the tree, in ps
-# The tree is held to the port-register bound as a whole, so that every port register stays
-# within it of the mean.
+# Sign-off keeps the port registers within 47 ps of the mean (the larger of 30 ps and 5% of the
+# period). The tree as a whole is held to the 30 ps, which keeps them well inside that.
 set clock_max_slew 60
 set clock_port_skew 30

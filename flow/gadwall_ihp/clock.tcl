@@ -18,7 +18,7 @@ set clock_wire_layer Metal4
 set clock_layers Metal2-Metal5
 
 # sign-off bounds on the tree, in ns
-# The tree is held to the port-register bound as a whole, so that every port register stays
-# within it of the mean.
+# Sign-off keeps the port registers within 0.3 ns of the mean (the larger of 300 ps and 2% of the
+# period). The tree as a whole is held to the 2%, which keeps them well inside that.
 set clock_max_slew 0.150
 set clock_port_skew 0.114

@@ -45,6 +45,9 @@ set tie_low_cell {sg13g2_tielo L_LO}
 # placement
 set port_buffer sg13g2_buf_1
 set place_density 0.66
+# Cell density at the inner corner of the notch during global placement, as the reach in um and
+# the cap in percent. The reach is about one west slice (29 um), and the cap under half the target.
+set notch_corner_density {30 30}
 
 # routing
 # Metal2 carries most pin access and crowds first, so global routing keeps 40% of it back and 30%

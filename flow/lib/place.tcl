@@ -153,9 +153,23 @@ dict for {slice insts} $flops {
 }
 
 # global placement
+# Where the row bands step down into the east arm, the wires of the upper rows, the row select of
+# the last west bins and the peak compares across the fold all turn the inner corner of the notch.
+# Cells packed into that corner add their own pins there, so global placement keeps the density
+# low in a square on either side of it. The caps are lifted before legalization, which would
+# otherwise refuse the fixed accumulator flops beneath them.
+if {[info exists notch_corner_density]} {
+  lassign $notch_corner_density reach density
+  set corner_blockages [list \
+    [create_blockage -region [list [expr {$notch_x - $reach}] $notch_y $notch_x [expr {$notch_y + $reach}]] -max_density $density] \
+    [create_blockage -region [list $notch_x [expr {$notch_y - $reach}] [expr {$notch_x + $reach}] $notch_y] -max_density $density]]
+}
 # The shared scan tie is kept whole here and split by place below.
 set_dont_touch [get_nets scan_tie_low]
 global_placement -timing_driven -density $place_density
+if {[info exists corner_blockages]} {
+  foreach blockage $corner_blockages { odb::dbBlockage_destroy $blockage }
+}
 
 # scan ties
 # The scan data pins share one tie until the chains are stitched. Each tile of the core gets ties
