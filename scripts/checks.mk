@@ -76,6 +76,8 @@ layout-targets-%: $(BUILD)/%/final/$(TOP).def
 	test $$status -eq 0 && grep -q "^layout targets of $*: [1-9][0-9]* passed, 0 failed$$" $(BUILD)/$*/checks/layout/check_layout.log
 
 # Hand-off views: GDS, netlist, LEF abstract, both modes' SDC, and SPEF and Liberty at each corner
+# The views are written from the final layout as it stands, which they never rebuild: make gds
+# builds it, and make signoff runs both in turn.
 asap7.view_corners := SS TT FF
 ihp.view_corners := slow typ fast
 view_files = $(TOP).gds $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc \
@@ -92,7 +94,9 @@ endef
 
 views: $(addprefix views-,$(LEVEL))
 
-views-%: $(BUILD)/%/final/$(TOP).gds
+views-%:
+	@for file in odb v gds; do test -s $(BUILD)/$*/final/$(TOP).$$file \
+	    || { echo "views: no final layout of $*, $(BUILD)/$*/final/$(TOP).$$file is missing"; exit 1; }; done
 	rm -rf $(BUILD)/$*/views $(BUILD)/$*/checks/views
 	mkdir -p $(BUILD)/$*/views $(BUILD)/$*/checks/views
 	cp $(BUILD)/$*/final/$(TOP).gds $(BUILD)/$*/final/$(TOP).v $(BUILD)/$*/views/
@@ -103,3 +107,41 @@ views-%: $(BUILD)/%/final/$(TOP).gds
 	cd $(BUILD)/$*/views && for file in $(call view_files,$($*.kit)); do \
 	    test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
 	@ls -l $(BUILD)/$*/views
+
+# Committed copies of the abstract and the timing models, which sign-off compares with the built ones
+.PHONY: update-views
+update-views: $(addprefix update-views-,$(LEVEL))
+
+update-views-%:
+	cd $(BUILD)/$*/views && for file in $(TOP).lef $(foreach corner,$($($*.kit).view_corners),$(TOP).$(corner).lib); do \
+	    test -s $$file || { echo "update-views: $(BUILD)/$*/views/$$file is missing, run make views"; exit 1; }; done
+	rm -rf views/$*
+	mkdir -p views/$*
+	cp $(BUILD)/$*/views/$(TOP).lef $(foreach corner,$($($*.kit).view_corners),$(BUILD)/$*/views/$(TOP).$(corner).lib) views/$*/
+
+# The views against the floorplan and the block's own timing at each corner
+# CHECK_VIEWS_DIR puts another folder of views in place of the built one.
+CHECK_VIEWS_DIR ?=
+
+.PHONY: check-views
+check-views: $(addprefix check-views-,$(LEVEL))
+
+# $(1) level, $(2) step, $(3) corner
+define check_view
+LEVEL=$(1) KIT=$($(1).kit) STEP=$(2) CORNER=$(3) FINAL_DIR=$(BUILD)/$(1)/final \
+VIEWS_DIR=$(or $(CHECK_VIEWS_DIR),$(BUILD)/$(1)/views) OUT_DIR=$(BUILD)/$(1)/checks/view_check \
+CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) scripts/check_views.tcl \
+    >> $(BUILD)/$(1)/checks/view_check/check_views.log 2>&1 || status=1;
+endef
+
+check-views-%:
+	rm -rf $(BUILD)/$*/checks/view_check
+	mkdir -p $(BUILD)/$*/checks/view_check
+	@status=0; \
+	$(call check_view,$*,abstract,) \
+	$(foreach corner,$($($*.kit).view_corners),$(call check_view,$*,block,$(corner)) $(call check_view,$*,model,$(corner))) \
+	log=$(BUILD)/$*/checks/view_check/check_views.log; \
+	grep -h -e "^PASS" -e "^FAIL" $$log; \
+	passed=$$(grep -c "^PASS" $$log); failed=$$(grep -c "^FAIL" $$log); \
+	echo "views of $*: $$passed passed, $$failed failed"; \
+	test $$status -eq 0 -a $$failed -eq 0 -a $$passed -gt 0

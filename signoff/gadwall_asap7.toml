@@ -21,6 +21,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { KIT = "asap7" }
 
+# hand-off views: the committed abstract and timing models equal the ones built from this layout
+[[rebuilt]]
+committed = "views/gadwall_asap7/*.lef"
+built = "$build/gadwall_asap7/views/*.lef"
+
+[[rebuilt]]
+committed = "views/gadwall_asap7/*.lib"
+built = "$build/gadwall_asap7/views/*.lib"
+
 # scan is stitched by the layout flow; the RTL holds the ports only
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,307 @@
+GADWALL-HTF integration notes
+=============================
+
+GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification.
+
+Every figure below names the run that measured it. layout-2 built the final layouts, signoff-3 is the last whole sign-off of both, and views-1 built and checked the views from those layouts (run records, section Hand-off views).
+
+Outline
+-------
+
+The die is an L in a 4:3 box, with the northeast corner cut away. The notch is free of pins and of obstructions on every layer, so the neighbour can be placed into it up to the block's edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gadwall_asap7
+     - gadwall_ihp
+   * - bounding box (LEF SIZE)
+     - 110.484 x 82.890 um
+     - 1,337.280 x 1,001.700 um
+   * - notch, from its inner corner to the box's northeast corner
+     - (66.312, 54.000) to (110.484, 82.890) um
+     - (802.560, 650.160) to (1,337.280, 1,001.700) um
+   * - notch size
+     - 44.172 x 28.890 um
+     - 534.720 x 351.540 um
+   * - area of the L
+     - 7,881.9 um2
+     - 1,151,578 um2
+   * - outline in the LEF
+     - obstructions over the L only (the kit's technology LEF has no OVERLAP layer)
+     - OVERLAP shapes of the L, and obstructions over it
+
+On ASAP7 a placer that reads only SIZE sees a rectangle, so the link receiver must be placed into the notch by hand, as a fixed instance that may overlap the block's bounding box but not its L.
+
+Pins
+----
+
+Signal pins sit on the die edge, 0.084 um deep on ASAP7 and 0.72 um deep on IHP, on the layers below. Their order along each edge is in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - ASAP7 layer and stretch
+     - IHP layer and stretch
+   * - west
+     - ``hit_lane0``, ``hit_lane1``, ``hit_eor``, ``hit_tag``
+     - 39
+     - M4, y = 24.9 to 57.5 um
+     - Metal3, y = 301.0 to 701.1 um
+   * - east, below the notch
+     - ``cand_valid``, ``cand_data``
+     - 33
+     - M4, y = 4.2 to 19.9 um
+     - Metal3, y = 50.7 to 311.3 um
+   * - south
+     - ``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``
+     - 100
+     - M5, x = 2.2 to 46.4 um
+     - Metal2, x = 27.3 to 561.2 um
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 20
+     - M5, x = 50.9 to 101.4 um (``clk`` at 100.6 um)
+     - Metal2, x = 615.7 to 1,269.7 um (``clk`` at 706.0 um)
+
+Supply and grid
+---------------
+
+The block's grid ends in vertical supply straps on its top supply layer, and these straps are its supply pins. The chip must feed every strap along its length from a grid of its own above the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gadwall_asap7
+     - gadwall_ihp
+   * - pin layer
+     - M9
+     - TopMetal1
+   * - strap width
+     - 1.6 um
+     - 2.2 um
+   * - ``VSS`` straps
+     - 10, x = 2.28 + 10.8 n um
+     - 35, x = 12.58 + 37.8 n um
+   * - ``VDD`` straps
+     - 10, x = 7.68 + 10.8 n um
+     - 35, x = 31.48 + 37.8 n um
+   * - strap ends, west arm and under the notch
+     - y = 1.07 to 81.82 um, and to 53.00 um
+     - y = 6.93 to 994.77 um, and to 648.52 um
+   * - chip layers over the block
+     - Pad, with V9 onto the straps
+     - TopMetal2, with TopVia2 onto the straps
+
+On ASAP7 the chip's supply comes down from the Pad layer (bumps or pad straps) through V9 onto each M9 strap. On IHP the chip runs horizontal TopMetal2 straps across the block with a TopVia2 array at each crossing. Every layer below these is blocked over the L: M1 to M9 on ASAP7, Metal1 to TopMetal1 on IHP. The chip may route signals over the block only on Pad and TopMetal2.
+
+Sign-off measures the block's own static drop with every strap held at the rail's voltage along its whole length, so the figure counts the block's grid alone. Drops of the two levels add, and the rest of each limit is the share left to the chip's grid, from the bump to the block's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - gadwall_asap7
+     - gadwall_ihp
+   * - limit per rail
+     - 2%
+     - 3%
+   * - block's own drop, worst rail (signoff-3)
+     - 0.42% (2.96 mV of 0.7 V, VSS)
+     - 0.05% (0.61 mV of 1.2 V)
+   * - left to the chip's grid
+     - 1.58%
+     - 2.95%
+   * - power at the bench workload (signoff-3)
+     - 9.95 mW
+     - 47.7 mW
+
+Clocks
+------
+
+``clk`` and ``cfg_clk`` are asynchronous to each other in every mode, and each enters the block at its own pin on the south edge. The chip's tree drives each pin, and the block's own tree runs from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ASAP7 period
+     - IHP period
+     - uncertainty, setup and hold (ASAP7 / IHP)
+   * - ``clk``, functional
+     - 0.943 ns
+     - 5.714 ns
+     - 28 and 8 ps / 0.17 and 0.05 ns
+   * - ``cfg_clk``, functional
+     - 1.886 ns
+     - 11.428 ns
+     - as ``clk``
+   * - both, scan shift
+     - 10 ns
+     - 40 ns
+     - as ``clk``
+
+Every port budget counts from the mean arrival of the port's clock at the block's registers, which sits this far after the block's clock pin (signoff-3, register nearest the mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ASAP7 SS / TT / FF
+     - IHP slow / typical / fast
+   * - ``clk``
+     - 187.3 / 136.4 / 107.4 ps
+     - 1.293 / 0.816 / 0.539 ns
+   * - ``cfg_clk``
+     - 104.9 / 76.8 / 60.6 ps
+     - 0.818 / 0.515 / 0.344 ns
+
+The clock pins load the chip's tree with 10.6 fF (``clk``) and 3.8 fF (``cfg_clk``) on ASAP7 SS, and 0.095 pF and 0.037 pF on IHP slow (views-1).
+
+Port budgets
+------------
+
+Every input was timed with the kit's driving cell (``BUFx4_ASAP7_75t_L``, ``sg13g2_buf_4``) and every output into 5 fF or 20 fF. The budget is what the neighbour's path may take, counted from the mean clock arrival above, and the minimum delay is 0 on every port. The block's own slack is what it leaves on top of the budget, worst over the group, setup at the slow corner and hold at the fast one (signoff-3). A neighbour that uses less than its budget can spend that slack only after flat timing across both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - neighbour
+     - budget, ASAP7 / IHP
+     - block's setup slack
+     - block's hold slack
+   * - hits, inputs
+     - link decoder
+     - 424 ps / 2.57 ns after the edge (45%)
+     - 296.7 ps / 1.536 ns
+     - 23.2 ps / 0.108 ns
+   * - candidates, outputs
+     - sector sorter
+     - 377 ps / 2.29 ns before the edge (40%)
+     - 317.0 ps / 2.041 ns
+     - 45.0 ps / 0.122 ns
+   * - AXI4-Lite inputs
+     - configuration master
+     - 943 ps / 5.7 ns (50% of ``cfg_clk``)
+     - 476.3 ps / 2.658 ns
+     - 15.5 ps / 0.107 ns
+   * - AXI4-Lite outputs
+     - configuration master
+     - 943 ps / 5.7 ns
+     - 729.2 ps / 4.802 ns
+     - 48.4 ps / 0.166 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, functional
+     - tester
+     - half the ``clk`` period
+     - 253.0 and 209.6 ps / 1.187 and 1.158 ns
+     - 18.5 and 57.9 ps / 0.113 and 0.322 ns
+   * - ``scan_in[7]``, ``scan_out[7]``, functional
+     - tester
+     - half the ``cfg_clk`` period
+     - 741.2 and 706.5 ps / 4.186 and 4.339 ns
+     - 34.7 and 79.4 ps / 0.273 and 0.349 ns
+   * - ``scan_in``, ``scan_out``, shift
+     - tester
+     - 5 ns / 20 ns (half the shift period)
+     - met (shift setup slack 4.74 ns / 18.30 ns overall)
+     - met
+   * - ``rst_n``, ``cfg_rst_n``
+     - reset sources
+     - asynchronous, wire delay within one period of the port's clock
+     -
+     -
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes through a two-flop synchronizer in its own clock domain, so both clocks must run while either reset is asserted. Each reset must be held for at least 16 ``clk`` and 8 ``cfg_clk`` cycles, as the specification derives in its section Resets. The chip should release them in this order:
+
+1. Start both clocks and hold ``scan_en`` and ``scan_mode`` low.
+2. Assert ``cfg_rst_n`` and ``rst_n`` together, and hold both for at least 16 ``clk`` and 8 ``cfg_clk`` cycles.
+3. Release both. The core leaves reset two ``clk`` cycles after ``rst_n`` rises and reloads the last committed configuration, which after a configuration reset is the reset values.
+4. Program the layers, shift and threshold over AXI4-Lite and commit with the enable set. The core takes hits from the region after the next ``hit_eor``.
+
+A reset of one domain alone, and the outcome of requests that meet a reset, are given in the interface document, section Resets. After a core reset of the minimum length with the configuration side idle, the core loads at its first edge out of reset, and a ``hit_eor`` at the port from then on is the region boundary.
+
+Scan
+----
+
+The block has eight scan chains, stitched by location. Each runs on one clock, so no chain needs a lockup element.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - inversions along the chain, ASAP7 / IHP
+   * - 0 to 5
+     - ``clk``
+     - 862 each
+     - 862 (even) / even
+   * - 6
+     - ``clk``
+     - 863
+     - 863 (odd) / even
+   * - 7
+     - ``cfg_clk``
+     - 419
+     - 419 (odd) / even
+
+The lengths and inversions are those of the final chain table of layout-2. Every ASAP7 scan flop has only an inverting output, so chains 6 and 7 come out inverted there. Chains shift at 100 MHz on ASAP7 and 25 MHz on IHP, with both clocks at the shift period.
+
+In functional use ``scan_en`` and ``scan_mode`` must be tied or held low. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate, so all gates are open while it is high. ``scan_mode`` only bypasses the reset synchronizers, so that the reset ports reach the flops directly during test. A test holds ``scan_mode`` high throughout and ``scan_en`` high while the chains shift. Sign-off times the functional mode and the shift mode. Capture with ``scan_mode`` high is not timed as a mode of its own.
+
+Views
+-----
+
+``make views`` writes every view of a level into ``build/LEVEL/views/`` from the final layout, and ``make update-views`` copies the abstract and the timing models into ``views/LEVEL/``, where sign-off compares them with the ones just built. ``make check-views`` checks them against the floorplan and against the block's own timing at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - note
+   * - layout
+     - ``gadwall_htf.gds``
+     - merged and filled, as judged by sign-off
+   * - abstract
+     - ``gadwall_htf.lef``
+     - pins, supply straps, obstructions over the L
+   * - netlist
+     - ``gadwall_htf.v``
+     - final, with scan stitched
+   * - timing model
+     - ``gadwall_htf.CORNER.lib``
+     - ASAP7 SS, TT, FF; IHP slow, typ, fast
+   * - parasitics
+     - ``gadwall_htf.CORNER.spef``
+     - the same corners
+   * - constraints
+     - ``gadwall_htf.func.sdc``, ``gadwall_htf.shift.sdc``
+     - as the routed block is timed, budgets against the register nearest the mean arrival at the slow corner
+
+The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C on ASAP7, and 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C on IHP. Read each corner's model in a session of its own or as its own corner, never with another corner's model loaded for the same instance.
+
+One model holds both modes. It was written from the functional constraints with ``scan_en`` and ``scan_mode`` left free, so it carries every functional arc, the scan ports' arcs (which are the same in both modes), and setup and hold checks on ``scan_en`` and ``scan_mode``. Three things follow for the chip's timing:
+
+* The model's setup and hold checks already carry the block's 5% on-chip variation, but its clock-to-output arcs do not. Derate cell delays at the top by 5% (``set_timing_derate -cell_delay``), which reaches the model's delay arcs and leaves its checks alone, and never derate the model's checks (``-cell_check``).
+* The reset pins' setup checks are those of the synchronizer bypass, up to 640 ps on ASAP7 SS. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only.
+* On both kits the model reads up to 12 ps (ASAP7) and 0.07 ns (IHP) less slack than the block on its outputs, and at most 1.7 ps and 0.011 ns more on its inputs (views-1).
+
+Not checked
+-----------
+
+* No chip-level placer or router has used the abstracts, so access to the pins from outside, the ASAP7 notch without an OVERLAP layer, and the chip's grid over the straps are untried.
+* The block has not been timed flat with a chip. Its budgets are met at its ports, and a neighbour's share has not been checked against the block's on any real top.
+* The IHP views rest on the router's extraction, whose ``clk`` insertion at the slow corner is 3% below sign-off's (1.255 against 1.293 ns in views-1). The model's IHP output arcs are short by about that much.
+* The SPEF files of all ASAP7 corners carry the same wires, since the kit's extraction rules hold one process corner. On IHP the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off does.
+* The shift-mode arcs, the reset arcs and the ``scan_en`` and ``scan_mode`` arcs of the models were not compared with the block.
+* The drop figures assume every strap fed along its length. A chip grid that feeds the straps at fewer points adds its own drop to the block's, which the chip must take from its share.
