@@ -80,12 +80,13 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # Sign-off of every level from its GDS, one whole run at a time, then our own checks
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 # Sign-off compares the committed views with the ones built from this layout, so they come first.
 .PHONY: signoff
 signoff: gds
 	@status=0; \
 	$(MAKE) views LEVEL='$(LEVEL)' || status=1; \
-	for level in $(LEVEL); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
+	for level in $(LEVEL); do signoff run signoff/$$level.toml -j 8 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) scan-sim four-state check-targets check-views LEVEL='$(LEVEL)' || status=1; \
 	exit $$status
 
