@@ -121,6 +121,8 @@ The two lanes are equal. Two hits that reach the same bin in the same or differe
 
 The core accepts hits only when it is enabled and synchronized to the region boundaries. After a core reset (once its configuration reload is done) and after every commit that turns the enable from 0 to 1, the core discards every hit up to and including the next ``hit_eor``. That ``hit_eor`` starts a framing window, but its region is not scanned and emits nothing. While the active enable is 0, every hit and ``hit_eor`` is discarded and no framing window starts. Discarded hits and ``hit_eor`` are never counted, even inside a framing window that is still running.
 
+A commit that turns the enable from 1 to 0 inside a framing window cuts the counting at the load. Words that the core judges before the load still count as framing errors, and words judged after it are discarded without a count. The core judges a port word in the cycle after its port register takes it. A commit that has waited for an open region loads two cycles after that region's ``hit_eor`` is judged, so in the window that this ``hit_eor`` opens, valid hits and ``hit_eor`` at the ports 1 and 2 cycles after it are counted and those from cycle 3 on are not. A commit that arrives while no region is open loads within a few cycles of the request, and the window is cut wherever the load falls.
+
 Candidates
 ----------
 
@@ -246,13 +248,13 @@ The slave serves one transaction at a time. A write is taken when both ``s_axi_a
      -
    * - read of a counter with the core ready
      - OKAY
-     - data from the core, within 16 ``cfg_clk`` cycles
+     - data from the core, ``s_axi_rvalid`` high by edge 16
    * - read of a counter while STATUS.core_ready is 0
      - SLVERR
-     - rdata 0, at once
-   * - read of a counter that gets no answer from the core within 16 ``cfg_clk`` cycles (core clock stopped)
+     - rdata 0, ``s_axi_rvalid`` high at edge 0
+   * - read of a counter with no acknowledgement from the core by edge 16 (core clock stopped)
      - SLVERR
-     - rdata 0
+     - rdata 0, ``s_axi_rvalid`` high at exactly edge 16
    * - write with commit = 1 while STATUS.commit_pending is 1
      - SLVERR
      - the whole write is ignored
@@ -263,7 +265,31 @@ The slave serves one transaction at a time. A write is taken when both ``s_axi_a
      - SLVERR
      - none, rdata 0
 
-While ``cfg_rst_n`` is asserted and until the configuration side has left reset, no AXI handshake is accepted: every ready and valid output of the slave is low.
+The edges in the table count rising edges of ``cfg_clk`` from the one that completes the read address transfer (edge 0). ``s_axi_rvalid`` is raised at an edge and is first seen high at the next one, so a register read can complete its data transfer at edge 1 and a timed-out counter read at edge 17. The time-out counts from the address transfer even when the previous snapshot has not yet returned to idle.
+
+Configuration reset during an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here edge 1 is the first rising edge of ``cfg_clk`` that samples ``cfg_rst_n`` low, and rise edge 1 is the first that samples it high again. The slave's reset passes a two-flop synchronizer, so at edges 1 and 2 the slave still works as without the reset. The reset acts at edge 3 and ends at rise edge 3. No channel takes a transfer at edge 3, at rise edge 3 or between them, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at each of those edges. ``s_axi_bvalid`` and ``s_axi_rvalid`` may still be high at edge 3 and are low from edge 4 to rise edge 3. The first transfer after the reset can complete at rise edge 4. In scan mode the reset comes straight from the port, so it acts at edge 1 and ends at rise edge 1, and the first transfer can complete at rise edge 2.
+
+An access that is in flight when ``cfg_rst_n`` falls ends in one of these ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access
+     - what the master sees
+   * - address and data taken at edge 1 or 2, response taken by edge 3
+     - the normal response. A write to a staging register is then cleared by the reset.
+   * - address and data taken at edge 1 or 2, response not taken by edge 3
+     - no response, the access is lost
+   * - a counter read still waiting for its snapshot at edge 3
+     - no response, the access is lost
+   * - valid first offered at edge 2 or later and held
+     - taken at rise edge 4 and answered as after any reset
+
+An access has no other outcome, so a master that is not reset together with the slave must give up every access whose response it has not taken by edge 3.
 
 Commit
 ------
@@ -297,6 +323,10 @@ Where requests meet
      - the core either loads the committed configuration or keeps its old one; which one is free. It never loads a mixture or the reset values because of this reset
    * - a core reset while a commit is pending
      - the core reloads from the hold register after the reset, which holds the last commit; STATUS.commit_pending stays 1 until that load
+   * - a commit turns the enable from 1 to 0 inside a framing window
+     - the hits and ``hit_eor`` judged before the load count as framing errors, later ones are discarded without a count. When the commit waited for the region whose ``hit_eor`` opened the window, cycles 1 and 2 of the window count and cycles 3 to 20 do not
+   * - an AXI access in flight when ``cfg_rst_n`` falls
+     - as in section Configuration reset during an access: answered if its response is taken by edge 3, taken at rise edge 4 if its valid is first offered at edge 2 or later and held, lost otherwise
    * - a hit or ``hit_eor`` in the cycle in which ``rst_n`` rises, or in the cycle after it
      - discarded in functional mode, because the core is still in reset. In scan mode the core leaves reset in the cycle in which ``rst_n`` rises, and the rule of the next row applies from that cycle on
    * - a ``hit_eor`` in the first cycle in which the core is out of reset, after a core reset of the minimum length with the configuration side idle

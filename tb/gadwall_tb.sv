@@ -520,18 +520,32 @@ module gadwall_tb;
     last_epoch_seen = epoch;
   endfunction
 
+  // A commit that waits for an open region loads a fixed number of cycles after the region's hit_eor.
+  // A test that knows this sets load_after_eor, and the model takes the load just before judging the
+  // word that many cycles after the next accepted hit_eor.
+  int load_after_eor = -1;
+  longint model_load_cycle = -1;
+
   function automatic void track_input(port_cycle_t word);
     hit_t closed[$];
     int new_dropped;
     int new_framing;
     int prior;
     bit done;
+    if (model_load_cycle == cycle) begin
+      model_load_cycle = -1;
+      close_commit(1'b1);
+    end
     prior = core_input.hits.size();
     done = core_input.cycle(hit_t'(word.lane0), hit_t'(word.lane1), word.eor, closed, new_dropped, new_framing);
     for (int index = 0; index < new_dropped; index++) log_event(COUNT_DROPPED, cycle, cycle + 6);
     for (int index = 0; index < new_framing; index++) log_event(COUNT_FRAMING, cycle, cycle + 6);
     if (core_input.hits.size() > prior && region_first_cycle < 0) region_first_cycle = cycle;
     if (!done) return;
+    if (load_after_eor >= 0) begin
+      model_load_cycle = cycle + load_after_eor;
+      load_after_eor = -1;
+    end
     log_event(COUNT_REGIONS, cycle, cycle + 6);
     add_expectation(cycle, (region_first_cycle < 0) ? cycle : region_first_cycle, word.tag, closed);
     region_first_cycle = -1;
@@ -725,6 +739,7 @@ module gadwall_tb;
   always @(cfg_sample) if (checking_cfg) monitor_axi();
 
   function automatic void monitor_axi();
+    int settle;
     bit aw_taken;
     bit w_taken;
     bit ar_taken;
@@ -734,11 +749,17 @@ module gadwall_tb;
       fail("AXI handshake output unknown");
       return;
     end
-    // The slave leaves reset two edges after the port is released, or at once in scan mode
-    if (!cfg_rst_n || (!scan_mode && cfg_cycle - cfg_release_cycle < 2)) begin
-      if ((cfg_rst_n || cfg_cycle - cfg_reset_cycle >= (scan_mode ? RESET_SETTLE_SCAN : RESET_SETTLE)) &&
-          (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-        fail("AXI ready or valid high during the configuration reset");
+    // Edges count from the first that samples cfg_rst_n low, and again from the first that samples it
+    // high. The slave's reset acts at edge settle of the first count and ends at edge settle of the
+    // second. No transfer may be taken at or between those edges, and response valids are low from the
+    // edge after the first.
+    settle = scan_mode ? RESET_SETTLE_SCAN : RESET_SETTLE;
+    if (!cfg_rst_n || cfg_cycle - cfg_release_cycle + 1 <= settle) begin
+      if ((cfg_rst_n || cfg_cycle - cfg_reset_cycle + 1 >= settle) && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail($sformatf("AXI ready high at edge %0d of the configuration reset",
+                       cfg_rst_n ? cfg_cycle - cfg_release_cycle + 1 : cfg_cycle - cfg_reset_cycle + 1));
+      if ((cfg_rst_n || cfg_cycle - cfg_reset_cycle + 1 > settle) && (s_axi_bvalid || s_axi_rvalid))
+        fail("AXI response valid during the configuration reset");
       write_open = 1'b0;
       read_open = 1'b0;
       b_held = 1'b0;
@@ -782,6 +803,7 @@ module gadwall_tb;
   longint read_taken_cfg = 0;
   longint read_done_cycle = 0;
   longint read_done_cfg = 0;
+  longint read_valid_cfg = 0;
 
   task automatic finish_write(int resets, bit survive, output bit [1:0] response, output bit lost);
     int delay;
@@ -828,12 +850,14 @@ module gadwall_tb;
     s_axi_araddr = 8'(random32());
     s_axi_rready = (delay == 0);
     waited = 0;
+    read_valid_cfg = -1;
     forever begin
       @(cfg_sample);
       if (!survive && cfg_resets != resets) begin
         lost = 1'b1;
         break;
       end
+      if (s_axi_rvalid && read_valid_cfg < 0) read_valid_cfg = cfg_cycle;
       if (s_axi_rvalid && s_axi_rready) begin
         data = s_axi_rdata;
         response = s_axi_rresp;
@@ -1396,6 +1420,32 @@ module gadwall_tb;
     end
   endtask
 
+  // Earlier rows leave k = 0 to 7 candidates, then one row holds 8 to 10 peaks, which fill every slot
+  // from k on. The banks alternate by region, so the empty region between the two passes puts each k
+  // into the other bank the second time.
+  task automatic fill_before_wide_row();
+    hit_t hits[$];
+    int wide_row;
+    int wide_peaks;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int filled = 0; filled < SLOTS; filled++) begin
+        hits.delete();
+        wide_row = 3 + (filled + 3 * pass) % (ROWS - 5);
+        wide_peaks = SLOTS + (filled + pass) % 3;
+        for (int peak = 0; peak < filled; peak++)
+          put_bin(hits, (peak % 2) ? 0 : wide_row - 2, 4 * peak + pass, 6'(1 + (5 * peak + 9 * filled + pass) % 63));
+        for (int peak = 0; peak < wide_peaks; peak++)
+          put_bin(hits, wide_row, 2 * peak + pass, 6'(1 + (7 * peak + 11 * filled + 13 * pass) % 63));
+        push_pattern(hits, 6'(16 * pass + filled), 22);
+      end
+      if (pass == 0) begin
+        push_eor(6'd60);
+        push_idle(22);
+      end
+    end
+    wait_quiet();
+  endtask
+
   // Peak rule, plateaus, grid edges, thresholds and overflow
   task automatic test_peaks();
     hit_t hits[$];
@@ -1465,6 +1515,9 @@ module gadwall_tb;
     for (int peak = 0; peak < 12; peak++) put_bin(hits, peak, (7 * peak) % 32, mask_of(1 + peak % 6));
     push_pattern(hits, 6'd23);
     wait_quiet();
+
+    // every fill count before a row of eight or more peaks, in both queue banks
+    fill_before_wide_row();
 
     // two regions in flight: eight peaks in the last rows, the next hit_eor 21 and 22 cycles later
     commit(diagonal_config());
@@ -1557,6 +1610,49 @@ module gadwall_tb;
     drive_queue[queued + k - 1] = word;
   endtask
 
+  // A commit with enable 0 waits for an open region and loads when that region closes, two cycles after
+  // its hit_eor is judged. Words at the ports 1 and 2 cycles after the hit_eor are judged on the old
+  // enable and count as framing errors. From cycle 3 on they are discarded and not counted.
+  task automatic disable_in_window();
+    hit_t hits[$];
+    int queued;
+    configuration_t setting;
+    setting = grid_config(2);
+    commit(setting);
+    hits.delete();
+    put_bin(hits, 6, 9, mask_of(3));
+    push_hits(hits, 1'b0, 6'd0, 2);
+    while (drive_queue.size() > 0) @(posedge clk);
+    commit_write(1'b0);
+    wait_clk(10);
+    load_after_eor = 3;
+    hits.delete();
+    put_bin(hits, 6, 12, 6'b011000);
+    push_hits(hits, 1'b1, 6'd44, 1);
+    queued = drive_queue.size();
+    for (int k = 1; k <= FRAMING_WINDOW; k++) begin
+      push_idle(1);
+      drive_queue[queued + k - 1].lane0 = lane_word(make_hit(k % LAYERS, 32 * 6 + 9));
+      drive_queue[queued + k - 1].lane1 = lane_word(make_hit(6 + k % 2, 32 * 2 + k));
+      drive_queue[queued + k - 1].eor = (k == 2 || k == 9);
+    end
+    push_idle(30);
+    wait_quiet();
+    settle();
+    if (config_old.enable) fail("model still enabled after a commit of enable 0 in a framing window");
+    expect_counters();
+
+    // enable again, with a boundary hit_eor and one region
+    commit(setting);
+    push_eor(6'd45);
+    push_idle(21);
+    hits.delete();
+    put_bin(hits, 3, 3, mask_of(2));
+    push_pattern(hits, 6'd46);
+    wait_quiet();
+    expect_counters();
+  endtask
+
   task automatic test_framing();
     hit_t base[$];
     hit_t none;
@@ -1604,6 +1700,9 @@ module gadwall_tb;
     end
     wait_quiet();
     expect_counters();
+
+    // the enable turned off inside a framing window
+    disable_in_window();
 
     // back-to-back hit_eor at exactly 21 cycles with no hits, and invalid hits outside windows
     for (int index = 0; index < 6; index++) begin
@@ -1787,10 +1886,7 @@ module gadwall_tb;
       read_counter(index, value, response, lost);
       if (response != SLVERR || value != 0)
         fail($sformatf("counter read with the core clock stopped answered %0d data %h", response, value));
-      if (read_done_cfg - read_taken_cfg < SNAPSHOT_TIMEOUT - 1 || read_done_cfg - read_taken_cfg > SNAPSHOT_TIMEOUT + 3)
-        fail($sformatf("timeout answer after %0d cfg_clk cycles", read_done_cfg - read_taken_cfg));
-      $display("counter read with the core clock stopped answered after %0d cfg_clk cycles",
-               read_done_cfg - read_taken_cfg);
+      check_timeout_edge();
     end
     read_status(pending, ready);
     if (!ready) fail("core_ready low with the core clock stopped");
@@ -1800,6 +1896,7 @@ module gadwall_tb;
     wait_cfg(1);
     read_counter(COUNT_DROPPED, value, response, lost);
     if (response != SLVERR) fail("second read with the core clock stopped was answered");
+    check_timeout_edge();
     wait_cfg(random_range(0, 4));
     clk_running = 1'b1;
     expect_counters();
@@ -1827,6 +1924,18 @@ module gadwall_tb;
     wait_quiet();
     expect_counters();
   endtask
+
+  // Edges count from the one that takes the read address (edge 0). A register read raises s_axi_rvalid
+  // at edge 0, and a counter read with no acknowledge raises it with SLVERR at exactly SNAPSHOT_TIMEOUT.
+  function automatic void check_timeout_edge();
+    longint rise;
+    rise = read_valid_cfg - (read_taken_cfg + 1);
+    $display("counter read with the core clock stopped: s_axi_rvalid rose at edge %0d, data taken at edge %0d",
+             rise, read_done_cfg - read_taken_cfg);
+    if (read_valid_cfg < 0 || rise != SNAPSHOT_TIMEOUT)
+      fail($sformatf("time-out SLVERR raised s_axi_rvalid at edge %0d after the address, expected %0d", rise,
+                     SNAPSHOT_TIMEOUT));
+  endfunction
 
   // After a core reset: stop clk once the reload request is pending, read a counter there, then let it finish
   task automatic hold_reload(output bit [31:0] value);
@@ -2114,6 +2223,112 @@ module gadwall_tb;
     wait_quiet();
   endtask
 
+  // An access in flight as cfg_rst_n falls. Edges count from the first that samples cfg_rst_n low
+  // (edge 1), and from the first that samples it high again (rise edge 1). The master raises valid for
+  // edge offer, holds it until the transfer and takes the response from edge take on. A transfer at
+  // edge 1 or 2 is served as usual, but its response is lost unless taken by edge 3. From edge 3 nothing
+  // is taken until rise edge 4, where the held access is served as after any reset.
+  task automatic access_across_reset(bit write, int offer, int take);
+    bit [7:0] address;
+    bit [31:0] value;
+    bit [31:0] prior;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit commit;
+    int sampled;
+    int transfer_edge;
+    int transfer_rise;
+    int response_edge;
+    int wanted_transfer;
+    bit answer_due;
+    bit valid_on;
+    bit taken;
+    bit answered;
+    string kind;
+    string place;
+    string outcome;
+    address = 8'h08;
+    value = random32() & 32'h3FFF_3FFF;
+    prior = registers.layer_word[2];
+    transfer_edge = 0;
+    transfer_rise = 0;
+    response_edge = 0;
+    taken = 1'b0;
+    answered = 1'b0;
+    valid_on = 1'b0;
+
+    // edge 0 is the one at which the reset is requested
+    @(negedge cfg_clk);
+    if (offer == 0) valid_on = 1'b1;
+    drive_reset_access(write, address, value, valid_on, take <= 0);
+    @(posedge cfg_clk);
+    start_configuration_reset();
+    sampled = 0;
+    while (sampled < 40) begin
+      @(negedge cfg_clk);
+      if (!taken && sampled + 1 >= offer) valid_on = 1'b1;
+      drive_reset_access(write, address, value, valid_on && !taken, sampled + 1 >= take);
+      @(cfg_sample);
+      sampled++;
+      if (!taken && valid_on && (write ? (s_axi_awready && s_axi_wready) : s_axi_arready)) begin
+        taken = 1'b1;
+        if (cfg_rst_n && cfg_cycle >= cfg_release_cycle) transfer_rise = int'(cfg_cycle - cfg_release_cycle + 1);
+        else transfer_edge = sampled;
+      end
+      if (write ? (s_axi_bvalid && s_axi_bready) : (s_axi_rvalid && s_axi_rready)) begin
+        answered = 1'b1;
+        response = write ? s_axi_bresp : s_axi_rresp;
+        data = s_axi_rdata;
+        response_edge = sampled;
+        if (cfg_rst_n && cfg_cycle >= cfg_release_cycle) response_edge = -int'(cfg_cycle - cfg_release_cycle + 1);
+        break;
+      end
+    end
+    @(negedge cfg_clk);
+    drive_reset_access(write, address, value, 1'b0, 1'b0);
+    wait_resets();
+
+    // expected from the rule
+    wanted_transfer = (offer + 1 < RESET_SETTLE) ? offer + 1 : 0;
+    answer_due = wanted_transfer == 0 || take <= RESET_SETTLE;
+    kind = write ? "write" : "read";
+    if (!answered) outcome = "response lost";
+    else if (response_edge < 0) outcome = $sformatf("answered at rise edge %0d", -response_edge);
+    else outcome = $sformatf("answered at edge %0d", response_edge);
+    if (!taken) place = "never taken";
+    else if (transfer_rise > 0) place = $sformatf("taken at rise edge %0d", transfer_rise);
+    else place = $sformatf("taken at edge %0d", transfer_edge);
+    $display("configuration reset: %s offered for edge %0d, %s, %s", kind, offer, place, outcome);
+    if (wanted_transfer > 0 && transfer_edge != wanted_transfer)
+      fail($sformatf("access offered for edge %0d of a configuration reset taken at edge %0d, expected %0d", offer,
+                     transfer_edge, wanted_transfer));
+    if (wanted_transfer == 0 && transfer_rise != RESET_SETTLE + 1)
+      fail($sformatf("access offered for edge %0d of a configuration reset %s, expected at rise edge %0d", offer, place,
+                     RESET_SETTLE + 1));
+    if (answered && !answer_due)
+      fail($sformatf("access offered for edge %0d of a configuration reset answered, expected it lost", offer));
+    if (!answered && answer_due)
+      fail($sformatf("access offered for edge %0d of a configuration reset lost, expected an answer", offer));
+    if (answered && response != OKAY) fail($sformatf("access across a configuration reset answered %0d", response));
+    if (answered && !write && data != ((wanted_transfer > 0) ? prior : 32'h0))
+      fail($sformatf("read across a configuration reset gave %h, expected %h", data,
+                     (wanted_transfer > 0) ? prior : 32'h0));
+    if (write && taken && transfer_rise > 0) void'(registers.write(address, value, 4'hF, 1'b0, commit));
+    check_staging();
+  endtask
+
+  function automatic void drive_reset_access(bit write, bit [7:0] address, bit [31:0] value, bit valid, bit ready);
+    s_axi_awaddr = address;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = address;
+    s_axi_awvalid = write && valid;
+    s_axi_wvalid = write && valid;
+    s_axi_arvalid = !write && valid;
+    s_axi_bready = write && ready;
+    s_axi_rready = !write && ready;
+  endfunction
+
   // Configuration reset: alone in traffic, in every cycle of a commit then a core reset, in every cycle of a counter read
   task automatic test_cfg_reset();
     configuration_t setting [2];
@@ -2151,6 +2366,16 @@ module gadwall_tb;
       expect_counters();
       commit(setting[round % 2]);
     end
+
+    // an access in flight as cfg_rst_n falls
+    for (int offer = 0; offer <= RESET_SETTLE; offer++) begin
+      access_across_reset(1'b1, offer, 0);
+      access_across_reset(1'b0, offer, 0);
+    end
+    access_across_reset(1'b1, 1, RESET_SETTLE + 1);
+    access_across_reset(1'b0, 1, RESET_SETTLE + 1);
+    settle();
+    commit(setting[0]);
 
     // a core reset then reloads the reset values
     sustained = 1'b1;
