@@ -140,9 +140,12 @@ module gadwall_config_slave (
     end
   end
 
-  assign s_axi_awready = write_phase;
-  assign s_axi_wready = write_phase;
-  assign s_axi_arready = read_phase;
+  // The phase flops are set at the edge at which the synchronized reset rises, from the state
+  // before it, and clear only at the next one. The readies are therefore masked by the reset, so
+  // that no transfer is taken at the edge at which the slave resets.
+  assign s_axi_awready = write_phase & ~reset;
+  assign s_axi_wready = write_phase & ~reset;
+  assign s_axi_arready = read_phase & ~reset;
   assign s_axi_bvalid = write_response;
   assign s_axi_rvalid = read_response;
   assign s_axi_bresp = {write_slave_error, 1'b0};
