@@ -178,4 +178,23 @@ To measure mutants and coverage anyway, we ran the same ASAP7 checks once on a c
      - 17 caught, 3 survivors (94, 101, 105)
      - 17 caught, 3 survivors (94, 101, 105), each proved equivalent above
 
-Not run: the gate-level runs, the IHP mutant and coverage checks on the measurement copy, and a directed access across a configuration reset in scan mode, where only the monitor checks the edges. The proofs of the three survivors and the short simulations that gave the traces above were run outside the repository and are not part of sign-off.
+RTL fix
+-------
+
+The configuration slave now masks its three ready outputs with the synchronized reset, so that the
+phase flops, which are set at the edge at which that reset rises, can no longer offer a transfer at
+the next edge. With that change (commit 6ef7110) all twelve runs passed on the RTL with the ASAP7
+wrappers in a bench build of our own, ``cfg_reset`` among them. The whole sign-off runs of the
+closing run measure the bench, coverage, mutants and the gate-level runs of both levels on it.
+
+Proof harness
+-------------
+
+The property proofs of the three survivors are kept in ``tests/cases/queue_mutants``:
+``prove.sh`` builds the harness with Yosys and proves each mutant with ABC's ``pdr``, and checks
+that the case which drops a write gives a counterexample. It is not part of sign-off or CI. The
+queue in the harness is a copy of the RTL with the mutations behind parameters, so it must follow
+any change of the queue by hand.
+
+Not run: a directed access across a configuration reset in scan mode, where only the monitor checks
+the edges. The short simulations that gave the traces above were run outside the repository.
