@@ -194,6 +194,13 @@ the views of both levels were built again from the final layouts of that state (
 ``make check-views`` passed 59 of 59 items on each level, and ``views/`` holds these files. The
 ASAP7 layout and its views did not change.
 
+Views of layout-4
+-----------------
+
+The configuration slave's ready outputs changed (commit 6ef7110), so both levels were synthesized
+and laid out again (layout-4) and their views built once more (run views-3). ``make check-views``
+passed 59 of 59 items on each level, and ``views/`` holds these files.
+
 Not run
 -------
 
