@@ -73,6 +73,30 @@ foreach clock [lsort -unique $scan_chain_clocks] {
   }
 }
 
+# chain ends
+# In functional use scan_out shows the last flop of its chain. A flop that no reset reaches, such as
+# a row value behind the unreset shadow, stays unknown until the configuration is reloaded, so each
+# chain ends on the last flop of its walk that a reset clears: an accumulator flop, which the core
+# reset clears, or a hold register flop of the configuration side.
+set scan_tail_patterns {core.accumulator.* config_slave.hold_*}
+set scan_tail_reach 64
+dict for {chain flops} $members {
+  set found -1
+  for {set index [expr {[llength $flops] - 1}]} {$index >= max(0, [llength $flops] - $scan_tail_reach)} {incr index -1} {
+    set name [[lindex $flops $index] getName]
+    foreach pattern $scan_tail_patterns {
+      if {[string match $pattern $name]} { set found $index; break }
+    }
+    if {$found >= 0} break
+  }
+  if {$found < 0} {
+    error "scan: chain $chain has no flop cleared by a reset among its last $scan_tail_reach"
+  }
+  set tail [lindex $flops $found]
+  dict set members $chain [concat [lreplace $flops $found $found] [list $tail]]
+  puts "scan: chain $chain ends on [$tail getName], moved from [expr {[llength $flops] - 1 - $found}] places before the end"
+}
+
 # stitching
 # Each chain starts at its scan_in port and ends on the buffer that drives its scan_out port,
 # which until now held the port low.
