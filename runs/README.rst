@@ -156,3 +156,33 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - coverage 100% lines and branches on both; mutants 96.7% / 85% (ASAP7), 100% / 85% (IHP); gate level 24 of 24 on both
      - resets.rst
+   * - layout-3
+     - gadwall_ihp
+     - routed GDS with the density cap at the notch corner
+     - +0.190 ns
+     - 0
+     - +0.080 ns
+     - 0
+     - 0 router markers
+     - 36,056 cells
+     - layout.rst, section Global-route overflow and port-register spread
+   * - signoff-4
+     - both
+     - closing run from a clean clone at 3340f8f (slave readies masked by reset, layout-4): SIGNOFF PASS on both, own four-state check failed on scan_out
+     - +77.6 ps / +0.324 ns
+     - 0
+     - +6.6 ps / +0.052 ns
+     - 0
+     - 0
+     - 28,102 / 35,981 cells placed
+     - signoff.rst, section Closing runs
+   * - signoff-5
+     - both
+     - closing run from a clean clone at f5cc8d1 (chains end on reset flops, layout-5): SIGNOFF PASS on both and every own check passed
+     - +27.2 ps / +0.103 ns
+     - 0
+     - +7.9 ps / +0.048 ns
+     - 0
+     - 0
+     - 4,595 um2 / 693,670 um2 of cells
+     - signoff.rst, section Closing runs

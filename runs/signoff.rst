@@ -147,3 +147,89 @@ The bench held the core reset for 4 ``clk`` and 2 ``cfg_clk`` cycles, the figure
         cfg_clk cycle 6276: counter read after a core reset gave 27
 
 (IHP; on ASAP7 the same runs read DROPPED 5 and 8.) Every candidate still matches the model. Only the counters disagree once traffic has stopped, so either the bench's counter expectation across a longer reset or the counters' reset in the RTL is wrong, and that is not settled yet. The two runs stay in and are listed as open, with the gate-level runs of the same tests, the mutant check (which needs every run to pass with no mutant on) and coverage (which needs every run to pass). The whole runs of both levels at this state (signoff-3, commit 83a7bdb) passed every other check and end SIGNOFF OPEN, with the same slack, drop and power as signoff-2 (ASAP7 +49.5 ps setup, +8.8 ps hold, 0.42% drop, 9.95 mW; IHP +0.343 ns, +0.062 ns, 0.05%, 47.7 mW).
+
+Closing runs
+------------
+
+Each closing run starts from a clean clone of the repository with an empty build folder and runs
+``make signoff LEVEL=... SIGNOFF_FLAGS=--record`` for both levels side by side: synthesis, layout,
+views, the whole sign-off and our own checks.
+
+The first (signoff-4, commit 3340f8f, layout-4) gave SIGNOFF PASS on both levels, but our own
+four-state start-up of the final netlists failed on both:
+
+.. code-block:: text
+
+   FAIL scan_out[6:0]: 9 of 442 samples after reset unknown, the first at 170.0 ns
+   four-state: 8 passed, 1 failed
+
+ASAP7 chain 4 ended on ``core.slice[8].lane1_slice.difference[4]`` and IHP chain 0 on
+``core.slice[7].lane1_slice.difference[16]``, row-value flops behind the shadow configuration, which
+has no reset and is unknown until the reload. The stitching now ends each chain on the last flop of
+its walk that a reset clears (an accumulator flop, or a hold register flop on ``cfg_clk``); at most
+3 flops moved (layout-5).
+
+The second (signoff-5, commit f5cc8d1, layout-5) passed everything:
+
+.. code-block:: text
+
+   SIGNOFF PASS gadwall_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   scan shift: 8 passed, 0 failed
+   four-state: 9 passed, 0 failed          (RTL and final netlist)
+   layout targets of gadwall_asap7: 10 passed, 0 failed
+   views of gadwall_asap7: 59 passed, 0 failed
+   SIGNOFF PASS gadwall_ihp: 29 passed; not applicable: frozen, macros, levels, faults, record
+   scan shift: 8 passed, 0 failed
+   four-state: 9 passed, 0 failed          (RTL and final netlist)
+   layout targets of gadwall_ihp: 11 passed, 0 failed
+   views of gadwall_ihp: 59 passed, 0 failed
+
+``record`` was not applicable because the run wrote runs/signoff.csv (committed as 1aca42a).
+
+.. list-table:: Figures of signoff-4 and signoff-5
+   :header-rows: 1
+
+   * - figure
+     - ASAP7 signoff-4
+     - ASAP7 signoff-5
+     - IHP signoff-4
+     - IHP signoff-5
+   * - setup WNS, slow corner
+     - +77.6 ps
+     - +27.2 ps
+     - +0.324 ns
+     - +0.103 ns
+   * - hold WNS, fast corner
+     - +6.6 ps
+     - +7.9 ps
+     - +0.052 ns
+     - +0.048 ns
+   * - static IR drop, worst rail
+     -
+     - 0.40%
+     -
+     - 0.06%
+   * - power at the workload
+     - 9.88 mW
+     - 9.84 mW
+     - 48.6 mW
+     - 48.6 mW
+   * - cells placed, synthesized
+     -
+     - 28,102 / 25,176
+     -
+     - 35,981 / 30,661
+   * - coverage, lines and branches
+     - passed
+     - 100% / 100%
+     - passed
+     - 100% / 100%
+   * - mutants caught, all and control
+     - passed
+     - 100% / 85%
+     - passed
+     - 100% / 85%
+
+Moving a few flops to the chain ends changed the placement after stitching, and setup moved with
+it (ASAP7 by 50 ps, IHP by 0.22 ns); both still have margin and no end fails. The control
+mutants left are 94, 101 and 105 of the candidate queue, proved equivalent (runs/bench.rst).
