@@ -4,33 +4,34 @@ GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a 
 
 ![Routed ASAP7 layout, the L outline with the notch at the northeast](doc/images/gadwall_asap7.png)
 
-The routed `gadwall_asap7` of the run layout-1, drawn by the flow and reduced by `make pictures`.
+The routed `gadwall_asap7` of the closing run signoff-5 (layout-5), drawn by the flow and reduced by `make pictures`; `doc/images/gadwall_ihp.png` shows the IHP macro.
 
 ## Status
 
-Not signed off. Both kits reach a routed, filled, DRC- and LVS-clean GDS from this repository, and a whole sign-off passes every layout, timing, deck and logic check on both. What keeps the verdict open is the bench: since it holds the core reset for the specified minimum of 16 `clk` and 8 `cfg_clk` cycles, its two minimum-length reset runs fail on both kits, with a status counter that reads nonzero after the reset, and coverage, mutants and the gate-level runs of those two tests wait on them. Whether the bench's expectation or the RTL is wrong is not settled yet. Each open item stands in `signoff/pending` with its reason.
-
-An earlier bench, which held the core reset for only 4 `clk` cycles, gave SIGNOFF PASS on `gadwall_asap7` at commit bfa89a7 (run signoff-2); the whole run before it, on the same RTL and layout, measured 100% line and branch coverage and caught 30 of 30 and 17 of 20 mutants, and every check passed on `gadwall_ihp` at commit 4e682f2, where only pending rows that no longer covered a failure kept the verdict from PASS.
+Signed off. The closing run signoff-5, from a clean clone of commit f5cc8d1 with an empty build folder, gave SIGNOFF PASS on both `gadwall_asap7` and `gadwall_ihp` with `make signoff`, and our own checks passed on both: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check, and the floorplan check of the final layout with all 3,072 accumulator flops in their slices. Nothing is listed as open. The release run is recorded in `runs/README.rst`.
 
 | target | ASAP7 | IHP | measured ASAP7 | measured IHP | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +49.5 ps | +0.343 ns | signoff-2 |
-| hold at the fast corner | slack >= 0 | slack >= 0 | +8.8 ps | +0.062 ns | signoff-2 |
-| cells (estimate), synthesized / placed | about 46,000 | about 32,000 | 25,138 / 28,482 | 30,642 / 36,200 | synth-rows, signoff-1 |
-| latency, last hit to last candidate | <= 36 cycles | <= 36 cycles | 33 | 33 | bench |
-| region period, sustained | <= 40 cycles | <= 40 cycles | 40 | 40 | bench |
-| SLVT share of cells | <= 35% | | 2.4% | | layout-1 |
-| utilization of the L, start / routed | 58% | 58% | 58.0% / 62.4% | 58.1% / 62.1% | layout-1 |
-| static IR drop | <= 2% | <= 3% | 0.42% | 0.05% | signoff-2 |
-| grid current against the kit's DC limits | | within | | 11.2% of the limit at most | layout-1 |
-| DRC | stock classes only | none | clean | 0 markers | signoff-2 |
-| LVS | clean | clean | clean | clean | signoff-2 |
-| line and branch coverage | >= 90% | >= 90% | 100% and 100% | passed | first whole runs |
-| mutants caught, all and control | >= 85%, >= 70% | >= 85%, >= 70% | 100%, 85% | both bars passed | first whole runs |
-| accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | layout-1 |
-| scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | layout-1 |
+| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +27.2 ps | +0.103 ns | signoff-5 |
+| hold at the fast corner | slack >= 0 | slack >= 0 | +7.9 ps | +0.048 ns | signoff-5 |
+| cells (estimate), synthesized / placed | about 46,000 | about 32,000 | 25,176 / 28,102 | 30,661 / 35,981 | signoff-5 |
+| latency, last hit to last candidate | <= 36 cycles | <= 36 cycles | 33 | 33 | signoff-5 (bench) |
+| region period, sustained | <= 40 cycles | <= 40 cycles | 40 | 40 | signoff-5 (bench) |
+| SLVT share of cells | <= 35% | | 2.4% | | signoff-5 (check-targets) |
+| utilization of the L, start / routed | 58% | 58% | 58.0% / 61.9% | 58.2% / 62.1% | signoff-5 (check-layout) |
+| static IR drop, worst rail | <= 2% | <= 3% | 0.40% | 0.06% | signoff-5 |
+| grid current against the kit's DC limits | | within | | 13.6% of the limit at most | signoff-5 (check-targets) |
+| global-route overflow | none | none | 0 | 0 | layout-3, layout.rst |
+| DRC | stock classes only | none | clean | 0 markers | signoff-5 |
+| LVS | clean | clean | clean | clean | signoff-5 |
+| line and branch coverage | >= 90% | >= 90% | 100% and 100% | 100% and 100% | signoff-5 |
+| mutants caught, all and control | >= 85%, >= 70% | >= 85%, >= 70% | 100%, 85% | 100%, 85% | signoff-5 |
+| accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | signoff-5 (check-layout) |
+| scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | signoff-5 (scan-sim) |
+| hand-off views checked at a top level | | | 59 of 59 items | 59 of 59 items | signoff-5 (check-views) |
 
-The runs are listed in `runs/README.rst`, each with its record. The figures of layout-1 come from the layouts built at commit 6db127c, and those of signoff-2 from the layouts of layout-2 (outline fixed at RTL freeze, commit a0ad2ff onwards), judged at commits 4e682f2 (IHP) and bfa89a7 (ASAP7).
+The runs are listed in `runs/README.rst`, each with its record. The figures of signoff-5 come from the layouts that the closing run built from commit f5cc8d1 (layout-5); the floorplan check of those layouts was run after it on the same build.
+
 
 The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted size of 16 rows: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size. The synthesis record says more.
 
@@ -43,9 +44,11 @@ The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted
 | `constraints/` | the timing constraints by mode, shared by both kits |
 | `flow/` | the layout flow: a shared Tcl library and each block's setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `designs/`, `signoff/` | the design files and sign-off configurations of both levels, the locked limits and `signoff/pending`, the list of open items |
+| `designs/`, `signoff/` | the design files and sign-off configurations of both levels and the locked limits; `signoff/pending` lists open items when there are any |
+| `views/` | the committed LEF abstract and per-corner Liberty models of each level, generated by `make views` and `make update-views` |
+| `tests/cases/` | the property proofs of the candidate queue's equivalent mutants |
 | `scripts/` | the project's own checks and the CI driver |
-| `doc/` | the specification, the interface, the design review |
+| `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
 
 ## Building and testing
@@ -63,8 +66,9 @@ Other targets, each for both levels unless `LEVEL=gadwall_asap7` or `LEVEL=gadwa
 | `make synth` | synthesis |
 | `make place` | floorplan, scan-flop swap, slice placement and global placement |
 | `make gds` | scan stitching, clock trees, routing, filler, the ECO round and the GDS |
-| `make signoff` | `make gds`, then a whole sign-off of every level and our own checks (`scan-sim`, `four-state`, `check-targets`) |
-| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC |
+| `make signoff` | `make gds` and `make views`, then a whole sign-off of every level and our own checks (`scan-sim`, `four-state`, `check-targets`, `check-views`); `SIGNOFF_FLAGS=--record` or `--release` reach the sign-off command |
+| `make check-layout` | the floorplan check of the final layout, with the accumulator flops in their slices |
+| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC; `make update-views` copies the LEF and Liberty into `views/`, and `make check-views` times them at a small top level |
 | `make equivalence` | proves a netlist equal to the RTL (`NETLIST=synth`, `place` or a file) |
 
 Our own checks cover what sign-off does not measure: the floorplan and scan targets (`make check-floorplan`, `make check-layout`), a scan shift through every chain of the final netlist (`make scan-sim`), a four-state start-up with every control output known after reset (`make four-state`), and the SLVT share, L utilization, clock skew and insertion and the IHP grid's current densities (`make check-targets`). Both blocks are flat, so no timing across a hierarchy is needed.
