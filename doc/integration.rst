@@ -3,7 +3,7 @@ GADWALL-HTF integration notes
 
 GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification.
 
-Every figure below names the run that measured it. layout-2 built the final layouts, signoff-3 is the last whole sign-off of both, and views-1 built and checked the views from those layouts (run records, section Hand-off views).
+Every figure below names the run that measured it. signoff-5 is the closing run, which built the final layouts (layout-5) from a clean clone and judged them, views and view check included. Figures named signoff-3 or views-1 were measured on the earlier layouts of layout-2 and were not measured again on layout-5.
 
 Outline
 -------
@@ -111,15 +111,15 @@ Sign-off measures the block's own static drop with every strap held at the rail'
    * - limit per rail
      - 2%
      - 3%
-   * - block's own drop, worst rail (signoff-3)
-     - 0.42% (2.96 mV of 0.7 V, VSS)
-     - 0.05% (0.61 mV of 1.2 V)
+   * - block's own drop, worst rail (signoff-5)
+     - 0.40% (2.83 mV of 0.7 V)
+     - 0.06% (0.72 mV of 1.2 V)
    * - left to the chip's grid
-     - 1.58%
-     - 2.95%
-   * - power at the bench workload (signoff-3)
-     - 9.95 mW
-     - 47.7 mW
+     - 1.60%
+     - 2.94%
+   * - power at the bench workload (signoff-5)
+     - 9.84 mW
+     - 48.6 mW
 
 Clocks
 ------
@@ -254,7 +254,7 @@ The block has eight scan chains, stitched by location. Each runs on one clock, s
      - 419
      - 419 (odd) / even
 
-The lengths and inversions are those of the final chain table of layout-2. Every ASAP7 scan flop has only an inverting output, so chains 6 and 7 come out inverted there. Chains shift at 100 MHz on ASAP7 and 25 MHz on IHP, with both clocks at the shift period.
+The lengths and inversions are those of the final chain table of layout-5 (signoff-5), where each chain ends on a flop that a reset clears, so that ``scan_out`` is known from the reset on in functional use. Every ASAP7 scan flop has only an inverting output, so chains 6 and 7 come out inverted there. Chains shift at 100 MHz on ASAP7 and 25 MHz on IHP, with both clocks at the shift period.
 
 In functional use ``scan_en`` and ``scan_mode`` must be tied or held low. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate, so all gates are open while it is high. ``scan_mode`` only bypasses the reset synchronizers, so that the reset ports reach the flops directly during test. A test holds ``scan_mode`` high throughout and ``scan_en`` high while the chains shift. Sign-off times the functional mode and the shift mode. Capture with ``scan_mode`` high is not timed as a mode of its own.
 
