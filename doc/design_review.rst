@@ -56,7 +56,7 @@ The plan was reviewed against the statement of work before design work started, 
      - On ASAP7 the only flop with an asynchronous clear has no scan input, so a scan flop as the reset synchronizer's second stage can't assert asynchronously, and outputs stay active for two edges of a reset.
      - minor
      - Both stages of each reset synchronizer are non-scan flops, bypassed in scan mode. Every flop behind them resets synchronously, and the specification gives each reset's minimum length in cycles of both clocks. See also S2.
-     - ``resets_min``: each reset at its minimum length, alone and together, from a random start state. At the specified 16-cycle core reset both seeds fail on a status counter, which stands open in the pending list.
+     - ``resets_min``: each reset at its minimum length, alone and together, from a random start state, passing on both levels in the closing run signoff-5. The runs had failed in scan mode until the specification stated when the reload completes after a minimum-length core reset (run record, minimum-length reset runs).
    * - R10
      - The port table gave the clock gates' test enable to ``scan_mode`` and the test section gave it to ``scan_en``. With ``scan_mode`` the row-bank gates stay open in capture and their enables go untested.
      - minor
