@@ -66,7 +66,7 @@ Other targets, each for both levels unless `LEVEL=gadwall_asap7` or `LEVEL=gadwa
 | `make synth` | synthesis |
 | `make place` | floorplan, scan-flop swap, slice placement and global placement |
 | `make gds` | scan stitching, clock trees, routing, filler, the ECO round and the GDS |
-| `make signoff` | `make gds` and `make views`, then a whole sign-off of every level and our own checks (`scan-sim`, `four-state`, `check-targets`, `check-views`); `SIGNOFF_FLAGS=--record` or `--release` reach the sign-off command |
+| `make signoff` | `make gds` and `make views`, then a whole sign-off of every level and our own checks (`scan-sim`, `four-state`, `check-targets`, `check-views`, `check-layout`); `SIGNOFF_FLAGS=--record` or `--release` reach the sign-off command |
 | `make check-layout` | the floorplan check of the final layout, with the accumulator flops in their slices |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC; `make update-views` copies the LEF and Liberty into `views/`, and `make check-views` times them at a small top level |
 | `make equivalence` | proves a netlist equal to the RTL (`NETLIST=synth`, `place` or a file) |
