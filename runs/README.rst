@@ -186,3 +186,13 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 4,595 um2 / 693,670 um2 of cells
      - signoff.rst, section Closing runs
+   * - release-1
+     - both
+     - release 1.0 at 1aca42a from a clean clone: make signoff with --release, SIGNOFF PASS on both, every own check and the view check passed
+     - +27.2 ps / +0.103 ns
+     - 0
+     - +7.9 ps / +0.048 ns
+     - 0
+     - 0
+     - 4,595 um2 / 693,670 um2 of cells
+     - release.rst

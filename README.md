@@ -4,33 +4,33 @@ GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a 
 
 ![Routed ASAP7 layout, the L outline with the notch at the northeast](doc/images/gadwall_asap7.png)
 
-The routed `gadwall_asap7` of the closing run signoff-5 (layout-5), drawn by the flow and reduced by `make pictures`; `doc/images/gadwall_ihp.png` shows the IHP macro.
+The routed `gadwall_asap7` of release 1.0 (layout-5), drawn by the flow and reduced by `make pictures`; `doc/images/gadwall_ihp.png` shows the IHP macro.
 
 ## Status
 
-Signed off. The closing run signoff-5, from a clean clone of commit f5cc8d1 with an empty build folder, gave SIGNOFF PASS on both `gadwall_asap7` and `gadwall_ihp` with `make signoff`, and our own checks passed on both: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check, and the floorplan check of the final layout with all 3,072 accumulator flops in their slices. Nothing is listed as open. The release run is recorded in `runs/README.rst`.
+Release 1.0, commit 1aca42a, signed off. The release run release-1, from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS on both `gadwall_asap7` and `gadwall_ihp` under the release bars with nothing open, and our own checks passed on both: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, and the floorplan check of the final layout with all 3,072 accumulator flops in their slices. The hand-off views of both levels (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) were built from that run; `doc/integration.rst` is for the chip teams.
 
 | target | ASAP7 | IHP | measured ASAP7 | measured IHP | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +27.2 ps | +0.103 ns | signoff-5 |
-| hold at the fast corner | slack >= 0 | slack >= 0 | +7.9 ps | +0.048 ns | signoff-5 |
-| cells (estimate), synthesized / placed | about 46,000 | about 32,000 | 25,176 / 28,102 | 30,661 / 35,981 | signoff-5 |
-| latency, last hit to last candidate | <= 36 cycles | <= 36 cycles | 33 | 33 | signoff-5 (bench) |
-| region period, sustained | <= 40 cycles | <= 40 cycles | 40 | 40 | signoff-5 (bench) |
-| SLVT share of cells | <= 35% | | 2.4% | | signoff-5 (check-targets) |
-| utilization of the L, start / routed | 58% | 58% | 58.0% / 61.9% | 58.2% / 62.1% | signoff-5 (check-layout) |
-| static IR drop, worst rail | <= 2% | <= 3% | 0.40% | 0.06% | signoff-5 |
-| grid current against the kit's DC limits | | within | | 13.6% of the limit at most | signoff-5 (check-targets) |
+| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +27.2 ps | +0.103 ns | release-1 |
+| hold at the fast corner | slack >= 0 | slack >= 0 | +7.9 ps | +0.048 ns | release-1 |
+| cells (estimate), synthesized / placed | about 46,000 | about 32,000 | 25,176 / 28,102 | 30,661 / 35,981 | release-1 |
+| latency, last hit to last candidate | <= 36 cycles | <= 36 cycles | 33 | 33 | release-1 (bench) |
+| region period, sustained | <= 40 cycles | <= 40 cycles | 40 | 40 | release-1 (bench) |
+| SLVT share of cells | <= 35% | | 2.4% | | release-1 (check-targets) |
+| utilization of the L, start / routed | 58% | 58% | 58.0% / 61.9% | 58.2% / 62.1% | release-1 (check-layout) |
+| static IR drop, worst rail | <= 2% | <= 3% | 0.40% | 0.06% | release-1 |
+| grid current against the kit's DC limits | | within | | 13.6% of the limit at most | release-1 (check-targets) |
 | global-route overflow | none | none | 0 | 0 | layout-3, layout.rst |
-| DRC | stock classes only | none | clean | 0 markers | signoff-5 |
-| LVS | clean | clean | clean | clean | signoff-5 |
-| line and branch coverage | >= 90% | >= 90% | 100% and 100% | 100% and 100% | signoff-5 |
-| mutants caught, all and control | >= 85%, >= 70% | >= 85%, >= 70% | 100%, 85% | 100%, 85% | signoff-5 |
-| accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | signoff-5 (check-layout) |
-| scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | signoff-5 (scan-sim) |
-| hand-off views checked at a top level | | | 59 of 59 items | 59 of 59 items | signoff-5 (check-views) |
+| DRC | stock classes only | none | clean | 0 markers | release-1 |
+| LVS | clean | clean | clean | clean | release-1 |
+| line and branch coverage | >= 90% | >= 90% | 100% and 100% | 100% and 100% | release-1 |
+| mutants caught, all and control | >= 85%, >= 70% | >= 85%, >= 70% | 100%, 85% | 100%, 85% | release-1 |
+| accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | release-1 (check-layout) |
+| scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | release-1 (scan-sim) |
+| hand-off views checked at a top level | | | 59 of 59 items | 59 of 59 items | release-1 (check-views) |
 
-The runs are listed in `runs/README.rst`, each with its record. The figures of signoff-5 come from the layouts that the closing run built from commit f5cc8d1 (layout-5); the floorplan check of those layouts was run after it on the same build.
+The runs are listed in `runs/README.rst`, each with its record. The figures of release-1 come from the layouts that the release run built from commit 1aca42a (layout-5, equal to those of the closing run signoff-5 at f5cc8d1, which gave the same figures); the floorplan check of those layouts was run after it on the same build.
 
 
 The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted size of 16 rows: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size. The synthesis record says more.
