@@ -1,0 +1,108 @@
+Power
+=====
+
+Release 1.0 spends most of its power on clocks. At the workload (one region every 40 cycles, hits in
+the first 20), the flops' internal power and the clock tree make up about two thirds of the total on
+both kits, while the scanner, the peak finder, the candidate queue and the row slices work for only
+about half of each region. Release 1.1 gates the clock of each unit that idles for a large share of
+the region. The target is 20% below release 1.0 on each level: at most 7.87 mW on ASAP7 and 38.9 mW
+on IHP, both at the workload and the signed-off period, as sign-off's ``power_mw`` gives them.
+
+Baseline
+--------
+
+The tables split sign-off's instance report of release-1 (commit 1aca42a, ``power/instances.tsv``)
+by unit with ``scripts/power_units.py``. A clock tree cell counts in the row "clock tree", and the
+last column shares its power out over the units by the flops that each tree cell clocks
+(``scripts/clock_edges.tcl`` walks the tree of the routed layout). Powers are in mW.
+
+.. code-block:: text
+
+   gadwall_asap7, release-1        flops  internal  switching  leakage   total  tree below
+   accumulator                      3088    1.341     0.089     0.002    1.432    0.623
+   row slices                        800    1.242     0.166     0.000    1.409    0.494
+   row scanner                       760    1.036     0.041     0.000    1.077    0.483
+   candidate queue                   637    0.820     0.027     0.000    0.847    0.407
+   peak finder                       229    0.311     0.005     0.000    0.317    0.154
+   input stage                        60    0.086     0.008     0.000    0.094    0.037
+   front ends                         66    0.111     0.018     0.001    0.130    0.042
+   lane pipeline                      16    0.027     0.002     0.000    0.030    0.010
+   core control                      383    0.226     0.000     0.000    0.227    0.114
+   configuration                     424    0.159     0.000     0.000    0.159    0.069
+   clock tree                          0    0.959     1.474     0.001    2.434
+   other cells                         0    0.465     1.214     0.010    1.689
+   total                            6463    6.783     3.045     0.015    9.843    2.434
+
+   gadwall_ihp, release-1          flops  internal  switching  leakage   total  tree below
+   accumulator                      3088    7.877     0.055     0.002    7.934    3.265
+   row slices                        800    6.833     0.603     0.001    7.437    2.380
+   row scanner                       760    5.988     0.136     0.001    6.124    2.280
+   candidate queue                   637    4.539     0.084     0.000    4.623    1.879
+   peak finder                       229    1.794     0.023     0.000    1.817    0.659
+   input stage                        60    0.477     0.027     0.000    0.504    0.170
+   front ends                         66    0.561     0.052     0.000    0.613    0.188
+   lane pipeline                      16    0.132     0.014     0.000    0.146    0.046
+   core control                      383    1.311     0.001     0.000    1.312    0.565
+   configuration                     424    0.933     0.000     0.000    0.933    0.525
+   clock tree                          0    5.462     6.494     0.001   11.957
+   other cells                         0    1.243     3.951     0.003    5.197
+   total                            6463   37.149    11.438     0.008   48.595   11.957
+
+Leakage is negligible at the typical corner on both kits. Switching power sits mostly in the clock
+tree's nets and in the repair and hold buffers ("other cells"), so the units' own power is nearly all
+internal power of their flops. Of the tree, the trunk above the gates and leaf buffers (0.31 mW on
+ASAP7, 2.21 mW on IHP) keeps running whatever is gated.
+
+The script stops on a bad input: a power field that is not a number, or an instance of the tree
+that the report lacks, ends it with exit status 1 and the line named
+(``bad1.tsv:1001: a power value is not a number``,
+``sink clkbuf_leaf_3_clk is not in the instance report``).
+
+Estimate
+--------
+
+We estimated each candidate gate before changing the RTL, with ``scripts/power_estimate.py`` over
+the same run. A flop's clock power is the clock-pin term of a least-squares fit of every flop's
+internal power against the toggle rates of its clock, data and output pins: 1.27 uW for a flop
+clocked at 1.06 GHz on ASAP7, and 7.34 uW at 175 MHz on IHP. The tree below a gate is its unit's
+share of the tree less the trunk, and an added gate costs what an idle gate of the same run draws
+(0.90 uW and 2.65 uW). The open edges per region are counted from the RTL and the pipeline table,
+with hits in all 20 cycles of the region, which is the upper end of the workload. The counters open
+for their events, and the staging registers for AXI writes, both read from the workload's activity.
+
+.. code-block:: text
+
+   group               flops  open edges   clocked mW        saving mW
+                              of 40        ASAP7    IHP      ASAP7    IHP
+   lane gates (2)        880     23         1.594   8.588    0.677   3.650
+   scanner gate          760     20         1.386   7.439    0.693   3.720
+   peak gate             229     17         0.425   2.219    0.244   1.276
+   rank gate             343     17         0.627   3.343    0.360   1.922
+   slot gates (2)        252      8.5       0.460   2.456    0.363   1.934
+   counter gates (5)     160      2.2       0.245   1.367    0.231   1.290
+   staging gate          176      0.1       0.137   0.824    0.137   0.823
+   all, less 13 idle gates                                   2.693  14.580
+                                                            (27.4%) (30.0%)
+
+The accumulator's row gates already stop idle rows, but a row opens for 13 edges of each region and
+then clocks all 192 of its flops for a set that touches at most two bins. Gates on groups of bins
+would clock only the groups that a set hits, estimated at 1.6 groups a set edge and all of them for
+the clear:
+
+.. code-block:: text
+
+   accumulator bin groups     saving ASAP7         saving IHP
+   4 groups of 8 bins         0.965 mW (9.8%)      5.436 mW (11.2%)
+   8 groups of 4 bins         1.243 mW (12.6%)     7.121 mW (14.7%)
+
+The input registers stay on the free-running clock. A gate there would need its enable from the hit
+ports themselves, which have only the port budget left, and the lane words are 15 flops each. The
+drain and candidate output register (42 flops) sit on the output port path and are busy for a
+quarter of the region, so a gate there would save about 0.02 mW on ASAP7.
+
+The unit gates alone reach the target on both kits in the estimate, with 7 and 10 points to spare.
+They change only which edges load the registers, not the data path, and the ASAP7 worst path
+(lane front end to row slice) stays on one gate. The bin groups would add 128 gates and a one-hot
+group field to every set port, which changes the set path and the accumulator's placement. We
+therefore gate the units first and keep the bin groups for a second step, if the measured power
+falls short of the target.
