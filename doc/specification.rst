@@ -60,6 +60,59 @@ The two clocks are asynchronous in every mode. The slow corners are SS 0.63 V 10
 
 The port budgets are shares of the period of the port's clock, counted from the mean clock arrival at the registers. Hits arrive 45% of the period after the clock edge (424 ps, 2.57 ns), candidates must leave 40% of the period before it (377 ps, 2.29 ns), and the AXI4-Lite port has 50% of the ``cfg_clk`` period on both sides (943 ps, 5.7 ns). This leaves about half a period for logic on each port path, so every port is registered right at the port and drives or is driven by a flop with no logic in between.
 
+Clock gating
+~~~~~~~~~~~~
+
+Most of the core works for only part of each region, so each unit that idles for a large share of the region period sits behind a clock gate of its own. A gate stands at the root of its group's clock tree, so that the tree below it stops with the registers. The rules are the same for every gate:
+
+* The enable is the OR of the valid bits of every stage in the group and of the stage that feeds it. It stays high for one more edge after the last valid, so that the edge which clears that valid is taken.
+* The synchronized reset of the gate's domain is ORed into the enable. The resets are synchronous and reach a register only through an open gate, so without this term a group that wakes from reset with a random state would keep it.
+* The enable is made of flops and one gate at most. Where a wider OR is needed, part of it comes from a flop one cycle earlier, which is why the lane and scanner groups have an ``awake`` flop. The enable is timed at the gate's own clock pin, which the tree reaches before the registers below it.
+* Data registers without a valid bit of their own may hold a stale value while their gate is closed. This is allowed only where every reader qualifies them with a valid bit that the gate does keep exact, and only inside a group whose outputs are exact in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - gate
+     - registers
+     - enable
+     - opens
+   * - ``lane_gate`` (one per lane)
+     - the lane's row-value front end, its valid and layer delay registers, and the lane's 16 row slices
+     - the lane's hit valid bit in the input register, ``awake``, reset. ``awake`` is registered from the input register's valid bit, the front end's valid and the difference stage's valid.
+     - in the cycle in which a hit is in the input register, for the front end's load at the edge that ends it (edge 2 in the pipeline table)
+   * - ``scanner_gate``
+     - the row select, the read counter, the region's tag and threshold, and the three-row window
+     - the region token ``eor_set``, ``awake``, reset. ``awake`` is registered from the token, ``reading`` and the window's two valid bits.
+     - in the cycle in which ``eor_set`` is high, for the load of the select at edge 5
+   * - ``peak_gate``
+     - the peak finder's output registers
+     - ``middle_valid``, ``peak_valid``, reset
+     - in the cycle in which row 0 is in the middle of the window, for its flags at edge 8
+   * - ``rank_gate``
+     - the candidate queue's rank stage, its running peak count and the write bank select
+     - ``peak_valid``, ``rank_valid``, reset
+     - in the cycle in which row 0's flags are registered, for its rank at edge 9
+   * - ``slot_gate`` (one per bank)
+     - the bank's eight slots and its tag
+     - ``rank_valid`` while the bank is the write bank, reset
+     - in the cycle in which row 0's rank is registered, for the slot writes at edge 10
+   * - ``counter_gate`` (one per counter)
+     - one status counter
+     - the counter's registered event, reset
+     - in the cycle in which the event is registered, for the count at the next edge
+   * - ``staging_gate``
+     - the configuration staging registers and the write response's error bit, on ``cfg_clk``
+     - ``write_phase``, the configuration reset
+     - in the cycle in which the slave offers ``awready``, for the write at the edge that ends it
+
+The edges of the scanner, peak and queue rows count as in the pipeline table, from the region's last hits at the ports. In the workload, with hits in the first 20 cycles of each 40, the lane gates are open for 23 cycles of a region, the scanner gate for 20, the peak and rank gates for 17, and each slot gate for 17 of every 80.
+
+The input register, the input stage's state, the region token, the output register of the candidates, the drain control and the handshake and synchronizer flops stay on the free-running clock. The input and output registers sit on port paths, whose budgets count from the clock's mean arrival at the registers, and a gate would move their clock away from it. The drain holds 42 flops and works for a quarter of the region, so a gate there would save little. The accumulator's row gates, enabled by the row's set ports and its clear, and the shadow, snapshot and hold gates of the configuration crossing work as before.
+
+Every gate's test enable is ``scan_en``, so the gates are open during shift. In capture they follow their enables, so a scan pattern must load the valid bits that it needs.
+
 Units and pipeline
 ------------------
 
@@ -189,6 +242,8 @@ Resets
 Each reset port passes through a synchronizer of two plain flops in its own clock domain, so both its assertion and its release are synchronous to that clock. Every flop behind it resets synchronously. We synchronize the assertion too because an asynchronous assertion would reach the synchronously reset flops at any phase of the clock. Some of them would then take the reset one cycle before the others, and a candidate could leave with its valid bit high and part of its data cleared. The clock must therefore run during reset. In scan mode the synchronizer is bypassed and the reset comes straight from the port.
 
 The accumulator has no reset of its own. A core reset drives its one-cycle clear.
+
+A synchronous reset acts on a gated register only through its open gate, so every clock gate's enable holds the synchronized reset of its domain. During a reset of the minimum length every gate is therefore open for at least 16 ``clk`` or 8 ``cfg_clk`` edges, and every register with a reset takes it. The three-row window of the scanner loads zero rows during reset, so it is empty after three edges, as it is between regions.
 
 Core reset
 ~~~~~~~~~~
