@@ -4,12 +4,14 @@
 // The slot stage writes the row's first peaks into the free slots after that
 // count, and the drain starts in the cycle after a region's last row is
 // written. Two slot banks alternate between regions because the next region's
-// first rows can arrive while the previous one is still draining.
+// first rows can arrive while the previous one is still draining. The rank
+// stage and each slot bank have their own clock gate.
 module gadwall_candidate_queue #(
   parameter int ROWS = 16
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic [31:0]  peak_flags,
   input  logic [191:0] peak_masks,
   input  logic         peak_valid,
@@ -41,6 +43,10 @@ module gadwall_candidate_queue #(
     return value;
   endfunction
 
+  logic rank_gate_enable;
+  logic rank_clk;
+  logic [1:0] slot_enable;
+  logic [1:0] slot_clk;
   logic [8:0] prefix [6][32];
   logic [8:0] rank [32];
   logic [8:0] fill_start;
@@ -97,8 +103,18 @@ module gadwall_candidate_queue #(
   assign fill_start = fill_after & ~{9{rank_last}};
   assign fill_total = add_counts(fill_start, prefix[5][31]);
 
+  // Rank clock gate
+  assign rank_gate_enable = peak_valid | rank_valid | reset;
+
+  gadwall_clock_gate rank_gate (
+    .clk        (clk),
+    .enable     (rank_gate_enable),
+    .test_enable(test_enable),
+    .gated_clk  (rank_clk)
+  );
+
   // Rank stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rank_clk) begin
     if (reset) begin
       rank_enable <= '0;
       rank_valid <= 1'b0;
@@ -112,7 +128,7 @@ module gadwall_candidate_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rank_clk) begin
     for (int bin = 0; bin < 32; bin++) begin
       rank_index[3*bin +: 3] <= encode_count(rank[bin][6:0]);
     end
@@ -163,8 +179,17 @@ module gadwall_candidate_queue #(
   // Slot stage; the tag is taken with row 0, while the scanner still holds it
   assign region_end = rank_last;
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
+  for (genvar bank = 0; bank < 2; bank++) begin : slot_bank
+    assign slot_enable[bank] = (rank_valid & (write_bank == 1'(bank))) | reset;
+
+    gadwall_clock_gate slot_gate (
+      .clk        (clk),
+      .enable     (slot_enable[bank]),
+      .test_enable(test_enable),
+      .gated_clk  (slot_clk[bank])
+    );
+
+    always_ff @(posedge slot_clk[bank]) begin
       for (int slot = 0; slot < 8; slot++) begin
         if (slot_hit[slot] && write_bank == 1'(bank)) begin
           slot_store[bank][slot] <= {rank_row, slot_bin[slot], slot_mask[slot]};
@@ -176,7 +201,7 @@ module gadwall_candidate_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rank_clk) begin
     if (reset) begin
       write_bank <= 1'b0;
     end else begin

@@ -67,6 +67,8 @@ module gadwall_config_slave (
   logic [2:0] shift;
   logic [2:0] threshold;
   logic enable;
+  logic staging_enable;
+  logic staging_clk;
 
   logic layer_word;
   logic commit_write;
@@ -172,8 +174,20 @@ module gadwall_config_slave (
   assign write_error = (word >= STATUS_WORD) | commit_refused;
   assign shift_written = (s_axi_wdata[2] & (s_axi_wdata[1] | s_axi_wdata[0])) ? 3'd4 : s_axi_wdata[2:0];
 
+  // Staging clock gate
+  // A write is taken only in the write phase, so the phase flop alone opens
+  // the gate and no port reaches its enable.
+  assign staging_enable = write_phase | reset;
+
+  gadwall_clock_gate staging_gate (
+    .clk        (clk),
+    .enable     (staging_enable),
+    .test_enable(scan_en),
+    .gated_clk  (staging_clk)
+  );
+
   // Staging registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staging_clk) begin
     if (reset) begin
       for (int layer = 0; layer < 6; layer++) begin
         base[layer] <= '0;
@@ -212,7 +226,7 @@ module gadwall_config_slave (
   end
 
   // Write response
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staging_clk) begin
     if (reset) begin
       write_slave_error <= 1'b0;
     end else if (write_take) begin

@@ -25,6 +25,14 @@ module gadwall_core #(
   output logic [1:0]  count_framing
 );
 
+  logic hit_valid0;
+  logic hit_valid1;
+  logic lane_awake0;
+  logic lane_awake1;
+  logic lane_enable0;
+  logic lane_enable1;
+  logic lane_clk0;
+  logic lane_clk1;
   logic accept0;
   logic accept1;
   logic [2:0] layer0;
@@ -80,6 +88,8 @@ module gadwall_core #(
     .shadow_enable   (shadow_enable),
     .core_ready      (core_ready),
     .shadow_threshold(shadow_threshold),
+    .hit_valid0      (hit_valid0),
+    .hit_valid1      (hit_valid1),
     .accept0         (accept0),
     .layer0          (layer0),
     .strip0          (strip0),
@@ -96,9 +106,38 @@ module gadwall_core #(
 
   assign count_region = eor_accepted;
 
+  // Lane clock gates
+  // A lane wakes with a hit in the input register and stays awake until its
+  // last hit has left the set stage. Front end and slices share the gate, so
+  // the lane's longest path starts and ends on one branch of the tree.
+  assign lane_enable0 = hit_valid0 | lane_awake0 | reset;
+  assign lane_enable1 = hit_valid1 | lane_awake1 | reset;
+
+  gadwall_clock_gate lane_gate0 (
+    .clk        (clk),
+    .enable     (lane_enable0),
+    .test_enable(scan_en),
+    .gated_clk  (lane_clk0)
+  );
+
+  gadwall_clock_gate lane_gate1 (
+    .clk        (clk),
+    .enable     (lane_enable1),
+    .test_enable(scan_en),
+    .gated_clk  (lane_clk1)
+  );
+
+  always_ff @(posedge lane_clk0) begin
+    lane_awake0 <= hit_valid0 | front_valid0 | difference_valid0;
+  end
+
+  always_ff @(posedge lane_clk1) begin
+    lane_awake1 <= hit_valid1 | front_valid1 | difference_valid1;
+  end
+
   // Row-value generator
   gadwall_row_value_front front0 (
-    .clk        (clk),
+    .clk        (lane_clk0),
     .reset      (reset),
     .accept     (accept0),
     .layer      (layer0),
@@ -112,7 +151,7 @@ module gadwall_core #(
   );
 
   gadwall_row_value_front front1 (
-    .clk        (clk),
+    .clk        (lane_clk1),
     .reset      (reset),
     .accept     (accept1),
     .layer      (layer1),
@@ -129,7 +168,7 @@ module gadwall_core #(
     gadwall_row_slice #(
       .ROW(row)
     ) lane0_slice (
-      .clk             (clk),
+      .clk             (lane_clk0),
       .reset           (reset),
       .offset          (front_offset0),
       .step            (front_step0),
@@ -142,7 +181,7 @@ module gadwall_core #(
     gadwall_row_slice #(
       .ROW(row)
     ) lane1_slice (
-      .clk             (clk),
+      .clk             (lane_clk1),
       .reset           (reset),
       .offset          (front_offset1),
       .step            (front_step1),
@@ -153,26 +192,42 @@ module gadwall_core #(
     );
   end
 
-  // Lane valid and layer, and the region token, alongside the row slices
-  always_ff @(posedge clk) begin
+  // Lane valid and layer alongside the row slices
+  always_ff @(posedge lane_clk0) begin
     if (reset) begin
       difference_valid0 <= 1'b0;
-      difference_valid1 <= 1'b0;
-      eor_difference <= 1'b0;
-      eor_set <= 1'b0;
     end else begin
       difference_valid0 <= front_valid0;
-      difference_valid1 <= front_valid1;
-      eor_difference <= eor_accepted;
-      eor_set <= eor_difference;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk1) begin
+    if (reset) begin
+      difference_valid1 <= 1'b0;
+    end else begin
+      difference_valid1 <= front_valid1;
+    end
+  end
+
+  always_ff @(posedge lane_clk0) begin
     difference_layer0 <= front_layer0;
-    difference_layer1 <= front_layer1;
     set_layer0 <= difference_layer0;
+  end
+
+  always_ff @(posedge lane_clk1) begin
+    difference_layer1 <= front_layer1;
     set_layer1 <= difference_layer1;
+  end
+
+  // Region token
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eor_difference <= 1'b0;
+      eor_set <= 1'b0;
+    end else begin
+      eor_difference <= eor_accepted;
+      eor_set <= eor_difference;
+    end
   end
 
   // Accumulator
@@ -198,6 +253,7 @@ module gadwall_core #(
   ) row_scanner (
     .clk             (clk),
     .reset           (reset),
+    .test_enable     (scan_en),
     .start           (eor_set),
     .start_tag       (region_tag),
     .start_threshold (region_threshold),
@@ -216,6 +272,7 @@ module gadwall_core #(
   gadwall_peak_finder peak_finder (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (scan_en),
     .previous_counts(previous_counts),
     .middle_counts  (middle_counts),
     .middle_masks   (middle_masks),
@@ -235,6 +292,7 @@ module gadwall_core #(
   ) candidate_queue (
     .clk           (clk),
     .reset         (reset),
+    .test_enable   (scan_en),
     .peak_flags    (peak_flags),
     .peak_masks    (peak_masks),
     .peak_valid    (peak_valid),

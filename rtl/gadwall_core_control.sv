@@ -50,6 +50,8 @@ module gadwall_core_control (
   logic [31:0] overflows;
   logic [31:0] dropped;
   logic [31:0] framing;
+  logic [4:0] counter_enable;
+  logic [4:0] counter_clk;
 
   // Commit request
   gadwall_sync_cell commit_sync (
@@ -110,19 +112,59 @@ module gadwall_core_control (
     end
   end
 
+  // Counter clock gates
+  assign counter_enable[0] = region_event | reset;
+  assign counter_enable[1] = candidate_event | reset;
+  assign counter_enable[2] = overflow_event | reset;
+  assign counter_enable[3] = (|dropped_events) | reset;
+  assign counter_enable[4] = (|framing_events) | reset;
+
+  for (genvar counter = 0; counter < 5; counter++) begin : counter_gate
+    gadwall_clock_gate gate (
+      .clk        (clk),
+      .enable     (counter_enable[counter]),
+      .test_enable(scan_en),
+      .gated_clk  (counter_clk[counter])
+    );
+  end
+
   // Status counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge counter_clk[0]) begin
     if (reset) begin
       regions <= '0;
-      candidates <= '0;
-      overflows <= '0;
-      dropped <= '0;
-      framing <= '0;
     end else begin
       regions <= regions + 32'(region_event);
+    end
+  end
+
+  always_ff @(posedge counter_clk[1]) begin
+    if (reset) begin
+      candidates <= '0;
+    end else begin
       candidates <= candidates + 32'(candidate_event);
+    end
+  end
+
+  always_ff @(posedge counter_clk[2]) begin
+    if (reset) begin
+      overflows <= '0;
+    end else begin
       overflows <= overflows + 32'(overflow_event);
+    end
+  end
+
+  always_ff @(posedge counter_clk[3]) begin
+    if (reset) begin
+      dropped <= '0;
+    end else begin
       dropped <= dropped + 32'(dropped_events);
+    end
+  end
+
+  always_ff @(posedge counter_clk[4]) begin
+    if (reset) begin
+      framing <= '0;
+    end else begin
       framing <= framing + 32'(framing_events);
     end
   end

@@ -14,6 +14,8 @@ module gadwall_input_stage (
   input  logic        shadow_enable,
   input  logic        core_ready,
   input  logic [2:0]  shadow_threshold,
+  output logic        hit_valid0,
+  output logic        hit_valid1,
   output logic        accept0,
   output logic [2:0]  layer0,
   output logic [11:0] strip0,
@@ -59,6 +61,8 @@ module gadwall_input_stage (
     tag <= hit_tag;
   end
 
+  assign hit_valid0 = lane0[15];
+  assign hit_valid1 = lane1[15];
   assign layer0 = lane0[14:12];
   assign strip0 = lane0[11:0];
   assign layer1 = lane1[14:12];

@@ -2,10 +2,12 @@
 // peak when its count reaches max(threshold, 1), is at least each of its eight
 // neighbors, and is strictly above the four neighbors scanned before it in
 // raster order: the three bins of the row above and the bin to its left.
-// Neighbors outside the grid count as zero.
+// Neighbors outside the grid count as zero. The clock runs while a row is in
+// the middle of the window and for the edge that clears the last flags.
 module gadwall_peak_finder (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic [95:0]  previous_counts,
   input  logic [95:0]  middle_counts,
   input  logic [191:0] middle_masks,
@@ -23,6 +25,8 @@ module gadwall_peak_finder (
   logic [2:0] level [34];
   logic [2:0] below [34];
   logic [31:0] peaks;
+  logic gate_enable;
+  logic gated_clk;
 
   // Window with a zero column on each side
   always_comb begin
@@ -55,7 +59,17 @@ module gadwall_peak_finder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Peak clock gate
+  assign gate_enable = middle_valid | peak_valid | reset;
+
+  gadwall_clock_gate peak_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(test_enable),
+    .gated_clk  (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       peak_flags <= '0;
       peak_valid <= 1'b0;
@@ -65,7 +79,7 @@ module gadwall_peak_finder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     peak_masks <= middle_masks;
     peak_row <= middle_row;
   end

@@ -3,13 +3,15 @@
 // columns to keep its fanout low, drives an AND-OR select down each column, and
 // the layer count of every bin is taken on the way into a three-row window.
 // Once the select has run off the last row it reads as all zero, so the last
-// row is judged against an empty row and the next region starts on one.
+// row is judged against an empty row and the next region starts on one. The
+// scanner's clock runs from the region token until the window has emptied.
 module gadwall_row_scanner #(
   parameter int ROWS = 16,
   parameter int SELECT_GROUPS = 4
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_enable,
   input  logic                start,
   input  logic [5:0]          start_tag,
   input  logic [2:0]          start_threshold,
@@ -27,6 +29,9 @@ module gadwall_row_scanner #(
 
   localparam int GROUP_BINS = 32 / SELECT_GROUPS;
 
+  logic awake;
+  logic gate_enable;
+  logic gated_clk;
   logic [SELECT_GROUPS*ROWS-1:0] select;
   logic reading;
   logic [3:0] read_row;
@@ -36,8 +41,22 @@ module gadwall_row_scanner #(
   logic next_valid;
   logic [3:0] next_row;
 
+  // Scanner clock gate
+  assign gate_enable = start | awake | reset;
+
+  gadwall_clock_gate scanner_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(test_enable),
+    .gated_clk  (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    awake <= start | reading | next_valid | middle_valid;
+  end
+
   // Row select and read counter
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       select <= '0;
       reading <= 1'b0;
@@ -58,7 +77,7 @@ module gadwall_row_scanner #(
   end
 
   // Region tag and threshold, held until the next start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       region_tag <= start_tag;
       region_threshold <= start_threshold;
@@ -88,7 +107,7 @@ module gadwall_row_scanner #(
   end
 
   // Three-row window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     next_masks <= selected;
     next_counts <= selected_counts;
     next_row <= read_row;
@@ -98,7 +117,7 @@ module gadwall_row_scanner #(
     previous_counts <= middle_counts;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       next_valid <= 1'b0;
       middle_valid <= 1'b0;
