@@ -68,8 +68,8 @@ module gadwall_candidate_queue #(
   logic [5:0] slot_mask [8];
   logic region_end;
   logic write_bank;
-  logic [14:0] slot_store [2][8];
-  logic [5:0] bank_tag [2];
+  logic [1:0][7:0][14:0] slot_store;
+  logic [1:0][5:0] bank_tag;
   logic drain_active;
   logic drain_bank;
   logic [2:0] drain_index;
@@ -189,16 +189,22 @@ module gadwall_candidate_queue #(
       .gated_clk  (slot_clk[bank])
     );
 
+    logic [7:0][14:0] slots;
+    logic [5:0] tag;
+
     always_ff @(posedge slot_clk[bank]) begin
       for (int slot = 0; slot < 8; slot++) begin
         if (slot_hit[slot] && write_bank == 1'(bank)) begin
-          slot_store[bank][slot] <= {rank_row, slot_bin[slot], slot_mask[slot]};
+          slots[slot] <= {rank_row, slot_bin[slot], slot_mask[slot]};
         end
       end
       if (rank_valid && rank_row == 4'd0 && write_bank == 1'(bank)) begin
-        bank_tag[bank] <= region_tag;
+        tag <= region_tag;
       end
     end
+
+    assign slot_store[bank] = slots;
+    assign bank_tag[bank] = tag;
   end
 
   always_ff @(posedge rank_clk) begin

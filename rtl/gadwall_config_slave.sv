@@ -226,7 +226,7 @@ module gadwall_config_slave (
   end
 
   // Write response
-  always_ff @(posedge staging_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       write_slave_error <= 1'b0;
     end else if (write_take) begin
