@@ -28,6 +28,12 @@ if {$max_fanout > 0} {
     set_max_fanout $max_fanout [current_design]
 }
 
+# Transition limits
+set_max_transition $data_max_transition [current_design]
+# The timer drops -clock_path limits once the clocks are propagated, so the tree builder's max_slew
+# and sign-off's clock-slew check are what hold the tree to this one.
+set_max_transition -clock_path $clock_max_transition [all_clocks]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set config_clock [at_mean_arrival cfg_clk]
