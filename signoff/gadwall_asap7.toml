@@ -58,6 +58,10 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.4715]
 
+# data transition limit of the constraints, from the kit's delay tables
+[timing]
+max_slew_ns = 0.16
+
 # Structure
 [[allow]]
 what = "constant_output"
@@ -103,3 +107,8 @@ reason = "the counter index is held while the snapshot request is high, and the 
 scheme = "qualified"
 from = ["core_control.snapshot_value"]
 reason = "the snapshot register is held while the snapshot acknowledge is high, and the configuration side takes it only on the synchronized acknowledge"
+
+# Power at the workload: at least 20% below release 1.0 (9.84 mW and 48.6 mW)
+[[goal]]
+figure = "power_mw"
+max = 7.87
