@@ -97,3 +97,78 @@ The plan was reviewed against the statement of work before design work started, 
      - minor
      - The neighbour comparison is the only definition, and the claim of one peak per plateau is gone.
      - ``peaks``: this pattern gives exactly two candidates
+
+Clock gating review
+-------------------
+
+The clock gating plan of release 1.1 was reviewed the same way, from the statement of work and the specification alone, before the layout. The cases worked through were the first hit after an idle stretch, ``hit_eor`` in each lane cycle, a region that ends while the scanner still reads, eight or more peaks, a core reset in mid-region from a random state, a commit between regions, configuration writes, scan shift and capture, and the status counters. The enables as written kept every valid bit exact in all of them. The findings are about the rules around the gates and about places where the specification left the implementation open. "Gating proofs" means ``make prove-gating``, which proves each gated unit equal to release 1.0 at its outputs in every cycle after the minimum reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - The rule "the reset is ORed into every enable", applied to the hold, snapshot and shadow gates of the configuration crossing: a configuration reset would load the hold register while the core may still sample it, and a core reset would change the snapshot while its acknowledge is high.
+     - serious
+     - The reset term is in the new gates only. The three crossing gates keep their enables of release 1.0, and the hold register clears through its own delayed clear.
+     - ``cfg_reset``, ``core_reset``, ``snapshot``, and the gating proofs of the core control and the configuration slave
+   * - G2
+     - With "a region opens when its first accepted hit is registered" read as the front end's edge, a commit can load the shadow at the edge at which the region's first hit takes base and step from the old configuration, so one region sees two.
+     - serious
+     - The region opens in the cycle in which the input stage accepts its first hit from the input register, which is what the RTL does. Only the wording changed.
+     - ``commit``: a commit at every cycle offset of a sustained workload, each region checked against one configuration
+   * - G3
+     - The reset term passes the synchronizer's scan bypass multiplexer, so the enable is a flop, the multiplexer and the OR, one gate more than the rule allows.
+     - minor
+     - The rule names the multiplexer, which functional mode holds. The enable paths are timed at the gates' clock pins like every other path.
+     - sign-off's slack check on both kits, all corners and modes
+   * - G4
+     - The write response's error bit behind the staging gate drives ``s_axi_bresp``, so a port register would sit behind a gate and away from the mean clock arrival.
+     - minor
+     - The error bit stays on the free-running clock.
+     - ``registers``, and sign-off's clock check of the port registers
+   * - G5
+     - A ready flop set at the edge at which the configuration reset rises lets a transfer complete with the slave in reset, and it is never answered.
+     - serious
+     - Already fixed in release 1.0: the readies are masked by the synchronized reset. The specification's interface document gives the cycle.
+     - ``cfg_reset``: AXI access at a configuration reset
+   * - G6
+     - If two of the spare pipeline stages were used, the bank tag of a region read at its last slot write would already be the next region's at the closest spacing.
+     - minor
+     - The bank's tag is written with the region's row 0, and the specification now says so.
+     - ``peaks``: eight peaks in the last rows with the next ``hit_eor`` 21 and 22 cycles later, tags checked
+   * - G7
+     - Ambiguity: the region could close from a flag carried in the gated lane registers, which never moves for a region without hits, so a commit would wait forever.
+     - serious
+     - The region opens and closes on the free-running clock, from the input stage and the region token.
+     - ``framing``: back-to-back ``hit_eor`` 21 cycles apart with no hits, and ``commit``
+   * - G8
+     - Ambiguity: with the row banks' clear registers inside the bank gates, the clear is never loaded and the next region's hits pile onto the last.
+     - serious
+     - The clear registers run on the free-running clock.
+     - ``workload`` and ``random``, and the gating proof of the core
+   * - G9
+     - Ambiguity: a drain that reads the running count and overflow live, or a write bank that changes one edge early or late, loses or moves candidates when the next region's rows arrive during the drain.
+     - serious
+     - At the edge that writes the last row, the write bank changes, the running count restarts and the drain takes count and overflow.
+     - ``peaks``: overflowed regions and two regions in flight in alternate banks, and the gating proof of the core
+   * - G10
+     - Ambiguity: tag and threshold could travel in the gated lane registers and be lost for a ``hit_eor`` without a hit on that lane.
+     - minor
+     - They ride with the region token on the free-running clock.
+     - ``commit`` and ``framing``
+   * - G11
+     - Ambiguity: counter event registers without a reset would count a word judged in the last reset cycle.
+     - minor
+     - The event registers reset, as in release 1.0.
+     - gating proof of the core control, from any start state
+   * - G12
+     - The slot gates open for 16 cycles of a region, not 17 as the plan said.
+     - minor
+     - Figure and estimate corrected.
+     - power record

@@ -66,8 +66,8 @@ Clock gating
 Most of the core works for only part of each region, so each unit that idles for a large share of the region period sits behind a clock gate of its own. A gate stands at the root of its group's clock tree, so that the tree below it stops with the registers. The rules are the same for every gate:
 
 * The enable is the OR of the valid bits of every stage in the group and of the stage that feeds it. It stays high for one more edge after the last valid, so that the edge which clears that valid is taken.
-* The synchronized reset of the gate's domain is ORed into the enable. The resets are synchronous and reach a register only through an open gate, so without this term a group that wakes from reset with a random state would keep it.
-* The enable is made of flops and one gate at most. Where a wider OR is needed, part of it comes from a flop one cycle earlier, which is why the lane and scanner groups have an ``awake`` flop. The enable is timed at the gate's own clock pin, which the tree reaches before the registers below it.
+* The synchronized reset of the gate's domain is ORed into the enable of every gate in the table below. The resets are synchronous and reach a register only through an open gate, so without this term a group that wakes from reset with a random state would keep it. The term is taken after the synchronizer's scan bypass, so that it is the same reset that the registers see.
+* The enable is made of flops and one gate at most, besides the bypass multiplexer on the reset term, which functional mode holds. Where a wider OR is needed, part of it comes from a flop one cycle earlier, which is why the lane and scanner groups have an ``awake`` flop. The enable is timed at the gate's own clock pin, which the tree reaches before the registers below it.
 * Data registers without a valid bit of their own may hold a stale value while their gate is closed. This is allowed only where every reader qualifies them with a valid bit that the gate does keep exact, and only inside a group whose outputs are exact in every cycle.
 
 .. list-table::
@@ -103,13 +103,13 @@ Most of the core works for only part of each region, so each unit that idles for
      - the counter's registered event, reset
      - in the cycle in which the event is registered, for the count at the next edge
    * - ``staging_gate``
-     - the configuration staging registers and the write response's error bit, on ``cfg_clk``
+     - the configuration staging registers, on ``cfg_clk``
      - ``write_phase``, the configuration reset
      - in the cycle in which the slave offers ``awready``, for the write at the edge that ends it
 
-The edges of the scanner, peak and queue rows count as in the pipeline table, from the region's last hits at the ports. In the workload, with hits in the first 20 cycles of each 40, the lane gates are open for 23 cycles of a region, the scanner gate for 20, the peak and rank gates for 17, and each slot gate for 17 of every 80.
+The edges of the scanner, peak and queue rows count as in the pipeline table, from the region's last hits at the ports. In the workload, with hits in the first 20 cycles of each 40, the lane gates are open for 23 cycles of a region, the scanner gate for 20, the peak and rank gates for 17, and each slot gate for 16 of every 80.
 
-The input register, the input stage's state, the region token, the output register of the candidates, the drain control and the handshake and synchronizer flops stay on the free-running clock. The input and output registers sit on port paths, whose budgets count from the clock's mean arrival at the registers, and a gate would move their clock away from it. The drain holds 42 flops and works for a quarter of the region, so a gate there would save little. The accumulator's row gates, enabled by the row's set ports and its clear, and the shadow, snapshot and hold gates of the configuration crossing work as before.
+The input register, the input stage's state, the region token with its tag and threshold, the row banks' clear registers, the output register of the candidates and the write response, the drain control and the handshake and synchronizer flops stay on the free-running clock. A region opens and closes on that clock too, from the input stage's judgement and the region token. The input and output registers sit on port paths, whose budgets count from the clock's mean arrival at the registers, and a gate would move their clock away from it. The drain holds 42 flops and works for a quarter of the region, so a gate there would save little. The accumulator's row gates, enabled by the row's set ports and its clear, and the shadow, snapshot and hold gates of the configuration crossing work as before. The three crossing gates have no reset term, because their registers must not change while the other domain may sample them. The hold register clears through its own delayed clear, and the shadow and snapshot registers are not reset.
 
 Every gate's test enable is ``scan_en``, so the gates are open during shift. In capture they follow their enables, so a scan pattern must load the valid bits that it needs.
 
@@ -207,7 +207,7 @@ Candidate queue
 
 The queue has two banks of eight slots, one for each region in flight. The next region's first peaks can be written while the previous region still drains, because its ``hit_eor`` may come only 21 cycles after the previous one.
 
-For each row, the peak finder's flags are ranked among the row's peaks, and the region's fill count tells which slots are free. Up to 16 peaks of one row are then written in bin order into the free slots. Peaks beyond the eighth of a region are not stored, and the region is marked as overflowed. Once the last row of a region has been judged, its bank drains one candidate per cycle through the output register. Overflow and last must be known before the first candidate leaves, which is why the queue waits for the end of the scan.
+For each row, the peak finder's flags are ranked among the row's peaks, and the region's fill count tells which slots are free. Up to 16 peaks of one row are then written in bin order into the free slots. Peaks beyond the eighth of a region are not stored, and the region is marked as overflowed. The bank's tag is written with the region's row 0. At the edge that writes the last row, the write bank changes, the running count restarts, and the drain takes the region's count and overflow. Its bank then drains one candidate per cycle through the output register. Overflow and last must be known before the first candidate leaves, which is why the queue waits for the end of the scan.
 
 Configuration and status
 ------------------------
@@ -219,7 +219,7 @@ Commit handshake
 
 The request and its acknowledgement are levels, each passed through a two-flop synchronizer, in a four-phase handshake. The hold register never changes while the request or the synchronized acknowledgement is high, so the core samples it only while it is stable. This qualifies the wide crossing.
 
-The core loads base, step and shift only while no region is open. A region opens when its first accepted hit is registered and closes when its ``hit_eor`` has left the row-value generator. When no region is open, the load happens as soon as the request arrives. The threshold is not read from the shadow during the scan. It is sampled when a region's ``hit_eor`` is accepted and travels with the region down to the peak finder. So a commit between two regions changes the second region only, even when it comes 21 cycles after the first and the first is still in its last rows.
+The core loads base, step and shift only while no region is open. A region opens in the cycle in which the input stage accepts its first hit from the input register, and closes when its ``hit_eor`` has left the row-value generator. When no region is open, the load happens as soon as the request arrives. The threshold is not read from the shadow during the scan. It is sampled when a region's ``hit_eor`` is accepted and travels with the region down to the peak finder. So a commit between two regions changes the second region only, even when it comes 21 cycles after the first and the first is still in its last rows.
 
 A commit write while a commit is pending, or while the core reloads after its reset, answers SLVERR and changes nothing. Software must poll STATUS.commit_pending, or accept the error and try again.
 

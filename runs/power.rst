@@ -78,11 +78,11 @@ for their events, and the staging registers for AXI writes, both read from the w
    scanner gate          760     20         1.386   7.439    0.693   3.720
    peak gate             229     17         0.425   2.219    0.244   1.276
    rank gate             343     17         0.627   3.343    0.360   1.922
-   slot gates (2)        252      8.5       0.460   2.456    0.363   1.934
+   slot gates (2)        252      8         0.460   2.456    0.368   1.965
    counter gates (5)     160      2.2       0.245   1.367    0.231   1.290
    staging gate          176      0.1       0.137   0.824    0.137   0.823
-   all, less 13 idle gates                                   2.693  14.580
-                                                            (27.4%) (30.0%)
+   all, less 13 idle gates                                   2.699  14.611
+                                                            (27.4%) (30.1%)
 
 The accumulator's row gates already stop idle rows, but a row opens for 13 edges of each region and
 then clocks all 192 of its flops for a set that touches at most two bins. Gates on groups of bins

@@ -36,7 +36,7 @@ GROUPS = [
     ("scanner gate", "row scanner", 760, 20),
     ("peak gate", "peak finder", 229, 17),
     ("rank gate", "candidate queue", 343, 17),
-    ("slot gates (2)", "candidate queue", 252, 8.5),
+    ("slot gates (2)", "candidate queue", 252, 8),
     ("counter gates (5)", "core control", 160, "core_control.*_event*"),
     ("staging gate", "configuration", 176, "config_slave.write_phase"),
 ]
