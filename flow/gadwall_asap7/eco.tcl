@@ -8,6 +8,10 @@ set hold_buffer BUFx2_ASAP7_75t_R
 # setup
 set setup_margin 0
 
+# slew
+# The flow's extraction and sign-off's agree on the data slews here, so repair aims at the limit.
+set slew_margin 0
+
 # cells that repairs may not add
 set eco_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICGx*DC_* HB*_ASAP7*}
 

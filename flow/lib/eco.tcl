@@ -61,7 +61,7 @@ foreach edit $eco_edits {
   uplevel #0 $edit
 }
 if {[dict get $misses slew] + [dict get $misses capacitance] + [dict get $misses fanout] > 0} {
-  repair_design
+  repair_design -slew_margin $slew_margin
 }
 if {[dict get $misses setup] > 0} {
   repair_timing -setup -setup_margin $setup_margin

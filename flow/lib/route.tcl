@@ -29,7 +29,7 @@ report_layout $stage_dir
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
