@@ -90,6 +90,19 @@ signoff: gds
 	$(MAKE) scan-sim four-state check-targets check-views check-layout LEVEL='$(LEVEL)' || status=1; \
 	exit $$status
 
+# Power by unit, from a sign-off run's instance report and the clock tree of the layout it read
+# POWER_RUN names another run folder of the level.
+.PHONY: power-units
+power-units: $(addprefix power-units-,$(LEVEL))
+
+power-units-%:
+	mkdir -p $(BUILD)/$*/power
+	ODB=$(or $(POWER_RUN),$(BUILD)/signoff/$*)/layout/final.odb PORTS="clk cfg_clk" OUT=$(BUILD)/$*/power/edges.tsv \
+	    openroad -exit -no_init -no_splash scripts/clock_edges.tcl > $(BUILD)/$*/power/edges.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$*/power/edges.log; exit 1; }
+	python3 scripts/power_units.py --instances $(or $(POWER_RUN),$(BUILD)/signoff/$*)/power/instances.tsv \
+	    --edges $(BUILD)/$*/power/edges.tsv --tsv $(BUILD)/$*/power/units.tsv
+
 FORCE:
 
 # Pictures of the routed layouts for the documents, reduced from the flow's own
