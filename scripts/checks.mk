@@ -61,6 +61,11 @@ four-state-netlist-%: $(BUILD)/%/final/$(TOP).def $(BUILD)/%/checks/models.f
 	{ cat $(BUILD)/$*/checks/models.f; printf '%s\n' $(BUILD)/$*/final/$(TOP).v tb/gadwall_x_tb.sv; } > $(BUILD)/$*/checks/x_netlist/files.f
 	$(call run_bench,$(BUILD)/$*/checks/x_netlist,simulate_netlist,gadwall_x_tb,four-state)
 
+# Clock gates: each gated unit proved equal to release 1.0 at its outputs after a minimum-length reset
+.PHONY: prove-gating
+prove-gating:
+	tests/cases/gating/prove.sh $(abspath $(BUILD))/gating
+
 # Layout targets that sign-off does not measure, beside the routed floorplan check
 # IR_DIR holds sign-off's grid currents, by default those of the level's last whole run.
 IR_DIR ?=

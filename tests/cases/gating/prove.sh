@@ -1,0 +1,115 @@
+#!/bin/bash
+# Property proofs of the clock gates: each gated unit of the working tree's RTL gives the same
+# outputs as release 1.0 in every cycle after a reset of the specified minimum length, from any
+# start state of either copy, apart from state that a reset leaves as it was (named in each
+# miter). Each gate with its reset term removed must give a counterexample.
+# Usage: prove.sh [WORK_FOLDER [CASE...]]
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(git -C "$here" rev-parse --show-toplevel)
+work=${1:-/tmp/gating}
+shift $(( $# > 0 ? 1 : 0 ))
+only=" $* "
+release=1aca42a
+limit=${PROOF_TIME_LIMIT:-3000}
+fail_limit=600
+export TMPDIR=/tmp
+mkdir -p "$work"
+cd "$work"
+status=0
+
+# Release 1.0 with its modules renamed, so that both copies load together
+rm -rf release
+mkdir release
+for file in $(git -C "$root" ls-tree --name-only $release rtl/ | grep '\.sv$'); do
+  git -C "$root" show $release:$file > release/$(basename $file) || exit 1
+done
+for module in $(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' release/*.sv); do
+  sed -i "s/\b$module\b/release_$module/g" release/*.sv
+done
+
+# prove NAME MITER EXPECT [FILE SED]: EXPECT is proved or fails; FILE and SED change a copy of rtl/
+prove() {
+  local name=$1 top=$2 expect=$3 file=${4:-} edit=${5:-}
+  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then
+    return
+  fi
+  rm -rf $name
+  mkdir -p $name/design
+  cp "$root"/rtl/*.sv $name/design/
+  if [ -n "$file" ]; then
+    sed -i "$edit" $name/design/$file
+    if cmp -s "$root/rtl/$file" $name/design/$file; then
+      echo "FAIL $name: '$edit' changes nothing in rtl/$file"; status=1; return
+    fi
+  fi
+
+  cat > $name/build.ys <<YS
+read_slang --top $top -j 1 $here/proof_cells.sv $here/$top.sv $(echo release/*.sv) $(echo $name/design/*.sv)
+hierarchy -top $top
+proc
+flatten
+tcl $here/fold_gates.tcl
+memory_collect
+memory_map
+opt_expr -mux_undef
+techmap
+dffunmap
+aigmap
+opt_clean
+write_aiger -zinit -map $name/miter.map $name/miter.aig
+YS
+  if ! PROOF_TOP=$top yosys -q -l $name/build.log -s $name/build.ys > /dev/null 2>&1; then
+    echo "FAIL $name: the miter did not build, $(grep -m 1 ERROR $name/build.log)"; status=1; return
+  fi
+
+  local seconds_allowed=$limit
+  if [ "$expect" = fails ]; then
+    seconds_allowed=$fail_limit
+  fi
+  local start=$SECONDS
+  timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; pdr -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
+  local seconds=$((SECONDS - start))
+  local failed=$(sed -n 's/^Output \([0-9]*\) of miter .* was asserted in frame \([0-9]*\).*/\1 \2/p' $name/abc.log | head -n 1)
+  if grep -q "^Property proved" $name/abc.log; then
+    if [ "$expect" = proved ]; then
+      echo "PASS $name: proved in $seconds s"
+    else
+      echo "FAIL $name: proved in $seconds s, but a counterexample was expected"; status=1
+    fi
+  elif [ -n "$failed" ]; then
+    local output=$(sed -n "s/^output $(echo $failed | cut -d' ' -f1) 0 //p" $name/miter.map)
+    local frame=$(echo $failed | cut -d' ' -f2)
+    tclsh $here/trace.tcl $name/miter.map $name/trace.cex > $name/trace.txt
+    if [ "$expect" = fails ]; then
+      echo "PASS $name: counterexample in $seconds s, $output in cycle $frame"
+    else
+      echo "FAIL $name: counterexample in $seconds s, $output in cycle $frame, trace in $work/$name/trace.txt"; status=1
+    fi
+  else
+    echo "FAIL $name: undecided after $seconds s, $(tail -n 1 $name/abc.log)"; status=1
+  fi
+}
+
+prove core_front core_front_miter proved
+prove accumulator accumulator_miter proved
+prove scan scan_miter proved
+prove queue queue_miter proved
+prove control control_miter proved
+prove slave slave_miter proved
+
+# Reset terms removed, one gate of each kind
+prove lane_reset core_front_miter fails gadwall_core.sv 's/assign lane_enable0 = hit_valid0 | lane_awake0 | reset;/assign lane_enable0 = hit_valid0 | lane_awake0;/'
+prove scanner_reset scan_miter fails gadwall_row_scanner.sv 's/assign gate_enable = start | awake | reset;/assign gate_enable = start | awake;/'
+prove peak_reset scan_miter fails gadwall_peak_finder.sv 's/assign gate_enable = middle_valid | peak_valid | reset;/assign gate_enable = middle_valid | peak_valid;/'
+prove rank_reset queue_miter fails gadwall_candidate_queue.sv 's/assign rank_gate_enable = peak_valid | rank_valid | reset;/assign rank_gate_enable = peak_valid | rank_valid;/'
+prove counter_reset control_miter fails gadwall_core_control.sv 's/assign counter_enable\[0\] = region_event | reset;/assign counter_enable[0] = region_event;/'
+prove staging_reset slave_miter fails gadwall_config_slave.sv 's/assign staging_enable = write_phase | reset;/assign staging_enable = write_phase;/'
+# The slot banks have no reset and every slot is written before the drain reads it, so their gate's
+# reset term, kept by the rule, changes no output and its removal has no counterexample to find.
+
+# Sign-off's surviving mutants that only keep a gate open: equal to release 1.0 as well
+prove mutant_11 core_front_miter proved gadwall_core.sv 's/lane_awake0 <= hit_valid0 | front_valid0 | difference_valid0;/lane_awake0 <= hit_valid0 | 1'"'"'b1 | difference_valid0;/'
+prove mutant_22 scan_miter proved gadwall_row_scanner.sv 's/awake <= start | reading | next_valid | middle_valid;/awake <= 1'"'"'b1;/'
+prove mutant_99 scan_miter proved gadwall_peak_finder.sv 's/assign gate_enable = middle_valid | peak_valid | reset;/assign gate_enable = 1'"'"'b1 | peak_valid | reset;/'
+exit $status
