@@ -2,32 +2,32 @@ name,figure,value
 gadwall_asap7,bench_cycles,12717
 gadwall_asap7,bench_latency_cycles,33
 gadwall_asap7,bench_region_cycles,40
-gadwall_asap7,cell_area_um2,4594.49
+gadwall_asap7,cell_area_um2,4861.69
 gadwall_asap7,core_area_um2,8745
 gadwall_asap7,die_area_um2,9158.02
-gadwall_asap7,excepted_endpoints,2942
+gadwall_asap7,excepted_endpoints,2968
 gadwall_asap7,exceptions,24
-gadwall_asap7,hold_slack_ns,0.00785
+gadwall_asap7,hold_slack_ns,0.006827
 gadwall_asap7,max_delays_ns,12.829
 gadwall_asap7,period_ns,0.943
-gadwall_asap7,power_mw,9.84336
-gadwall_asap7,setup_slack_ns,0.027193
-gadwall_asap7,synth_cells,25176
-gadwall_asap7,timed_endpoints,25897
-gadwall_asap7,wire_length_um,203538
+gadwall_asap7,power_mw,7.46273
+gadwall_asap7,setup_slack_ns,0.064405
+gadwall_asap7,synth_cells,25811
+gadwall_asap7,timed_endpoints,25935
+gadwall_asap7,wire_length_um,211813
 gadwall_ihp,bench_cycles,12718
 gadwall_ihp,bench_latency_cycles,33
 gadwall_ihp,bench_region_cycles,40
-gadwall_ihp,cell_area_um2,693665
+gadwall_ihp,cell_area_um2,729046
 gadwall_ihp,core_area_um2,1.30418e+06
 gadwall_ihp,die_area_um2,1.33955e+06
-gadwall_ihp,excepted_endpoints,2942
+gadwall_ihp,excepted_endpoints,2968
 gadwall_ihp,exceptions,24
-gadwall_ihp,hold_slack_ns,0.048211
+gadwall_ihp,hold_slack_ns,0.069068
 gadwall_ihp,max_delays_ns,57.142
 gadwall_ihp,period_ns,5.714
-gadwall_ihp,power_mw,48.5951
-gadwall_ihp,setup_slack_ns,0.103467
-gadwall_ihp,synth_cells,30661
-gadwall_ihp,timed_endpoints,25897
-gadwall_ihp,wire_length_um,2.45814e+06
+gadwall_ihp,power_mw,34.6231
+gadwall_ihp,setup_slack_ns,0.644899
+gadwall_ihp,synth_cells,30795
+gadwall_ihp,timed_endpoints,25935
+gadwall_ihp,wire_length_um,2.4933e+06
