@@ -28,6 +28,10 @@ for module in $(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' release/*.sv); do
   sed -i "s/\b$module\b/release_$module/g" release/*.sv
 done
 
+# The queue miter's outputs 3 to 8 are its invariants
+queue_frames=20
+queue_invariants_off="zeropo -s -N 3; zeropo -s -N 4; zeropo -s -N 5; zeropo -s -N 6; zeropo -s -N 7; zeropo -s -N 8;"
+
 # prove NAME MITER EXPECT [FILE SED]: EXPECT is proved or fails; FILE and SED change a copy of rtl/
 prove() {
   local name=$1 top=$2 expect=$3 file=${4:-} edit=${5:-}
@@ -68,7 +72,20 @@ YS
     seconds_allowed=$fail_limit
   fi
   local start=$SECONDS
-  timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; pdr -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
+  if [ "$top" = queue_miter ] && [ "$expect" = proved ]; then
+    # The queue miter carries its own invariants, which make the property inductive in one step.
+    # pdr stalls on the rank stage's counting, so we check the first frames and then the step.
+    timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; bmc3 -F $queue_frames -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
+    if grep -q "^No output asserted in $queue_frames frames" $name/abc.log; then
+      timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; orpos; ind -F 2 -T $seconds_allowed" >> $name/abc.log 2>&1
+      sed -i 's/^Networks are equivalent\./Property proved by induction./' $name/abc.log
+    fi
+  elif [ "$top" = queue_miter ]; then
+    # Counterexamples only at the compared outputs, not at the invariants
+    timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; $queue_invariants_off pdr -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
+  else
+    timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; pdr -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
+  fi
   local seconds=$((SECONDS - start))
   local failed=$(sed -n 's/^Output \([0-9]*\) of miter .* was asserted in frame \([0-9]*\).*/\1 \2/p' $name/abc.log | head -n 1)
   if grep -q "^Property proved" $name/abc.log; then
@@ -112,4 +129,5 @@ prove staging_reset slave_miter fails gadwall_config_slave.sv 's/assign staging_
 prove mutant_11 core_front_miter proved gadwall_core.sv 's/lane_awake0 <= hit_valid0 | front_valid0 | difference_valid0;/lane_awake0 <= hit_valid0 | 1'"'"'b1 | difference_valid0;/'
 prove mutant_22 scan_miter proved gadwall_row_scanner.sv 's/awake <= start | reading | next_valid | middle_valid;/awake <= 1'"'"'b1;/'
 prove mutant_99 scan_miter proved gadwall_peak_finder.sv 's/assign gate_enable = middle_valid | peak_valid | reset;/assign gate_enable = 1'"'"'b1 | peak_valid | reset;/'
+prove mutant_105 queue_miter proved gadwall_candidate_queue.sv 's/if (rank_valid \&\& rank_row == 4'"'"'d0 \&\& write_bank == 1'"'"'(bank)) begin/if (1'"'"'b1 \&\& rank_row == 4'"'"'d0 \&\& write_bank == 1'"'"'(bank)) begin/'
 exit $status

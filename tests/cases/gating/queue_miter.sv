@@ -1,7 +1,9 @@
 // Candidate queue. After the first reset both copies are fed as the row scanner feeds the queue:
 // rows 0 to 15 on consecutive cycles after a start, a new start only once the last row has gone,
 // and no flags outside a row. Both get the same flags and rows, the same masks with a row, and
-// the same tag in that cycle and the next.
+// the same tag in that cycle and the next. scan_miter proves the equal inputs (differ_peak_*,
+// differ_region_tag) and the quiet flags (flags_without_valid). The row order follows from the
+// scanner's read counter, and the start spacing from the region period, neither proved here.
 module queue_miter (
   input  logic          clk,
   input  logic          reset_request,
@@ -13,7 +15,13 @@ module queue_miter (
   input  logic [5:0]    region_tag [2],
   output logic          differ_cand_valid,
   output logic          differ_cand_data,
-  output logic          differ_count_overflow
+  output logic          differ_count_overflow,
+  output logic          broken_sequence,
+  output logic          broken_rank,
+  output logic          broken_count,
+  output logic          broken_drain,
+  output logic          broken_write_slots,
+  output logic          broken_drain_slots
 );
 
   logic reset;
@@ -80,5 +88,77 @@ module queue_miter (
   assign differ_cand_valid = checking & (cand_valid[0] != cand_valid[1]);
   assign differ_cand_data = checking & (cand_data[0] != cand_data[1]);
   assign differ_count_overflow = checking & (count_overflow[0] != count_overflow[1]);
+
+  // Invariants that close the induction. They are asserted like the outputs above, never assumed.
+  logic       rank_valid;
+  logic [3:0] rank_row;
+  logic [7:0] fill_before;
+  logic [8:0] fill_after;
+  logic       write_bank;
+  logic       drain_active;
+  logic       drain_bank;
+  logic [2:0] drain_index;
+  logic [2:0] drain_final;
+  logic [7:0] write_slots_differ;
+  logic [7:0] drain_slots_differ;
+
+  assign rank_valid = released.rank_valid;
+  assign rank_row = released.rank_row;
+  assign fill_before = released.fill_before;
+  assign fill_after = released.fill_after;
+  assign write_bank = released.write_bank;
+  assign drain_active = released.drain_active;
+  assign drain_bank = released.drain_bank;
+  assign drain_index = released.drain_index;
+  assign drain_final = released.drain_final;
+
+  // Rows follow the start one per cycle into the rank stage
+  assign broken_sequence = checking & (
+      (!running && row != 4'd0)
+    | (rank_valid && rank_row != 4'd15 && !(running && row == rank_row + 4'd1))
+    | (rank_valid && rank_row == 4'd15 && running)
+    | (running && row != 4'd0 && !(rank_valid && rank_row == row - 4'd1)));
+
+  // Rank stage equal, and idle outside a row
+  assign broken_rank = checking & (
+      (released.rank_enable != gated.rank_enable)
+    | (released.rank_valid != gated.rank_valid)
+    | (released.fill_after != gated.fill_after)
+    | (released.write_bank != gated.write_bank)
+    | (released.rank_enable != '0 && !released.rank_valid)
+    | (gated.rank_enable != '0 && !gated.rank_valid)
+    | (rank_valid && {released.rank_index, released.rank_masks, released.rank_row, released.fill_before}
+                  != {gated.rank_index, gated.rank_masks, gated.rank_row, gated.fill_before}));
+
+  // Thermometer counts; the row's slots run from the count before it to the count after it
+  assign broken_count = checking & (
+      ((fill_after >> 1) & ~fill_after) != '0
+    | (!rank_valid && fill_after != '0)
+    | (rank_valid && (((fill_before >> 1) & ~fill_before) != '0 || (fill_before & ~fill_after[7:0]) != '0))
+    | (released.slot_hit != (rank_valid ? fill_after[7:0] & ~fill_before : 8'd0)));
+
+  // Drain state equal, and done before its bank is written again
+  assign broken_drain = checking & (
+      (released.drain_active != gated.drain_active)
+    | (drain_active && {released.drain_bank, released.drain_index, released.drain_final, released.drain_overflow}
+                    != {gated.drain_bank, gated.drain_index, gated.drain_final, gated.drain_overflow})
+    | (drain_active && drain_index > drain_final)
+    | (drain_active && drain_bank == write_bank)
+    | (drain_active && rank_valid && rank_row >= {1'b0, drain_index}));
+
+  // Slots written since the region began, and the tag once row 0 has passed
+  for (genvar slot = 0; slot < 8; slot++) begin : slot_check
+    assign write_slots_differ[slot] = rank_valid && fill_before[slot]
+                                    && released.slot_store[write_bank][slot] != gated.slot_store[write_bank][slot];
+    assign drain_slots_differ[slot] = drain_active && 3'(slot) <= drain_final
+                                    && released.slot_store[drain_bank][slot] != gated.slot_store[drain_bank][slot];
+  end
+
+  assign broken_write_slots = checking & (
+      (write_slots_differ != '0)
+    | (rank_valid && rank_row != 4'd0 && released.bank_tag[write_bank] != gated.bank_tag[write_bank]));
+  assign broken_drain_slots = checking & (
+      (drain_slots_differ != '0)
+    | (drain_active && released.bank_tag[drain_bank] != gated.bank_tag[drain_bank]));
 
 endmodule
