@@ -60,6 +60,8 @@ The two clocks are asynchronous in every mode. The slow corners are SS 0.63 V 10
 
 The port budgets are shares of the period of the port's clock, counted from the mean clock arrival at the registers. Hits arrive 45% of the period after the clock edge (424 ps, 2.57 ns), candidates must leave 40% of the period before it (377 ps, 2.29 ns), and the AXI4-Lite port has 50% of the ``cfg_clk`` period on both sides (943 ps, 5.7 ns). This leaves about half a period for logic on each port path, so every port is registered right at the port and drives or is driven by a flop with no logic in between.
 
+Data transitions are held to 160 ps on ASAP7 and 0.64 ns on IHP at the slow corner, and clock transitions to 80 ps and 0.25 ns. The ASAP7 cells are characterized up to 320 ps of input slew, with table points at 80 and 160 ps, and the IHP cells up to 2.5 ns, with points at 0.64 and 1.26 ns and flop setup tables only at 0.52 and 1.26 ns. Staying at or below the second-widest table step keeps delays interpolated between close points. The clock limits are the typical-corner clock slews that the tree is built to (60 ps and 0.15 ns), scaled by the slow corner's ratio in the buffer tables.
+
 Clock gating
 ~~~~~~~~~~~~
 

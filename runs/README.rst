@@ -196,3 +196,53 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 4,595 um2 / 693,670 um2 of cells
      - release.rst
+   * - gating-1
+     - both
+     - unit clock gates, layout and whole sign-off: power 7.25 mW and 34.93 mW; failed on sign-off's RTL reader (slot banks read as a memory) and the new slew limits, which the layout had not been built with
+     - +65.0 ps / +0.071 ns
+     - 0
+     - +6.2 ps / +0.064 ns
+     - 0 / 5 gcell edges
+     - 0
+     - 28,140 / 36,228 cells
+     - power.rst, section Steps
+   * - gating-2
+     - both
+     - slot banks as registers, write response ungated, transition limits: SIGNOFF PASS on ASAP7 but for the record; 25 tie pins over the slew limit on IHP
+     - +64.4 ps / +0.449 ns
+     - 0
+     - +6.8 ps / +0.067 ns
+     - 0 / 1 gcell edge
+     - 0
+     - 31,933 / 39,171 cells
+     - power.rst, section Steps
+   * - signoff-6
+     - both
+     - IHP tie trees sized up; make signoff with --record at d8f0d2c: SIGNOFF PASS on both, every own check passed, power 7.46 mW and 34.6 mW
+     - +64.4 ps / +0.645 ns
+     - 0
+     - +6.8 ps / +0.069 ns
+     - 0 / 1 gcell edge
+     - 0
+     - 31,933 / 38,643 cells
+     - power.rst, release.rst
+   * - gating-proofs
+     - RTL
+     - ``make prove-gating`` at adfaffd: core front end, accumulator, scanner with peak finder, candidate queue, core control and configuration slave proved equal to release 1.0; reset term removed gives a counterexample for six gate kinds; survivors 11, 22, 99 and 105 proved equal
+     -
+     -
+     -
+     -
+     -
+     - proofs of 10 s to 9 min each
+     - tests/cases/gating
+   * - release-2
+     - both
+     - release 1.1 at f1dcbef from a clean clone: make signoff with --release, SIGNOFF PASS on both with the power goal, every own check and the view check passed
+     - +64.4 ps / +0.645 ns
+     - 0
+     - +6.8 ps / +0.069 ns
+     - 0 / 1 gcell edge
+     - 0
+     - 4,862 um2 / 729,046 um2 of cells
+     - release.rst

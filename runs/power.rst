@@ -106,3 +106,97 @@ They change only which edges load the registers, not the data path, and the ASAP
 group field to every set port, which changes the set path and the accumulator's placement. We
 therefore gate the units first and keep the bin groups for a second step, if the measured power
 falls short of the target.
+
+Gates as built
+--------------
+
+The RTL carries the unit gates of the estimate, with the enables of the specification's section
+Clock gating. The open edges are read from the gated clocks' toggle rates in sign-off's workload
+activity of the final layouts (signoff-6, below), as a share of the 40 cycles of a region:
+
+.. code-block:: text
+
+   gate                    enable                                         open edges of 40
+                                                                          (estimate)
+   lane_gate0, lane_gate1  hit valid in the input register, awake, reset  21.8 (23)
+   scanner_gate            eor_set, awake, reset                          19.0 (20)
+   peak_gate               middle_valid, peak_valid, reset                16.2 (17)
+   rank_gate               peak_valid, rank_valid, reset                  16.2 (17)
+   slot_gate (2)           rank_valid in the write bank, reset             7.6 each (8)
+   counter_gate (5)        the counter's event, reset                     1.0, 2.6, 0.05, 0.6, 0.05
+   staging_gate            write_phase, reset                             0.16 of 40 cfg_clk cycles
+
+The workload has hits in about 19 of every 40 cycles, a little under the estimate's 20, so every
+gate opens for slightly fewer edges than estimated.
+
+Result
+------
+
+Sign-off's power at the workload, with the same run and period as release 1.0:
+
+.. code-block:: text
+
+   level            release-1 (1.0)   signoff-6 (1.1)   change    goal
+   gadwall_asap7    9.843 mW          7.463 mW          -24.2%    <= 7.87 mW
+   gadwall_ihp     48.595 mW         34.623 mW          -28.8%    <= 38.9 mW
+
+   clock power (sign-off's clock_power_mw)
+   gadwall_asap7    2.542 mW          2.001 mW          -21.3%
+   gadwall_ihp     12.072 mW          8.513 mW          -29.5%
+
+By unit, from ``make power-units`` on both runs (mW, total of the unit's cells; the tree's own
+cells in the row "clock tree"):
+
+.. code-block:: text
+
+                         ASAP7                IHP
+   unit                  1.0      1.1         1.0      1.1
+   accumulator           1.432    1.385       7.934    7.862
+   row slices            1.409    0.963       7.437    5.232
+   row scanner           1.077    0.592       6.124    3.299
+   candidate queue       0.847    0.338       4.623    1.857
+   peak finder           0.317    0.148       1.817    0.849
+   input stage           0.094    0.094       0.504    0.517
+   front ends            0.130    0.099       0.613    0.434
+   lane pipeline         0.030    0.037       0.146    0.121
+   core control          0.227    0.033       1.312    0.196
+   configuration         0.159    0.048       0.933    0.282
+   clock tree            2.434    1.916      11.957    8.341
+   other cells           1.689    1.810       5.197    5.634
+   total                 9.843    7.463      48.595   34.623
+
+The gated units lost half or more of their power, and the tree lost 0.52 mW and 3.62 mW. The
+accumulator is unchanged, as planned. "Other cells" grew by 0.12 mW and 0.44 mW: these are the
+buffers that the new transition limits added (below), and the lane gates' enable logic.
+
+Steps
+-----
+
+.. code-block:: text
+
+   run        change                                          ASAP7 mW   IHP mW    setup ASAP7 / IHP
+   release-1  release 1.0                                      9.843     48.595    +27.2 ps / +0.103 ns
+   gating-1   unit clock gates                                 7.246     34.930    +65.0 ps / +0.071 ns
+   gating-2   transition limits (160 ps, 0.64 ns), slot banks  7.463     34.621    +64.4 ps / +0.449 ns
+              as registers, write response ungated
+   signoff-6  IHP tie trees sized up (electrical clean)        7.463     34.623    +64.4 ps / +0.645 ns
+
+The gates alone gave 26.4% and 28.1%, close to the estimate of 27.4% and 30.1%. The transition
+limits cost 0.22 mW on ASAP7, where repair added about 3,800 cells for the 160 ps limit at SS
+(from 28,140 to 31,933 after routing), and IHP came out 0.31 mW lower, with repair shortening the
+slowest edges. gating-1 failed sign-off's RTL reader, which took the two slot banks for
+a memory, and had the write response's error bit behind the staging gate, a port register on a
+gated clock. Both were changed before gating-2. gating-2 left 25 tie pins over IHP's slew limit,
+cured in signoff-6 by sizing the tie trees.
+
+The bin-group gates of the accumulator were not needed for the target and were not built. They
+remain the largest saving left, 1.0 to 1.2 mW on ASAP7 and 5.4 to 7.1 mW on IHP by the estimate.
+
+Not done
+--------
+
+* The estimate's flop clock power is a fit over the flops of one run, and its tree share assumes
+  that the tree below a unit is in proportion to its flops. The measured result, not the
+  estimate, is what the goal is judged on.
+* The candidate queue's proof against release 1.0 takes the scanner's row order as given
+  (rows 0 to 15 on consecutive cycles, no start before the last row); no proof of ours shows it.

@@ -4,34 +4,40 @@ GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a 
 
 ![Routed ASAP7 layout, the L outline with the notch at the northeast](doc/images/gadwall_asap7.png)
 
-The routed `gadwall_asap7` of release 1.0 (layout-5), drawn by the flow and reduced by `make pictures`; `doc/images/gadwall_ihp.png` shows the IHP macro.
+The routed `gadwall_asap7` of release 1.1 (signoff-6 and release-2), drawn by the flow and reduced by `make pictures`; `doc/images/gadwall_ihp.png` shows the IHP macro.
 
 ## Status
 
-Release 1.0, commit 1aca42a, signed off. The release run release-1, from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS on both `gadwall_asap7` and `gadwall_ihp` under the release bars with nothing open, and our own checks passed on both: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, and the floorplan check of the final layout with all 3,072 accumulator flops in their slices. The hand-off views of both levels (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) were built from that run; `doc/integration.rst` is for the chip teams.
+Release 1.1, commit f1dcbef, signed off. Release 1.1 gates the clocks of the units that idle for part of each region (the lane front ends and row slices, the row scanner, the peak finder, the candidate queue's rank stage and slot banks, the status counters and the configuration staging registers), which brings the power at the workload 24% and 29% below release 1.0. The specification's section Clock gating gives the gates and their enables, and the power record `runs/power.rst` the estimate and the result. The release run release-2, from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS on both `gadwall_asap7` and `gadwall_ihp` under the release bars with nothing open, the power goal met, and our own checks passed on both: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, and the floorplan check of the final layout with all 3,072 accumulator flops in their slices. The hand-off views of both levels (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) were built in that run; `doc/integration.rst` is for the chip teams.
+
+Release 1.0 is commit 1aca42a (release-1, `runs/release.rst`) and still builds from that commit.
 
 | target | ASAP7 | IHP | measured ASAP7 | measured IHP | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +27.2 ps | +0.103 ns | release-1 |
-| hold at the fast corner | slack >= 0 | slack >= 0 | +7.9 ps | +0.048 ns | release-1 |
-| cells (estimate), synthesized / placed | about 46,000 | about 32,000 | 25,176 / 28,102 | 30,661 / 35,981 | release-1 |
-| latency, last hit to last candidate | <= 36 cycles | <= 36 cycles | 33 | 33 | release-1 (bench) |
-| region period, sustained | <= 40 cycles | <= 40 cycles | 40 | 40 | release-1 (bench) |
-| SLVT share of cells | <= 35% | | 2.4% | | release-1 (check-targets) |
-| utilization of the L, start / routed | 58% | 58% | 58.0% / 61.9% | 58.2% / 62.1% | release-1 (check-layout) |
-| static IR drop, worst rail | <= 2% | <= 3% | 0.40% | 0.06% | release-1 |
-| grid current against the kit's DC limits | | within | | 13.6% of the limit at most | release-1 (check-targets) |
-| global-route overflow | none | none | 0 | 0 | layout-3, layout.rst |
-| DRC | stock classes only | none | clean | 0 markers | release-1 |
-| LVS | clean | clean | clean | clean | release-1 |
-| line and branch coverage | >= 90% | >= 90% | 100% and 100% | 100% and 100% | release-1 |
-| mutants caught, all and control | >= 85%, >= 70% | >= 85%, >= 70% | 100%, 85% | 100%, 85% | release-1 |
-| accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | release-1 (check-layout) |
-| scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | release-1 (scan-sim) |
-| hand-off views checked at a top level | | | 59 of 59 items | 59 of 59 items | release-1 (check-views) |
+| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +64.4 ps | +0.645 ns | release-2 |
+| hold at the fast corner | slack >= 0 | slack >= 0 | +6.8 ps | +0.069 ns | release-2 |
+| power at the workload, 20% below release 1.0 | <= 7.87 mW | <= 38.9 mW | 7.46 mW (1.0: 9.84) | 34.6 mW (1.0: 48.6) | release-2 |
+| data transition, slow corner | <= 160 ps | <= 0.64 ns | met | met | release-2 |
+| cells (estimate), synthesized / placed | about 46,000 | about 32,000 | 25,811 / 31,933 | 30,795 / 38,643 | release-2 |
+| latency, last hit to last candidate | <= 36 cycles | <= 36 cycles | 33 | 33 | release-2 (bench) |
+| region period, sustained | <= 40 cycles | <= 40 cycles | 40 | 40 | release-2 (bench) |
+| SLVT share of cells | <= 35% | | 2.4% | | release-2 (check-targets) |
+| utilization of the L, start / routed | 58%, routed <= 66% | 58%, routed <= 66% | 58.6% / 65.5% | 58.3% / 65.3% | release-2 (check-layout) |
+| static IR drop, worst rail | <= 2% | <= 3% | 0.28% | 0.04% | release-2 |
+| grid current against the kit's DC limits | | within | | 12.4% of the limit at most | release-2 (check-targets) |
+| global-route overflow | none | none | 0 | 1 gcell edge, at the notch's inner corner | signoff-6, route log |
+| DRC | stock classes only | none | clean | 0 markers | release-2 |
+| LVS | clean | clean | clean | clean | release-2 |
+| line and branch coverage | >= 90% | >= 90% | 100% and 100% | 100% and 100% | release-2 |
+| mutants caught, all and control | >= 85%, >= 70% | >= 85%, >= 70% | 93.3%, 75% | 93.3%, 75% | release-2 |
+| accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | release-2 (check-layout) |
+| scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | release-2 (scan-sim) |
+| hand-off views checked at a top level | | | 59 of 59 items | 59 of 59 items | release-2 (check-views) |
+| gated units equal to release 1.0 (`make prove-gating`) | | | 6 of 6 proofs pass | same RTL | gating-proofs |
 
-The runs are listed in `runs/README.rst`, each with its record. The figures of release-1 come from the layouts that the release run built from commit 1aca42a (layout-5, equal to those of the closing run signoff-5 at f5cc8d1, which gave the same figures); the floorplan check of those layouts was run after it on the same build.
+The runs are listed in `runs/README.rst`, each with its record. The layouts of release-2 are byte for byte those of signoff-6, the run that recorded the figures.
 
+Open points of release 1.1: the candidate queue's gating proof assumes that the scanner delivers rows 0 to 15 on consecutive cycles and starts no region before the last row, which no proof shows; IHP's global route leaves one gcell edge one track over capacity at the notch's inner corner, which detailed routing clears; the clock transition limits in the constraints (80 ps, 0.25 ns) are not applied by the timer once clocks are propagated, and the tree is held by the tree builder's slew target and sign-off's clock-slew check instead. `runs/release.rst` says more.
 
 The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted size of 16 rows: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size. The synthesis record says more.
 
@@ -46,7 +52,7 @@ The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `designs/`, `signoff/` | the design files and sign-off configurations of both levels and the locked limits; `signoff/pending` lists open items when there are any |
 | `views/` | the committed LEF abstract and per-corner Liberty models of each level, generated by `make views` and `make update-views` |
-| `tests/cases/` | the property proofs of the candidate queue's equivalent mutants |
+| `tests/cases/` | the property proofs of the clock gates against release 1.0 (`make prove-gating`) and of the candidate queue's equivalent mutants |
 | `scripts/` | the project's own checks and the CI driver |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
@@ -70,6 +76,8 @@ Other targets, each for both levels unless `LEVEL=gadwall_asap7` or `LEVEL=gadwa
 | `make check-layout` | the floorplan check of the final layout, with the accumulator flops in their slices |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC; `make update-views` copies the LEF and Liberty into `views/`, and `make check-views` times them at a small top level |
 | `make equivalence` | proves a netlist equal to the RTL (`NETLIST=synth`, `place` or a file) |
+| `make prove-gating` | proves each clock-gated unit equal to release 1.0 at its outputs after a minimum-length reset |
+| `make power-units` | the power of each unit from a sign-off run's instance report (`POWER_RUN` names another run) |
 
 Our own checks cover what sign-off does not measure: the floorplan and scan targets (`make check-floorplan`, `make check-layout`), a scan shift through every chain of the final netlist (`make scan-sim`), a four-state start-up with every control output known after reset (`make four-state`), and the SLVT share, L utilization, clock skew and insertion and the IHP grid's current densities (`make check-targets`). Both blocks are flat, so no timing across a hierarchy is needed.
 
