@@ -1,9 +1,9 @@
 GADWALL-HTF integration notes
 =============================
 
-GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification.
+GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification. Every figure in these notes comes from release-2, the release run of release 1.1.
 
-Every figure below names the run that measured it. signoff-5 is the closing run, which built the final layouts (layout-5) from a clean clone and judged them, views and view check included. Figures named signoff-3 or views-1 were measured on the earlier layouts of layout-2 and were not measured again on layout-5.
+release-2 built the final layouts of both levels from a clean clone of commit f1dcbef, built and checked the views, and judged both levels with the whole sign-off (SIGNOFF PASS on each). The timing figures were taken on those layouts with sign-off's extracted parasitics and the functional constraints, as sign-off times them, and the model figures come from the view check of the same run.
 
 Outline
 -------
@@ -50,13 +50,13 @@ Signal pins sit on the die edge, 0.084 um deep on ASAP7 and 0.72 um deep on IHP,
    * - west
      - ``hit_lane0``, ``hit_lane1``, ``hit_eor``, ``hit_tag``
      - 39
-     - M4, y = 24.9 to 57.5 um
+     - M4, y = 24.9 to 48.0 um
      - Metal3, y = 301.0 to 701.1 um
    * - east, below the notch
      - ``cand_valid``, ``cand_data``
      - 33
-     - M4, y = 4.2 to 19.9 um
-     - Metal3, y = 50.7 to 311.3 um
+     - M4, y = 4.2 to 10.6 um
+     - Metal3, y = 50.7 to 189.5 um
    * - south
      - ``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``
      - 100
@@ -65,8 +65,8 @@ Signal pins sit on the die edge, 0.084 um deep on ASAP7 and 0.72 um deep on IHP,
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 20
-     - M5, x = 50.9 to 101.4 um (``clk`` at 100.6 um)
-     - Metal2, x = 615.7 to 1,269.7 um (``clk`` at 706.0 um)
+     - M5, x = 50.9 to 105.9 um (``clk`` at 51.1 um)
+     - Metal2, x = 615.7 to 1,269.7 um (``clk`` at 633.1 um)
 
 Supply and grid
 ---------------
@@ -111,15 +111,12 @@ Sign-off measures the block's own static drop with every strap held at the rail'
    * - limit per rail
      - 2%
      - 3%
-   * - block's own drop, worst rail (signoff-5)
-     - 0.40% (2.83 mV of 0.7 V)
-     - 0.06% (0.72 mV of 1.2 V)
+   * - block's own drop, worst rail
+     - 0.28% (1.99 mV of 0.7 V)
+     - 0.04% (0.48 mV of 1.2 V)
    * - left to the chip's grid
-     - 1.60%
-     - 2.94%
-   * - power at the bench workload (signoff-5)
-     - 9.84 mW
-     - 48.6 mW
+     - 1.72%
+     - 2.96%
 
 Clocks
 ------
@@ -146,7 +143,7 @@ Clocks
      - 40 ns
      - as ``clk``
 
-Every port budget counts from the mean arrival of the port's clock at the block's registers, which sits this far after the block's clock pin (signoff-3, register nearest the mean):
+Every port budget counts from the mean arrival of the port's clock at the block's registers, which sits this far after the block's clock pin (the constraints take the register nearest the mean):
 
 .. list-table::
    :header-rows: 1
@@ -155,18 +152,38 @@ Every port budget counts from the mean arrival of the port's clock at the block'
      - ASAP7 SS / TT / FF
      - IHP slow / typical / fast
    * - ``clk``
-     - 187.3 / 136.4 / 107.4 ps
-     - 1.293 / 0.816 / 0.539 ns
+     - 193.6 / 141.7 / 112.1 ps
+     - 1.462 / 0.926 / 0.615 ns
    * - ``cfg_clk``
-     - 104.9 / 76.8 / 60.6 ps
-     - 0.818 / 0.515 / 0.344 ns
+     - 109.1 / 79.9 / 63.4 ps
+     - 0.971 / 0.615 / 0.414 ns
 
-The clock pins load the chip's tree with 10.6 fF (``clk``) and 3.8 fF (``cfg_clk``) on ASAP7 SS, and 0.095 pF and 0.037 pF on IHP slow (views-1).
+The clock pins load the chip's tree with 4.6 fF (``clk``) and 2.4 fF (``cfg_clk``) on ASAP7 SS, and 0.091 pF and 0.042 pF on IHP slow, as the views' Liberty models give them.
+
+Clock gating and power
+----------------------
+
+Release 1.1 gates the clocks of the units that idle for part of each region. The block now contains 32 integrated clock gates: the 16 accumulator row gates and the three gates of the configuration crossing, as in release 1.0, and 13 new gates on the hit lanes, the row scanner, the peak finder, the candidate queue, the status counters and the configuration staging registers. Every gate sits inside the block's own tree, so the clock pin loads, arrivals and budgets above already include them, and the chip sees no new pin or mode.
+
+Every gate takes ``scan_en`` as its test enable, so all 32 are open while ``scan_en`` is high in shift. In capture they follow their own enables, so a scan pattern must load the valid bits that it needs. The synchronized reset holds the 13 new gates open, so a reset of the minimum length given under Resets reaches every register behind them. Against release 1.0 the gating lowers the power at the bench workload by 24% on ASAP7 and 29% on IHP:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at the bench workload
+     - gadwall_asap7
+     - gadwall_ihp
+   * - release 1.0 (run release-1)
+     - 9.84 mW
+     - 48.6 mW
+   * - release 1.1 (run release-2)
+     - 7.46 mW
+     - 34.6 mW
 
 Port budgets
 ------------
 
-Every input was timed with the kit's driving cell (``BUFx4_ASAP7_75t_L``, ``sg13g2_buf_4``) and every output into 5 fF or 20 fF. The budget is what the neighbour's path may take, counted from the mean clock arrival above, and the minimum delay is 0 on every port. The block's own slack is what it leaves on top of the budget, worst over the group, setup at the slow corner and hold at the fast one (signoff-3). A neighbour that uses less than its budget can spend that slack only after flat timing across both.
+Every input was timed with the kit's driving cell (``BUFx4_ASAP7_75t_L``, ``sg13g2_buf_4``) and every output into 5 fF or 20 fF. The budget is what the neighbour's path may take, counted from the mean clock arrival above, and the minimum delay is 0 on every port. The block's own slack is what it leaves on top of the budget, worst over the group, setup at the slow corner and hold at the fast one. A neighbour that uses less than its budget can spend that slack only after flat timing across both.
 
 .. list-table::
    :header-rows: 1
@@ -179,37 +196,37 @@ Every input was timed with the kit's driving cell (``BUFx4_ASAP7_75t_L``, ``sg13
    * - hits, inputs
      - link decoder
      - 424 ps / 2.57 ns after the edge (45%)
-     - 296.7 ps / 1.536 ns
-     - 23.2 ps / 0.108 ns
+     - 335.6 ps / 1.687 ns
+     - 9.6 ps / 0.094 ns
    * - candidates, outputs
      - sector sorter
      - 377 ps / 2.29 ns before the edge (40%)
-     - 317.0 ps / 2.041 ns
-     - 45.0 ps / 0.122 ns
+     - 391.7 ps / 2.583 ns
+     - 45.2 ps / 0.089 ns
    * - AXI4-Lite inputs
      - configuration master
      - 943 ps / 5.7 ns (50% of ``cfg_clk``)
-     - 476.3 ps / 2.658 ns
-     - 15.5 ps / 0.107 ns
+     - 436.6 ps / 2.715 ns
+     - 7.7 ps / 0.116 ns
    * - AXI4-Lite outputs
      - configuration master
      - 943 ps / 5.7 ns
-     - 729.2 ps / 4.802 ns
-     - 48.4 ps / 0.166 ns
+     - 611.1 ps / 3.039 ns
+     - 47.7 ps / 0.156 ns
    * - ``scan_in[6:0]``, ``scan_out[6:0]``, functional
      - tester
      - half the ``clk`` period
-     - 253.0 and 209.6 ps / 1.187 and 1.158 ns
-     - 18.5 and 57.9 ps / 0.113 and 0.322 ns
+     - 245.2 and 193.6 ps / 1.473 and 1.222 ns
+     - 13.9 and 61.9 ps / 0.071 and 0.224 ns
    * - ``scan_in[7]``, ``scan_out[7]``, functional
      - tester
      - half the ``cfg_clk`` period
-     - 741.2 and 706.5 ps / 4.186 and 4.339 ns
-     - 34.7 and 79.4 ps / 0.273 and 0.349 ns
+     - 747.4 and 681.8 ps / 4.036 and 4.098 ns
+     - 23.0 and 93.3 ps / 0.322 and 0.405 ns
    * - ``scan_in``, ``scan_out``, shift
      - tester
      - 5 ns / 20 ns (half the shift period)
-     - met (shift setup slack 4.74 ns / 18.30 ns overall)
+     - met (shift setup slack 4.72 ns / 18.32 ns overall)
      - met
    * - ``rst_n``, ``cfg_rst_n``
      - reset sources
@@ -241,20 +258,20 @@ The block has eight scan chains, stitched by location. Each runs on one clock, s
      - clock
      - flops
      - inversions along the chain, ASAP7 / IHP
-   * - 0 to 5
+   * - 0, 2, 4
      - ``clk``
      - 862 each
      - 862 (even) / even
-   * - 6
+   * - 1, 3, 5, 6
      - ``clk``
-     - 863
+     - 863 each
      - 863 (odd) / even
    * - 7
      - ``cfg_clk``
      - 419
      - 419 (odd) / even
 
-The lengths and inversions are those of the final chain table of layout-5 (signoff-5), where each chain ends on a flop that a reset clears, so that ``scan_out`` is known from the reset on in functional use. Every ASAP7 scan flop has only an inverting output, so chains 6 and 7 come out inverted there. Chains shift at 100 MHz on ASAP7 and 25 MHz on IHP, with both clocks at the shift period.
+The lengths and inversions are those of the final chain table of the release layout. Each chain ends on a flop that a reset clears, so that ``scan_out`` is known from the reset on in functional use. Every ASAP7 scan flop has only an inverting output, so chains 1, 3, 5, 6 and 7 come out inverted there. Chains shift at 100 MHz on ASAP7 and 25 MHz on IHP, with both clocks at the shift period.
 
 In functional use ``scan_en`` and ``scan_mode`` must be tied or held low. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate, so all gates are open while it is high. ``scan_mode`` only bypasses the reset synchronizers, so that the reset ports reach the flops directly during test. A test holds ``scan_mode`` high throughout and ``scan_en`` high while the chains shift. Sign-off times the functional mode and the shift mode. Capture with ``scan_mode`` high is not timed as a mode of its own.
 
@@ -293,15 +310,15 @@ The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C on ASAP7, and 
 One model holds both modes. It was written from the functional constraints with ``scan_en`` and ``scan_mode`` left free, so it carries every functional arc, the scan ports' arcs (which are the same in both modes), and setup and hold checks on ``scan_en`` and ``scan_mode``. Three things follow for the chip's timing:
 
 * The model's setup and hold checks already carry the block's 5% on-chip variation, but its clock-to-output arcs do not. Derate cell delays at the top by 5% (``set_timing_derate -cell_delay``), which reaches the model's delay arcs and leaves its checks alone, and never derate the model's checks (``-cell_check``).
-* The reset pins' setup checks are those of the synchronizer bypass, up to 640 ps on ASAP7 SS. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only.
-* On both kits the model reads up to 12 ps (ASAP7) and 0.07 ns (IHP) less slack than the block on its outputs, and at most 1.7 ps and 0.011 ns more on its inputs (views-1).
+* The reset pins' setup checks are those of the synchronizer bypass, up to 527 ps on ASAP7 SS. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only.
+* The model reads up to 14 ps (ASAP7) and 0.14 ns (IHP) less slack than the block on its outputs, and at most 0.5 ps and 0.009 ns more on its inputs.
 
 Not checked
 -----------
 
 * No chip-level placer or router has used the abstracts, so access to the pins from outside, the ASAP7 notch without an OVERLAP layer, and the chip's grid over the straps are untried.
 * The block has not been timed flat with a chip. Its budgets are met at its ports, and a neighbour's share has not been checked against the block's on any real top.
-* The IHP views rest on the router's extraction, whose ``clk`` insertion at the slow corner is 3% below sign-off's (1.255 against 1.293 ns in views-1). The model's IHP output arcs are short by about that much.
+* The IHP views rest on the router's extraction, whose mean ``clk`` arrival at the slow corner is 3% below sign-off's (1.421 against 1.462 ns). The model's IHP output arcs are short by about that much.
 * The SPEF files of all ASAP7 corners carry the same wires, since the kit's extraction rules hold one process corner. On IHP the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off does.
 * The shift-mode arcs, the reset arcs and the ``scan_en`` and ``scan_mode`` arcs of the models were not compared with the block.
 * The drop figures assume every strap fed along its length. A chip grid that feeds the straps at fewer points adds its own drop to the block's, which the chip must take from its share.
