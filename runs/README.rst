@@ -246,3 +246,13 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 4,862 um2 / 729,046 um2 of cells
      - release.rst
+   * - side-1
+     - gadwall_ihp
+     - trial after release 1.1: a third density cap on the southwest square of the notch's inner corner, to routing; not adopted
+     - +0.673 ns (flow's extraction)
+     - 0
+     - +0.078 ns
+     - 0
+     - 0 router faults
+     - 38,577 cells
+     - release.rst, section Open points

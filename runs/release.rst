@@ -65,8 +65,11 @@ Open points
   of the framing window, and no proof of ours shows it.
 * IHP's global route leaves one gcell edge one track over capacity near the notch's inner
   corner (x = 778 to 785 um, y = 648 to 655 um), diagonally outside the two density caps of
-  the placement; detailed routing ends with no violation. A third cap on the corner's
-  southwest square would address it and was not tried for this release.
+  the placement; detailed routing ends with no violation. A trial after the release (side-1)
+  added a third cap of the same size on the corner's southwest square: the IHP layout then had
+  no overflow after global routing or after repair, with setup +0.673 ns and hold +0.078 ns on
+  the flow's extraction and no router fault. It was not adopted, because it would change the
+  released IHP layout after its release run; it is the first change for the next release.
 * The clock transition limits are in the SDC, but the timer drops ``-clock_path`` limits once
   clocks are propagated, so nothing checks them at the slow corner. The tree builder's slew
   target and sign-off's clock-slew check at the typical corner hold the tree instead.

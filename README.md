@@ -37,7 +37,7 @@ Release 1.0 is commit 1aca42a (release-1, `runs/release.rst`) and still builds f
 
 The runs are listed in `runs/README.rst`, each with its record. The layouts of release-2 are byte for byte those of signoff-6, the run that recorded the figures.
 
-Open points of release 1.1: the candidate queue's gating proof assumes that the scanner delivers rows 0 to 15 on consecutive cycles and starts no region before the last row, which no proof shows; IHP's global route leaves one gcell edge one track over capacity at the notch's inner corner, which detailed routing clears; the clock transition limits in the constraints (80 ps, 0.25 ns) are not applied by the timer once clocks are propagated, and the tree is held by the tree builder's slew target and sign-off's clock-slew check instead. `runs/release.rst` says more.
+Open points of release 1.1: the candidate queue's gating proof assumes that the scanner delivers rows 0 to 15 on consecutive cycles and starts no region before the last row, which no proof shows; IHP's global route leaves one gcell edge one track over capacity at the notch's inner corner, which detailed routing clears (a third density cap there removed it in a trial after the release); the clock transition limits in the constraints (80 ps, 0.25 ns) are not applied by the timer once clocks are propagated, and the tree is held by the tree builder's slew target and sign-off's clock-slew check instead. `runs/release.rst` says more.
 
 The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted size of 16 rows: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size. The synthesis record says more.
 
