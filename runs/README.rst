@@ -228,14 +228,14 @@ Each row is a run that decided something, with the stage it reached and its main
      - power.rst, release.rst
    * - gating-proofs
      - RTL
-     - ``make prove-gating`` at adfaffd: core front end, accumulator, scanner with peak finder, candidate queue, core control and configuration slave proved equal to release 1.0; reset term removed gives a counterexample for six gate kinds; survivors 11, 22, 99 and 105 proved equal
+     - ``make prove-gating`` with the proofs of adfaffd on the RTL of release 1.1: core front end, accumulator, scanner with peak finder, candidate queue, core control and configuration slave proved equal to release 1.0; reset term removed gives a counterexample for six gate kinds; survivors 11, 22, 99 and 105 proved equal
      -
      -
      -
      -
      -
-     - proofs of 10 s to 9 min each
-     - tests/cases/gating
+     - 16 of 16 cases pass, 12 s to 8 min each
+     - power.rst, section Proofs
    * - release-2
      - both
      - release 1.1 at f1dcbef from a clean clone: make signoff with --release, SIGNOFF PASS on both with the power goal, every own check and the view check passed

@@ -192,6 +192,34 @@ cured in signoff-6 by sizing the tie trees.
 The bin-group gates of the accumulator were not needed for the target and were not built. They
 remain the largest saving left, 1.0 to 1.2 mW on ASAP7 and 5.4 to 7.1 mW on IHP by the estimate.
 
+Proofs
+------
+
+``make prove-gating`` (run gating-proofs, on the RTL of release 1.1) proves each gated unit equal
+to release 1.0 at its outputs in every cycle after a 16-cycle reset, from free and independent
+start states of both copies, with ``scan_en`` low. Release 1.0's RTL comes from git at 1aca42a.
+A case with a gate's reset term removed must give a counterexample, and sign-off's surviving
+mutants that only keep a gate open must prove equal:
+
+.. code-block:: text
+
+   PASS core_front: proved in 154 s
+   PASS accumulator: proved in 362 s
+   PASS scan: proved in 450 s
+   PASS queue: proved in 13 s
+   PASS control: proved in 47 s
+   PASS slave: proved in 12 s
+   PASS lane_reset: counterexample in 0 s, differ_lane0 in cycle 16
+   PASS scanner_reset: counterexample in 0 s, differ_clear_request in cycle 16
+   PASS peak_reset: counterexample in 0 s, differ_peak_flags in cycle 16
+   PASS rank_reset: counterexample in 1 s, differ_count_overflow in cycle 33
+   PASS counter_reset: counterexample in 2 s, differ_snapshot_value in cycle 16
+   PASS staging_reset: counterexample in 1 s, differ_read_data in cycle 10
+   PASS mutant_11: proved in 146 s
+   PASS mutant_22: proved in 458 s
+   PASS mutant_99: proved in 458 s
+   PASS mutant_105: proved in 13 s
+
 Not done
 --------
 

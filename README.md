@@ -33,7 +33,7 @@ Release 1.0 is commit 1aca42a (release-1, `runs/release.rst`) and still builds f
 | accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | release-2 (check-layout) |
 | scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | release-2 (scan-sim) |
 | hand-off views checked at a top level | | | 59 of 59 items | 59 of 59 items | release-2 (check-views) |
-| gated units equal to release 1.0 (`make prove-gating`) | | | 6 of 6 proofs pass | same RTL | gating-proofs |
+| gated units equal to release 1.0 (`make prove-gating`) | | | 6 of 6 units proved, 16 of 16 cases pass | same RTL | gating-proofs |
 
 The runs are listed in `runs/README.rst`, each with its record. The layouts of release-2 are byte for byte those of signoff-6, the run that recorded the figures.
 
