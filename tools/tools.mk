@@ -14,11 +14,11 @@ synth_version := $(shell $(SYNTH) --version 2>/dev/null)
 $(BUILD)/%/synth/inputs.sha1: FORCE
 	$(call update_stamp,$(call rtl_files,$*) constraints/func.sdc constraints/kit_$($*.kit).tcl \
 	    /opt/signoff/sdc.tcl $(synth_script),ROWS=$(ROWS) $($($*.kit).slow_libs) $($($*.kit).lefs) \
-	    $($($*.kit).synth_dont_use) $(synth_version))
+	    $($($*.kit).synth_dont_use) $(synth_version)$(if $($*.grade), GRADE=$($*.grade)))
 
 $(BUILD)/%/synth/$(TOP).v: $(BUILD)/%/synth/inputs.sha1
 	rm -rf $(@D)/stages
-	KIT=$($*.kit) THREADS=$(THREADS) SYNTH_OUT=$(@D) SYNTH_TOP=$(TOP) \
+	KIT=$($*.kit) GRADE=$($*.grade) THREADS=$(THREADS) SYNTH_OUT=$(@D) SYNTH_TOP=$(TOP) \
 	SYNTH_FILES='$(call rtl_files,$*)' SYNTH_PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
 	SYNTH_LIBS='$($($*.kit).slow_libs)' SYNTH_LEFS='$($($*.kit).lefs)' \
 	SYNTH_DONT_USE='$($($*.kit).synth_dont_use)' SYNTH_SDC=constraints/func.sdc \
