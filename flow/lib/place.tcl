@@ -156,13 +156,15 @@ dict for {slice insts} $flops {
 # Where the row bands step down into the east arm, the wires of the upper rows, the row select of
 # the last west bins and the peak compares across the fold all turn the inner corner of the notch.
 # Cells packed into that corner add their own pins there, so global placement keeps the density
-# low in a square on either side of it. The caps are lifted before legalization, which would
-# otherwise refuse the fixed accumulator flops beneath them.
+# low in the three squares around it. The caps are lifted before legalization, which would
+# otherwise refuse the fixed accumulator flops beneath them. With the north and east squares alone,
+# one gcell edge southwest of the corner stayed a track over capacity on IHP.
 if {[info exists notch_corner_density]} {
   lassign $notch_corner_density reach density
   set corner_blockages [list \
     [create_blockage -region [list [expr {$notch_x - $reach}] $notch_y $notch_x [expr {$notch_y + $reach}]] -max_density $density] \
-    [create_blockage -region [list $notch_x [expr {$notch_y - $reach}] [expr {$notch_x + $reach}] $notch_y] -max_density $density]]
+    [create_blockage -region [list $notch_x [expr {$notch_y - $reach}] [expr {$notch_x + $reach}] $notch_y] -max_density $density] \
+    [create_blockage -region [list [expr {$notch_x - $reach}] [expr {$notch_y - $reach}] $notch_x $notch_y] -max_density $density]]
 }
 # The shared scan tie is kept whole here and split by place below.
 set_dont_touch [get_nets scan_tie_low]
