@@ -1,6 +1,6 @@
 # GADWALL-HTF build: synthesis, layout and equivalence for both kits
 
-LEVELS := gadwall_asap7 gadwall_ihp
+LEVELS := gadwall_asap7 gadwall_ihp gadwall_asap7_fast
 LEVEL ?= $(LEVELS)
 THREADS ?= 4
 BUILD ?= build
@@ -16,6 +16,10 @@ export FLOW_HOME PDK_ROOT
 # Levels and kits
 gadwall_asap7.kit := asap7
 gadwall_ihp.kit := ihp
+# The speed grade: the ASAP7 kit at the 1.2 GHz core clock, on gadwall_asap7's outline and pins
+gadwall_asap7_fast.kit := asap7
+gadwall_asap7_fast.grade := fast
+gadwall_asap7_fast.footprint := gadwall_asap7
 
 # ASAP7 cells, three thresholds, slow and fast corners
 asap7.platform := $(FLOW_HOME)/platforms/asap7

@@ -5,8 +5,12 @@
 OPENROAD ?= openroad
 
 layout_library := flow/lib/common.tcl flow/lib/design.tcl
-floorplan_scripts = $(layout_library) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
-place_scripts = $(layout_library) flow/lib/place.tcl flow/lib/slices.tcl flow/$(1)/setup.tcl
+# A level's own settings, and those of the level whose footprint it shares, with that level's abstract
+block_file = flow/$(1)/$(2).tcl $(if $($(1).footprint),flow/$($(1).footprint)/$(2).tcl)
+footprint_abstract = $(if $($(1).footprint),views/$($(1).footprint)/$(TOP).lef)
+floorplan_scripts = $(layout_library) flow/lib/floorplan.tcl flow/lib/scan.tcl $(call block_file,$(1),setup) $(call block_file,$(1),floorplan) \
+    $(call footprint_abstract,$(1))
+place_scripts = $(layout_library) flow/lib/place.tcl flow/lib/slices.tcl $(call block_file,$(1),setup)
 CONSTRAINTS ?= constraints
 mode_constraints = $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/kit_$($(1).kit).tcl /opt/signoff/sdc.tcl
 
@@ -49,11 +53,11 @@ check-floorplan-%: $(BUILD)/%/place/$(TOP).odb
 KLAYOUT ?= klayout
 ECO_PARASITICS ?= $(BUILD)/signoff/$(1).layout/parasitics
 
-stitch_scripts = $(layout_library) flow/lib/chains.tcl flow/lib/stitch.tcl flow/$(1)/setup.tcl
-cts_scripts = $(layout_library) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl
-route_scripts = $(layout_library) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl
-eco_scripts = $(layout_library) flow/lib/chains.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-    flow/$(1)/eco.tcl $(wildcard $(call ECO_PARASITICS,$(1))/*.spef $(call ECO_PARASITICS,$(1))/../report.json)
+stitch_scripts = $(layout_library) flow/lib/chains.tcl flow/lib/stitch.tcl $(call block_file,$(1),setup)
+cts_scripts = $(layout_library) flow/lib/cts.tcl $(call block_file,$(1),setup) $(call block_file,$(1),clock) $(call block_file,$(1),eco)
+route_scripts = $(layout_library) flow/lib/route.tcl $(call block_file,$(1),setup) $(call block_file,$(1),clock) $(call block_file,$(1),eco)
+eco_scripts = $(layout_library) flow/lib/chains.tcl flow/lib/eco.tcl $(call block_file,$(1),setup) $(call block_file,$(1),clock) \
+    $(call block_file,$(1),eco) $(wildcard $(call ECO_PARASITICS,$(1))/*.spef $(call ECO_PARASITICS,$(1))/../report.json)
 
 stitch: $(foreach level,$(LEVEL),$(BUILD)/$(level)/stitch/$(TOP).odb)
 cts: $(foreach level,$(LEVEL),$(BUILD)/$(level)/cts/$(TOP).odb)

@@ -161,8 +161,9 @@ foreach inst [$block getInsts] {
 }
 set start [expr {$start_area / $core_area}]
 set faults {}
-if {abs($start - $start_utilization) > 0.01} {
-  lappend faults [format "scan netlist fills %.1f%% of the core L, planned %.0f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
+if {$start < $start_utilization_min - 0.0005 || $start > $start_utilization_max + 0.0005} {
+  lappend faults [format "scan netlist fills %.1f%% of the core L, bounds %.0f%% to %.0f%%" [expr {100 * $start}] \
+    [expr {100 * $start_utilization_min}] [expr {100 * $start_utilization_max}]]
 }
 verdict utilization $faults [format "scan netlist fills %.1f%% of the core L (%.1f um2), %.1f%% now with taps, ties, trees and repairs, fill aside" \
   [expr {100 * $start}] $core_area [expr {100 * $placed_area / $core_area}]]

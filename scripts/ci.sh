@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-levels=${LEVELS:-"gadwall_asap7 gadwall_ihp"}
+levels=${LEVELS:-"gadwall_asap7 gadwall_ihp gadwall_asap7_fast"}
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 log=build/ci
 mkdir -p "$log"

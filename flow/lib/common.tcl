@@ -6,6 +6,8 @@ set project_dir [file dirname $flow_dir]
 set block_dir $flow_dir/$level
 source $flow_dir/lib/design.tcl
 source $block_dir/setup.tcl
+# Scripts that read the kit's figures directly take the level's clock grade with them.
+set GRADE $grade
 
 proc read_libraries {corner} {
   read_lef $::tech_lef
@@ -26,6 +28,7 @@ proc read_timing_libraries {} {
 # The mode SDC takes the kit's numbers from KIT, as in sign-off.
 proc read_mode_constraints {mode} {
   set ::KIT $::env(KIT)
+  set ::GRADE $::grade
   read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
   source $::rc_script
 }

@@ -5,6 +5,13 @@ set outline_aspect 0.75
 set notch_width_share 0.40
 set notch_height_share 0.35
 set start_utilization 0.58
+# The scan netlist fills the L within a point of the plan, and the routed block no more than the
+# placement density (place_density, in each block's setup).
+set start_utilization_min 0.57
+set start_utilization_max 0.59
+
+# core clock grade of the constraints: empty for the released levels
+set grade ""
 
 # accumulator flops, with the row and the mask bit taken from the instance name
 set accumulator_flops {core.accumulator.bank*.row_bank.masks*}

@@ -1,0 +1,3 @@
+# ECO settings of gadwall_asap7_fast: those of gadwall_asap7
+
+source $flow_dir/gadwall_asap7/eco.tcl
