@@ -1,6 +1,6 @@
 # The project's own checks beside sign-off, and the hand-off views
 
-.PHONY: scan-sim four-state check-targets views
+.PHONY: scan-sim four-state check-targets views path-classes
 
 TCLSH ?= tclsh
 
@@ -150,3 +150,20 @@ check-views-%:
 	passed=$$(grep -c "^PASS" $$log); failed=$$(grep -c "^FAIL" $$log); \
 	echo "views of $*: $$passed passed, $$failed failed"; \
 	test $$status -eq 0 -a $$failed -eq 0 -a $$passed -gt 0
+
+# Setup endpoints of a stage grouped into path classes, with the worst path of each
+# CLASS_STAGE names the stage (cts by default, timed on global routes); MARGIN counts the ends
+# below that slack as near.
+CLASS_STAGE ?= cts
+MARGIN ?= 50
+
+path-classes: $(addprefix path-classes-,$(LEVEL))
+
+path-classes-%: $(BUILD)/%/$(CLASS_STAGE)/$(TOP).odb
+	LEVEL=$* KIT=$($*.kit) STAGE_DB=$< OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	MARGIN=$(MARGIN) PROPAGATED=$(if $(filter floorplan place,$(CLASS_STAGE)),0,1) \
+	GLOBAL_ROUTE=$(if $(filter floorplan place stitch,$(CLASS_STAGE)),0,1) \
+	$(PNR) $(PNR_FLAGS) scripts/path_classes.tcl > $(BUILD)/$*/classes/$(CLASS_STAGE).log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$*/classes/$(CLASS_STAGE).log; exit 1; }
+	@grep -h "^classes:" $(BUILD)/$*/classes/$(CLASS_STAGE).log
+	@column -t -s '	' $(BUILD)/$*/classes/$(CLASS_STAGE)/classes.tsv | cut -c1-200 | head -n 25
