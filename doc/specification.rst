@@ -343,3 +343,79 @@ Power
 -----
 
 ASAP7 routes signals on M2 to M7 and carries the grid on M8 and M9, with the block's supply pins on M9 straps. IHP routes signals on Metal1 to Metal5 and carries the grid on Metal5 and TopMetal1, with the supply pins on TopMetal1. TopMetal2 is left to the chip. The static drop is at most 2% per rail on ASAP7 and 3% on IHP, and the IHP grid stays within the kit's DC current limits.
+
+Speed grade
+-----------
+
+The ASAP7 macro has a second grade, ``gadwall_asap7_fast``, closed at 1.2 GHz from the same RTL and the same top. It has the outline, die area, blockages and pins of ``gadwall_asap7``, so that a sector processor can place either grade in the same hole. Its pins are not placed by the pin placer but copied, layer and rectangle, from the committed abstract of ``gadwall_asap7``. The grade has its own design file, sign-off configuration, flow folder and build folder. Its flow folder takes every setting of ``gadwall_asap7`` and changes only the clock grade of the constraints, the pins and the utilization bounds below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``gadwall_asap7``
+     - ``gadwall_asap7_fast``
+   * - ``clk`` period at SS 0.63 V 100 C
+     - 0.943 ns
+     - 0.833 ns
+   * - ``cfg_clk`` period
+     - 1.886 ns
+     - 1.666 ns
+   * - hit input delay, 45% of ``clk``
+     - 424 ps
+     - 375 ps
+   * - candidate output delay, 40% of ``clk``
+     - 377 ps
+     - 333 ps
+   * - AXI4-Lite input and output delay, 50% of ``cfg_clk``
+     - 943 ps
+     - 833 ps
+   * - scan ports in functional mode, half the port's period
+     - 471.5 ps (chain 7: 943 ps)
+     - 416.5 ps (chain 7: 833 ps)
+   * - scan netlist's share of the L at the start
+     - 57% to 59%
+     - at most 63%
+   * - share of the L after routing
+     - at most 66%
+     - at most 70%
+   * - power at the workload
+     - at most 7.87 mW
+     - at most 8.91 mW
+
+Everything else is the same on both grades: scan shift at 100 MHz, 28 ps of setup and 8 ps of hold uncertainty, 5% on-chip variation, hold at the fast corner in both modes, the latency and region period, the scan chains and clock gates of release 1.1, at most 35% SLVT cells, 2% static drop per rail, signals up to M7 with the grid on M8 and M9, every accumulator flop in its slice after routing, and the transition limits of 160 ps on data and 80 ps on clocks. The configuration clock stays at half the core clock, so the reset lengths of 16 ``clk`` and 8 ``cfg_clk`` cycles describe the same time on both grades, and the derivation in section Minimum lengths holds unchanged. The power bar is the same energy per region as ``gadwall_asap7``'s, 7.87 mW scaled by 1.2/1.06.
+
+The outline was sized for the released levels' netlists at 58%, and the grade keeps it. A netlist built for a 12% shorter period can take more area in stronger and faster cells, so the grade may start at up to 63% of the L. The released levels grew by about seven points from the start to the routed block (58.6% to 65.5% on ASAP7) in trees, repairs and ties, so the grade's bound after routing is 70%, and its placement density is set to that figure. The floorplan check and the layout check read each level's own bounds.
+
+Timing at 1.2 GHz
+~~~~~~~~~~~~~~~~~
+
+The grade changes no RTL, no pipeline stage and no register. The testbench is cycle-exact (a region's first candidate leaves ``ROWS + 10`` cycles after its ``hit_eor``), so a stage cannot be added, and no register moves across a port or a stage boundary of the pipeline table. The same RTL is synthesized and laid out against the shorter period. The classes of paths nearest the clock at global route are, from the run record's estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - class
+     - logic
+     - what would widen it
+   * - row slice, difference stage
+     - ``offset - ROW * step``, a 19-bit ripple of full-adder carries, about 20 cells from the front end's registers
+     - a parallel-prefix or carry-select sum behind a per-level wrapper
+   * - candidate queue, fill and rank
+     - the running count of peak flags and the rank's compare, 15 to 17 cells
+     - SLVT on the cells of the path
+   * - core control, status counters
+     - 32-bit increments, 17 to 20 cells
+     - SLVT on the cells of the path
+
+A change that would add area goes behind a wrapper module with one implementation for each level, which each level's design file selects, as the kit wrappers are selected now. The released levels then keep their netlists. Such a change is proved equal to release 1.1's RTL: a row slice at every ``ROW`` from 0 to 15, because at ``ROW`` 0 the product is zero and the adder is not exercised.
+
+Threshold flavours are chosen by synthesis for each cell from LVT, RVT and SLVT, as on the released levels. The flops and tree buffers take the first flavour named, and no blanket swap to SLVT is made. Where a path class misses at the slow corner, SLVT cells go only on the cells of its failing paths, assigned by a scripted stage of the flow that lists them. Since SLVT cells are faster at the fast corner too, hold repair runs after any such stage, with the same 6 ps of margin as ``gadwall_asap7``. Useful skew, if used, is inserted by a scripted stage after the tree, for a named group of registers, and checked at both corners and in shift mode. The clock tree is otherwise balanced as on ``gadwall_asap7``: 30 ps of skew, within the 41.7 ps (5% of the period) that the port registers may lie from the mean arrival.
+
+The clock gates' enables are timed at the gates' clock pins at 0.833 ns. Every enable is an OR of flops with one gate at most (section Clock gating), so its path is short beside the difference stage.
+
+Scan shift is timed at 100 MHz over the grade's own tree, and shift-mode hold at the fast corner is repaired as on ``gadwall_asap7``.
+
+The two-flop synchronizers of the commit and snapshot handshakes, the core's ready flag and both resets resolve in one period of the receiving clock, 0.833 ns on ``clk`` and 1.666 ns on ``cfg_clk``, less the first stage's clock-to-output and the second stage's setup. The ASAP7 Liberty gives no metastability figures for its flops (no resolution time constant or metastability window), so no MTBF is stated for either grade.

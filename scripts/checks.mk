@@ -152,17 +152,21 @@ check-views-%:
 	test $$status -eq 0 -a $$failed -eq 0 -a $$passed -gt 0
 
 # Setup endpoints of a stage grouped into path classes, with the worst path of each
-# CLASS_STAGE names the stage (cts by default, timed on global routes); MARGIN counts the ends
-# below that slack as near.
+# CLASS_STAGE names the stage: cts by default, timed on global routes, or route and eco, timed on
+# their extraction. MARGIN counts the ends below that slack as near.
 CLASS_STAGE ?= cts
 MARGIN ?= 50
 
 path-classes: $(addprefix path-classes-,$(LEVEL))
 
-path-classes-%: $(BUILD)/%/$(CLASS_STAGE)/$(TOP).odb
-	LEVEL=$* KIT=$($*.kit) STAGE_DB=$< OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(CONSTRAINTS) \
+# The stage's database is read as it stands, and never rebuilt here.
+path-classes-%:
+	@test -s $(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb || { echo "path-classes: no $(CLASS_STAGE) stage of $*"; exit 1; }
+	mkdir -p $(BUILD)/$*/classes
+	LEVEL=$* KIT=$($*.kit) STAGE_DB=$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	MARGIN=$(MARGIN) PROPAGATED=$(if $(filter floorplan place,$(CLASS_STAGE)),0,1) \
 	GLOBAL_ROUTE=$(if $(filter floorplan place stitch,$(CLASS_STAGE)),0,1) \
+	SPEF=$(if $(filter route eco,$(CLASS_STAGE)),$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).spef) \
 	$(PNR) $(PNR_FLAGS) scripts/path_classes.tcl > $(BUILD)/$*/classes/$(CLASS_STAGE).log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$*/classes/$(CLASS_STAGE).log; exit 1; }
 	@grep -h "^classes:" $(BUILD)/$*/classes/$(CLASS_STAGE).log

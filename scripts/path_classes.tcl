@@ -13,8 +13,11 @@ read_mode_constraints func
 set_wire_rc -clock -layer $clock_wire_layer
 
 # wires
-# At global route the stage's wires are estimated from the router's guides, as the route stage does.
-if {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
+# A routed stage is timed on its own extraction. At global route the stage's wires are estimated
+# from the router's guides, as the route stage does.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
