@@ -172,3 +172,78 @@ The clock gating plan of release 1.1 was reviewed the same way, from the stateme
      - minor
      - Figure and estimate corrected.
      - power record
+
+Speed grade review
+------------------
+
+The plan of the 1.2 GHz grade ``gadwall_asap7_fast`` (specification, section Speed grade) was reviewed the same way before any RTL or flow change, from the statement of work, the specification, the interface document and the kit's Liberty files. The cases worked through were hold at the fast corner with SLVT cells and with a skewed capture register, scan shift at 100 MHz, the clock gates' enables at 0.833 ns, the port paths at the new budgets, the configuration crossings and reset lengths at the faster core clock, and the utilization bounds. The reviewer's figures are hand lookups in the Liberty tables, not timer runs. Hold without skew, shift, the enables, every port budget, the crossings, the reset lengths (11 edges needed against 16, 5 against 8) and the table against the locked limits came out clean. The first four rows were found in the plan before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - An adder change shared by all levels would grow the released netlists, whose outlines have almost no room (58.6% of the L against 59% at the start, 65.5% against 66% routed).
+     - serious
+     - A change that adds area goes behind a wrapper with one implementation for each level, which each design file selects. No such change was needed.
+     - floorplan and layout checks of all three levels
+   * - F2
+     - A row slice proved only at ``ROW`` 0 proves nothing about its adder, since the product is zero and every carry is fixed there.
+     - serious
+     - A slice is proved at every ``ROW`` from 0 to 15, and the proof is seen to fail on a wrong adder planted in row 9.
+     - ``make prove-slice-rows``
+   * - F3
+     - At a faster core clock with the configuration clock left alone, the bench's clock ratios and the reset lengths of 16 ``clk`` and 8 ``cfg_clk`` cycles would no longer describe the same time.
+     - serious
+     - ``cfg_clk`` runs at half the core clock on the grade too (600 MHz), and the grade's design file keeps the bench's twelve runs and ratios.
+     - sign-off's bench and gate-level runs on ``gadwall_asap7_fast``
+   * - F4
+     - The candidate queue's gating proof assumes that the scanner delivers rows 0 to 15 on consecutive cycles and starts no region before the last row, but the scanner restarts at row 0 on every start, so the property holds only with the input stage's spacing of starts.
+     - serious
+     - Proved where it holds, on the core with the input stage.
+     - ``make prove-gating``, row order case
+   * - S1
+     - Useful skew was only checked, with no hold repair after it. Two LVT buffers (59 ps at SS, 35 ps at FF) on a capture register would leave shift hold at -17 ps at FF and -18 ps at SS on the scan path from its chain neighbour, and functional hold at -9 ps through one SLVT inverter.
+     - moderate
+     - Skew goes in after the tree and before its hold repair, on a named group without port registers or synchronizers, and is checked at both corners and in shift mode. The grade uses none.
+     - sign-off's hold in both modes at SS and FF on the grade
+   * - S2
+     - The plan said that the grade changes no RTL, yet named an RTL fix for the difference stage, and said that the flow folder changes only three things while adding SLVT and skew stages.
+     - moderate
+     - The estimate decides. It found no failing class, so the grade uses the release 1.1 RTL with no SLVT stage and no skew, and the fixes stand as rules for a later change.
+     - path classes at global route in the speed record; sign-off of all three levels from one commit
+   * - S3
+     - The routed bound of 70% leaves almost no headroom over a 63% start plus the released levels' growth, and the plan mixed two start figures (58.0% at RTL freeze, 58.6% in the check), which would give a growth of 7.5 points and 70.5%.
+     - moderate
+     - Both shares are measured as the floorplan check does. The grade starts at 58.7% and ends at 65.8%.
+     - floorplan check and layout check of the grade
+   * - S4
+     - Synthesis may choose SLVT for any cell, while the policy also said that SLVT goes only on listed failing paths, so nothing bounded the share before sign-off.
+     - minor
+     - Synthesis's choice by timing is allowed, as on the released levels, and its summary gives the share. The scripted stage is only for a class that still misses after synthesis.
+     - synthesis summary (2.7%); layout check's SLVT share
+   * - S5
+     - The chains are stitched by placement, so the grade's chains differ from release 1.1's in length and in the parity of their inversions.
+     - minor
+     - The chains are stitched for each level by the same rules, and the scan shift check reads the grade's own chain table.
+     - scan shift check on the grade's final netlist
+   * - S6
+     - The grade copies its pins from the committed abstract of ``gadwall_asap7``, so a later change to that level's pins would break the shared footprint unseen.
+     - minor
+     - Sign-off holds the committed abstract equal to the one built from ``gadwall_asap7``'s layout, and the footprint check holds the grade's built abstract equal to it.
+     - sign-off's ``rebuilt`` on ``gadwall_asap7``; ``make check-footprint``
+   * - S7
+     - The grid is unchanged while the power bar rises by 13%, and the plan gave no drop figure.
+     - minor
+     - The released 0.28% scales to about 0.32%.
+     - sign-off's static drop on the grade
+   * - S8
+     - The specification said that every port is registered at the pin, which cannot hold for the AXI4-Lite ready inputs: a ``bready`` seen a cycle late would keep ``bvalid`` high for one more edge and give a second response.
+     - minor
+     - The Clocks section now states that the AXI4-Lite handshakes enter the slave's logic directly, within half the ``cfg_clk`` period.
+     - sign-off's port budgets; the testbench fails on a response with no request taken

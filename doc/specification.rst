@@ -58,7 +58,7 @@ Clocks
 
 The two clocks are asynchronous in every mode. The slow corners are SS 0.63 V 100 C on ASAP7 and 1.08 V 125 C on IHP, and hold is also met at the fast corners. Setup uncertainty is 28 ps and 170 ps, hold uncertainty 8 ps and 50 ps, with 5% on-chip variation on cells and wires, early and late.
 
-The port budgets are shares of the period of the port's clock, counted from the mean clock arrival at the registers. Hits arrive 45% of the period after the clock edge (424 ps, 2.57 ns), candidates must leave 40% of the period before it (377 ps, 2.29 ns), and the AXI4-Lite port has 50% of the ``cfg_clk`` period on both sides (943 ps, 5.7 ns). This leaves about half a period for logic on each port path, so every port is registered right at the port and drives or is driven by a flop with no logic in between.
+The port budgets are shares of the period of the port's clock, counted from the mean clock arrival at the registers. Hits arrive 45% of the period after the clock edge (424 ps, 2.57 ns), candidates must leave 40% of the period before it (377 ps, 2.29 ns), and the AXI4-Lite port has 50% of the ``cfg_clk`` period on both sides (943 ps, 5.7 ns). This leaves about half a period for logic on each port path. The hit and candidate ports are therefore registered right at the port, with no logic between pin and flop. On the AXI4-Lite port the handshake inputs (valid and ready), the address and the data enter the slave's logic directly, and each ready output is a gate of two flops, because a handshake seen a cycle late would keep a response valid for one more edge, which the protocol forbids. Half of the ``cfg_clk`` period leaves room for that logic.
 
 Data transitions are held to 160 ps on ASAP7 and 0.64 ns on IHP at the slow corner, and clock transitions to 80 ps and 0.25 ns. The ASAP7 cells are characterized up to 320 ps of input slew, with table points at 80 and 160 ps, and the IHP cells up to 2.5 ns, with points at 0.64 and 1.26 ns and flop setup tables only at 0.52 and 1.26 ns. Staying at or below the second-widest table step keeps delays interpolated between close points. The clock limits are the typical-corner clock slews that the tree is built to (60 ps and 0.15 ns), scaled by the slow corner's ratio in the buffer tables.
 
@@ -391,7 +391,7 @@ The outline was sized for the released levels' netlists at 58%, and the grade ke
 Timing at 1.2 GHz
 ~~~~~~~~~~~~~~~~~
 
-The grade changes no RTL, no pipeline stage and no register. The testbench is cycle-exact (a region's first candidate leaves ``ROWS + 10`` cycles after its ``hit_eor``), so a stage cannot be added, and no register moves across a port or a stage boundary of the pipeline table. The same RTL is synthesized and laid out against the shorter period. The classes of paths nearest the clock at global route are, from the run record's estimate:
+No pipeline stage can be added, since the testbench is cycle-exact (a region's first candidate leaves ``ROWS + 10`` cycles after its ``hit_eor``), and no register may move across a port or a stage boundary of the pipeline table. Before any change, the release 1.1 RTL was synthesized and laid out against the shorter period and timed at global route, and its endpoints were grouped into classes by stage, unit and register. No class failed. The nearest ones, and what would widen each, are:
 
 .. list-table::
    :header-rows: 1
@@ -410,12 +410,22 @@ The grade changes no RTL, no pipeline stage and no register. The testbench is cy
      - 32-bit increments, 17 to 20 cells
      - SLVT on the cells of the path
 
-A change that would add area goes behind a wrapper module with one implementation for each level, which each level's design file selects, as the kit wrappers are selected now. The released levels then keep their netlists. Such a change is proved equal to release 1.1's RTL: a row slice at every ``ROW`` from 0 to 15, because at ``ROW`` 0 the product is zero and the adder is not exercised.
+The grade as built therefore uses the release 1.1 RTL unchanged, with no SLVT stage and no useful skew, and its flow folder changes only the clock grade, the pins and the utilization bounds. The rules below apply to any later change.
 
-Threshold flavours are chosen by synthesis for each cell from LVT, RVT and SLVT, as on the released levels. The flops and tree buffers take the first flavour named, and no blanket swap to SLVT is made. Where a path class misses at the slow corner, SLVT cells go only on the cells of its failing paths, assigned by a scripted stage of the flow that lists them. Since SLVT cells are faster at the fast corner too, hold repair runs after any such stage, with the same 6 ps of margin as ``gadwall_asap7``. Useful skew, if used, is inserted by a scripted stage after the tree, for a named group of registers, and checked at both corners and in shift mode. The clock tree is otherwise balanced as on ``gadwall_asap7``: 30 ps of skew, within the 41.7 ps (5% of the period) that the port registers may lie from the mean arrival.
+A change that adds area goes behind a wrapper module with one implementation for each level, which each level's design file selects, as the kit wrappers are selected now, so that the released levels' design files still name their release 1.1 implementation. Since all levels are signed off from one commit, both released levels are rebuilt and signed off with it. The change is proved equal to release 1.1's RTL, and a row slice is proved at every ``ROW`` from 0 to 15, because at ``ROW`` 0 the product is zero and the adder is not exercised (``make prove-slice-rows``).
 
-The clock gates' enables are timed at the gates' clock pins at 0.833 ns. Every enable is an OR of flops with one gate at most (section Clock gating), so its path is short beside the difference stage.
+Synthesis picks each cell's threshold flavour from LVT, RVT and SLVT by timing, as on the released levels, and the flops and tree buffers take the first flavour named. There is no blanket swap to SLVT. The synthesis summary gives the SLVT share, and the layout check holds it to 35% after routing. Where a class still misses at the slow corner after synthesis and repair, a scripted stage of the flow moves only the cells of its failing paths to SLVT and lists them. Hold repair at the fast corner runs after that stage, since SLVT cells are faster there too, with the 6 ps margin of ``gadwall_asap7``.
 
-Scan shift is timed at 100 MHz over the grade's own tree, and shift-mode hold at the fast corner is repaired as on ``gadwall_asap7``.
+Useful skew, where used, is inserted by a scripted stage after the tree and before the tree stage's hold repair, so that hold is repaired over it in both modes. It delays only a named group of registers that holds no port register and no synchronizer stage, and it is checked at both corners and in shift mode. Without it the tree is balanced as on ``gadwall_asap7``: 30 ps of skew, within the 41.7 ps (5% of the period) that the port registers may lie from the mean arrival.
 
-The two-flop synchronizers of the commit and snapshot handshakes, the core's ready flag and both resets resolve in one period of the receiving clock, 0.833 ns on ``clk`` and 1.666 ns on ``cfg_clk``, less the first stage's clock-to-output and the second stage's setup. The ASAP7 Liberty gives no metastability figures for its flops (no resolution time constant or metastability window), so no MTBF is stated for either grade.
+The clock gates' enables are timed at the gates' clock pins at 0.833 ns. An enable is an OR of flops with one gate at most and the reset term's bypass multiplexer (section Clock gating). The reset term comes from the synchronizer through the reset tree, so it is the longest enable path.
+
+The scan chains are stitched for each level by the same rules (seven chains on ``clk`` balanced within 10% and one on ``cfg_clk``), so the grade's chains have their own lengths and inversions, which the scan shift check reads from the grade's own chain table. Scan shift is timed at 100 MHz over the grade's own tree, and shift-mode hold at the fast corner is repaired as on ``gadwall_asap7``.
+
+The pins stay equal to those of ``gadwall_asap7`` through two checks in ``make signoff``: sign-off holds the committed abstract of ``gadwall_asap7`` equal to the one built from its layout, and our footprint check holds the grade's built abstract equal to that committed one, in size, every pin's layer and rectangle, and the obstructions outside the L.
+
+The start and routed shares are both measured as the floorplan check measures them, the scan netlist's or the final cells' area over the core L. The released ASAP7 level went from 58.6% to 65.5%, 6.9 points. A grade that starts at the 63% bound therefore needs to grow by no more than 7 points to stay within 70%, which leaves no room for extra repair. The grade's own figures are in the run record.
+
+The grid is that of ``gadwall_asap7``. The static drop scales with the current, and the released level's 0.28% at 7.46 mW would become about 0.32% at the grade's 8.5 mW, far below 2%.
+
+The two-flop synchronizers of the commit and snapshot handshakes, the core's ready flag and both resets resolve in one period of the receiving clock, 0.833 ns on ``clk`` and 1.666 ns on ``cfg_clk``, less the first stage's clock-to-output and the second stage's setup (about 0.71 ns and 1.54 ns at SS). The ASAP7 Liberty gives no metastability figures for its flops (no resolution time constant or metastability window), so no MTBF is stated for either grade.

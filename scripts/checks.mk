@@ -151,6 +151,18 @@ check-views-%:
 	echo "views of $*: $$passed passed, $$failed failed"; \
 	test $$status -eq 0 -a $$failed -eq 0 -a $$passed -gt 0
 
+# The abstract against the committed one of the level whose outline and pins it shares
+# FOOTPRINT_LEF puts another abstract in place of the built one.
+FOOTPRINT_LEF ?=
+
+.PHONY: check-footprint
+check-footprint: $(addprefix check-footprint-,$(LEVEL))
+
+check-footprint-%:
+	@if [ -z "$($*.footprint)" ]; then echo "footprint of $*: shares no other level's footprint, nothing to compare"; \
+	else python3 scripts/check_footprint.py --level $* views/$($*.footprint)/$(TOP).lef \
+	    $(or $(FOOTPRINT_LEF),$(BUILD)/$*/views/$(TOP).lef); fi
+
 # Setup endpoints of a stage grouped into path classes, with the worst path of each
 # CLASS_STAGE names the stage: cts by default, timed on global routes, or route and eco, timed on
 # their extraction. MARGIN counts the ends below that slack as near.
