@@ -256,3 +256,33 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0 router faults
      - 38,577 cells
      - release.rst, section Open points
+   * - speed-est
+     - gadwall_asap7_fast
+     - release 1.1 RTL at 0.833 ns through the clock tree, timed at global route and grouped into path classes
+     - +27.8 ps (row slice difference)
+     - 0
+     -
+     - 0
+     -
+     - 25,732 synthesized cells
+     - speed.rst, section Estimate
+   * - speed-1
+     - gadwall_asap7_fast
+     - GDS, the grade's first layout, no change to RTL or settings beyond the grade's own
+     - +29.8 ps (flow's extraction)
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 router faults
+     - 31,722 cells, 65.8% of the L
+     - speed.rst, section Layout and sign-off
+   * - signoff-fast-1
+     - gadwall_asap7_fast
+     - whole sign-off of speed-1: every check passed but ``record``, which needs the level's row
+     - +34.9 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 4,915 um2 of cells, 8.53 mW
+     - speed.rst, section Layout and sign-off
