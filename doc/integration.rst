@@ -313,6 +313,49 @@ One model holds both modes. It was written from the functional constraints with 
 * The reset pins' setup checks are those of the synchronizer bypass, up to 527 ps on ASAP7 SS. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only.
 * The model reads up to 14 ps (ASAP7) and 0.14 ns (IHP) less slack than the block on its outputs, and at most 0.5 ps and 0.009 ns more on its inputs.
 
+Speed grade
+-----------
+
+``gadwall_asap7_fast`` is a second grade of the ASAP7 macro, closed at 1.2 GHz (``clk`` 0.833 ns, ``cfg_clk`` 1.666 ns) from the same RTL. It has the outline, die area, notch, obstructions and pins of ``gadwall_asap7``: every pin has the same name, layer and rectangle, so a sector processor can place either grade in the same hole with the same wiring. Its LEF differs from ``gadwall_asap7``'s only in its header line, and ``make check-footprint`` compares the two in every release run. The supply straps and the grid are those of ``gadwall_asap7`` too.
+
+The grades differ in their timing views and in the layout behind them, so the views must not be mixed. ``views/gadwall_asap7/`` and ``build/gadwall_asap7/views/`` belong to the 1.06 GHz grade, and ``views/gadwall_asap7_fast/`` and ``build/gadwall_asap7_fast/views/`` to the 1.2 GHz grade: GDS, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of both modes. The chip reads the Liberty, SPEF and GDS of the grade that it places.
+
+At the ports, the grade's budgets are the same shares of its shorter periods. Its own slack on top of each budget, from the grade's view check on its final layout (the views' parasitics, not sign-off's), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - block's setup slack (SS)
+     - block's hold slack (FF)
+   * - hits, inputs
+     - 375 ps after the edge
+     - 254.8 ps
+     - 12.1 ps
+   * - candidates, outputs
+     - 333 ps before the edge
+     - 294.4 ps
+     - 27.2 ps
+   * - AXI4-Lite inputs
+     - 833 ps
+     - 339.0 ps
+     - 9.3 ps
+   * - AXI4-Lite outputs
+     - 833 ps
+     - 514.1 ps
+     - 41.2 ps
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, functional
+     - 416.5 ps
+     - 168.8 and 102.4 ps
+     - 16.2 and 48.3 ps
+   * - ``scan_in[7]``, ``scan_out[7]``, functional
+     - 833 ps
+     - 640.2 and 562.4 ps
+     - 23.4 and 83.1 ps
+
+Scan shift at 100 MHz, the resets, the chains' count and clocks, and the reset lengths in cycles are the same as on ``gadwall_asap7``. The chains are stitched for each grade's own placement, so their lengths and flop order differ, and the tester takes each grade's chain table from its own build (``build/LEVEL/final/chains.tsv``). At the workload the grade draws 8.53 mW, about the same energy per cycle as ``gadwall_asap7``, and its static drop is 0.38%.
+
 Not checked
 -----------
 
