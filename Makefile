@@ -91,7 +91,8 @@ signoff: gds
 	@status=0; \
 	$(MAKE) views LEVEL='$(LEVEL)' || status=1; \
 	for level in $(LEVEL); do signoff run signoff/$$level.toml -j 8 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) scan-sim four-state check-targets check-views check-footprint check-layout LEVEL='$(LEVEL)' || status=1; \
+	$(MAKE) scan-sim four-state check-targets check-views check-footprint check-layout check-clock-slew LEVEL='$(LEVEL)' || status=1; \
+	$(MAKE) check-clock-slew CLOCK_STAGE=final LEVEL='$(LEVEL)' || status=1; \
 	exit $$status
 
 # Power by unit, from a sign-off run's instance report and the clock tree of the layout it read

@@ -30,8 +30,9 @@ if {$max_fanout > 0} {
 
 # Transition limits
 set_max_transition $data_max_transition [current_design]
-# The timer drops -clock_path limits once the clocks are propagated, so the tree builder's max_slew
-# and sign-off's clock-slew check are what hold the tree to this one.
+# The router's timer keeps this limit on propagated clocks and builds the tree to it, but OpenSTA
+# drops -clock_path limits once clocks are propagated, so sign-off never reads it. Our clock slew
+# check (make check-clock-slew) holds every register and clock gate clock pin to it at the slow corner.
 set_max_transition -clock_path $clock_max_transition [all_clocks]
 
 source /opt/signoff/sdc.tcl

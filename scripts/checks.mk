@@ -80,6 +80,24 @@ layout-targets-%: $(BUILD)/%/final/$(TOP).def
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/layout/check_layout.log; \
 	test $$status -eq 0 && grep -q "^layout targets of $*: [1-9][0-9]* passed, 0 failed$$" $(BUILD)/$*/checks/layout/check_layout.log
 
+# Slew at the clock pins of the registers and clock gates, at the slow corner
+# CLOCK_STAGE names the stage (cts by default, final for the routed layout).
+CLOCK_STAGE ?= cts
+clock_stage_file = $(BUILD)/$(1)/$(CLOCK_STAGE)/$(TOP).$(if $(filter final,$(CLOCK_STAGE)),def,odb)
+
+.PHONY: check-clock-slew
+check-clock-slew: $(addprefix check-clock-slew-,$(LEVEL))
+
+check-clock-slew-%: $$(call clock_stage_file,$$*)
+	rm -rf $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)
+	mkdir -p $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)
+	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(BUILD)/$*/$(CLOCK_STAGE) OUT_DIR=$(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE) \
+	CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) scripts/check_clock_slew.tcl \
+	    > $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log 2>&1; \
+	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log; \
+	test $$status -eq 0 && grep -q "^clock slew of $* at [^:]*: [1-9][0-9]* passed, 0 failed," \
+	    $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log
+
 # Hand-off views: GDS, netlist, LEF abstract, both modes' SDC, and SPEF and Liberty at each corner
 # The views are written from the final layout as it stands, which they never rebuild: make gds
 # builds it, and make signoff runs both in turn.
