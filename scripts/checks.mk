@@ -66,6 +66,11 @@ four-state-netlist-%: $(BUILD)/%/final/$(TOP).def $(BUILD)/%/checks/models.f
 prove-gating:
 	tests/cases/gating/prove.sh $(abspath $(BUILD))/gating
 
+# Row slice: the working tree's proved equal to release 1.1's at every row
+.PHONY: prove-slice-rows
+prove-slice-rows:
+	tests/cases/slice_rows/prove.sh $(abspath $(BUILD))/slice_rows
+
 # Layout targets that sign-off does not measure, beside the routed floorplan check
 # IR_DIR holds sign-off's grid currents, by default those of the level's last whole run.
 IR_DIR ?=
