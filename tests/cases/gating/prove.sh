@@ -2,7 +2,8 @@
 # Property proofs of the clock gates: each gated unit of the working tree's RTL gives the same
 # outputs as release 1.0 in every cycle after a reset of the specified minimum length, from any
 # start state of either copy, apart from state that a reset leaves as it was (named in each
-# miter). Each gate with its reset term removed must give a counterexample.
+# miter). Each gate with its reset term removed must give a counterexample. The row order that
+# the queue's proof takes as given is proved on the whole core (tests/cases/row_order).
 # Usage: prove.sh [WORK_FOLDER [CASE...]]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -28,9 +29,10 @@ for module in $(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' release/*.sv); do
   sed -i "s/\b$module\b/release_$module/g" release/*.sv
 done
 
-# The queue miter's outputs 3 to 8 are its invariants
-queue_frames=20
-queue_invariants_off="zeropo -s -N 3; zeropo -s -N 4; zeropo -s -N 5; zeropo -s -N 6; zeropo -s -N 7; zeropo -s -N 8;"
+# Miters that carry their own invariants: the frames checked before the induction step, and the
+# outputs that hold the invariants
+declare -A first_frames=([queue_miter]=20 [row_order_miter]=60)
+declare -A invariant_outputs=([queue_miter]="3 4 5 6 7 8" [row_order_miter]="4 5 6 7")
 
 # prove NAME MITER EXPECT [FILE SED]: EXPECT is proved or fails; FILE and SED change a copy of rtl/
 prove() {
@@ -48,8 +50,13 @@ prove() {
     fi
   fi
 
+  local source=$here/$top.sv
+  if [ ! -f "$source" ]; then
+    source=$(dirname "$here")/${top%_miter}/$top.sv
+  fi
+
   cat > $name/build.ys <<YS
-read_slang --top $top -j 1 $here/proof_cells.sv $here/$top.sv $(echo release/*.sv) $(echo $name/design/*.sv)
+read_slang --top $top -j 1 $here/proof_cells.sv $source $(echo release/*.sv) $(echo $name/design/*.sv)
 hierarchy -top $top
 proc
 flatten
@@ -71,18 +78,24 @@ YS
   if [ "$expect" = fails ]; then
     seconds_allowed=$fail_limit
   fi
+  local frames=${first_frames[$top]:-}
+  local invariants_off=""
+  for output in ${invariant_outputs[$top]:-}; do
+    invariants_off+="zeropo -s -N $output; "
+  done
+
   local start=$SECONDS
-  if [ "$top" = queue_miter ] && [ "$expect" = proved ]; then
-    # The queue miter carries its own invariants, which make the property inductive in one step.
-    # pdr stalls on the rank stage's counting, so we check the first frames and then the step.
-    timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; bmc3 -F $queue_frames -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
-    if grep -q "^No output asserted in $queue_frames frames" $name/abc.log; then
+  if [ -n "$frames" ] && [ "$expect" = proved ]; then
+    # The miter's invariants make the property inductive in one step. pdr stalls on the queue's
+    # rank stage counting, so we check the first frames and then the step.
+    timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; bmc3 -F $frames -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
+    if grep -q "^No output asserted in $frames frames" $name/abc.log; then
       timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; orpos; ind -F 2 -T $seconds_allowed" >> $name/abc.log 2>&1
       sed -i 's/^Networks are equivalent\./Property proved by induction./' $name/abc.log
     fi
-  elif [ "$top" = queue_miter ]; then
-    # Counterexamples only at the compared outputs, not at the invariants
-    timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; $queue_invariants_off pdr -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
+  elif [ -n "$frames" ]; then
+    # Counterexamples only at the compared outputs or the property, not at the invariants
+    timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; $invariants_off pdr -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
   else
     timeout $((seconds_allowed + 60)) yosys-abc -c "read_aiger $name/miter.aig; strash; pdr -T $seconds_allowed; write_cex -n $name/trace.cex" > $name/abc.log 2>&1
   fi
@@ -130,4 +143,10 @@ prove mutant_11 core_front_miter proved gadwall_core.sv 's/lane_awake0 <= hit_va
 prove mutant_22 scan_miter proved gadwall_row_scanner.sv 's/awake <= start | reading | next_valid | middle_valid;/awake <= 1'"'"'b1;/'
 prove mutant_99 scan_miter proved gadwall_peak_finder.sv 's/assign gate_enable = middle_valid | peak_valid | reset;/assign gate_enable = 1'"'"'b1 | peak_valid | reset;/'
 prove mutant_105 queue_miter proved gadwall_candidate_queue.sv 's/if (rank_valid \&\& rank_row == 4'"'"'d0 \&\& write_bank == 1'"'"'(bank)) begin/if (1'"'"'b1 \&\& rank_row == 4'"'"'d0 \&\& write_bank == 1'"'"'(bank)) begin/'
+
+# Row order at the queue's input on the whole core, then broken once in the framing window, which
+# then spaces the scanner's starts 16 cycles apart, and once in the scanner's read counter
+prove row_order row_order_miter proved
+prove framing_short row_order_miter fails gadwall_input_stage.sv 's/localparam logic \[4:0\] FRAMING_CYCLES = 5'"'"'d20;/localparam logic [4:0] FRAMING_CYCLES = 5'"'"'d15;/'
+prove row_skip row_order_miter fails gadwall_row_scanner.sv 's/read_row <= read_row + 4'"'"'(reading);/read_row <= read_row + 4'"'"'(reading) + 4'"'"'(read_row == 4'"'"'d7);/'
 exit $status

@@ -1,9 +1,9 @@
 // Candidate queue. After the first reset both copies are fed as the row scanner feeds the queue:
 // rows 0 to 15 on consecutive cycles after a start, a new start only once the last row has gone,
-// and no flags outside a row. Both get the same flags and rows, the same masks with a row, and
-// the same tag in that cycle and the next. scan_miter proves the equal inputs (differ_peak_*,
-// differ_region_tag) and the quiet flags (flags_without_valid). The row order follows from the
-// scanner's read counter, and the start spacing from the region period, neither proved here.
+// and no flags outside a row. Both get the same flags, the same masks and row numbers with a row,
+// and the same tag in that cycle and the next. scan_miter proves the equal inputs (differ_peak_*,
+// differ_region_tag) and the quiet flags (flags_without_valid), and row_order_miter proves the
+// row order and the start spacing on the whole core.
 module queue_miter (
   input  logic          clk,
   input  logic          reset_request,
@@ -63,14 +63,14 @@ module queue_miter (
   end
 
   assign released_valid = checking ? running : peak_valid[0];
-  assign released_row = checking ? row : peak_row[0];
+  assign released_row = (checking & running) ? row : peak_row[0];
 
   // Inputs of the gated copy: its own before the first reset ends, then the released copy's
   assign released_flags = checking ? (peak_flags[0] & {32{running}}) : peak_flags[0];
   assign gated_flags = checking ? released_flags : peak_flags[1];
   assign gated_valid = checking ? running : peak_valid[1];
   assign gated_masks = (checking & running) ? peak_masks[0] : peak_masks[1];
-  assign gated_row = checking ? row : peak_row[1];
+  assign gated_row = (checking & running) ? row : peak_row[1];
   assign gated_tag = (checking & (running | after_peak)) ? region_tag[0] : region_tag[1];
 
   release_gadwall_candidate_queue #(.ROWS(16)) released (
