@@ -1,4 +1,4 @@
-# Layout targets that sign-off does not measure: SLVT share, utilization, clock trees, grid currents
+# Layout targets that sign-off does not measure: SLVT share, utilization, tie cones, clock trees, grid currents
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 set final_dir $::env(FINAL_DIR)
@@ -50,6 +50,53 @@ set utilization [expr {$cell_area / $core_area}]
 verdict utilization [expr {$utilization <= $place_density}] \
   [format "cells and taps %.1f um2 in a core L of %.1f um2, %.1f%% (limit %.0f%%, the placement density)" \
     $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $place_density}]]
+
+# tie cones
+# Each tied pin takes its tie cell's output directly, so no buffer or inverter may stand in the
+# logic behind a tie cell, up to the registers. A constant output port keeps the buffer that
+# synthesis gave it, since sign-off wants one at every port, so a buffer between a tie and its
+# port alone is allowed.
+proc stops_cone {master} {
+  set name [$master getName]
+  if {![info exists ::cone_stops($name)]} {
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    set ::cone_stops($name) [expr {$cell eq "" || [get_property $cell is_sequential] || [get_property $cell is_clock_gate]}]
+  }
+  return $::cone_stops($name)
+}
+
+set ties 0
+set port_buffers 0
+set behind {}
+foreach inst [$block getInsts] {
+  if {![is_tie_cell [$inst getMaster]]} continue
+  incr ties
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach sink [[$output getNet] getITerms] {
+        set next [$sink getInst]
+        if {![$sink isInputSignal] || [stops_cone [$next getMaster]]} continue
+        if {[cell_kind [$next getMaster]] ne "other"} {
+          set driven [lmap iterm [$next getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+          if {$cell eq $inst && [llength $driven] == 1 && [lindex $driven 0] ne "NULL" \
+              && [llength [[lindex $driven 0] getBTerms]] && [llength [[lindex $driven 0] getITerms]] == 1} {
+            incr port_buffers
+            continue
+          }
+          lappend behind [$next getName]
+        }
+        lappend queue $next
+      }
+    }
+  }
+}
+set behind [lsort -unique $behind]
+verdict tie-cones [expr {![llength $behind]}] [expr {[llength $behind] \
+  ? "[llength $behind] buffers and inverters behind $ties tie cells, such as [join [lrange $behind 0 4] {, }]" \
+  : "$ties tie cells, no buffer or inverter behind them ($port_buffers buffers of constant output ports aside)"}]
 
 # clock trees
 # Latency and skew are taken over the register clock pins on the extracted wires, with the

@@ -12,11 +12,6 @@ set setup_margin 0
 # The flow's extraction and sign-off's agree on the data slews here, so repair aims at the limit.
 set slew_margin 0
 
-# tie trees
-# The tie nets' slews are within the limit here, so their cells keep the sizes that repair chose.
-set tie_masters TIE*
-set tie_tree_cells {}
-
 # cells that repairs may not add
 set eco_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICGx*DC_* HB*_ASAP7*}
 

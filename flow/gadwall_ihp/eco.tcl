@@ -8,15 +8,9 @@ set hold_buffer sg13g2_buf_1
 set setup_margin 0
 
 # slew
-# Sign-off's slow corner reads slews up to a third above the flow's own extraction on long nets
-# (0.86 ns against under 0.64 at the worst tie pin), so repair aims 35% below the limit.
+# Repair on global routes aims 35% below the limit, since long nets come out slower once routed.
+# The ECO round then holds every pin to the limit on extracted wires scaled as sign-off's.
 set slew_margin 35
-
-# tie trees
-# Strong cells for the buffers and inverters behind tie cells, whose pins sign-off holds to the
-# slew limit too.
-set tie_masters sg13g2_tie*
-set tie_tree_cells {buffer sg13g2_buf_4 inverter sg13g2_inv_4}
 
 # cells that repairs may not add
 set eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}

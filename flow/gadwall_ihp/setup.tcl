@@ -48,6 +48,11 @@ set place_density 0.66
 # Cell density at the inner corner of the notch during global placement, as the reach in um and
 # the cap in percent. The reach is about one west slice (29 um), and the cap under half the target.
 set notch_corner_density {30 30}
+# A box of the east arm, in um, and its cap in percent. The horizontal gcell edges there, where the
+# east bins' row bands cross the TopMetal1 strap columns and their via stacks, stood at capacity,
+# and with the tie cells of the flops' reset pins placed amid their loads one to three of them
+# went a track over.
+set density_caps {{940 355 1010 435} 40}
 
 # routing
 # Metal2 carries most pin access and crowds first, so global routing keeps 40% of it back and 30%
@@ -59,3 +64,7 @@ set antenna_margin 30
 # Fill cells alone: the kit's decap cells break its Metal1 rules beside routed wires.
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules $platform/rcx_patterns.rules
+# Sign-off extracts the slow corner at maximum RC and the fast one at minimum, 12% more and less
+# capacitance than the platform's one set of rules, so the flow's own timing of routed wires does
+# the same. Without it the flow read 0.589 ns on an input wire that sign-off read at 0.662 ns.
+set extraction_scale {slow 1.12 fast 0.88}

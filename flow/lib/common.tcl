@@ -109,10 +109,31 @@ proc routed_checks {folder} {
 }
 
 # Extracted wires for the timer, which takes them only through a SPEF file.
+# A kit whose rules hold one process corner while sign-off extracts maximum and minimum RC gets
+# each timing corner's capacitance scaled as sign-off's (extraction_scale, by flow corner).
 proc time_extracted {folder} {
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $folder/gadwall_htf.spef
-  read_spef $folder/gadwall_htf.spef
+  # A session with one corner loaded takes the wires as extracted.
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  if {![info exists ::extraction_scale] || [llength [lmap {corner scale} $::extraction_scale {
+      expr {$corner in $scenes ? [continue] : $corner} }]]} {
+    read_spef $folder/gadwall_htf.spef
+    return
+  }
+  set channel [open $folder/gadwall_htf.spef]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} $::extraction_scale {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "extraction: the SPEF has no C_UNIT line of 1 PF"
+    }
+    set channel [open $folder/gadwall_htf.$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    unset scaled
+    read_spef -corner $corner $folder/gadwall_htf.$corner.spef
+  }
 }
 
 # Counts of the ends and pins that miss: setup and hold slack under the repairs' margins, slew,
@@ -132,6 +153,14 @@ proc cell_kind {master} {
     set ::cell_kinds($name) [expr {$cell eq "" ? "other" : [$cell is_inverter] ? "inverter" : [$cell is_buffer] ? "buffer" : "other"}]
   }
   return $::cell_kinds($name)
+}
+
+# A tie cell has one signal pin, its output.
+proc is_tie_cell {master} {
+  set directions [lmap mterm [$master getMTerms] {
+    expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getIoType]}
+  }]
+  expr {$directions eq "OUTPUT"}
 }
 
 # Latency and skew of each clock at each corner, into the log and clocks.rpt.

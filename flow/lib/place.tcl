@@ -152,6 +152,22 @@ dict for {slice insts} $flops {
   }
 }
 
+# tie nets
+# Tie cells with more loads than the kit lets one pin drive, such as the one that synthesis gave
+# the reset pins of flops without a reset, are found here and split after global placement.
+set tie_limits {}
+foreach inst [$block getInsts] {
+  if {![is_tie_cell [$inst getMaster]] || [$inst getName] eq "scan_tie_low"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set limit [sta::max_fanout_check_limit [get_pins [$inst getName]/[[$iterm getMTerm] getName]] max]
+    if {[llength [[$iterm getNet] getITerms]] - 1 > $limit} {
+      dict set tie_limits [$inst getName] [expr {min($scan_tie_fanout, int($limit))}]
+    }
+  }
+}
+set_dont_touch [get_nets scan_tie_low]
+
 # global placement
 # Where the row bands step down into the east arm, the wires of the upper rows, the row select of
 # the last west bins and the peak compares across the fold all turn the inner corner of the notch.
@@ -166,57 +182,169 @@ if {[info exists notch_corner_density]} {
     [create_blockage -region [list $notch_x [expr {$notch_y - $reach}] [expr {$notch_x + $reach}] $notch_y] -max_density $density] \
     [create_blockage -region [list [expr {$notch_x - $reach}] [expr {$notch_y - $reach}] $notch_x $notch_y] -max_density $density]]
 }
-# The shared scan tie is kept whole here and split by place below.
-set_dont_touch [get_nets scan_tie_low]
+# Other boxes of the block's own, each with its cap, are held the same way.
+if {[info exists density_caps]} {
+  foreach {box density} $density_caps {
+    lappend corner_blockages [create_blockage -region $box -max_density $density]
+  }
+}
 global_placement -timing_driven -density $place_density
 if {[info exists corner_blockages]} {
   foreach blockage $corner_blockages { odb::dbBlockage_destroy $blockage }
 }
 
+# tie splits
+# The scan tie gives each tile of the core ties of its own amid its loads, up to the fanout given.
+# Other ties split their loads in halves across the wider side until each half fits one tie, so
+# that every tie serves the nearest pins; by tiles alone, a dense tile's ties each spanned the tile.
+# Repairs leave the new nets as they are, since they would give every pin its own tie, or fan a tie
+# out through buffers.
+proc nearest_groups {iterms fanout} {
+  set count [llength $iterms]
+  if {$count <= $fanout} { return [list $iterms] }
+  set points [lmap iterm $iterms { concat [[$iterm getInst] getLocation] [list $iterm] }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set split [expr {$fanout * ((($count + $fanout - 1) / $fanout) / 2)}]
+  concat [nearest_groups [lrange $sorted 0 [expr {$split - 1}]] $fanout] \
+    [nearest_groups [lrange $sorted $split end] $fanout]
+}
+
+proc split_tie {net_name cell_prefix net_prefix first fanout {nearest 0}} {
+  set block [ord::get_db_block]
+  unset_dont_touch [get_nets $net_name]
+  set tie_net [$block findNet $net_name]
+  set driver [$tie_net getFirstOutput]
+  set tie_inst [$driver getInst]
+  set tie_master [$tie_inst getMaster]
+  set tie_pin [[$driver getMTerm] getName]
+  set tile [expr {round($::scan_tie_tile * [$block getDbUnitsPerMicron])}]
+  set tiles {}
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm getInst] eq $tie_inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+  }
+  set groups {}
+  if {$nearest} {
+    set groups [nearest_groups [concat {*}[dict values $tiles]] $fanout]
+  } else {
+    dict for {key iterms} $tiles {
+      for {set start 0} {$start < [llength $iterms]} {incr start $fanout} {
+        lappend groups [lrange $iterms $start [expr {$start + $fanout - 1}]]
+      }
+    }
+  }
+  set index $first
+  foreach iterms $groups {
+    set net [odb::dbNet_create $block ${net_prefix}_$index]
+    set tie [odb::dbInst_create $block $tie_master ${cell_prefix}_$index]
+    [$tie findITerm $tie_pin] connect $net
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $tie setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $tie setPlacementStatus PLACED
+    set_dont_touch [get_nets ${net_prefix}_$index]
+    incr index
+  }
+  odb::dbInst_destroy $tie_inst
+  odb::dbNet_destroy $tie_net
+  return $index
+}
+
 # scan ties
-# The scan data pins share one tie until the chains are stitched. Each tile of the core gets ties
-# of its own amid its flops, up to the fanout limit, so that these wires stay short. Repairs leave
-# these nets as they are, since they would give every pin its own tie.
-unset_dont_touch [get_nets scan_tie_low]
-set tie_net [$block findNet scan_tie_low]
-set tie_inst [$block findInst scan_tie_low]
-set tie_master [$tie_inst getMaster]
-set tie_pin [lindex $tie_low_cell 1]
-set tile [expr {round($scan_tie_tile * $dbu)}]
-set tiles {}
-foreach iterm [$tie_net getITerms] {
-  if {[$iterm getInst] eq $tie_inst} continue
-  lassign [[$iterm getInst] getLocation] x y
-  dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+# The scan data pins share one tie until the chains are stitched.
+set count [split_tie scan_tie_low scan_tie_low scan_tie_low 0 $scan_tie_fanout]
+puts "scan: $count ties for the scan data pins"
+
+# other ties
+# Global placement's repair has fanned each large tie out through buffers and inverters, which is
+# left in place through placement so that the cells around keep their room. The trees are taken
+# out again, and their end pins, sorted by the constant that each takes, go onto ties of their
+# own. A buffer that drives a port stays, since sign-off wants one at every port.
+proc tie_value {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  set function ""
+  foreach pin [get_lib_pins -quiet -of_objects $cell] {
+    if {[get_property $pin direction] eq "output"} { set function [get_property $pin function] }
+  }
+  if {$function ni {0 1}} { error "ties: [$master getName] has no constant output" }
+  return $function
 }
-set groups {}
-dict for {key iterms} $tiles {
-  for {set first 0} {$first < [llength $iterms]} {incr first $scan_tie_fanout} {
-    lappend groups [lrange $iterms $first [expr {$first + $scan_tie_fanout - 1}]]
+
+set leaves {0 {} 1 {}}
+set tie_masters {}
+set fanouts {}
+set tree_cells {}
+set tree_nets {}
+dict for {tie_name fanout} $tie_limits {
+  set tie [$block findInst $tie_name]
+  set value [tie_value [$tie getMaster]]
+  dict set tie_masters $value [$tie getMaster]
+  lappend fanouts $fanout
+  lappend tree_cells $tie
+  set queue [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? [list [$iterm getNet] $value] : [continue]} }]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net value
+    lappend tree_nets $net
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set next [$sink getInst]
+      set kind [cell_kind [$next getMaster]]
+      set outputs [lmap iterm [$next getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
+      if {$kind eq "other" || [llength [concat {*}[lmap output $outputs { [$output getNet] getBTerms }]]]} {
+        dict lappend leaves $value $sink
+        continue
+      }
+      lappend tree_cells $next
+      foreach output $outputs {
+        lappend queue [list [$output getNet] [expr {$kind eq "inverter" ? !$value : $value}]]
+      }
+    }
   }
 }
-set index 0
-foreach iterms $groups {
-  set net [odb::dbNet_create $block scan_tie_low_$index]
-  set tie [odb::dbInst_create $block $tie_master scan_tie_low_$index]
-  [$tie findITerm $tie_pin] connect $net
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $tie setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-  $tie setPlacementStatus PLACED
-  set_dont_touch [get_nets scan_tie_low_$index]
-  incr index
+foreach value {0 1} {
+  foreach sink [dict get $leaves $value] { $sink disconnect }
 }
-odb::dbInst_destroy $tie_inst
-odb::dbNet_destroy $tie_net
-puts "scan: $index ties for the scan data pins"
+foreach inst $tree_cells { odb::dbInst_destroy $inst }
+foreach net [lsort -unique $tree_nets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+}
+if {[llength $tree_cells]} {
+  puts "ties: [expr {[llength $tree_cells] - [dict size $tie_limits]}] buffers and inverters of tie trees removed"
+}
+
+set count 0
+foreach value {0 1} {
+  set sinks [dict get $leaves $value]
+  if {![llength $sinks]} continue
+  if {![dict exists $tie_masters $value]} {
+    set master [[ord::get_db] findMaster [lindex [expr {$value ? $tie_high_cell : $tie_low_cell}] 0]]
+  } else {
+    set master [dict get $tie_masters $value]
+  }
+  set net [odb::dbNet_create $block tie_collect_$value]
+  set collector [odb::dbInst_create $block $master tie_collect_cell_$value]
+  foreach iterm [$collector getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  foreach sink $sinks { $sink connect $net }
+  set fanout [tcl::mathfunc::min {*}$fanouts]
+  set first $count
+  set count [split_tie tie_collect_$value tie tie_net $count $fanout 1]
+  puts "ties: [llength $sinks] pins tied to $value on [expr {$count - $first}] ties of up to $fanout pins"
+}
 
 # repair
 # Every port that switches gets a buffer of its own, as sign-off wants; clock and constant ports

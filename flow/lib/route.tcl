@@ -12,7 +12,6 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_dont_use $eco_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
-set block [ord::get_db_block]
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -32,34 +31,6 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-
-# tie trees
-# Flops without a reset have their reset pins tied off, and repair fans each tie out through chains
-# of small inverters and buffers. Their nets never switch, so repair leaves their slews alone, but
-# sign-off holds every pin to the limit, so each cell of such a chain takes the kit's strong size.
-set queue {}
-foreach inst [$block getInsts] {
-  if {[string match $tie_masters [[$inst getMaster] getName]]} { lappend queue $inst }
-}
-set resized 0
-while {[llength $queue] && [llength $tie_tree_cells]} {
-  set inst [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach sink [[$output getNet] getITerms] {
-      set next [$sink getInst]
-      set kind [cell_kind [$next getMaster]]
-      if {![$sink isInputSignal] || $kind eq "other"} continue
-      if {[[$next getMaster] getName] ne [dict get $tie_tree_cells $kind]} {
-        replace_cell [$next getName] [dict get $tie_tree_cells $kind]
-        incr resized
-      }
-      lappend queue $next
-    }
-  }
-}
-puts "route: $resized cells of tie trees sized up"
 detailed_placement
 file delete $stage_dir/congestion.rpt
 global_route -end_incremental

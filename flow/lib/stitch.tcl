@@ -128,6 +128,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set input [lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
   set old_net [$input getNet]
+  # A tie net that placement split is dont_touch, so it is released for the edit and held again
+  # if other pins keep it.
+  set tie_name [expr {$old_net ne "NULL" && [$old_net isDoNotTouch] ? [$old_net getName] : ""}]
+  if {$tie_name ne ""} { unset_dont_touch [get_nets $tie_name] }
   $input disconnect
   $input connect $net
 
@@ -141,6 +145,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbNet_destroy $old_net
     set old_net $next
   }
+  if {$tie_name ne "" && [$block findNet $tie_name] ne "NULL"} { set_dont_touch [get_nets $tie_name] }
 }
 # scan_in buffers
 # Every input port that switches drives a buffer of its own, as the placement gave the others.
