@@ -286,3 +286,93 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 4,915 um2 of cells, 8.53 mW
      - speed.rst, section Layout and sign-off
+   * - ties-1
+     - gadwall_ihp
+     - GDS, tie net kept whole through global placement and split by 40 um tiles, no tree behind any tie
+     - +0.718 ns (flow's extraction)
+     - 0
+     - +0.078 ns
+     - 1 gcell edge
+     - 0 router faults; sign-off's slew limit missed on 2 pins (0.662 ns)
+     - 719,693 um2 of cells, 34.89 mW
+     - ties.rst
+   * - ties-2
+     - gadwall_ihp
+     - to routing, as ties-1 with the ties split by halving
+     - +0.425 ns (scaled extraction)
+     - 0
+     - +0.065 ns
+     - 3 gcell edges
+     -
+     -
+     - ties.rst, section Global-route overflow
+   * - ties-3
+     - gadwall_ihp
+     - to routing, global placement as in release 1.1, tie trees taken out after it
+     - +0.576 ns (scaled extraction)
+     - 0
+     - +0.069 ns
+     - 2 gcell edges
+     - 0 router faults
+     - 38,670 cells
+     - ties.rst, section Global-route overflow
+   * - ties-4
+     - gadwall_ihp
+     - GDS, as ties-3 with a density cap on the east arm's congested box; kept for release 1.2
+     - +0.638 ns (scaled extraction)
+     - 0
+     - +0.087 ns
+     - 1 gcell edge, at the notch's inner corner
+     - 0 router faults
+     - 38,215 cells
+     - ties.rst
+   * - clock-slew
+     - gadwall_asap7, gadwall_ihp
+     - ``make check-clock-slew`` on trees built to loose targets (ASAP7 250 ps, IHP 1.0 ns with the weakest buffer): the check fails; on the normal trees it passes
+     -
+     -
+     -
+     -
+     -
+     - worst 90.6 ps and 0.566 ns on the loose trees
+     - release.rst, section Release 1.2
+   * - proofs-3
+     - RTL
+     - ``make prove-gating`` with the row order case, and ``make prove-slice-rows``
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 and 21 of 21 cases pass
+     - release.rst, section Release 1.2
+   * - ci-3
+     - all three
+     - ``make ci`` on a clean clone of 356fd08 with an empty HOME, the grade through global placement with the others
+     -
+     -
+     -
+     -
+     -
+     - 16 passed, 0 failed, 11 minutes
+     - release.rst, section Release 1.2
+   * - signoff-7
+     - all three
+     - ``make signoff SIGNOFF_FLAGS=--record`` for each level side by side on the design files of release 1.2: SIGNOFF PASS on all three, every own check passed, runs/signoff.csv recorded
+     - +64.4 ps / +0.693 ns / +34.9 ps
+     - 0
+     - +6.8 ps / +0.086 ns / +9.2 ps
+     - 0 / 1 gcell edge / 0
+     - 0
+     - 7.46 / 34.59 / 8.53 mW
+     - release.rst, section Release 1.2
+   * - release-3
+     - all three
+     - release 1.2 at 75462ae from a clean clone: make signoff with --release for each level side by side, SIGNOFF PASS on all three with the power goals, every own check and the view check passed
+     - +64.4 ps / +0.693 ns / +34.9 ps
+     - 0
+     - +6.8 ps / +0.086 ns / +9.2 ps
+     - 0 / 1 gcell edge / 0
+     - 0
+     - 7.46 / 34.59 / 8.53 mW
+     - release.rst, section Release 1.2

@@ -227,4 +227,5 @@ Not done
   that the tree below a unit is in proportion to its flops. The measured result, not the
   estimate, is what the goal is judged on.
 * The candidate queue's proof against release 1.0 takes the scanner's row order as given
-  (rows 0 to 15 on consecutive cycles, no start before the last row); no proof of ours shows it.
+  (rows 0 to 15 on consecutive cycles, no start before the last row). Release 1.2 proves that
+  order on the core (case ``row_order`` of ``make prove-gating``, release record of 1.2).

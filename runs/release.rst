@@ -1,6 +1,108 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the three levels is commit 75462ae. From a clean clone of that commit with an empty
+build folder, ``make signoff LEVEL=... SIGNOFF_FLAGS=--release`` ran for each level side by side
+(run release-3): synthesis, layout, views, the whole sign-off under the release bars, and our own
+checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS gadwall_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   scan shift: 8 passed, 0 failed
+   four-state: 9 passed, 0 failed          (RTL and final netlist)
+   layout targets of gadwall_asap7: 11 passed, 0 failed
+   views of gadwall_asap7: 59 passed, 0 failed
+   floorplan check of gadwall_asap7: 9 passed, 0 failed
+   clock slew of gadwall_asap7 at SS: 4 passed, 0 failed, worst 53.461 ps   (after routing)
+   SIGNOFF PASS gadwall_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+   scan shift: 8 passed, 0 failed
+   four-state: 9 passed, 0 failed          (RTL and final netlist)
+   layout targets of gadwall_ihp: 12 passed, 0 failed
+   views of gadwall_ihp: 59 passed, 0 failed
+   floorplan check of gadwall_ihp: 9 passed, 0 failed
+   clock slew of gadwall_ihp at slow: 4 passed, 0 failed, worst 0.101 ns   (after routing)
+   SIGNOFF PASS gadwall_asap7_fast: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   scan shift: 8 passed, 0 failed
+   four-state: 9 passed, 0 failed          (RTL and final netlist)
+   layout targets of gadwall_asap7_fast: 11 passed, 0 failed
+   views of gadwall_asap7_fast: 59 passed, 0 failed
+   footprint of gadwall_asap7_fast: 217 passed, 0 failed
+   floorplan check of gadwall_asap7_fast: 9 passed, 0 failed
+   clock slew of gadwall_asap7_fast at SS: 4 passed, 0 failed, worst 51.932 ps   (after routing)
+
+Nothing is listed as open, the power goals passed, and ``record`` passed against the figures of
+signoff-7 (``make signoff SIGNOFF_FLAGS=--record`` on the same design files). The three final DEFs of
+release-3 have the same SHA-256 as signoff-7's, and ``gadwall_asap7``'s is that of release 1.1.
+Figures: setup +64.4 ps, +0.693 ns and +34.9 ps, hold +6.8 ps, +0.086 ns and +9.2 ps, power
+7.46, 34.59 and 8.53 mW, drop 0.28%, 0.04% and 0.38%, for ``gadwall_asap7``, ``gadwall_ihp`` and
+``gadwall_asap7_fast``. The committed views equal the ones that the release run built
+(``rebuilt`` passed on each level).
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The speed grade ``gadwall_asap7_fast``: the ASAP7 kit at a 0.833 ns core clock and a 1.666 ns
+  configuration clock, with the outline and the pins of ``gadwall_asap7`` taken from its
+  committed abstract, its own design file, sign-off configuration and flow folder, and bounds of
+  63% and 70% of the L. It uses the release 1.1 RTL unchanged (``speed.rst``).
+* IHP's tied reset pins get tie cells of their own near their loads, and the trees of buffers
+  and inverters behind the ties are gone (``ties.rst``). The flow's own timing of IHP's routed
+  wires takes sign-off's maximum and minimum RC at the slow and fast corners.
+* The third density cap at IHP's notch corner (trial side-1), and a cap on the east arm's
+  congested strap column.
+* A check of our own on the clock slew at every register and clock-gate clock pin at the slow
+  corner, after the tree and after routing (``make check-clock-slew``). The router's timer keeps
+  the SDC's ``-clock_path`` limit on propagated clocks and builds the tree to it, but OpenSTA,
+  which sign-off uses, drops it. On trees built to loose targets the check failed (ASAP7 90.6 ps
+  against 80 ps with 70 pins over, IHP 0.566 ns against 0.25 ns with 658 pins over). Worst clock
+  slew at the slow corner after routing: 53.5 ps, 0.101 ns and 51.9 ps.
+* The row order that the candidate queue's gating proof assumed is proved on the core
+  (``make prove-gating``, case ``row_order``): from a 16-cycle reset and any start state, the
+  peak finder's rows run 0 to 15 on consecutive cycles with an idle cycle before each row 0,
+  and only a reset cuts a region short. A framing window cut from 20 to 15 cycles and a read
+  counter that skips a row give counterexamples. The queue proof now takes rows only while they
+  are valid, so it assumes exactly what is proved.
+* ``make prove-slice-rows`` proves the row slice equal to release 1.1's at every row, and
+  planted adder faults at row 9 give counterexamples that row 0 alone does not.
+* The footprint check compares the grade's abstract with ``gadwall_asap7``'s committed one in
+  every sign-off run (217 items). It failed on a copy with one pin moved by one track.
+* CI takes all three levels through global placement (ci-3, 16 of 16 steps).
+
+Worst paths
+~~~~~~~~~~~
+
+On both ASAP7 grades the worst setup path is the row slice's difference stage: ``front0.step[0]``
+to ``slice[9].lane0_slice.difference[16]`` at +64.4 ps on ``gadwall_asap7``, as in release 1.1,
+and ``front1.offset[4]`` to ``slice[12].lane1_slice.difference[16]`` at +34.9 ps on the grade. On
+IHP, with the tie trees gone, it is now the candidate queue's rank stage, ``peak_finder.peak_flags[0]``
+to ``candidate_queue.rank_enable[29]`` at +0.693 ns. On the grade the difference path is a ripple of eight to nine full-adder carries and
+two or three majority stages, about 0.72 ns from the launching clock pin at SS, with the carry
+cells that synthesis mapped to SLVT and LVT. A parallel-prefix sum behind a per-level wrapper
+would widen it by an estimated 200 ps if a later grade needs it.
+
+Open points
+~~~~~~~~~~~
+
+* IHP's global route leaves one gcell edge one track over capacity (23 against 22) at the
+  notch's inner corner, x = 770 to 778 um, y = 648 to 655 um, at the west edge of the corner's
+  density caps. Detailed routing ends with no rule fault. Release 1.1's edge was cleared by the
+  third cap, but with the tie cells one to three edges came back, in the east arm and then at the
+  corner, as caps were added, and we stopped adding them (``ties.rst``).
+* The tie change saved 13,000 um2 of cells and 50,600 um of wire on IHP but only 0.03 mW, since
+  the tie nets never switch.
+* The row order proof covers functional mode from the core's own reset input. The 21-cycle
+  start spacing is not stated as a property of its own, and the reset synchronizer in front of
+  the core is outside the proof. Joining the scanner, queue and row order proofs into one
+  statement about the whole gated core is argued, not proved.
+* The slice proof compares one slice alone, without its clock gate and the other 31 slices.
+* Sign-off's mutants 93, 102 and 107 of the candidate queue still survive on every level, as
+  in release 1.1 (control 75% against the bar of 70%).
+* ASAP7's cell counts stay below the 46,000 estimate, on both grades.
+
 Release 1.1
 -----------
 

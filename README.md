@@ -4,40 +4,43 @@ GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a 
 
 ![Routed ASAP7 layout, the L outline with the notch at the northeast](doc/images/gadwall_asap7.png)
 
-The routed `gadwall_asap7` of release 1.1 (signoff-6 and release-2), drawn by the flow and reduced by `make pictures`; `doc/images/gadwall_ihp.png` shows the IHP macro.
+The routed `gadwall_asap7` of release 1.2 (release-3), drawn by the flow and reduced by `make pictures`. `doc/images/gadwall_ihp.png` shows the IHP macro and `doc/images/gadwall_asap7_fast.png` the ASAP7 speed grade.
 
 ## Status
 
-Release 1.1, commit f1dcbef, signed off. Release 1.1 gates the clocks of the units that idle for part of each region (the lane front ends and row slices, the row scanner, the peak finder, the candidate queue's rank stage and slot banks, the status counters and the configuration staging registers), which brings the power at the workload 24% and 29% below release 1.0. The specification's section Clock gating gives the gates and their enables, and the power record `runs/power.rst` the estimate and the result. The release run release-2, from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS on both `gadwall_asap7` and `gadwall_ihp` under the release bars with nothing open, the power goal met, and our own checks passed on both: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, and the floorplan check of the final layout with all 3,072 accumulator flops in their slices. The hand-off views of both levels (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes) were built in that run; `doc/integration.rst` is for the chip teams.
+Release 1.2, commit 75462ae, signed off on three levels. Release 1.2 adds `gadwall_asap7_fast`, a speed grade of the ASAP7 macro closed at 1.2 GHz from the same RTL, with the outline, notch and pins of `gadwall_asap7`, so that a sector processor can place either grade in the same hole. The grade needed no RTL change: the release 1.1 RTL, synthesized and laid out against the 0.833 ns period, had no failing path class at global route, and its nearest class, the row slice's difference stage, closed with 34.9 ps to spare at sign-off (`runs/speed.rst`). Release 1.2 also gives IHP's tied reset pins tie cells of their own near their loads, with no buffer behind any tie (`runs/ties.rst`), adds a check of our own on the clock slew at the slow corner, and proves the row order that the candidate queue's gating proof assumed.
 
-Release 1.0 is commit 1aca42a (release-1, `runs/release.rst`) and still builds from that commit.
+The release run release-3, from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS on `gadwall_asap7`, `gadwall_ihp` and `gadwall_asap7_fast` under the release bars with nothing open and the power goals met, and our own checks passed on all three: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, the floorplan check with all 3,072 accumulator flops in their slices, the clock slew after the tree and after routing, and the grade's footprint against `gadwall_asap7`'s. The hand-off views of every level were built in that run. `doc/integration.rst` is for the chip teams and says which views belong to which grade.
 
-| target | ASAP7 | IHP | measured ASAP7 | measured IHP | run |
-|---|---|---|---|---|---|
-| setup at the slow corner, core clock 0.943 / 5.714 ns | slack >= 0 | slack >= 0 | +64.4 ps | +0.645 ns | release-2 |
-| hold at the fast corner | slack >= 0 | slack >= 0 | +6.8 ps | +0.069 ns | release-2 |
-| power at the workload, 20% below release 1.0 | <= 7.87 mW | <= 38.9 mW | 7.46 mW (1.0: 9.84) | 34.6 mW (1.0: 48.6) | release-2 |
-| data transition, slow corner | <= 160 ps | <= 0.64 ns | met | met | release-2 |
-| cells (estimate), synthesized / placed | about 46,000 | about 32,000 | 25,811 / 31,933 | 30,795 / 38,643 | release-2 |
-| latency, last hit to last candidate | <= 36 cycles | <= 36 cycles | 33 | 33 | release-2 (bench) |
-| region period, sustained | <= 40 cycles | <= 40 cycles | 40 | 40 | release-2 (bench) |
-| SLVT share of cells | <= 35% | | 2.4% | | release-2 (check-targets) |
-| utilization of the L, start / routed | 58%, routed <= 66% | 58%, routed <= 66% | 58.6% / 65.5% | 58.3% / 65.3% | release-2 (check-layout) |
-| static IR drop, worst rail | <= 2% | <= 3% | 0.28% | 0.04% | release-2 |
-| grid current against the kit's DC limits | | within | | 12.4% of the limit at most | release-2 (check-targets) |
-| global-route overflow | none | none | 0 | 1 gcell edge, at the notch's inner corner | signoff-6, route log |
-| DRC | stock classes only | none | clean | 0 markers | release-2 |
-| LVS | clean | clean | clean | clean | release-2 |
-| line and branch coverage | >= 90% | >= 90% | 100% and 100% | 100% and 100% | release-2 |
-| mutants caught, all and control | >= 85%, >= 70% | >= 85%, >= 70% | 93.3%, 75% | 93.3%, 75% | release-2 |
-| accumulator flops in their slices after routing | all | all | 3,072 of 3,072 | 3,072 of 3,072 | release-2 (check-layout) |
-| scan chains shifting on the final netlist | 8 | 8 | 8 | 8 | release-2 (scan-sim) |
-| hand-off views checked at a top level | | | 59 of 59 items | 59 of 59 items | release-2 (check-views) |
-| gated units equal to release 1.0 (`make prove-gating`) | | | 6 of 6 units proved, 16 of 16 cases pass | same RTL | gating-proofs |
+Release 1.1 is commit f1dcbef and release 1.0 commit 1aca42a (release-2 and release-1 in `runs/release.rst`). Both still build from their commits.
 
-The runs are listed in `runs/README.rst`, each with its record. The layouts of release-2 are byte for byte those of signoff-6, the run that recorded the figures.
+| target | `gadwall_asap7` | `gadwall_ihp` | `gadwall_asap7_fast` | run |
+|---|---|---|---|---|
+| core clock | 0.943 ns | 5.714 ns | 0.833 ns | |
+| setup at the slow corner (slack >= 0) | +64.4 ps | +0.693 ns | +34.9 ps | release-3 |
+| hold at the fast corner (slack >= 0) | +6.8 ps | +0.086 ns | +9.2 ps | release-3 |
+| power at the workload | 7.46 mW (<= 7.87) | 34.59 mW (<= 38.9) | 8.53 mW (<= 8.91) | release-3 |
+| data transition at the slow corner | met (<= 160 ps) | met (<= 0.64 ns) | met (<= 160 ps) | release-3 |
+| clock slew at the slow corner, after routing | 53.5 ps (<= 80) | 0.101 ns (<= 0.25) | 51.9 ps (<= 80) | release-3 (check-clock-slew) |
+| cells, synthesized / placed (estimate 46,000 / 32,000) | 25,811 / 31,933 | 30,795 / 38,215 | 25,732 / 32,120 | release-3 |
+| latency, last hit to last candidate (<= 36 cycles) | 33 | 33 | 33 | release-3 (bench) |
+| region period, sustained (<= 40 cycles) | 40 | 40 | 40 | release-3 (bench) |
+| SLVT share of cells (<= 35%) | 2.4% | | 3.0% | release-3 (check-targets) |
+| share of the L, start / routed | 58.6% / 65.5% (<= 59% / 66%) | 58.3% / 64.1% (<= 59% / 66%) | 58.7% / 66.2% (<= 63% / 70%) | release-3 (check-floorplan, check-targets) |
+| static IR drop, worst rail | 0.28% (<= 2%) | 0.04% (<= 3%) | 0.38% (<= 2%) | release-3 |
+| global-route overflow (none) | 0 | 1 gcell edge, one track, at the notch's inner corner | 0 | release-3, route log |
+| DRC | clean (stock classes only) | 0 markers | clean | release-3 |
+| LVS | clean | clean | clean | release-3 |
+| line and branch coverage (>= 90%) | 100% and 100% | 100% and 100% | 100% and 100% | release-3 |
+| mutants caught, all and control (>= 85%, >= 70%) | 93.3%, 75% | 93.3%, 75% | 93.3%, 75% | release-3 |
+| accumulator flops in their slices after routing | 3,072 of 3,072 | 3,072 of 3,072 | 3,072 of 3,072 | release-3 (check-layout) |
+| scan chains shifting on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | release-3 (scan-sim) |
+| hand-off views checked at a top level | 59 of 59 items | 59 of 59 items | 59 of 59 items | release-3 (check-views) |
+| footprint equal to `gadwall_asap7`'s | | | 217 of 217 items | release-3 (check-footprint) |
 
-Open points of release 1.1: the candidate queue's gating proof assumes that the scanner delivers rows 0 to 15 on consecutive cycles and starts no region before the last row, which no proof shows; IHP's global route leaves one gcell edge one track over capacity at the notch's inner corner, which detailed routing clears (a third density cap there removed it in a trial after the release); the clock transition limits in the constraints (80 ps, 0.25 ns) are not applied by the timer once clocks are propagated, and the tree is held by the tree builder's slew target and sign-off's clock-slew check instead. `runs/release.rst` says more.
+The same RTL serves all three levels. `make prove-gating` proves the gated units equal to release 1.0 and the row order on the core (19 of 19 cases, proofs-3), and `make prove-slice-rows` proves the row slice equal to release 1.1's at every row (21 of 21 cases). The runs are listed in `runs/README.rst`, each with its record. The layouts of release-3 are byte for byte those of signoff-7, the run that recorded the figures.
+
+Open points of release 1.2: IHP's global route leaves one gcell edge one track over capacity at the notch's inner corner, which detailed routing finishes clean; with the new tie cells the edge moved between the east arm and the notch corner as caps were added, and release 1.2 keeps the layout with one edge (`runs/ties.rst`). The tie change saved area and wire on IHP but almost no power (34.62 to 34.59 mW), since tie nets never switch. `runs/release.rst` says more.
 
 The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted size of 16 rows: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size. The synthesis record says more.
 
