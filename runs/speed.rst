@@ -119,7 +119,7 @@ Run speed-1 took the grade to GDS with ``make gds LEVEL=gadwall_asap7_fast``, an
      - 7.11 pJ
      -
    * - leakage at TT
-     -
+     - 0.019 mW
      - 0.022 mW
      -
    * - SLVT share after routing
@@ -142,5 +142,7 @@ Run speed-1 took the grade to GDS with ``make gds LEVEL=gadwall_asap7_fast``, an
      -
      - 27.0 ps / 37.9 ps
      -
+
+After routing, on the flow's own extraction of the final layout (``make path-classes CLASS_STAGE=eco``), the classes kept their order and moved by a few picoseconds: the row slice's difference stage at +29.8 and +31.3 ps with 3 and 8 endpoints below 50 ps, the queue's fill count at +47.8 ps, its rank index at +57.8 ps, and the dropped counter at +74.1 ps. Sign-off, on its own extraction, reads the worst at +34.9 ps, on ``front1.offset[4]`` to ``slice[12].lane1_slice.difference[16]``.
 
 The layout check puts the routed share at 66.2% with taps and fill aside, and the flow's own count at 65.8%. The SLVT cells are those that synthesis chose by timing and repair kept, since the grade has no SLVT stage, and hold at the fast corner was met with them in place. Our own checks passed on the grade: scan shift 8 of 8 chains, four-state start-up of RTL and netlist 9 of 9 each, floorplan check 9 of 9 with all 3,072 accumulator flops in their slices, layout targets, view check 59 of 59 and footprint check 217 of 217 items.
