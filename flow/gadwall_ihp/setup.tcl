@@ -48,11 +48,6 @@ set place_density 0.66
 # Cell density at the inner corner of the notch during global placement, as the reach in um and
 # the cap in percent. The reach is about one west slice (29 um), and the cap under half the target.
 set notch_corner_density {30 30}
-# A box of the east arm, in um, and its cap in percent. The horizontal gcell edges there, where the
-# east bins' row bands cross the TopMetal1 strap columns and their via stacks, stood at capacity,
-# and with the tie cells of the flops' reset pins placed amid their loads one to three of them
-# went a track over.
-set density_caps {{940 355 1010 435} 40}
 
 # routing
 # Metal2 carries most pin access and crowds first, so global routing keeps 40% of it back and 30%

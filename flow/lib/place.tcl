@@ -193,27 +193,11 @@ if {[info exists corner_blockages]} {
   foreach blockage $corner_blockages { odb::dbBlockage_destroy $blockage }
 }
 
-# tie splits
-# The scan tie gives each tile of the core ties of its own amid its loads, up to the fanout given.
-# Other ties split their loads in halves across the wider side until each half fits one tie, so
-# that every tie serves the nearest pins; by tiles alone, a dense tile's ties each spanned the tile.
-# Repairs leave the new nets as they are, since they would give every pin its own tie, or fan a tie
-# out through buffers.
-proc nearest_groups {iterms fanout} {
-  set count [llength $iterms]
-  if {$count <= $fanout} { return [list $iterms] }
-  set points [lmap iterm $iterms { concat [[$iterm getInst] getLocation] [list $iterm] }]
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
-  set split [expr {$fanout * ((($count + $fanout - 1) / $fanout) / 2)}]
-  concat [nearest_groups [lrange $sorted 0 [expr {$split - 1}]] $fanout] \
-    [nearest_groups [lrange $sorted $split end] $fanout]
-}
-
-proc split_tie {net_name cell_prefix net_prefix first fanout {nearest 0}} {
+# scan tie split
+# Each tile of the core gets ties of its own amid the net's loads, up to the fanout given, so that
+# these wires stay short. Repairs leave the new nets as they are, since they would give every pin
+# its own tie.
+proc split_tie {net_name cell_prefix net_prefix first fanout} {
   set block [ord::get_db_block]
   unset_dont_touch [get_nets $net_name]
   set tie_net [$block findNet $net_name]
@@ -229,13 +213,9 @@ proc split_tie {net_name cell_prefix net_prefix first fanout {nearest 0}} {
     dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
   }
   set groups {}
-  if {$nearest} {
-    set groups [nearest_groups [concat {*}[dict values $tiles]] $fanout]
-  } else {
-    dict for {key iterms} $tiles {
-      for {set start 0} {$start < [llength $iterms]} {incr start $fanout} {
-        lappend groups [lrange $iterms $start [expr {$start + $fanout - 1}]]
-      }
+  dict for {key iterms} $tiles {
+    for {set start 0} {$start < [llength $iterms]} {incr start $fanout} {
+      lappend groups [lrange $iterms $start [expr {$start + $fanout - 1}]]
     }
   }
   set index $first
@@ -268,10 +248,11 @@ set count [split_tie scan_tie_low scan_tie_low scan_tie_low 0 $scan_tie_fanout]
 puts "scan: $count ties for the scan data pins"
 
 # other ties
-# Global placement's repair has fanned each large tie out through buffers and inverters, which is
-# left in place through placement so that the cells around keep their room. The trees are taken
-# out again, and their end pins, sorted by the constant that each takes, go onto ties of their
-# own. A buffer that drives a port stays, since sign-off wants one at every port.
+# Global placement's repair has fanned each large tie out through buffers and inverters, each of
+# the last ones amid at most the kit's limit of loads. Each of those last cells gives way to a tie
+# cell of the constant that it drove, at its own place and on its own net, and the cells above it
+# go, so that every wire of the tree below the last level stays as placed. A buffer that drives a
+# port stays, since sign-off wants one at every port.
 proc tie_value {master} {
   set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
   set function ""
@@ -282,68 +263,89 @@ proc tie_value {master} {
   return $function
 }
 
-set leaves {0 {} 1 {}}
 set tie_masters {}
-set fanouts {}
-set tree_cells {}
-set tree_nets {}
+set replaced {}
+set removed {}
 dict for {tie_name fanout} $tie_limits {
   set tie [$block findInst $tie_name]
   set value [tie_value [$tie getMaster]]
   dict set tie_masters $value [$tie getMaster]
-  lappend fanouts $fanout
-  lappend tree_cells $tie
-  set queue [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? [list [$iterm getNet] $value] : [continue]} }]
+  set queue [list [list $tie $value]]
   while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net value
-    lappend tree_nets $net
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} continue
-      set next [$sink getInst]
-      set kind [cell_kind [$next getMaster]]
-      set outputs [lmap iterm [$next getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
-      if {$kind eq "other" || [llength [concat {*}[lmap output $outputs { [$output getNet] getBTerms }]]]} {
-        dict lappend leaves $value $sink
-        continue
+    lassign $item cell value
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set loads 0
+      foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set next [$sink getInst]
+        set kind [cell_kind [$next getMaster]]
+        set driven [lmap iterm [$next getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+        if {$kind eq "other" || [llength [concat {*}[lmap net $driven { $net getBTerms }]]]} {
+          incr loads
+          continue
+        }
+        lappend queue [list $next [expr {$kind eq "inverter" ? !$value : $value}]]
       }
-      lappend tree_cells $next
-      foreach output $outputs {
-        lappend queue [list [$output getNet] [expr {$kind eq "inverter" ? !$value : $value}]]
+      if {$cell ne $tie} {
+        if {$loads} { lappend replaced [list $cell $value] } else { lappend removed $cell }
       }
     }
   }
 }
-foreach value {0 1} {
-  foreach sink [dict get $leaves $value] { $sink disconnect }
-}
-foreach inst $tree_cells { odb::dbInst_destroy $inst }
-foreach net [lsort -unique $tree_nets] {
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
-}
-if {[llength $tree_cells]} {
-  puts "ties: [expr {[llength $tree_cells] - [dict size $tie_limits]}] buffers and inverters of tie trees removed"
-}
-
-set count 0
-foreach value {0 1} {
-  set sinks [dict get $leaves $value]
-  if {![llength $sinks]} continue
-  if {![dict exists $tie_masters $value]} {
-    set master [[ord::get_db] findMaster [lindex [expr {$value ? $tie_high_cell : $tie_low_cell}] 0]]
-  } else {
-    set master [dict get $tie_masters $value]
+foreach cell $removed {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net ne "NULL" && [$iterm isOutputSignal]} { odb::dbNet_destroy $net }
   }
-  set net [odb::dbNet_create $block tie_collect_$value]
-  set collector [odb::dbInst_create $block $master tie_collect_cell_$value]
-  foreach iterm [$collector getITerms] {
+  odb::dbInst_destroy $cell
+}
+set index 0
+set tie_nets {}
+foreach item $replaced {
+  lassign $item cell value
+  if {![dict exists $tie_masters $value]} {
+    dict set tie_masters $value [[ord::get_db] findMaster [lindex [expr {$value ? $tie_high_cell : $tie_low_cell}] 0]]
+  }
+  set output [lindex [lmap iterm [$cell getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set net [$output getNet]
+  set location [$cell getLocation]
+  foreach iterm [$cell getITerms] {
+    set input_net [$iterm getNet]
+    $iterm disconnect
+    if {$input_net ne "NULL" && $input_net ne $net && ![llength [$input_net getITerms]]} { odb::dbNet_destroy $input_net }
+  }
+  odb::dbInst_destroy $cell
+  set tie [odb::dbInst_create $block [dict get $tie_masters $value] tie_$index]
+  foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
-  foreach sink $sinks { $sink connect $net }
-  set fanout [tcl::mathfunc::min {*}$fanouts]
-  set first $count
-  set count [split_tie tie_collect_$value tie tie_net $count $fanout 1]
-  puts "ties: [llength $sinks] pins tied to $value on [expr {$count - $first}] ties of up to $fanout pins"
+  $tie setLocation {*}$location
+  $tie setPlacementStatus PLACED
+  lappend tie_nets [$net getName]
+  incr index
+}
+foreach name $tie_nets { set_dont_touch [get_nets $name] }
+# The first tie keeps the loads that it drove itself, and goes if it has none left.
+foreach tie_name [dict keys $tie_limits] {
+  set tie [$block findInst $tie_name]
+  foreach iterm [$tie getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      set_dont_touch [get_nets [$net getName]]
+    } else {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $tie
+      break
+    }
+  }
+}
+if {[dict size $tie_limits]} {
+  puts "ties: [llength $removed] tree cells removed, [llength $replaced] last cells replaced by ties in place"
 }
 
 # repair
