@@ -34,16 +34,16 @@ gadwall_asap7_fast,wire_length_um,206890
 gadwall_ihp,bench_cycles,12718
 gadwall_ihp,bench_latency_cycles,33
 gadwall_ihp,bench_region_cycles,40
-gadwall_ihp,cell_area_um2,716031
+gadwall_ihp,cell_area_um2,719665
 gadwall_ihp,core_area_um2,1.30418e+06
 gadwall_ihp,die_area_um2,1.33955e+06
 gadwall_ihp,excepted_endpoints,2968
 gadwall_ihp,exceptions,24
-gadwall_ihp,hold_slack_ns,0.085771
+gadwall_ihp,hold_slack_ns,0.052186
 gadwall_ihp,max_delays_ns,57.142
 gadwall_ihp,period_ns,5.714
-gadwall_ihp,power_mw,34.5897
-gadwall_ihp,setup_slack_ns,0.693249
+gadwall_ihp,power_mw,35.1203
+gadwall_ihp,setup_slack_ns,0.50827
 gadwall_ihp,synth_cells,30795
 gadwall_ihp,timed_endpoints,25935
-gadwall_ihp,wire_length_um,2.44273e+06
+gadwall_ihp,wire_length_um,2.4804e+06

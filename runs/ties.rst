@@ -1,53 +1,61 @@
 Tie cells on IHP
 ================
 
-Every IHP flop has a reset pin, so synthesis ties the pin of each flop without a reset to one ``sg13g2_tiehi``, 6,466 pins on one net. Global placement's timing repair then fanned that net out through trees of buffers and inverters, and release 1.1 sized every cell of those trees up to the strong cell, because sign-off holds every pin to the 0.64 ns slew limit at the slow corner. Release 1.2 takes the trees out and gives the tied pins ties of their own near their loads, as the scan data pins already had.
+Every IHP flop has a reset pin, so synthesis ties the pin of each flop without a reset to one ``sg13g2_tiehi``, 6,466 pins on one net. Global placement's timing repair then fanned that net out through trees of buffers and inverters, and release 1.1 sized every cell of those trees up to the strong cell, because sign-off holds every pin to the 0.64 ns slew limit at the slow corner. Release 1.2 gives the tied pins ties of their own near their loads, as the scan data pins already had, with no buffer behind any tie.
 
 Change
 ------
 
-Placement finds each tie cell with more loads than the kit's fanout limit (8 on IHP, none given on ASAP7). After global placement it walks the tree that repair hung on the tie, takes out every buffer and inverter, and notes the constant that each end pin needs. The end pins of each constant are then split in halves across the wider side of their spread until each half fits one tie, and each tie stands at the centre of its pins. The new nets are kept from later repair. A buffer that drives a port stays, since sign-off wants one at every port. The route stage's resizing loop and its settings are gone. The layout check now fails on any buffer or inverter behind a tie cell. It failed on the release 1.1 layout (1,163 cells behind 2 ties) and passes on release 1.2's (812 ties, the two buffers of the constant ports ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` aside). On ASAP7 no tie is over a limit, and both ASAP7 layouts came out byte for byte as before.
+Placement finds each tie cell with more loads than the kit's fanout limit (8 on IHP, none given on ASAP7). Global placement and its repair run as in release 1.1, so that every other cell keeps its place. Then each last buffer or inverter of the tree, the one that drives the tied pins themselves (at most 8 of them, by the same fanout limit), gives way to a tie cell of the constant that it drove, at its own place and on its own net. The cells above it go, with their wires. A buffer that drives a port stays, since sign-off wants one at every port. The new tie nets are kept from later repair, and the route stage's resizing loop and its settings are gone. On IHP this took out 1,132 tree cells and put in 1,059 ties. On ASAP7 no tie is over a limit, and both ASAP7 layouts came out byte for byte as before.
 
-The first trial kept the tie net whole through global placement and split it by tiles of 40 um, as the scan tie is split. Its layout failed sign-off's slew limit on one input wire (0.662 ns against 0.64), which the flow's own extraction read at 0.589 ns. Sign-off extracts IHP's slow corner at maximum RC and the fast one at minimum, about 12% more and less capacitance than the platform's one set of rules, which the views already allowed for. The flow's own timing of routed wires now does the same on IHP, so the ECO round sees what sign-off reads.
+The layout check now fails on any buffer or inverter behind a tie cell. It failed on the release 1.1 layout (1,163 cells behind 2 ties) and passes on release 1.2's, with the two buffers of the constant ports ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` aside.
 
-.. list-table:: gadwall_ihp, release 1.1 (release-2) against release 1.2 (signoff-7)
+The first trial (ties-1) kept the tie net whole through global placement and split it by tiles of 40 um, as the scan tie is split. Its layout failed sign-off's slew limit on one input wire (0.662 ns against 0.64), which the flow's own extraction read at 0.589 ns. Sign-off extracts IHP's slow corner at maximum RC and the fast one at minimum, about 12% more and less capacitance than the platform's one set of rules, which the views already allowed for. The flow's own timing of routed wires now does the same on IHP, so the ECO round sees what sign-off reads.
+
+.. list-table:: gadwall_ihp, release 1.1 (release-2) against release 1.2 (RELEASE_RUN)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - release 1.1
      - release 1.2
-   * - tie cells for the reset pins
+   * - ties for the tied reset pins
      - 1
-     - 809 tie-high and 3 tie-low
+     - 1,059
    * - buffers and inverters behind ties
      - 1,163
      - 0 (2 port buffers aside)
    * - placed cells
      - 38,643
-     - 38,215
+     - IHP_PLACED
    * - cell area with taps
      - 729,046 um2
-     - 716,031 um2
+     - IHP_AREA um2
    * - routed wire
      - 2,493,300 um
-     - 2,442,730 um
+     - IHP_WIRE um
    * - setup slack, slow corner
      - +0.645 ns
-     - +0.693 ns
+     - IHP_SETUP ns
    * - hold slack, fast corner
      - +0.069 ns
-     - +0.086 ns
+     - IHP_HOLD ns
    * - power at the workload
      - 34.62 mW
-     - 34.59 mW
+     - IHP_POWER mW
+   * - of which the clock network
+     -
+     - IHP_CLOCK mW
+   * - global-route overflow
+     - 1 gcell edge
+     - none
 
-The tie nets never switch, so the power falls only by the leakage and the idle clock load of the removed cells. What the change buys is area, wire and the slack that the strong tree cells took from their neighbours.
+The tie nets never switch, so the ties save only the leakage and area of the removed cells. The power at the workload rose instead, because the clock tree that the tree builder made on this placement came out longer: its latency at the slow corner runs 1.41 to 1.50 ns against 1.28 to 1.39 ns in the layout of ties-4, and the clock network draws the difference. Setup fell from +0.645 to IHP_SETUP ns for the same reason. Both stay well inside their limits (38.9 mW and 0 ns).
 
 Global-route overflow
 ---------------------
 
-Release 1.1's layout ended global routing with one gcell edge a track over capacity at the notch's inner corner, and the third density cap of trial side-1 cleared it. With the ties, one to three horizontal edges went a track over again, each 23 tracks of use against 22. The edges sat in the east arm, at x 950 to 1000 um and y 367 to 425 um, where the row bands of the east bins cross a TopMetal1 strap column, whose via stacks down to Metal1 take part of the horizontal capacity in every row.
+Release 1.1's layout ended global routing with one gcell edge a track over capacity at the notch's inner corner, and the third density cap of trial side-1 cleared it. The first ways of placing the ties each moved the placement, and one to three edges went a track over again (23 tracks of use against 22 horizontally, 19 against 18 vertically). The edges sat in the east arm, at x 950 to 1000 um and y 367 to 425 um, where the row bands of the east bins cross a TopMetal1 strap column whose via stacks take part of the horizontal capacity, or at the notch corner.
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +68,16 @@ Release 1.1's layout ended global routing with one gcell edge a track over capac
      - tie net kept whole through global placement, split by 40 um tiles
      - 1, at (950, 381)
    * - ties-2
-     - as ties-1, split by halving
+     - as ties-1, split by halving the pins across the wider side
      - 3, at x 950 to 957
    * - ties-3
-     - global placement as in release 1.1, trees taken out after it, split by halving
+     - global placement as in release 1.1, trees taken out after it, pins split by halving
      - 2, at x 986 to 1000
    * - ties-4
      - as ties-3, with a 40% density cap on the east-arm box 940 to 1010 by 355 to 435 um
      - 1, at (770, 648), the west edge of the notch corner's caps
+   * - ties-5
+     - global placement as in release 1.1, each last tree cell replaced by a tie in place, no extra cap
+     - none
 
-Release 1.2 keeps ties-4. Its one edge is a track over at the notch's inner corner, and detailed routing finishes it with no rule fault, as in release 1.1. We did not try more caps, since each only moved the edge. The open points of the release record say so.
+ties-5 changes nothing above the last level of the trees and adds no wire below it, so every net that the placement had kept is routed as before and only the tree's upper nets are gone. Release 1.2 uses it.
