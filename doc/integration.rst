@@ -1,11 +1,11 @@
 GADWALL-HTF integration notes
 =============================
 
-GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification. The figures of ``gadwall_ihp`` and of the speed grade come from release-3, the release run of release 1.2. The figures of ``gadwall_asap7`` come from release-2, the release run of release 1.1.
+GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification. The figures of ``gadwall_ihp`` and of the speed grade come from release-4, the release run of release 1.2 at commit 06a0962. The figures of ``gadwall_asap7`` come from release-2, the release run of release 1.1.
 
-Release 1.2 changed the IHP layout. Tie cells now drive the flops' reset pins in place of buffer trees, the placement has one more density cap, and the views were rebuilt. The ``gadwall_asap7`` layout did not change. Its final DEF in release 1.2 is byte for byte that of release 1.1 (SHA-256 c4bbbce2c128cdbdde0fcf6d563dddd58e879e998b8f231bd7b86f86d7aceca1), so its figures stand from release-2.
+Release 1.2 changed the IHP layout. Tie cells now drive the flops' reset pins in place of buffer trees. Each tie cell stands where the last buffer or inverter of its tree stood, the cells above it were taken out, and the views were rebuilt. The ``gadwall_asap7`` layout did not change. Its final DEF in release 1.2 is byte for byte that of release 1.1 (SHA-256 c4bbbce2c128cdbdde0fcf6d563dddd58e879e998b8f231bd7b86f86d7aceca1), so its figures stand from release-2.
 
-release-2 built the final layouts of both levels from a clean clone of commit f1dcbef, built and checked the views, and judged both levels with the whole sign-off (SIGNOFF PASS on each). For release 1.2 the record run signoff-7 built layouts byte for byte equal to those of release-3, and the IHP and speed grade figures were read from its views, view check and whole sign-off (SIGNOFF PASS on all three levels). In both releases the timing figures were taken on the final layouts with sign-off's extracted parasitics and the functional constraints, as sign-off times them, and the model figures come from the view check of the same run.
+release-2 built the final layouts of both levels from a clean clone of commit f1dcbef, built and checked the views, and judged both levels with the whole sign-off (SIGNOFF PASS on each). In release 1.2 the release run release-4 built the layouts, and they are byte for byte those of two record runs: signoff-8 for ``gadwall_ihp`` (final DEF SHA-256 889f4c135a4f189f09981190d7d29c1f5a91b125eff50943b18fcd301a7d0be7), and signoff-7 for the speed grade and ``gadwall_asap7``. The IHP figures were read from the views, view check and whole sign-off of signoff-8, and the speed grade's from those of signoff-7, each with SIGNOFF PASS. In both releases the timing figures were taken on the final layouts with sign-off's extracted parasitics and the functional constraints, as sign-off times them, and the model figures come from the view check of the same run.
 
 Outline
 -------
@@ -115,7 +115,7 @@ Sign-off measures the block's own static drop with every strap held at the rail'
      - 3%
    * - block's own drop, worst rail
      - 0.28% (1.99 mV of 0.7 V)
-     - 0.04% (0.46 mV of 1.2 V)
+     - 0.04% (0.51 mV of 1.2 V)
    * - left to the chip's grid
      - 1.72%
      - 2.96%
@@ -155,12 +155,12 @@ Every port budget counts from the mean arrival of the port's clock at the block'
      - IHP slow / typical / fast
    * - ``clk``
      - 193.6 / 141.7 / 112.1 ps
-     - 1.379 / 0.874 / 0.582 ns
+     - 1.502 / 0.946 / 0.626 ns
    * - ``cfg_clk``
      - 109.1 / 79.9 / 63.4 ps
-     - 0.975 / 0.618 / 0.415 ns
+     - 0.992 / 0.627 / 0.421 ns
 
-The clock pins load the chip's tree with 4.6 fF (``clk``) and 2.4 fF (``cfg_clk``) on ASAP7 SS, and 0.069 pF and 0.043 pF on IHP slow, as the views' Liberty models give them.
+The clock pins load the chip's tree with 4.6 fF (``clk``) and 2.4 fF (``cfg_clk``) on ASAP7 SS, and 0.107 pF and 0.044 pF on IHP slow, as the views' Liberty models give them.
 
 Clock gating and power
 ----------------------
@@ -198,37 +198,37 @@ Every input was timed with the kit's driving cell (``BUFx4_ASAP7_75t_L``, ``sg13
    * - hits, inputs
      - link decoder
      - 424 ps / 2.57 ns after the edge (45%)
-     - 335.6 ps / 1.805 ns
-     - 9.6 ps / 0.086 ns
+     - 335.6 ps / 1.632 ns
+     - 9.6 ps / 0.094 ns
    * - candidates, outputs
      - sector sorter
      - 377 ps / 2.29 ns before the edge (40%)
-     - 391.7 ps / 2.446 ns
-     - 45.2 ps / 0.125 ns
+     - 391.7 ps / 2.447 ns
+     - 45.2 ps / 0.111 ns
    * - AXI4-Lite inputs
      - configuration master
      - 943 ps / 5.7 ns (50% of ``cfg_clk``)
-     - 436.6 ps / 2.672 ns
-     - 7.7 ps / 0.118 ns
+     - 436.6 ps / 2.839 ns
+     - 7.7 ps / 0.110 ns
    * - AXI4-Lite outputs
      - configuration master
      - 943 ps / 5.7 ns
-     - 611.1 ps / 3.178 ns
-     - 47.7 ps / 0.154 ns
+     - 611.1 ps / 4.061 ns
+     - 47.7 ps / 0.166 ns
    * - ``scan_in[6:0]``, ``scan_out[6:0]``, functional
      - tester
      - half the ``clk`` period
-     - 245.2 and 193.6 ps / 1.148 and 1.178 ns
-     - 13.9 and 61.9 ps / 0.091 and 0.228 ns
+     - 245.2 and 193.6 ps / 1.448 and 0.954 ns
+     - 13.9 and 61.9 ps / 0.086 and 0.269 ns
    * - ``scan_in[7]``, ``scan_out[7]``, functional
      - tester
      - half the ``cfg_clk`` period
-     - 747.4 and 681.8 ps / 4.369 and 4.337 ns
-     - 23.0 and 93.3 ps / 0.216 and 0.339 ns
+     - 747.4 and 681.8 ps / 4.424 and 4.078 ns
+     - 23.0 and 93.3 ps / 0.211 and 0.420 ns
    * - ``scan_in``, ``scan_out``, shift
      - tester
      - 5 ns / 20 ns (half the shift period)
-     - met (shift setup slack 4.72 ns / 18.29 ns overall)
+     - met (shift setup slack 4.72 ns / 18.10 ns overall)
      - met
    * - ``rst_n``, ``cfg_rst_n``
      - reset sources
@@ -313,7 +313,7 @@ One model holds both modes. It was written from the functional constraints with 
 
 * The model's setup and hold checks already carry the block's 5% on-chip variation, but its clock-to-output arcs do not. Derate cell delays at the top by 5% (``set_timing_derate -cell_delay``), which reaches the model's delay arcs and leaves its checks alone, and never derate the model's checks (``-cell_check``).
 * The reset pins' setup checks are those of the synchronizer bypass, up to 527 ps on ASAP7 SS. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only.
-* The model reads up to 14 ps (ASAP7) and 0.07 ns (IHP) less slack than the block on its outputs, and at most 0.5 ps and 0.006 ns more on its inputs.
+* The model reads up to 14 ps (ASAP7) and 0.11 ns (IHP) less slack than the block on its outputs, and at most 0.5 ps and 0.012 ns more on its inputs.
 
 Speed grade
 -----------
@@ -363,7 +363,7 @@ Not checked
 
 * No chip-level placer or router has used the abstracts, so access to the pins from outside, the ASAP7 notch without an OVERLAP layer, and the chip's grid over the straps are untried.
 * The block has not been timed flat with a chip. Its budgets are met at its ports, and a neighbour's share has not been checked against the block's on any real top.
-* The IHP views rest on the router's extraction, whose mean ``clk`` arrival at the slow corner is 3% below sign-off's (1.343 against 1.379 ns). The model's IHP output arcs are short by about that much.
+* The IHP views rest on the router's extraction, whose mean ``clk`` arrival at the slow corner is 2.5% below sign-off's (1.464 against 1.502 ns). The model's IHP output arcs are short by about that much.
 * The SPEF files of all ASAP7 corners carry the same wires, since the kit's extraction rules hold one process corner. On IHP the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off does.
 * The shift-mode arcs, the reset arcs and the ``scan_en`` and ``scan_mode`` arcs of the models were not compared with the block.
 * The drop figures assume every strap fed along its length. A chip grid that feeds the straps at fewer points adds its own drop to the block's, which the chip must take from its share.

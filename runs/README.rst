@@ -368,11 +368,41 @@ Each row is a run that decided something, with the stage it reached and its main
      - release.rst, section Release 1.2
    * - release-3
      - all three
-     - release 1.2 at 75462ae from a clean clone: make signoff with --release for each level side by side, SIGNOFF PASS on all three with the power goals, every own check and the view check passed
+     - first release run of 1.2, at 75462ae from a clean clone: make signoff with --release for each level side by side, SIGNOFF PASS on all three with the power goals, every own check and the view check passed; IHP's global route still had one edge over, so the ties were redone and release-4 followed
      - +64.4 ps / +0.693 ns / +34.9 ps
      - 0
      - +6.8 ps / +0.086 ns / +9.2 ps
      - 0 / 1 gcell edge / 0
      - 0
      - 7.46 / 34.59 / 8.53 mW
+     - release.rst, section Release 1.2
+   * - ties-5
+     - gadwall_ihp
+     - GDS, global placement as in release 1.1, each last tie-tree cell replaced by a tie in place, no extra cap; kept for release 1.2
+     - +0.443 ns (scaled extraction)
+     - 0
+     - +0.070 ns
+     - 0
+     - 0 router faults
+     - 38,741 cells
+     - ties.rst
+   * - signoff-8
+     - gadwall_ihp
+     - ``make signoff LEVEL=gadwall_ihp SIGNOFF_FLAGS=--record`` on ties-5: SIGNOFF PASS, every own check passed, runs/signoff.csv recorded
+     - +0.508 ns
+     - 0
+     - +0.052 ns
+     - 0
+     - 0
+     - 719,665 um2 of cells, 35.12 mW
+     - ties.rst
+   * - release-4
+     - all three
+     - release 1.2 at 06a0962 from a clean clone: make signoff with --release for each level side by side, SIGNOFF PASS on all three with the power goals, every own check and the view check passed
+     - +64.4 ps / +0.508 ns / +34.9 ps
+     - 0
+     - +6.8 ps / +0.052 ns / +9.2 ps
+     - 0 / 0 / 0
+     - 0
+     - 7.46 / 35.12 / 8.53 mW
      - release.rst, section Release 1.2

@@ -4,9 +4,9 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of the three levels is commit 75462ae. From a clean clone of that commit with an empty
+Release 1.2 of the three levels is commit 06a0962. From a clean clone of that commit with an empty
 build folder, ``make signoff LEVEL=... SIGNOFF_FLAGS=--release`` ran for each level side by side
-(run release-3): synthesis, layout, views, the whole sign-off under the release bars, and our own
+(run release-4): synthesis, layout, views, the whole sign-off under the release bars, and our own
 checks.
 
 .. code-block:: text
@@ -24,7 +24,7 @@ checks.
    layout targets of gadwall_ihp: 12 passed, 0 failed
    views of gadwall_ihp: 59 passed, 0 failed
    floorplan check of gadwall_ihp: 9 passed, 0 failed
-   clock slew of gadwall_ihp at slow: 4 passed, 0 failed, worst 0.101 ns   (after routing)
+   clock slew of gadwall_ihp at slow: 4 passed, 0 failed, worst 0.106 ns   (after routing)
    SIGNOFF PASS gadwall_asap7_fast: 29 passed; not applicable: frozen, macros, antenna, levels, faults
    scan shift: 8 passed, 0 failed
    four-state: 9 passed, 0 failed          (RTL and final netlist)
@@ -35,12 +35,18 @@ checks.
    clock slew of gadwall_asap7_fast at SS: 4 passed, 0 failed, worst 51.932 ps   (after routing)
 
 Nothing is listed as open, the power goals passed, and ``record`` passed against the figures of
-signoff-7 (``make signoff SIGNOFF_FLAGS=--record`` on the same design files). The three final DEFs of
-release-3 have the same SHA-256 as signoff-7's, and ``gadwall_asap7``'s is that of release 1.1.
-Figures: setup +64.4 ps, +0.693 ns and +34.9 ps, hold +6.8 ps, +0.086 ns and +9.2 ps, power
-7.46, 34.59 and 8.53 mW, drop 0.28%, 0.04% and 0.38%, for ``gadwall_asap7``, ``gadwall_ihp`` and
-``gadwall_asap7_fast``. The committed views equal the ones that the release run built
-(``rebuilt`` passed on each level).
+the record runs signoff-7 (``gadwall_asap7`` and ``gadwall_asap7_fast``) and signoff-8
+(``gadwall_ihp``), ``make signoff SIGNOFF_FLAGS=--record`` on the same design files. The three
+final DEFs of release-4 have the same SHA-256 as the record runs', and ``gadwall_asap7``'s is that
+of release 1.1. Figures: setup +64.4 ps, +0.508 ns and +34.9 ps, hold +6.8 ps, +0.052 ns and
++9.2 ps, power 7.46, 35.12 and 8.53 mW, drop 0.28%, 0.04% and 0.38%, for ``gadwall_asap7``,
+``gadwall_ihp`` and ``gadwall_asap7_fast``. The committed views equal the ones that the release
+run built (``rebuilt`` passed on each level).
+
+An earlier release run, release-3 on commit 75462ae, also passed on all three levels, but its IHP
+layout still ended global routing with one gcell edge a track over capacity. The tie cells were
+then put in place of the last tree cells (ties-5 in ``ties.rst``), which removed the overflow,
+and release-4 was run on the result.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,17 +55,18 @@ Changes from release 1.1
   configuration clock, with the outline and the pins of ``gadwall_asap7`` taken from its
   committed abstract, its own design file, sign-off configuration and flow folder, and bounds of
   63% and 70% of the L. It uses the release 1.1 RTL unchanged (``speed.rst``).
-* IHP's tied reset pins get tie cells of their own near their loads, and the trees of buffers
-  and inverters behind the ties are gone (``ties.rst``). The flow's own timing of IHP's routed
-  wires takes sign-off's maximum and minimum RC at the slow and fast corners.
-* The third density cap at IHP's notch corner (trial side-1), and a cap on the east arm's
-  congested strap column.
+* IHP's tied reset pins get tie cells of their own near their loads: each last buffer or
+  inverter of the trees that placement's repair hung on the tie gives way to a tie in place, and
+  the cells above it go (``ties.rst``). The flow's own timing of IHP's routed wires takes
+  sign-off's maximum and minimum RC at the slow and fast corners.
+* The third density cap at IHP's notch corner (trial side-1). Global routing ends with no
+  overflow on every level.
 * A check of our own on the clock slew at every register and clock-gate clock pin at the slow
   corner, after the tree and after routing (``make check-clock-slew``). The router's timer keeps
   the SDC's ``-clock_path`` limit on propagated clocks and builds the tree to it, but OpenSTA,
   which sign-off uses, drops it. On trees built to loose targets the check failed (ASAP7 90.6 ps
   against 80 ps with 70 pins over, IHP 0.566 ns against 0.25 ns with 658 pins over). Worst clock
-  slew at the slow corner after routing: 53.5 ps, 0.101 ns and 51.9 ps.
+  slew at the slow corner after routing: 53.5 ps, 0.106 ns and 51.9 ps.
 * The row order that the candidate queue's gating proof assumed is proved on the core
   (``make prove-gating``, case ``row_order``): from a 16-cycle reset and any start state, the
   peak finder's rows run 0 to 15 on consecutive cycles with an idle cycle before each row 0,
@@ -78,8 +85,8 @@ Worst paths
 On both ASAP7 grades the worst setup path is the row slice's difference stage: ``front0.step[0]``
 to ``slice[9].lane0_slice.difference[16]`` at +64.4 ps on ``gadwall_asap7``, as in release 1.1,
 and ``front1.offset[4]`` to ``slice[12].lane1_slice.difference[16]`` at +34.9 ps on the grade. On
-IHP, with the tie trees gone, it is now the candidate queue's rank stage, ``peak_finder.peak_flags[0]``
-to ``candidate_queue.rank_enable[29]`` at +0.693 ns. On the grade the difference path is a ripple of eight to nine full-adder carries and
+IHP, with the tie trees gone, it is now the candidate queue's rank stage, ``peak_finder.peak_flags[4]``
+to ``candidate_queue.rank_index[93]`` at +0.508 ns. On the grade the difference path is a ripple of eight to nine full-adder carries and
 two or three majority stages, about 0.72 ns from the launching clock pin at SS, with the carry
 cells that synthesis mapped to SLVT and LVT. A parallel-prefix sum behind a per-level wrapper
 would widen it by an estimated 200 ps if a later grade needs it.
@@ -87,13 +94,14 @@ would widen it by an estimated 200 ps if a later grade needs it.
 Open points
 ~~~~~~~~~~~
 
-* IHP's global route leaves one gcell edge one track over capacity (23 against 22) at the
-  notch's inner corner, x = 770 to 778 um, y = 648 to 655 um, at the west edge of the corner's
-  density caps. Detailed routing ends with no rule fault. Release 1.1's edge was cleared by the
-  third cap, but with the tie cells one to three edges came back, in the east arm and then at the
-  corner, as caps were added, and we stopped adding them (``ties.rst``).
-* The tie change saved 13,000 um2 of cells and 50,600 um of wire on IHP but only 0.03 mW, since
-  the tie nets never switch.
+* The tie change on IHP saved 9,400 um2 of cells and 12,900 um of wire but not power: the tie
+  nets never switch, and the clock network drew more on the new placement (9.09 mW against
+  8.51 mW in release 1.1, with a slow-corner latency of 1.41 to 1.50 ns against 1.28 to 1.39 ns in
+  ties-4), so the power at the workload rose from 34.62 to 35.12 mW and setup fell from +0.645
+  to +0.508 ns. Both stay well inside their limits.
+* On the same new tree, IHP's ``clk`` pin drives one root buffer near the middle of the die,
+  and the pin's load in the slow model rose from 0.091 pF in release 1.1 to 0.107 pF. The chip's
+  tree must drive that; the integration notes give it.
 * The row order proof covers functional mode from the core's own reset input. The 21-cycle
   start spacing is not stated as a property of its own, and the reset synchronizer in front of
   the core is outside the proof. Joining the scanner, queue and row order proofs into one

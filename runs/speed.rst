@@ -92,7 +92,7 @@ The grade therefore uses the release 1.1 RTL unchanged, and its flow folder take
 Layout and sign-off
 -------------------
 
-Run speed-1 took the grade to GDS with ``make gds LEVEL=gadwall_asap7_fast``, and signoff-fast-1 is a whole sign-off run of it (``signoff run signoff/gadwall_asap7_fast.toml``). Every check passed except ``record``, which fails until the level's row is in runs/signoff.csv. The grade's layout did not change after that: signoff-7 recorded the same figures from a final DEF with the same SHA-256, and the release run release-3 repeated them.
+Run speed-1 took the grade to GDS with ``make gds LEVEL=gadwall_asap7_fast``, and signoff-fast-1 is a whole sign-off run of it (``signoff run signoff/gadwall_asap7_fast.toml``). Every check passed except ``record``, which fails until the level's row is in runs/signoff.csv. The grade's layout did not change after that: signoff-7 recorded the same figures from a final DEF with the same SHA-256, and the release runs release-3 and release-4 repeated them.
 
 .. list-table::
    :header-rows: 1

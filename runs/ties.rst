@@ -12,45 +12,45 @@ The layout check now fails on any buffer or inverter behind a tie cell. It faile
 
 The first trial (ties-1) kept the tie net whole through global placement and split it by tiles of 40 um, as the scan tie is split. Its layout failed sign-off's slew limit on one input wire (0.662 ns against 0.64), which the flow's own extraction read at 0.589 ns. Sign-off extracts IHP's slow corner at maximum RC and the fast one at minimum, about 12% more and less capacitance than the platform's one set of rules, which the views already allowed for. The flow's own timing of routed wires now does the same on IHP, so the ECO round sees what sign-off reads.
 
-.. list-table:: gadwall_ihp, release 1.1 (release-2) against release 1.2 (RELEASE_RUN)
+.. list-table:: gadwall_ihp, release 1.1 (release-2) against release 1.2 (release-4)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - release 1.1
      - release 1.2
-   * - ties for the tied reset pins
-     - 1
-     - 1,059
+   * - tie cells in the final layout
+     - 2
+     - 1,057
    * - buffers and inverters behind ties
      - 1,163
      - 0 (2 port buffers aside)
    * - placed cells
      - 38,643
-     - IHP_PLACED
+     - 38,741
    * - cell area with taps
      - 729,046 um2
-     - IHP_AREA um2
+     - 719,665 um2
    * - routed wire
      - 2,493,300 um
-     - IHP_WIRE um
+     - 2,480,400 um
    * - setup slack, slow corner
      - +0.645 ns
-     - IHP_SETUP ns
+     - +0.508 ns
    * - hold slack, fast corner
      - +0.069 ns
-     - IHP_HOLD ns
+     - +0.052 ns
    * - power at the workload
      - 34.62 mW
-     - IHP_POWER mW
+     - 35.12 mW
    * - of which the clock network
-     -
-     - IHP_CLOCK mW
+     - 8.51 mW
+     - 9.09 mW
    * - global-route overflow
      - 1 gcell edge
      - none
 
-The tie nets never switch, so the ties save only the leakage and area of the removed cells. The power at the workload rose instead, because the clock tree that the tree builder made on this placement came out longer: its latency at the slow corner runs 1.41 to 1.50 ns against 1.28 to 1.39 ns in the layout of ties-4, and the clock network draws the difference. Setup fell from +0.645 to IHP_SETUP ns for the same reason. Both stay well inside their limits (38.9 mW and 0 ns).
+The tie nets never switch, so the ties save only the leakage and area of the removed cells. The power at the workload rose instead, by 0.50 mW, and the clock network alone by 0.58 mW: the tree that the tree builder made on this placement came out longer, with a latency at the slow corner of 1.41 to 1.50 ns against 1.28 to 1.39 ns in the layout of ties-4. Setup fell from +0.645 to +0.508 ns and hold from +0.069 to +0.052 ns with the new tree. All stay well inside their limits (38.9 mW and 0 ns). We did not try to win the clock power back in this release.
 
 Global-route overflow
 ---------------------

@@ -4,43 +4,43 @@ GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a 
 
 ![Routed ASAP7 layout, the L outline with the notch at the northeast](doc/images/gadwall_asap7.png)
 
-The routed `gadwall_asap7` of release 1.2 (release-3), drawn by the flow and reduced by `make pictures`. `doc/images/gadwall_ihp.png` shows the IHP macro and `doc/images/gadwall_asap7_fast.png` the ASAP7 speed grade.
+The routed `gadwall_asap7` of release 1.2 (release-4), drawn by the flow and reduced by `make pictures`. `doc/images/gadwall_ihp.png` shows the IHP macro and `doc/images/gadwall_asap7_fast.png` the ASAP7 speed grade.
 
 ## Status
 
-Release 1.2, commit 75462ae, signed off on three levels. Release 1.2 adds `gadwall_asap7_fast`, a speed grade of the ASAP7 macro closed at 1.2 GHz from the same RTL, with the outline, notch and pins of `gadwall_asap7`, so that a sector processor can place either grade in the same hole. The grade needed no RTL change: the release 1.1 RTL, synthesized and laid out against the 0.833 ns period, had no failing path class at global route, and its nearest class, the row slice's difference stage, closed with 34.9 ps to spare at sign-off (`runs/speed.rst`). Release 1.2 also gives IHP's tied reset pins tie cells of their own near their loads, with no buffer behind any tie (`runs/ties.rst`), adds a check of our own on the clock slew at the slow corner, and proves the row order that the candidate queue's gating proof assumed.
+Release 1.2, commit 06a0962, signed off on three levels. Release 1.2 adds `gadwall_asap7_fast`, a speed grade of the ASAP7 macro closed at 1.2 GHz from the same RTL, with the outline, notch and pins of `gadwall_asap7`, so that a sector processor can place either grade in the same hole. The grade needed no RTL change: the release 1.1 RTL, synthesized and laid out against the 0.833 ns period, had no failing path class at global route, and its nearest class, the row slice's difference stage, closed with 34.9 ps to spare at sign-off (`runs/speed.rst`). Release 1.2 also gives IHP's tied reset pins tie cells of their own near their loads, with no buffer behind any tie (`runs/ties.rst`), adds a check of our own on the clock slew at the slow corner, and proves the row order that the candidate queue's gating proof assumed.
 
-The release run release-3, from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS on `gadwall_asap7`, `gadwall_ihp` and `gadwall_asap7_fast` under the release bars with nothing open and the power goals met, and our own checks passed on all three: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, the floorplan check with all 3,072 accumulator flops in their slices, the clock slew after the tree and after routing, and the grade's footprint against `gadwall_asap7`'s. The hand-off views of every level were built in that run. `doc/integration.rst` is for the chip teams and says which views belong to which grade.
+The release run release-4, from a clean clone of that commit with an empty build folder, gave SIGNOFF PASS on `gadwall_asap7`, `gadwall_ihp` and `gadwall_asap7_fast` under the release bars with nothing open and the power goals met, and our own checks passed on all three: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, the floorplan check with all 3,072 accumulator flops in their slices, the clock slew after the tree and after routing, and the grade's footprint against `gadwall_asap7`'s. The hand-off views of every level were built in that run. `doc/integration.rst` is for the chip teams and says which views belong to which grade.
 
 Release 1.1 is commit f1dcbef and release 1.0 commit 1aca42a (release-2 and release-1 in `runs/release.rst`). Both still build from their commits.
 
 | target | `gadwall_asap7` | `gadwall_ihp` | `gadwall_asap7_fast` | run |
 |---|---|---|---|---|
 | core clock | 0.943 ns | 5.714 ns | 0.833 ns | |
-| setup at the slow corner (slack >= 0) | +64.4 ps | +0.693 ns | +34.9 ps | release-3 |
-| hold at the fast corner (slack >= 0) | +6.8 ps | +0.086 ns | +9.2 ps | release-3 |
-| power at the workload | 7.46 mW (<= 7.87) | 34.59 mW (<= 38.9) | 8.53 mW (<= 8.91) | release-3 |
-| data transition at the slow corner | met (<= 160 ps) | met (<= 0.64 ns) | met (<= 160 ps) | release-3 |
-| clock slew at the slow corner, after routing | 53.5 ps (<= 80) | 0.101 ns (<= 0.25) | 51.9 ps (<= 80) | release-3 (check-clock-slew) |
-| cells, synthesized / placed (estimate 46,000 / 32,000) | 25,811 / 31,933 | 30,795 / 38,215 | 25,732 / 32,120 | release-3 |
-| latency, last hit to last candidate (<= 36 cycles) | 33 | 33 | 33 | release-3 (bench) |
-| region period, sustained (<= 40 cycles) | 40 | 40 | 40 | release-3 (bench) |
-| SLVT share of cells (<= 35%) | 2.4% | | 3.0% | release-3 (check-targets) |
-| share of the L, start / routed | 58.6% / 65.5% (<= 59% / 66%) | 58.3% / 64.1% (<= 59% / 66%) | 58.7% / 66.2% (<= 63% / 70%) | release-3 (check-floorplan, check-targets) |
-| static IR drop, worst rail | 0.28% (<= 2%) | 0.04% (<= 3%) | 0.38% (<= 2%) | release-3 |
-| global-route overflow (none) | 0 | 1 gcell edge, one track, at the notch's inner corner | 0 | release-3, route log |
-| DRC | clean (stock classes only) | 0 markers | clean | release-3 |
-| LVS | clean | clean | clean | release-3 |
-| line and branch coverage (>= 90%) | 100% and 100% | 100% and 100% | 100% and 100% | release-3 |
-| mutants caught, all and control (>= 85%, >= 70%) | 93.3%, 75% | 93.3%, 75% | 93.3%, 75% | release-3 |
-| accumulator flops in their slices after routing | 3,072 of 3,072 | 3,072 of 3,072 | 3,072 of 3,072 | release-3 (check-layout) |
-| scan chains shifting on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | release-3 (scan-sim) |
-| hand-off views checked at a top level | 59 of 59 items | 59 of 59 items | 59 of 59 items | release-3 (check-views) |
-| footprint equal to `gadwall_asap7`'s | | | 217 of 217 items | release-3 (check-footprint) |
+| setup at the slow corner (slack >= 0) | +64.4 ps | +0.508 ns | +34.9 ps | release-4 |
+| hold at the fast corner (slack >= 0) | +6.8 ps | +0.052 ns | +9.2 ps | release-4 |
+| power at the workload | 7.46 mW (<= 7.87) | 35.12 mW (<= 38.9) | 8.53 mW (<= 8.91) | release-4 |
+| data transition at the slow corner | met (<= 160 ps) | met (<= 0.64 ns) | met (<= 160 ps) | release-4 |
+| clock slew at the slow corner, after routing | 53.5 ps (<= 80) | 0.106 ns (<= 0.25) | 51.9 ps (<= 80) | release-4 (check-clock-slew) |
+| cells, synthesized / placed (estimate 46,000 / 32,000) | 25,811 / 31,933 | 30,795 / 38,741 | 25,732 / 32,120 | release-4 |
+| latency, last hit to last candidate (<= 36 cycles) | 33 | 33 | 33 | release-4 (bench) |
+| region period, sustained (<= 40 cycles) | 40 | 40 | 40 | release-4 (bench) |
+| SLVT share of cells (<= 35%) | 2.4% | | 3.0% | release-4 (check-targets) |
+| share of the L, start / routed | 58.6% / 65.5% (<= 59% / 66%) | 58.3% / 64.5% (<= 59% / 66%) | 58.7% / 66.2% (<= 63% / 70%) | release-4 (check-floorplan, check-targets) |
+| static IR drop, worst rail | 0.28% (<= 2%) | 0.04% (<= 3%) | 0.38% (<= 2%) | release-4 |
+| global-route overflow (none) | 0 | 0 | 0 | release-4, route log |
+| DRC | clean (stock classes only) | 0 markers | clean | release-4 |
+| LVS | clean | clean | clean | release-4 |
+| line and branch coverage (>= 90%) | 100% and 100% | 100% and 100% | 100% and 100% | release-4 |
+| mutants caught, all and control (>= 85%, >= 70%) | 93.3%, 75% | 93.3%, 75% | 93.3%, 75% | release-4 |
+| accumulator flops in their slices after routing | 3,072 of 3,072 | 3,072 of 3,072 | 3,072 of 3,072 | release-4 (check-layout) |
+| scan chains shifting on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | release-4 (scan-sim) |
+| hand-off views checked at a top level | 59 of 59 items | 59 of 59 items | 59 of 59 items | release-4 (check-views) |
+| footprint equal to `gadwall_asap7`'s | | | 217 of 217 items | release-4 (check-footprint) |
 
-The same RTL serves all three levels. `make prove-gating` proves the gated units equal to release 1.0 and the row order on the core (19 of 19 cases, proofs-3), and `make prove-slice-rows` proves the row slice equal to release 1.1's at every row (21 of 21 cases). The runs are listed in `runs/README.rst`, each with its record. The layouts of release-3 are byte for byte those of signoff-7, the run that recorded the figures.
+The same RTL serves all three levels. `make prove-gating` proves the gated units equal to release 1.0 and the row order on the core (19 of 19 cases, proofs-3), and `make prove-slice-rows` proves the row slice equal to release 1.1's at every row (21 of 21 cases). The runs are listed in `runs/README.rst`, each with its record. The layouts of release-4 are byte for byte those of the record runs signoff-7 (`gadwall_asap7`, `gadwall_asap7_fast`) and signoff-8 (`gadwall_ihp`).
 
-Open points of release 1.2: IHP's global route leaves one gcell edge one track over capacity at the notch's inner corner, which detailed routing finishes clean; with the new tie cells the edge moved between the east arm and the notch corner as caps were added, and release 1.2 keeps the layout with one edge (`runs/ties.rst`). The tie change saved area and wire on IHP but almost no power (34.62 to 34.59 mW), since tie nets never switch. `runs/release.rst` says more.
+Open points of release 1.2: the tie change on IHP saved area and wire but not power. The tie nets never switch, and the clock network drew more on the new placement (9.09 mW against 8.51 mW in release 1.1), so the power at the workload rose from 34.62 to 35.12 mW and setup fell from +0.645 to +0.508 ns, both well inside their limits (`runs/ties.rst`). The row order proof covers the core from its own reset input in functional mode. `runs/release.rst` says more.
 
 The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted size of 16 rows: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size. The synthesis record says more.
 
