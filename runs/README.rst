@@ -406,3 +406,13 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 7.46 / 35.12 / 8.53 mW
      - release.rst, section Release 1.2
+   * - ci-4
+     - all three
+     - ``make ci`` on clean clones with an empty HOME at 0ca7080 and at accc4d7 (release 1.2's records)
+     -
+     -
+     -
+     -
+     -
+     - 16 passed, 0 failed each
+     - release.rst, section Release 1.2
