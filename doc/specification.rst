@@ -429,3 +429,130 @@ The start and routed shares are both measured as the floorplan check measures th
 The grid is that of ``gadwall_asap7``. The static drop scales with the current, and the released level's 0.28% at 7.46 mW would become about 0.32% at the grade's 8.5 mW, far below 2%.
 
 The two-flop synchronizers of the commit and snapshot handshakes, the core's ready flag and both resets resolve in one period of the receiving clock, 0.833 ns on ``clk`` and 1.666 ns on ``cfg_clk``, less the first stage's clock-to-output and the second stage's setup (about 0.71 ns and 1.54 ns at SS). The ASAP7 Liberty gives no metastability figures for its flops (no resolution time constant or metastability window), so no MTBF is stated for either grade.
+
+Release 1.3: identification register and spare cells
+-----------------------------------------------------
+
+Release 1.3 adds a read-only identification register, ``ID``, to the configuration slave, so that software can tell which kit, grade and release sits in a sector position. Both ASAP7 grades have the same footprint and pins, and without the register only the integration notes would tell them apart. The register goes in as a functional ECO on the layouts signed off in release 1.2, and the same ECO round places spare cells for later metal-only fixes. The release 1.2 levels stay as they are and are rebuilt unchanged. The ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco`` start from their final databases.
+
+Identification register
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` is word 14 (offset 0x38) of the register map. Its value is a constant of the level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - value
+   * - 31:16
+     - block code
+     - 0x4854 on every level
+   * - 15:12
+     - kit
+     - 0 for ASAP7, 1 for IHP SG13G2
+   * - 11:8
+     - grade
+     - 0 for the kit's base clock (1.06 GHz on ASAP7, 175 MHz on IHP), 1 for the 1.2 GHz grade of ASAP7
+   * - 7:4
+     - release, major
+     - 1
+   * - 3:0
+     - release, minor
+     - 3
+
+This gives 0x48540013 on ``gadwall_asap7_eco``, 0x48541013 on ``gadwall_ihp_eco`` and 0x48540113 on ``gadwall_asap7_fast_eco``. Kit and grade come from two defines of the level's design file, ``GADWALL_ID_KIT`` and ``GADWALL_ID_GRADE``, which the testbench reads too. Block code and release are fixed in the RTL.
+
+A read of ``ID`` is a register read like one of STATUS. It is served in the cycle after its address transfer from the slave's own decode and needs nothing from the core, so it answers OKAY with the value while the core is in reset, while its clock is stopped and while a commit or a counter read of an earlier access is still settling. A write to ``ID`` answers SLVERR and changes nothing, whatever its strobes, as writes to STATUS and the counters do. In a configuration reset ``ID`` behaves as every other register, since the slave itself is in reset. Offsets 0x3C to 0xFC keep their release 1.2 behaviour (SLVERR with zero data).
+
+Each bit of the release field comes from a tie cell of its own, instantiated in the RTL through a kit wrapper, ``gadwall_tie_cell``, as the clock gates and synchronizers are. Its net runs straight to the gate that puts it into the read data, with no buffer or inverter, and neither synthesis nor the ECO may repair it. A later release can then change the number with metal alone, by moving a bit's gate input from its tie to a spare tie of the other value. Block code, kit and grade are ordinary constants that synthesis folds into the read logic.
+
+The ECO and what stays frozen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The statement of work asks that the frozen design's RTL and scripts stay as they are, so that the build still makes its database. ``rtl/``, ``tb/``, ``constraints/``, ``designs/``, ``flow/`` and the three release 1.2 sign-off configurations therefore keep their release 1.2 content, and ``make`` still builds and signs off the release 1.2 levels bit for bit. Everything new is in ``eco/``:
+
+* ``rtl.patch`` and ``tb.patch``, which the build applies to a copy of ``rtl/`` and ``tb/`` in the build folder. The ECO levels' design files name that copy, and synthesis of the copy gives each ECO level's reference netlist.
+* one hand-written netlist patch per level (``eco/LEVEL/patch.tcl``), with one comment per change, written from the register's definition above. It adds the decode of word 14, one OR term into each read data bit that is 1 in ``ID``, one AND-OR term with its tie for each release bit, and a term that clears the read error for word 14. It changes no register and no other logic. Synthesizing the patched RTL and copying the read multiplexer's cone would have replaced a few hundred cells of the signed-off slave for no gain.
+* the ECO round, a script of the router's own commands on the frozen level's final database.
+* the spare-cell islands, placed by the same round.
+
+The round locks every cell of the start. It places each new cell at the mean position of the pins that it connects to, legalizes only the new cells, removes the filler cells where new cells land and refills after. Only the nets whose pins changed lose their wires and are routed again, incrementally. Antennas are checked and repaired, and timing is repaired only on a new path that misses. The round saves its database, DEF, netlist and GDS as every stage does.
+
+Each ECO level has its own sign-off configuration. It includes the level's locked limits, which equal those of its frozen level, takes ``files.synth`` from the synthesis of the patched RTL, and compares the final layout with the frozen level's final DEF through ``[frozen]``. The ports, pins, pin order, outline, clock tree and placement of the start must be unchanged. The only exceptions are filler cells that give way to new cells and the spare cells, each listed with its reason. The goals bound the cells added, removed and resized and the nets rerouted by what the patch and the spares need, and keep the frozen level's power goal (7.87, 38.9 and 8.91 mW).
+
+Equivalence is proved against the synthesis of the patched RTL, and the RTL check compares the final netlist with the patched RTL. The testbench runs on the final netlist. Because the patch adds no register, the scan chains, their order and the clock tree are release 1.2's, and the scan shift check runs on the ECO levels' final netlists unchanged. Every release 1.2 target applies to the ECO levels, with the utilization bounds of their frozen levels.
+
+The new read path runs from the address register ``word`` and from ``s_axi_arvalid`` through four or five gates to the read data and response flops, on ``cfg_clk``, the same start and end points as the existing read multiplexer but with fewer gates. At 1.886 ns (1.666 ns on the grade, 11.43 ns on IHP) it has more than half the period to spare at the slow corner. It adds gates in front of the read data flops, so their hold only grows.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix reconnects cells that are already placed, so each ECO level carries islands of unused cells where a fix is likely to be needed. The islands follow the data flow. Each island sits at the centre of the registers of the units that it serves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - island
+     - units
+   * - ``slices``
+     - the row slice column on the west edge
+   * - ``fronts``
+     - the input stage and both lane front ends, by the hit pins
+   * - ``grid_west``
+     - the accumulator bins of the west arm
+   * - ``grid_east``
+     - the accumulator bins of the east arm, under the notch
+   * - ``band``
+     - the row scanner and the peak finder along the south edge
+   * - ``queue``
+     - the candidate queue at the east end of the band
+   * - ``slave``
+     - the configuration slave and the core control with the status counters, in the southwest
+
+The mix covers what a typical late fix needs. Two-input NAND and NOR and an inverter make any small term, a buffer mends a long wire or a slew, AND-OR and OR-AND gates add a term to an existing cone (as the ``ID`` patch does), a multiplexer selects between an old and a new value, an exclusive OR flips a condition, a flop delays a signal by one cycle, and a tie-high and a tie-low cell give a new constant or flip a release bit. ASAP7 has no multiplexer cell, so a two-by-two AND-OR (AO22) stands in, and IHP has no non-inverting OR-AND, so its OR-AND-invert (o21ai) stands in.
+
+.. list-table:: Cells per island
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - function
+     - ASAP7
+     - IHP
+   * - two-input NAND
+     - 4 NAND2x1
+     - 8 nand2_1
+   * - two-input NOR
+     - 4 NOR2x1
+     - 8 nor2_1
+   * - inverter
+     - 4 INVx2
+     - 8 inv_1
+   * - buffer
+     - 2 BUFx2
+     - 4 buf_2
+   * - AND-OR
+     - 2 AO21x1
+     - 4 a21o_1
+   * - OR-AND
+     - 2 OA21x2
+     - 4 o21ai_1
+   * - multiplexer
+     - 2 AO22x1
+     - 4 mux2_1
+   * - exclusive OR
+     - 2 XOR2x2
+     - 4 xor2_1
+   * - flop
+     - 1 DFFHQNx1
+     - 2 dfrbp_1
+   * - spare tie-high and tie-low
+     - 1 and 1
+     - 2 and 2
+
+On ASAP7 the budget is area. ``gadwall_asap7`` routed at 65.5% of its 7,468.9 um2 L against a bound of 66%, which leaves about 37 um2, and the seven islands take about 19 um2, counted after the patch. On IHP the budget is about 1% of the cells, about 60 cells an island. Every spare input is tied low, to tie cells of its own island that drive at most eight inputs each, the kit's fanout limit on IHP. Outputs stay open. The spare flops' clock pins are tied low as well, so they are on no clock net and on no scan chain. Every spare cell, its input ties included, is named with the prefix ``spare_`` and its island, and is marked don't-touch so that no repair uses or removes it.
+
+A spare flop is not a functional register, so our own checks exempt the prefix ``spare_`` from three rules: the scan rule (every flop but the synchronizers' is on a chain), the clock rule (every register pin is on a clock tree within the slew limit) and the tie rule (no buffer or inverter behind a tie cell). Each check still fails on a functional flop off the chains, on an unclocked functional register and on a repair buffer behind a tie.
