@@ -1,6 +1,7 @@
 # GADWALL-HTF build: synthesis, layout and equivalence for both kits
 
-LEVELS := gadwall_asap7 gadwall_ihp gadwall_asap7_fast
+FROZEN_LEVELS := gadwall_asap7 gadwall_ihp gadwall_asap7_fast
+LEVELS := $(FROZEN_LEVELS) gadwall_asap7_eco gadwall_ihp_eco gadwall_asap7_fast_eco
 LEVEL ?= $(LEVELS)
 THREADS ?= 4
 BUILD ?= build
@@ -50,8 +51,10 @@ asap7.synth_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQ
 ihp.synth_dont_use := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
     sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 
-# RTL sources of a level, from its design file
-rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+# RTL sources and defines of a level, from its design file
+design_file = $(or $($(1).design),designs/$(1).json)
+rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))"))["files"]))')
+rtl_defines = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))")).get("defines") or []))')
 
 # Content stamps
 # A stage reruns when the content of its inputs changes, not their dates. Its
@@ -79,6 +82,7 @@ equivalence: $(addprefix equivalence-,$(LEVEL))
 ci:
 	LEVELS='$(LEVEL)' scripts/ci.sh
 
+include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
