@@ -80,7 +80,7 @@ equivalence: $(addprefix equivalence-,$(LEVEL))
 
 # The checks of every landing, with a closing line of passed and failed steps
 ci:
-	LEVELS='$(LEVEL)' scripts/ci.sh
+	LEVELS='$(filter-out $(ECO_LEVELS),$(LEVEL))' ECO_LEVELS='$(filter $(ECO_LEVELS),$(LEVEL))' scripts/ci.sh
 
 include eco/eco.mk
 include tools/tools.mk

@@ -475,17 +475,18 @@ The ECO and what stays frozen
 The statement of work asks that the frozen design's RTL and scripts stay as they are, so that the build still makes its database. ``rtl/``, ``tb/``, ``constraints/``, ``designs/``, ``flow/`` and the three release 1.2 sign-off configurations therefore keep their release 1.2 content, and ``make`` still builds and signs off the release 1.2 levels bit for bit. Everything new is in ``eco/``:
 
 * ``rtl.patch`` and ``tb.patch``, which the build applies to a copy of ``rtl/`` and ``tb/`` in the build folder. The ECO levels' design files name that copy, and synthesis of the copy gives each ECO level's reference netlist.
-* one hand-written netlist patch per level (``eco/LEVEL/patch.tcl``), with one comment per change, written from the register's definition above. It adds the decode of word 14, one OR term into each read data bit that is 1 in ``ID``, one AND-OR term with its tie for each release bit, and a term that clears the read error for word 14. It changes no register and no other logic. Synthesizing the patched RTL and copying the read multiplexer's cone would have replaced a few hundred cells of the signed-off slave for no gain.
-* the ECO round, a script of the router's own commands on the frozen level's final database.
+* one hand-written netlist patch per level (``eco/LEVEL/patch.tcl``), with one comment per change, written from the register's definition above. It decodes word 14 from the address register and takes the read's address transfer from the slave's own ``arready`` term (the read phase masked by the reset) and ``s_axi_arvalid``, so the select is low in reset. It then adds one OR term into each read data bit that is 1 in ``ID``, one AND-OR term with its tie for each release bit, and a term that clears the read error. It changes no register and no other logic, and no existing net gets more loads than the kit's fanout limit allows. Synthesizing the patched RTL and copying the read multiplexer's cone would have replaced a few hundred cells of the signed-off slave for no gain.
+* the ECO round, a script of OpenROAD commands that the router runs on the frozen level's final database.
+* for each level, the SHA-256 of the release 1.2 final DEF that the round starts from. The build refuses to start the round from any other layout, so a frozen level that did not rebuild bit for bit stops the ECO instead of passing unseen.
 * the spare-cell islands, placed by the same round.
 
-The round locks every cell of the start. It places each new cell at the mean position of the pins that it connects to, legalizes only the new cells, removes the filler cells where new cells land and refills after. Only the nets whose pins changed lose their wires and are routed again, incrementally. Antennas are checked and repaired, and timing is repaired only on a new path that misses. The round saves its database, DEF, netlist and GDS as every stage does.
+The round first removes the filler cells and then locks every other cell of the start. It places each new cell at the mean position of the cells that it connects to and legalizes only the new cells, into the free sites. Only the nets whose pins changed lose their wires, and the router routes them and the spare cells' tie nets incrementally. The router then checks the whole block for rule and antenna faults. Timing is repaired only where a new path or a new net misses, with every start cell and start net marked don't-touch, so that a repair can only size or buffer what the patch added. The filler cells go back last, with the frozen flow's cells and names, so that they differ from the start only where a new cell now stands. The round saves its database, DEF, netlist and GDS as every stage does.
 
 Each ECO level has its own sign-off configuration. It includes the level's locked limits, which equal those of its frozen level, takes ``files.synth`` from the synthesis of the patched RTL, and compares the final layout with the frozen level's final DEF through ``[frozen]``. The ports, pins, pin order, outline, clock tree and placement of the start must be unchanged. The only exceptions are filler cells that give way to new cells and the spare cells, each listed with its reason. The goals bound the cells added, removed and resized and the nets rerouted by what the patch and the spares need, and keep the frozen level's power goal (7.87, 38.9 and 8.91 mW).
 
 Equivalence is proved against the synthesis of the patched RTL, and the RTL check compares the final netlist with the patched RTL. The testbench runs on the final netlist. Because the patch adds no register, the scan chains, their order and the clock tree are release 1.2's, and the scan shift check runs on the ECO levels' final netlists unchanged. Every release 1.2 target applies to the ECO levels, with the utilization bounds of their frozen levels.
 
-The new read path runs from the address register ``word`` and from ``s_axi_arvalid`` through four or five gates to the read data and response flops, on ``cfg_clk``, the same start and end points as the existing read multiplexer but with fewer gates. At 1.886 ns (1.666 ns on the grade, 11.43 ns on IHP) it has more than half the period to spare at the slow corner. It adds gates in front of the read data flops, so their hold only grows.
+The new read path runs on ``cfg_clk`` from the address register ``word``, the read phase flop and ``s_axi_arvalid`` through three or four gates (decode, select, a buffer for the release bits, the OR or AND-OR term) to the read data and response flops. From the flops it has nearly the whole period of 1.886 ns (1.666 ns on the grade, 11.43 ns on IHP). From ``s_axi_arvalid`` it has the period less the 50% input delay and the flop's setup, about 0.9, 0.8 and 5.5 ns, which the existing read multiplexer already meets with more gates. Hold is timed on the new paths as paths of their own. The shortest runs from ``s_axi_arvalid`` with no input delay at the fast corner, through the port buffer and three gates.
 
 Spare cells
 ~~~~~~~~~~~

@@ -35,8 +35,12 @@ $(eco_source)/applied: $(eco_source)/inputs.sha1
 eco_round_scripts = eco/round.tcl eco/netlist.tcl eco/spares.tcl eco/$(1)_eco/patch.tcl $(layout_library) \
     flow/lib/chains.tcl $(call block_file,$(1),setup) $(call block_file,$(1),clock) $(call block_file,$(1),eco)
 
+# The round starts only from the signed-off release 1.2 layout, whose DEF's SHA-256 each ECO
+# level keeps in start.sha256.
 $(BUILD)/%_eco/round/inputs.sha1: $(BUILD)/%/final/$(TOP).def FORCE
-	$(call update_stamp,$< $(call eco_round_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
+	@test "$$(sha256sum < $< | cut -d ' ' -f 1)" = "$$(cat eco/$*_eco/start.sha256)" \
+	    || { echo "eco: $< is not the release 1.2 layout of $* (eco/$*_eco/start.sha256)"; exit 1; }
+	$(call update_stamp,$< eco/$*_eco/start.sha256 $(call eco_round_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
 
 $(BUILD)/%_eco/round/$(TOP).odb: $(BUILD)/%_eco/round/inputs.sha1
 	LEVEL=$* ECO_LEVEL=$*_eco KIT=$($*.kit) STAGE_DIR=$(@D) START_DB=$(BUILD)/$*/final/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
@@ -50,3 +54,10 @@ $(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb $(BUILD)/%_eco/
 	cp $(BUILD)/$*_eco/round/$(TOP).def $@.new && mv $@.new $@
 	LEVEL=$* STAGE_DIR=$(@D) PICTURE_WIDTH=800 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/picture.tcl \
 	    > $(@D)/picture.log 2>&1 || echo "picture: not drawn, see $(@D)/picture.log"
+
+# Floorplan and scan check of an ECO level's routed design, against its frozen level's stages
+check-layout-%_eco: $(BUILD)/%_eco/final/$(TOP).def
+	LEVEL=$* NAME=$*_eco STAGE_DIR=$(BUILD)/$*_eco/final FLOORPLAN_DIR=$(BUILD)/$*/floorplan PLACE_DIR=$(BUILD)/$*/place \
+	STITCH_DIR=$(BUILD)/$*/stitch \
+	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/$*_eco/final/check_floorplan.log 2>&1; \
+	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*_eco/final/check_floorplan.log; exit $$status

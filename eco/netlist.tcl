@@ -40,8 +40,8 @@ proc source_net {source} {
     set net [[find_iterm [find_instance $name] $pin] getNet]
     if {$net eq "NULL"} { error "eco: $source is not connected" }
   } else {
-    set net [[ord::get_db_block] findNet $source]
-    if {$net eq "NULL"} { error "eco: no net $source" }
+    set net [[ord::get_db_block] findNet ${source}_out]
+    if {$net eq "NULL"} { error "eco: no cell $source of the patch" }
   }
   note_net $net
   return $net
@@ -72,13 +72,14 @@ proc port_signal {port} {
   }
 }
 
-# A new cell and the net of its output, both named NAME; INPUTS pairs pins with sources.
+# A new cell NAME and the net of its output, NAME_out; INPUTS pairs pins with sources.
+# Netlist readers keep cells and nets in one name space, so the two names differ.
 proc eco_gate {name master output inputs} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} { error "eco: no cell $master" }
   set inst [odb::dbInst_create $block $cell $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [find_iterm $inst $output] connect $net
   foreach {pin source} $inputs {
     [find_iterm $inst $pin] connect [source_net $source]
@@ -95,7 +96,7 @@ proc eco_merge {register pin name master output inputs} {
   if {$old eq "NULL"} { error "eco: $register/$pin is not connected" }
   $iterm disconnect
   set inst [eco_gate $name $master $output [string map [list @ $old] $inputs]]
-  $iterm connect [[ord::get_db_block] findNet $name]
+  $iterm connect [[ord::get_db_block] findNet ${name}_out]
   return $inst
 }
 
@@ -103,7 +104,7 @@ proc eco_merge {register pin name master output inputs} {
 proc eco_keep {name} {
   set block [ord::get_db_block]
   [$block findInst $name] setDoNotTouch 1
-  [$block findNet $name] setDoNotTouch 1
+  [$block findNet ${name}_out] setDoNotTouch 1
 }
 
 # Each new cell goes to the mean place of the start cells on its nets, then of the new cells that

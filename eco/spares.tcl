@@ -110,7 +110,7 @@ proc create_spare_islands {kit} {
     for {set index 0} {$index < $ties} {incr index} {
       set name spare_${island}_input_tie$index
       set inst [odb::dbInst_create $block [$db findMaster $tie_master] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$inst findITerm $tie_pin] connect $net
       foreach iterm [lrange $inputs [expr {$index * $::spare_tie_fanout}] [expr {($index + 1) * $::spare_tie_fanout - 1}]] {
         $iterm connect $net

@@ -1,6 +1,8 @@
 # Slew at the clock pins of every register and clock gate, against the clock limit at the slow corner
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+# An ECO level runs on its frozen level's settings and passes its own name.
+set checked_level [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 source $block_dir/clock.tcl
 set stage_dir $::env(STAGE_DIR)
 set out_dir $::env(OUT_DIR)
@@ -52,9 +54,16 @@ puts "clock slew: $stage_dir on $wires at $slow_corner, limit $clock_max_transit
 # clock pins
 # Timers differ on the SDC's -clock_path limit once the clocks are propagated (OpenROAD's drops
 # it), so the slews are read at the slow corner and compared with the kit's limit here.
+# The ECO levels' spare flops have their clock pin tied low and are no functional registers.
+set spare_cells {spare_*}
 set sinks {}
 set kinds {register 0 gate 0}
+set spares 0
 foreach pin [all_registers -clock_pins] {
+  if {[matches_any [get_full_name [get_property $pin cell]] $spare_cells] && [get_property $pin clocks] eq ""} {
+    incr spares
+    continue
+  }
   lappend sinks $pin register
   dict incr kinds register
 }
@@ -120,6 +129,8 @@ dict for {group pins} $groups {
   verdict "clock-slew-$group" [expr {!$over && !$missing && ![string match unclocked-* $group]}] $detail
 }
 
+if {$spares} { puts "clock slew: $spares unclocked spare flops left out" }
+
 # every pin, worst first
 set report [open $out_dir/clock_slew.rpt w]
 puts $report "Slew at $slow_corner on $wires, limit $clock_max_transition $unit"
@@ -134,5 +145,5 @@ foreach row [lsort -real -decreasing -index 0 $rows] {
 close $report
 
 puts [format "clock slew of %s at %s: %d passed, %d failed, worst %.3f %s at %s" \
-  $level $slow_corner $passed $failed $worst $unit $worst_pin]
+  $checked_level $slow_corner $passed $failed $worst $unit $worst_pin]
 if {$failed} { exit 1 }

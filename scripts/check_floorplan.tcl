@@ -1,6 +1,8 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+# An ECO level runs on its frozen level's settings and passes its own name.
+set checked_level [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 source $flow_dir/lib/slices.tcl
 source $flow_dir/lib/chains.tcl
 set stage_dir $::env(STAGE_DIR)
@@ -261,14 +263,21 @@ set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$
 verdict macros [lmap macro $macros { string cat "macro $macro in a design that has none" }] "none, as planned"
 
 # scan flops
-# Every register is a scan flop but the listed synchronizer stages, which must stay plain.
+# Every register is a scan flop but the listed synchronizer stages, which must stay plain. The
+# ECO levels' spare flops are no functional registers: they stay plain, with their clock tied low.
+set spare_cells {spare_*}
 set faults {}
 set scan_count 0
 set plain_count 0
+set spare_count 0
 foreach register [all_registers -cells] {
   set name [get_name $register]
   set master [get_property $register ref_name]
   set plain [matches_any $name $plain_flops]
+  if {[matches_any $name $spare_cells] && ![string match $scan_flop_masters $master]} {
+    incr spare_count
+    continue
+  }
   if {[string match $scan_flop_masters $master]} {
     if {$plain} { lappend faults "$name is a scan flop, but stays plain" }
     incr scan_count
@@ -278,7 +287,7 @@ foreach register [all_registers -cells] {
     incr plain_count
   }
 }
-verdict scan-flops $faults "$scan_count scan flops, $plain_count listed synchronizer stages plain"
+verdict scan-flops $faults "$scan_count scan flops, $plain_count listed synchronizer stages plain, $spare_count spare flops"
 
 # scan chains
 # Before stitching every scan data pin is tied low. After it each chain must run from its scan_in
@@ -412,5 +421,5 @@ dict for {slice insts} $flops {
 verdict slices $faults [format "%d accumulator flops in their slices of %d rows by %d bins, %.2f um2 each" \
   $count $rows $accumulator_bins $smallest]
 
-puts "floorplan check of $level: $passed passed, $failed failed"
+puts "floorplan check of $checked_level: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

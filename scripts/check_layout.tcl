@@ -1,6 +1,8 @@
 # Layout targets that sign-off does not measure: SLVT share, utilization, tie cones, clock trees, grid currents
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+# An ECO level runs on its frozen level's settings and passes its own name.
+set checked_level [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 set final_dir $::env(FINAL_DIR)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
@@ -55,7 +57,9 @@ verdict utilization [expr {$utilization <= $place_density}] \
 # Each tied pin takes its tie cell's output directly, so no buffer or inverter may stand in the
 # logic behind a tie cell, up to the registers. A constant output port keeps the buffer that
 # synthesis gave it, since sign-off wants one at every port, so a buffer between a tie and its
-# port alone is allowed.
+# port alone is allowed. The ECO levels' spare cells are tied low with their outputs open, so a
+# spare buffer or inverter whose output drives nothing is allowed too.
+set spare_cells {spare_*}
 proc stops_cone {master} {
   set name [$master getName]
   if {![info exists ::cone_stops($name)]} {
@@ -67,6 +71,7 @@ proc stops_cone {master} {
 
 set ties 0
 set port_buffers 0
+set spare_ends 0
 set behind {}
 foreach inst [$block getInsts] {
   if {![is_tie_cell [$inst getMaster]]} continue
@@ -81,6 +86,10 @@ foreach inst [$block getInsts] {
         if {![$sink isInputSignal] || [stops_cone [$next getMaster]]} continue
         if {[cell_kind [$next getMaster]] ne "other"} {
           set driven [lmap iterm [$next getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+          if {[matches_any [$next getName] $spare_cells] && $driven eq "NULL"} {
+            incr spare_ends
+            continue
+          }
           if {$cell eq $inst && [llength $driven] == 1 && [lindex $driven 0] ne "NULL" \
               && [llength [[lindex $driven 0] getBTerms]] && [llength [[lindex $driven 0] getITerms]] == 1} {
             incr port_buffers
@@ -96,7 +105,7 @@ foreach inst [$block getInsts] {
 set behind [lsort -unique $behind]
 verdict tie-cones [expr {![llength $behind]}] [expr {[llength $behind] \
   ? "[llength $behind] buffers and inverters behind $ties tie cells, such as [join [lrange $behind 0 4] {, }]" \
-  : "$ties tie cells, no buffer or inverter behind them ($port_buffers buffers of constant output ports aside)"}]
+  : "$ties tie cells, no buffer or inverter behind them ($port_buffers buffers of constant output ports and $spare_ends open spare cells aside)"}]
 
 # clock trees
 # Latency and skew are taken over the register clock pins on the extracted wires, with the
@@ -333,5 +342,5 @@ if {[dict size $limits]} {
   close $density_report
 }
 
-puts "layout targets of $level: $passed passed, $failed failed"
+puts "layout targets of $checked_level: $passed passed, $failed failed"
 if {$failed} { exit 1 }

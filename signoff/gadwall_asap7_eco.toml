@@ -34,10 +34,10 @@ built = "$build/gadwall_asap7_eco/views/*.lib"
 [frozen]
 start = "$build/gadwall_asap7/final/gadwall_htf.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# FILLER_*: filler cells give way where new cells land, and are placed again around them.
-# spare_*: the spare islands, which are new.
-except = ["FILLER_*", "spare_*"]
-reason = "filler cells give way to the patch and the spare islands, which are new cells"
+# The spare flops are new cells on the clock tree's count, with their clock pins tied low. Fill is
+# not compared, so the filler cells that gave way to new cells need no entry.
+except = ["spare_*"]
+reason = "the spare islands' flops are new, unclocked and on no chain; they wait for a metal-only fix"
 
 # scan is stitched by the layout flow; the RTL holds the ports only
 [[inserted]]
