@@ -88,6 +88,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # Sign-off of every level from its GDS, one whole run at a time, then our own checks
+# An ECO level keeps its frozen level's clock tree, whose check after the tree stage stands.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 # Sign-off compares the committed views with the ones built from this layout, so they come first.
 .PHONY: signoff
@@ -95,7 +96,8 @@ signoff: gds
 	@status=0; \
 	$(MAKE) views LEVEL='$(LEVEL)' || status=1; \
 	for level in $(LEVEL); do signoff run signoff/$$level.toml -j 8 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) scan-sim four-state check-targets check-views check-footprint check-layout check-clock-slew LEVEL='$(LEVEL)' || status=1; \
+	$(MAKE) scan-sim four-state check-targets check-views check-footprint check-layout LEVEL='$(LEVEL)' || status=1; \
+	$(MAKE) check-clock-slew LEVEL='$(filter-out $(ECO_LEVELS),$(LEVEL))' || status=1; \
 	$(MAKE) check-clock-slew CLOCK_STAGE=final LEVEL='$(LEVEL)' || status=1; \
 	exit $$status
 

@@ -247,3 +247,103 @@ The plan of the 1.2 GHz grade ``gadwall_asap7_fast`` (specification, section Spe
      - minor
      - The Clocks section now states that the AXI4-Lite handshakes enter the slave's logic directly, within half the ``cfg_clk`` period.
      - sign-off's port budgets; the testbench fails on a response with no request taken
+
+Identification register and ECO review
+--------------------------------------
+
+The plan of release 1.3 (specification, section Release 1.3, and the interface document's register and response tables) was reviewed before the first patch, from the statement of work, the specification, the interface document and sign-off's own documentation. The reviewer worked a read of ``ID`` at each edge of a core reset and of a configuration reset, a read and a write of 0x38 waiting in one cycle, writes with ``s_axi_wstrb`` of 0x0, 0x1, 0x3 and 0xF, the new read path at the slow corner and hold at the fast one, fill and resized cells under ``[frozen]``, spare cells under ``structure``, ``crossings``, ``equiv`` and our own checks, and the area budget. Every reset edge, the read and write in one cycle and all four strobe values came out as the interface says. The first five rows were found while the plan was written, the last three in the first trial rounds and sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - The spare flops' clock pins are tied low, and the timer may count them as unclocked register pins, which sign-off's ``constrained`` check would fail on every ECO level.
+     - serious
+     - Not reproduced. Sign-off's ``constrained`` passes with the 7 (ASAP7) and 14 (IHP) tied spare flops, and ``equiv``, ``rtl``, ``crossings`` and ``structure`` pass as well. Its ``frozen`` check counts the flops as clock-tree changes, so ``spare_*`` is the one ``except`` entry, with its reason.
+     - sign-off's ``constrained``, ``equiv``, ``rtl``, ``crossings`` and ``frozen`` on all three ECO levels
+   * - E2
+     - The word-14 select drove 14 inputs on ASAP7 and 15 on IHP, over IHP's fanout limit of 8.
+     - serious
+     - The select drives the OR terms, the error term and one buffer, and the buffer drives the eight release terms, so no net of the patch has more than 8 loads. On IHP the error term is one ``nor2b`` cell.
+     - sign-off's ``electrical``; the round's check of new nets
+   * - E3
+     - Locking every start cell with the fillers still in place leaves no free site for the new cells, and the fill cannot be removed once it is locked.
+     - moderate
+     - The round removes the fillers first, locks the other start cells, legalizes the new cells and fills again with the frozen flow's cells last.
+     - the round's log; sign-off's ``placement`` and ``frozen``
+   * - E4
+     - A spare cell placed under an existing Metal1 wire would short it, and that net is not rerouted.
+     - moderate
+     - The router checks the whole block after the round, and any net with a fault is routed again. None was found, and the rerouted nets are counted by ``frozen``.
+     - the round's rule check; sign-off's ``routing`` and the ``nets_rerouted`` goal
+   * - E5
+     - Fillers that give way are known only after the round, and a resized start cell would break ``placement``.
+     - moderate
+     - ``frozen`` does not compare fill, so no entry is needed for it. Start cells are don't-touch during any repair, and the goal on resized cells is 0.
+     - sign-off's ``frozen`` and ``goals``
+   * - E6
+     - The plan called the round a script of the router's own commands, while only ``tools/`` may hold a tool's own commands.
+     - moderate
+     - The round uses OpenROAD's commands only, run through ``$(PNR)``, as the flow's stages do. The wording is corrected.
+     - review of ``eco/``
+   * - E7
+     - "More than half the period to spare" does not hold from ``s_axi_arvalid``, which arrives at half the period, and the hold argument did not cover the new, shorter path from the address register.
+     - minor
+     - The budget is given for each start point, and hold is timed on the new paths as paths of their own.
+     - the round's report of the new paths; sign-off's ``slack``
+   * - E8
+     - Changing release 1.3 to 1.4 (0x13 to 0x14) by metal needs two tie-low cells and one tie-high, more than an ASAP7 island's one spare tie of each, and nothing kept the release ties to one load each.
+     - minor
+     - A change reuses the ties that it frees (bit 2 takes bit 1's tie-high, bit 1 takes bit 2's tie-low, bit 0 takes the spare tie-low). The release ties and their nets are don't-touch, and our layout check holds each to one load.
+     - ``make check-targets`` on the ECO levels
+   * - E9
+     - The area budget was worked only for ``gadwall_asap7_eco``, not for the grade, whose routed bound is 70%.
+     - minor
+     - The grade's share after the ECO is given in the run record, within its bound.
+     - our layout check on ``gadwall_asap7_fast_eco``
+   * - E10
+     - The ECO levels' design files name the patched copy in the build folder, so their function checks fail on a clean checkout unless the patches are applied first.
+     - minor
+     - CI runs ``make eco-sources`` before the function checks of the ECO levels.
+     - CI on a clean clone
+   * - E11
+     - The ECO could be applied to a frozen level that did not rebuild bit for bit. The release 1.2 records give the SHA-256 of the final DEF of ``gadwall_asap7`` and ``gadwall_ihp`` but not of the grade, so the start could not be checked on every level.
+     - serious
+     - Each ECO level keeps the SHA-256 of its release 1.2 final DEF, and the build refuses to start the round from any other. The grade's is that of its rebuild from commit 06a0962, which the release run of 1.3 rebuilds again.
+     - the start check, seen to fail on a changed hash; the release run
+   * - E12
+     - The requirements' paragraph on ECOs could be read as allowing the RTL and flow to change in place, which would have rebuilt the signed-off levels.
+     - serious
+     - ``rtl/``, ``tb/``, ``constraints/``, ``designs/``, ``flow/`` and the release 1.2 configurations keep their content. The patches are in ``eco/``, and each ECO level has its own configuration with the same limits and a ``[frozen]`` table.
+     - ``signoff lock``; sign-off of all six levels in the release run
+   * - E13
+     - A spare flop is a plain flop off the chains and off the clock, so our scan rule and clock-slew check would fail on it, and a spare inverter or buffer tied low would fail the tie-cone rule.
+     - moderate
+     - The three rules exempt the ``spare_`` prefix, the clock rule only for a pin with no clock and the tie rule only for a spare cell whose output drives nothing. Each rule still fails on a functional flop off the chains, an unclocked functional register and a buffer behind a tie.
+     - the exemption cases in the checks record
+   * - E14
+     - The ASAP7 budget: ``gadwall_asap7`` routed at 65.5% of a 7,468.9 um2 L against a bound of 66%, so the patch and the islands have about 37 um2.
+     - moderate
+     - Seven islands of 31 cells take 18.8 um2 and the patch about 1.6 um2.
+     - our layout check's utilization on ``gadwall_asap7_eco``
+   * - E15
+     - A cell and its output net under one name stop netlist readers, which keep cells and nets in one name space.
+     - serious
+     - Each new net is named after its cell with ``_out``.
+     - sign-off's ``equiv``, ``rtl`` and ``structure``
+   * - E16
+     - On IHP the read phase flop already drives 8 loads, so taking the read select from it broke the fanout limit and the round's repair buffered a start net.
+     - moderate
+     - The patch takes the read's address transfer from the slave's ``arready`` term, which holds the read phase masked by the reset and drives only the port buffer.
+     - the round's check of new nets; sign-off's ``electrical``
+   * - E17
+     - The round's first timing repair reacted to a start path that read under the repair margin on the flow's extraction, resized 27 start cells and added 401 hold buffers.
+     - serious
+     - Repair runs only for misses on paths through the patch's cells and on the limits, and every start cell and start net is don't-touch during it.
+     - the round's log ("0 start cells moved or resized"); sign-off's ``frozen`` and ``goals``

@@ -554,6 +554,10 @@ The mix covers what a typical late fix needs. Two-input NAND and NOR and an inve
      - 1 and 1
      - 2 and 2
 
-On ASAP7 the budget is area. ``gadwall_asap7`` routed at 65.5% of its 7,468.9 um2 L against a bound of 66%, which leaves about 37 um2, and the seven islands take about 19 um2, counted after the patch. On IHP the budget is about 1% of the cells, about 60 cells an island. Every spare input is tied low, to tie cells of its own island that drive at most eight inputs each, the kit's fanout limit on IHP. Outputs stay open. The spare flops' clock pins are tied low as well, so they are on no clock net and on no scan chain. Every spare cell, its input ties included, is named with the prefix ``spare_`` and its island, and is marked don't-touch so that no repair uses or removes it.
+On ASAP7 the budget is area. ``gadwall_asap7`` routed at 65.5% of its 7,468.9 um2 L against a bound of 66%, which leaves about 37 um2, and the seven islands take about 19 um2, counted after the patch. On IHP the budget is about 1% of the cells, about 60 cells an island. Every spare input is tied low, to tie cells of its own island that drive at most eight inputs each, the kit's fanout limit on IHP. Outputs stay open. The spare flops' clock pins are tied low as well, so they are on no clock net and on no scan chain. Every spare cell, its input ties included, is named with the prefix ``spare_`` and its island, and is marked don't-touch so that no repair uses or removes it. Sign-off's comparison with the start counts the spare flops as changes of the clock tree, since they are new flops, so the ECO configurations list ``spare_*`` as their one exception, with its reason.
+
+A metal-only fix takes the cells it needs from the nearest island. It disconnects their inputs from the island's input ties, wires them into the logic on the upper layers and leaves the base layers as they are. A new register stage uses the island's flop, whose clock pin is then joined to the nearest leaf net of its domain, and the fix is timed at both corners before it is drawn. The release field changes the same way. Going from 1.3 to 1.4 (0x13 to 0x14), bit 2 takes bit 1's tie-high, bit 1 takes bit 2's tie-low, and bit 0 takes the slave island's spare tie-low, so that the change reuses the ties that it frees.
+
+On ``gadwall_asap7_fast_eco`` the same islands take the grade from 66.2% to about 66.5% of the L, within its bound of 70%.
 
 A spare flop is not a functional register, so our own checks exempt the prefix ``spare_`` from three rules: the scan rule (every flop but the synchronizers' is on a chain), the clock rule (every register pin is on a clock tree within the slew limit) and the tie rule (no buffer or inverter behind a tie cell). Each check still fails on a functional flop off the chains, on an unclocked functional register and on a repair buffer behind a tie.

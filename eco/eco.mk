@@ -48,10 +48,13 @@ $(BUILD)/%_eco/round/$(TOP).odb: $(BUILD)/%_eco/round/inputs.sha1
 	    || { tail -n 30 $(@D)/round.log; exit 1; }
 	@grep -h -e "^eco:" -e "^spares: [0-9]" -e "^route:" -e "^timing: clock" -e "^cells:" $(@D)/round.log
 
-$(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb $(BUILD)/%_eco/synth/$(TOP).v
+$(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb $(BUILD)/%_eco/synth/$(TOP).v eco/rerouted.py
 	mkdir -p $(@D)
 	cp $(BUILD)/$*_eco/round/$(TOP).odb $(BUILD)/$*_eco/round/$(TOP).v $(BUILD)/$*_eco/round/chains.tsv $(@D)/
 	cp $(BUILD)/$*_eco/round/$(TOP).def $@.new && mv $@.new $@
+	python3 eco/rerouted.py $(BUILD)/$*/final/$(TOP).def $@ --patch-nets $(BUILD)/$*_eco/round/patch_nets.txt > $(@D)/rerouted.txt \
+	    || { cat $(@D)/rerouted.txt; exit 1; }
+	@head -n 1 $(@D)/rerouted.txt
 	LEVEL=$* STAGE_DIR=$(@D) PICTURE_WIDTH=800 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/picture.tcl \
 	    > $(@D)/picture.log 2>&1 || echo "picture: not drawn, see $(@D)/picture.log"
 

@@ -36,6 +36,9 @@ index_registers
 source $eco_dir/$eco_level/patch.tcl
 place_eco_cells $eco_cells
 puts "eco: patch of [llength $eco_cells] cells on [llength $eco_nets] nets"
+set channel [open $stage_dir/patch_nets.txt w]
+foreach net $eco_nets { puts $channel [$net getName] }
+close $channel
 create_spare_islands $::env(KIT)
 
 # legalization of the new cells alone

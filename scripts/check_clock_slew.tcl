@@ -54,13 +54,30 @@ puts "clock slew: $stage_dir on $wires at $slow_corner, limit $clock_max_transit
 # clock pins
 # Timers differ on the SDC's -clock_path limit once the clocks are propagated (OpenROAD's drops
 # it), so the slews are read at the slow corner and compared with the kit's limit here.
-# The ECO levels' spare flops have their clock pin tied low and are no functional registers.
+# The ECO levels' spare flops are no functional registers while unused: every input, the clock
+# included, tied low and the output open.
 set spare_cells {spare_*}
+# A spare cell is unused while every input is tied by a tie cell and no output drives anything.
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { return 0 }
+    } elseif {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} { return 0 }
+      set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+      if {[llength $drivers] != 1 || ![is_tie_cell [[lindex $drivers 0] getMaster]]} { return 0 }
+    }
+  }
+  return 1
+}
+
 set sinks {}
 set kinds {register 0 gate 0}
 set spares 0
 foreach pin [all_registers -clock_pins] {
-  if {[matches_any [get_full_name [get_property $pin cell]] $spare_cells] && [get_property $pin clocks] eq ""} {
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {[matches_any [$inst getName] $spare_cells] && [unused_spare $inst]} {
     incr spares
     continue
   }

@@ -264,8 +264,24 @@ verdict macros [lmap macro $macros { string cat "macro $macro in a design that h
 
 # scan flops
 # Every register is a scan flop but the listed synchronizer stages, which must stay plain. The
-# ECO levels' spare flops are no functional registers: they stay plain, with their clock tied low.
+# ECO levels' spare flops are no functional registers while unused: plain, with every input tied
+# low and the output open. A spare flop put to use counts as a functional one.
 set spare_cells {spare_*}
+# A spare cell is unused while every input is tied by a tie cell and no output drives anything.
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { return 0 }
+    } elseif {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} { return 0 }
+      set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+      if {[llength $drivers] != 1 || ![is_tie_cell [[lindex $drivers 0] getMaster]]} { return 0 }
+    }
+  }
+  return 1
+}
+
 set faults {}
 set scan_count 0
 set plain_count 0
@@ -274,7 +290,7 @@ foreach register [all_registers -cells] {
   set name [get_name $register]
   set master [get_property $register ref_name]
   set plain [matches_any $name $plain_flops]
-  if {[matches_any $name $spare_cells] && ![string match $scan_flop_masters $master]} {
+  if {[matches_any $name $spare_cells] && ![string match $scan_flop_masters $master] && [unused_spare [sta::sta_to_db_inst $register]]} {
     incr spare_count
     continue
   }

@@ -107,6 +107,30 @@ verdict tie-cones [expr {![llength $behind]}] [expr {[llength $behind] \
   ? "[llength $behind] buffers and inverters behind $ties tie cells, such as [join [lrange $behind 0 4] {, }]" \
   : "$ties tie cells, no buffer or inverter behind them ($port_buffers buffers of constant output ports and $spare_ends open spare cells aside)"}]
 
+# release ties
+# On the ECO levels each bit of the release field has a tie cell of its own that drives one gate
+# input and nothing else, so that a metal-only change can move that input to another tie.
+if {[string match *_eco $checked_level]} {
+  set faults {}
+  set release_ties 0
+  foreach inst [$block getInsts] {
+    if {![string match eco_id_release_tie* [$inst getName]]} continue
+    incr release_ties
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set loads [expr {$output eq "" || [$output getNet] eq "NULL" ? {} : [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]}]
+    if {![is_tie_cell [$inst getMaster]]} {
+      lappend faults "[$inst getName] is no tie cell"
+    } elseif {[llength $loads] != 1} {
+      lappend faults "[$inst getName] drives [llength $loads] pins"
+    } elseif {[cell_kind [[[lindex $loads 0] getInst] getMaster]] ne "other"} {
+      lappend faults "[$inst getName] drives a buffer or inverter"
+    }
+  }
+  if {$release_ties != 8} { lappend faults "$release_ties release ties, not 8" }
+  verdict release-ties [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults {; }] \
+    : "8 release ties, each driving one gate input"}]
+}
+
 # clock trees
 # Latency and skew are taken over the register clock pins on the extracted wires, with the
 # derates off, since they would add a tenth of the latency to the spread. Skew may take a tenth

@@ -121,3 +121,28 @@ reason = "the snapshot register is held while the snapshot acknowledge is high, 
 [[goal]]
 figure = "power_mw"
 max = 8.91
+
+# The ECO's own bounds on the start: no start cell moved, resized or removed, and only the cells
+# and nets that the patch and the spare islands need
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 28 patch cells and 217 spare cells, less the 14 spare ties that connect to nothing
+[[goal]]
+figure = "cells_added"
+max = 231
+
+# 70 new nets, the 23 start nets whose pins the patch changed, and 19 start nets next to new cells
+# that the router rewired to clear its rules there (runs/eco.rst)
+[[goal]]
+figure = "nets_rerouted"
+max = 112
