@@ -55,7 +55,7 @@ $(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb $(BUILD)/%_eco/
 	python3 eco/rerouted.py $(BUILD)/$*/final/$(TOP).def $@ --patch-nets $(BUILD)/$*_eco/round/patch_nets.txt > $(@D)/rerouted.txt \
 	    || { cat $(@D)/rerouted.txt; exit 1; }
 	@head -n 1 $(@D)/rerouted.txt
-	LEVEL=$* STAGE_DIR=$(@D) PICTURE_WIDTH=800 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/picture.tcl \
+	LEVEL=$* STAGE_DIR=$(@D) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui eco/picture.tcl \
 	    > $(@D)/picture.log 2>&1 || echo "picture: not drawn, see $(@D)/picture.log"
 
 # Floorplan and scan check of an ECO level's routed design, against its frozen level's stages
