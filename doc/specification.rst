@@ -465,7 +465,7 @@ Identification register
 
 This gives 0x48540013 on ``gadwall_asap7_eco``, 0x48541013 on ``gadwall_ihp_eco`` and 0x48540113 on ``gadwall_asap7_fast_eco``. Kit and grade come from two defines of the level's design file, ``GADWALL_ID_KIT`` and ``GADWALL_ID_GRADE``, which the testbench reads too. Block code and release are fixed in the RTL.
 
-A read of ``ID`` is a register read like one of STATUS. It is served in the cycle after its address transfer from the slave's own decode and needs nothing from the core, so it answers OKAY with the value while the core is in reset, while its clock is stopped and while a commit or a counter read of an earlier access is still settling. A write to ``ID`` answers SLVERR and changes nothing, whatever its strobes, as writes to STATUS and the counters do. In a configuration reset ``ID`` behaves as every other register, since the slave itself is in reset. Offsets 0x3C to 0xFC keep their release 1.2 behaviour (SLVERR with zero data).
+A read of ``ID`` is a register read like one of STATUS. The slave's own decode answers it, with ``s_axi_rvalid`` raised at the edge that completes the address transfer, and it needs nothing from the core. It therefore answers OKAY with the value while the core is in reset, while its clock is stopped and while a commit or a counter read of an earlier access is still settling. Address bits 1:0 are ignored as for every register, so 0x39 to 0x3B are ``ID`` too. The design file may give kit 0 with grade 0 or 1, and kit 1 with grade 0 only. A write to ``ID`` answers SLVERR and changes nothing, whatever its strobes, as writes to STATUS and the counters do. In a configuration reset ``ID`` behaves as every other register, since the slave itself is in reset. Offsets 0x3C to 0xFC keep their release 1.2 behaviour (SLVERR with zero data).
 
 Each bit of the release field comes from a tie cell of its own, instantiated in the RTL through a kit wrapper, ``gadwall_tie_cell``, as the clock gates and synchronizers are. Its net runs straight to the gate that puts it into the read data, with no buffer or inverter, and neither synthesis nor the ECO may repair it. A later release can then change the number with metal alone, by moving a bit's gate input from its tie to a spare tie of the other value. Block code, kit and grade are ordinary constants that synthesis folds into the read logic.
 
