@@ -491,7 +491,7 @@ The new read path runs on ``cfg_clk`` from the address register ``word``, the re
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only fix reconnects cells that are already placed, so each ECO level carries islands of unused cells where a fix is likely to be needed. The islands follow the data flow. Each island sits at the centre of the registers of the units that it serves:
+A metal-only fix reconnects cells that are already placed, so each ECO level carries islands of unused cells where a fix is likely to be needed. The islands follow the data flow. Each island sits at the centre of the registers of the units that it serves, found by name in the start layout. Global placement spread the scanner's and the peak finder's registers between the accumulator's row bands, so their island lies near the middle of the die rather than at the south edge:
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +500,7 @@ A metal-only fix reconnects cells that are already placed, so each ECO level car
    * - island
      - units
    * - ``slices``
-     - the row slice column on the west edge
+     - the row slices of the west column
    * - ``fronts``
      - the input stage and both lane front ends, by the hit pins
    * - ``grid_west``
@@ -508,11 +508,11 @@ A metal-only fix reconnects cells that are already placed, so each ECO level car
    * - ``grid_east``
      - the accumulator bins of the east arm, under the notch
    * - ``band``
-     - the row scanner and the peak finder along the south edge
+     - the row scanner and the peak finder
    * - ``queue``
      - the candidate queue at the east end of the band
    * - ``slave``
-     - the configuration slave and the core control with the status counters, in the southwest
+     - the configuration slave and the core control with the status counters
 
 The mix covers what a typical late fix needs. Two-input NAND and NOR and an inverter make any small term, a buffer mends a long wire or a slew, AND-OR and OR-AND gates add a term to an existing cone (as the ``ID`` patch does), a multiplexer selects between an old and a new value, an exclusive OR flips a condition, a flop delays a signal by one cycle, and a tie-high and a tie-low cell give a new constant or flip a release bit. ASAP7 has no multiplexer cell, so a two-by-two AND-OR (AO22) stands in, and IHP has no non-inverting OR-AND, so its OR-AND-invert (o21ai) stands in.
 

@@ -88,3 +88,48 @@ Weaknesses
 * The RTL four-state run is optimistic: an unknown ``if`` condition takes the else branch, which hid ``cand_valid`` in the first damaged copy. The netlist run has no such gap, but no netlist was damaged for it.
 * The IHP grid currents are taken with each supply fed over its whole TopMetal1 pin straps, so TopMetal1 and Metal5 carry almost no current in that analysis. Segments that lie inside cells are counted but not judged (at most 0.028 mA).
 * The platforms' extraction rules hold one process corner, so the SPEF of each corner among the hand-off views carries the same wires.
+
+Spare cells against planted faults
+----------------------------------
+
+The ECO levels of release 1.3 carry spare islands, whose cells are named ``spare_``. Three of our checks pass them while they are unused, that is while every input is driven by a tie cell and no output drives anything: the scan-flops step of ``make check-layout`` counts such a plain flop as a spare, the clock-slew check leaves out its clock pin, and the tie-cone step of ``make check-targets`` allows such a buffer or inverter behind a tie. The ECO round also refuses to start unless the frozen level's final DEF has the SHA-256 kept in ``eco/LEVEL/start.sha256``. To see that none of these lets a real fault through, we planted one fault at a time in copies of the final database of ``gadwall_asap7_eco`` and ran the checks on each copy as make runs them (run spare-faults, ``tests/cases/spare_exemptions/prove.sh``, about six minutes).
+
+Each fault is a short Tcl script that ``apply.tcl`` loads into the router. The netlist is edited, new cells are placed and legalized with every other cell locked, and only the changed nets are routed again, as in the ECO round. The routing step is needed because the extraction refuses a layout whose wires no longer match its nets, so that a copy with a bare netlist edit would fail the clock checks for the wrong reason. A clean copy goes through the same steps with no edit. For the start layout the script gives the round's stamp rule a copy of the release 1.2 DEF, once unchanged and once with one byte appended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - check (step)
+     - verdict line
+   * - none (clean copy)
+     - all three
+     - ``floorplan check of gadwall_asap7_eco: 9 passed, 0 failed``, ``clock slew ... 4 passed, 0 failed``, ``layout targets of gadwall_asap7_eco: 12 passed, 0 failed``
+   * - ``config_slave.word[2]`` taken off chain 7 and the chain closed around it
+     - check-layout (scan-chains)
+     - ``FAIL scan-chains: 3 faults, such as chain 7 no longer has the order of the stitch stage's table; ... 1 scan flops are on no chain``
+   * - plain flop ``config_slave.word_copy`` on the data and clock of ``config_slave.word[2]``
+     - check-layout (scan-flops)
+     - ``FAIL scan-flops: 1 faults, such as config_slave.word_copy is a plain DFFHQNx1_ASAP7_75t_R``
+   * - clock pin of ``config_slave.word[2]`` tied low
+     - check-clock-slew
+     - ``FAIL clock-slew-unclocked-register: 1 pins, worst 0.088 ps at config_slave.word[2]$_DFFE_PP_/CLK``
+   * - buffer between ``eco_id_release_tie2`` and ``eco_id_release2/A1``
+     - check-targets (tie-cones)
+     - ``FAIL tie-cones: 1 buffers and inverters behind 78 tie cells, such as eco_id_release_buffer``
+   * - ``spare_band_buf0``, still on its input tie, driving ``eco_id_word_ones/B``
+     - check-targets (tie-cones)
+     - ``FAIL tie-cones: 3 buffers and inverters behind 78 tie cells, such as eco_id_hit_n, eco_id_hit_release, spare_band_buf0``
+   * - ``spare_slave_flop0`` clocked by ``cfg_clk`` between ``config_slave.word[2]`` and the ID decode
+     - check-layout (scan-flops)
+     - ``FAIL scan-flops: 1 faults, such as spare_slave_flop0 is a plain DFFHQNx1_ASAP7_75t_R``
+   * - ``spare_slave_flop0`` clocked from the output of ``config_slave.word[2]``
+     - check-clock-slew
+     - ``FAIL clock-slew-unclocked-register: 1 pins, worst 86.313 ps at spare_slave_flop0/CLK``
+   * - release 1.2 DEF with one byte appended
+     - ECO round start
+     - ``eco: ... is not the release 1.2 layout of gadwall_asap7 (eco/gadwall_asap7_eco/start.sha256)``
+
+The first version of the exemptions went by name alone, and two of these faults passed it: a spare flop put to use as a functional register was counted as a spare by the scan-flops step, and a spare flop clocked from a data net was left out of the clock-slew check. Both steps now exempt only unused spares, and both faults fail. The first run of the clock-slew check on the clean copy also stopped before any verdict, because it read a pin property that the router's timer does not have. It failed on every level, and was mended before the record runs.
+
+Only ``gadwall_asap7_eco`` was tried. The IHP and fast ASAP7 ECO levels share the scripts, and sign-off was not run on any of the copies.
