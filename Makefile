@@ -87,7 +87,12 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-# Sign-off of every level from its GDS, one whole run at a time, then our own checks
+# Sign-off of every level from its GDS, then our own checks
+# SIGNOFF_JOBS whole runs go side by side, the IHP levels first since they take longest, each with
+# SIGNOFF_THREADS jobs and its log in the build folder's signoff/LEVEL.log.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS ?= 5
+SIGNOFF_FIRST := gadwall_ihp gadwall_ihp_eco
 # An ECO level keeps its frozen level's clock tree, whose check after the tree stage stands.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 # Sign-off compares the committed views with the ones built from this layout, so they come first.
@@ -95,8 +100,11 @@ include scripts/checks.mk
 signoff: gds
 	@status=0; \
 	$(MAKE) views LEVEL='$(LEVEL)' || status=1; \
-	for level in $(LEVEL); do signoff run signoff/$$level.toml -j 8 -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) scan-sim four-state check-targets check-views check-footprint check-layout LEVEL='$(LEVEL)' || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	printf '%s\n' $(filter $(SIGNOFF_FIRST),$(LEVEL)) $(filter-out $(SIGNOFF_FIRST),$(LEVEL)) | xargs -P $(SIGNOFF_JOBS) -I '{}' \
+	    sh -c 'signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/{}.log 2>&1; \
+	    result=$$?; tail -n 1 $(BUILD)/signoff/{}.log; exit $$result' || status=1; \
+	$(MAKE) -k scan-sim four-state check-targets check-views check-footprint check-layout LEVEL='$(LEVEL)' || status=1; \
 	$(MAKE) check-clock-slew LEVEL='$(filter-out $(ECO_LEVELS),$(LEVEL))' || status=1; \
 	$(MAKE) check-clock-slew CLOCK_STAGE=final LEVEL='$(LEVEL)' || status=1; \
 	exit $$status

@@ -238,7 +238,9 @@ if {[dict size $limits]} {
   set run_sum ""
   set run_report [file dirname $ir_dir]/report.json
   if {[file exists $run_report]} {
-    regexp {"[^"]*final/gadwall_htf\.def": "([0-9a-f]+)"} [read [open $run_report]] -> run_sum
+    # An ECO level's report names its start DEF too, so the level's own final DEF is matched.
+    set pattern [string map [list LEVEL $checked_level] {"[^"]*/LEVEL/final/gadwall_htf\.def": "([0-9a-f]+)"}]
+    regexp $pattern [read [open $run_report]] -> run_sum
   }
 
   foreach layer [$tech getLayers] {
