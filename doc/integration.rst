@@ -1,7 +1,7 @@
 GADWALL-HTF integration notes
 =============================
 
-GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification. The figures of ``gadwall_ihp`` and of the speed grade come from release-4, the release run of release 1.2 at commit 06a0962. The figures of ``gadwall_asap7`` come from release-2, the release run of release 1.1.
+GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification. The figures of ``gadwall_ihp`` and of the speed grade come from release-4, the release run of release 1.2 at commit 06a0962. The figures of ``gadwall_asap7`` come from release-2, the release run of release 1.1. Release 1.3 delivers each level as an ECO level with an identification register and spare cells (section Release 1.3), whose figures come from release-5, the release run of release 1.3 at commit 28c6aa6. The ECO moved no cell, so the release 1.2 figures below stand for the ECO levels too, except where that section says otherwise.
 
 Release 1.2 changed the IHP layout. Tie cells now drive the flops' reset pins in place of buffer trees. Each tie cell stands where the last buffer or inverter of its tree stood, the cells above it were taken out, and the views were rebuilt. The ``gadwall_asap7`` layout did not change. Its final DEF in release 1.2 is byte for byte that of release 1.1 (SHA-256 c4bbbce2c128cdbdde0fcf6d563dddd58e879e998b8f231bd7b86f86d7aceca1), so its figures stand from release-2.
 
@@ -358,6 +358,71 @@ At the ports, the grade's budgets are the same shares of its shorter periods. It
 
 Scan shift at 100 MHz, the resets, the chains' count and clocks, and the reset lengths in cycles are the same as on ``gadwall_asap7``. The chains are stitched for each grade's own placement. Their lengths come out the same (862 or 863 flops on the seven ``clk`` chains, 419 on the ``cfg_clk`` chain), but their flops and order differ, so the tester takes each grade's chain table from its own build (``build/LEVEL/final/chains.tsv``). At the workload the grade draws 8.53 mW, about the same energy per cycle as ``gadwall_asap7``, and its static drop is 0.38%.
 
+Release 1.3: identification register and spares
+-------------------------------------------------
+
+Release 1.3 is delivered as three ECO levels, ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco``. Each is its release 1.2 level with a read-only register ``ID`` at 0x38 and seven islands of spare cells, put in by a functional ECO that moved, resized and removed no cell of release 1.2. Outline, pins, supply straps, scan chains, clock tree and port budgets are those of release 1.2, and each ECO level's abstract equals its release 1.2 level's committed one except for the header line (``make check-footprint``). The timing and power at the ports changed by at most a few picoseconds (the run record of the ECO gives the figures).
+
+Software tells the position's macro by ``ID``, which reads OKAY in every state of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``ID``
+     - kit, grade
+   * - ``gadwall_asap7_eco``
+     - 0x48540013
+     - ASAP7, 1.06 GHz
+   * - ``gadwall_ihp_eco``
+     - 0x48541013
+     - IHP SG13G2, 175 MHz
+   * - ``gadwall_asap7_fast_eco``
+     - 0x48540113
+     - ASAP7, 1.2 GHz
+
+The views of release 1.3 are ``views/gadwall_asap7_eco/``, ``views/gadwall_ihp_eco/`` and ``views/gadwall_asap7_fast_eco/``, with the full set in ``build/LEVEL_eco/views/``. The release 1.2 views in ``views/gadwall_asap7/``, ``views/gadwall_ihp/`` and ``views/gadwall_asap7_fast/`` stay for release 1.2 and must not be mixed with them, since the netlists, GDS and parasitics differ. The scan chain tables are unchanged, but the tester should still take each level's from its own build.
+
+The spare islands sit at the centres of the units that they serve. Each ASAP7 island holds four NAND2, four NOR2, four inverters, two buffers, two AO21, two OA21, two AO22 (in place of a multiplexer), two XOR2, one flop and a spare tie-high and tie-low, with six tie-low cells on its inputs (31 cells, 2.68 um2). Each IHP island holds twice that (62 cells, 635 um2, with mux2 in place of AO22 and o21ai in place of OA21). Every spare is named ``spare_ISLAND_FUNCTIONn``, has its inputs tied low and its output open, is on no scan chain and no clock net, and is marked don't-touch.
+
+.. list-table:: Island centres, um from the die's lower left corner
+   :header-rows: 1
+
+   * - island
+     - units
+     - ``gadwall_asap7_eco``
+     - ``gadwall_ihp_eco``
+   * - ``slices``
+     - row slices
+     - 22.0, 43.7
+     - 357.1, 421.2
+   * - ``fronts``
+     - input stage, lane front ends
+     - 13.2, 29.6
+     - 237.5, 375.3
+   * - ``grid_west``
+     - accumulator, west arm
+     - 36.7, 45.9
+     - 454.0, 569.6
+   * - ``grid_east``
+     - accumulator, east arm
+     - 87.0, 28.0
+     - 1,053.2, 353.8
+   * - ``band``
+     - row scanner, peak finder
+     - 63.6, 47.9
+     - 761.1, 552.7
+   * - ``queue``
+     - candidate queue
+     - 80.8, 19.0
+     - 944.9, 290.4
+   * - ``slave``
+     - configuration slave, core control and counters
+     - 19.6, 11.0
+     - 170.5, 196.4
+
+On ``gadwall_asap7_fast_eco`` the islands lie within a few um of the ``gadwall_asap7_eco`` centres. A later metal-only fix, including a change of the release number in ``ID``, reconnects these cells on the upper layers and leaves the base layers as they are. Each release bit has its own tie cell driving one AND-OR input, so a release change moves those inputs between the freed ties and the slave island's spare ties.
+
 Not checked
 -----------
 
@@ -366,4 +431,5 @@ Not checked
 * The IHP views rest on the router's extraction, whose mean ``clk`` arrival at the slow corner is 2.5% below sign-off's (1.464 against 1.502 ns). The model's IHP output arcs are short by about that much.
 * The SPEF files of all ASAP7 corners carry the same wires, since the kit's extraction rules hold one process corner. On IHP the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off does.
 * The shift-mode arcs, the reset arcs and the ``scan_en`` and ``scan_mode`` arcs of the models were not compared with the block.
+* No metal-only change has been made with the spare cells, so their reach and the timing of a fix through them are estimates.
 * The drop figures assume every strap fed along its length. A chip grid that feeds the straps at fewer points adds its own drop to the block's, which the chip must take from its share.

@@ -416,3 +416,93 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 16 passed, 0 failed each
      - release.rst, section Release 1.2
+   * - clock-tree
+     - gadwall_ihp
+     - final layouts of releases 1.1 (rebuilt from f1dcbef), 1.1 with the notch cap alone (83538e9) and 1.2; ``make clock-tree`` and sign-off's power alone
+     - +0.556 / +0.457 ns on the named paths (flow extraction)
+     -
+     -
+     -
+     -
+     - clock network 8.51 / 8.94 / 9.09 mW
+     - clock_tree.rst
+   * - eco-round-0
+     - gadwall_asap7_eco
+     - first ECO round, with a repair that reacted to a start path
+     -
+     -
+     -
+     -
+     - 0 router faults
+     - 401 hold buffers, 27 start cells resized, 66.2% of the L
+     - eco.rst, section Trials
+   * - eco-round-1
+     - gadwall_ihp_eco
+     - ECO round with the select on the read phase flop
+     -
+     -
+     -
+     -
+     - 0
+     - fanout repair split a start net
+     - eco.rst, section Trials
+   * - eco-trial-1
+     - ECO levels
+     - whole sign-off, stopped: cells and nets of one name
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco.rst, section Trials
+   * - eco-trial-2
+     - ECO levels
+     - whole sign-off of the three ECO levels
+     - +64.4 ps / +0.508 ns / +34.8 ps
+     - 0
+     - +6.8 ps / +0.052 ns / +9.3 ps
+     - 0
+     - 0
+     - failed only frozen (fill exception) and record
+     - eco.rst, section Trials
+   * - eco-keepout
+     - gadwall_ihp_eco
+     - ECO round with Metal1 blockages near the new cells
+     -
+     -
+     -
+     -
+     - 0
+     - 190 other start nets rewired, as without
+     - eco.rst, section Trials
+   * - spare-faults
+     - gadwall_asap7_eco
+     - planted faults against the spare exemptions of our checks
+     -
+     -
+     -
+     -
+     -
+     - every fault caught, the clean copy passes
+     - checks.rst
+   * - bench-eco
+     - ECO levels
+     - ``--only design,bench``, coverage and mutants with the bench patch
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs each; on gadwall_asap7_eco 100% lines and branches, mutants 93.3% and 75%
+     - eco.rst
+   * - signoff-9
+     - ECO levels
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the three ECO levels
+     - +64.4 ps / +0.508 ns / +34.8 ps
+     - 0 / 0 / 0
+     - +6.8 ps / +0.052 ns / +9.3 ps
+     - 0
+     - 0
+     - 7.46 / 35.13 / 8.53 mW; SIGNOFF PASS each
+     - eco.rst
