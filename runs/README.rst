@@ -506,3 +506,23 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 7.46 / 35.13 / 8.53 mW; SIGNOFF PASS each
      - eco.rst
+   * - release-5
+     - all six
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean clone of 28c6aa6 (release 1.3)
+     - +64.4 ps / +0.508 ns / +34.8 ps (ECO levels)
+     - 0
+     - +6.8 ps / +0.052 ns / +9.3 ps
+     - 0
+     - 0
+     - 7.46 / 35.13 / 8.53 mW; SIGNOFF PASS on all six, own checks pass
+     - release.rst, section Release 1.3
+   * - ci-5
+     - all six
+     - ``make ci`` on a clean clone of 7a5f5a8 with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 20 passed, 0 failed
+     - release.rst, section Release 1.3

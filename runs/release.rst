@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 28c6aa6. It adds the identification register ``ID`` and the spare islands to all three levels as a functional ECO on the release 1.2 layouts (ECO record), so it is delivered as the ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco``. From a clean clone of that commit with an empty build folder, ``make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`` (run release-5) built the three release 1.2 levels from synthesis, checked their final DEFs against the ECO levels' start checksums, ran the three ECO rounds, built and checked every view, and judged all six levels with the whole sign-off under the release bars, three runs side by side, followed by our own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS gadwall_ihp_eco: 31 passed; not applicable: macros, levels, faults
+   SIGNOFF PASS gadwall_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS gadwall_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS gadwall_asap7_fast: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS gadwall_asap7_eco: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS gadwall_asap7_fast_eco: 30 passed; not applicable: macros, antenna, levels, faults
+   scan shift: 8 passed, 0 failed                        (each of the six)
+   four-state: 9 passed, 0 failed                        (RTL and final netlist, each of the six)
+   views of LEVEL: 59 passed, 0 failed                   (each of the six)
+   footprint of gadwall_asap7_eco: 217 passed, 0 failed  (gadwall_asap7_fast and gadwall_asap7_fast_eco the same)
+   footprint of gadwall_ihp_eco: 212 passed, 0 failed
+   layout targets of gadwall_asap7_eco: 12 passed, 0 failed   (gadwall_ihp_eco 13, gadwall_asap7_fast_eco 12)
+   floorplan check of LEVEL: 9 passed, 0 failed          (each of the six)
+   clock slew of gadwall_ihp_eco at slow: 4 passed, 0 failed, worst 0.106 ns   (after routing)
+   clock slew of gadwall_asap7_eco at SS: 4 passed, 0 failed, worst 53.461 ps
+   clock slew of gadwall_asap7_fast_eco at SS: 4 passed, 0 failed, worst 51.932 ps
+
+Nothing is listed as open, the power goals and the ECO levels' goals on their start passed, and ``record`` passed against runs/signoff.csv on all six. The final DEFs of all six have the SHA-256 of the builds in the working checkout (release 1.2's for the frozen levels, signoff-9's for the ECO levels), so every round gave the same layout three times. The clock-slew check after the tree stage ran on the three release 1.2 levels, whose trees the ECO levels keep (worst 55.4 ps, 0.101 ns, 54.9 ps).
+
+.. list-table:: release-5
+   :header-rows: 1
+
+   * - figure
+     - ``gadwall_asap7_eco``
+     - ``gadwall_ihp_eco``
+     - ``gadwall_asap7_fast_eco``
+   * - setup, slow corner
+     - +64.4 ps
+     - +0.508 ns
+     - +34.8 ps
+   * - hold, fast corner
+     - +6.8 ps
+     - +0.052 ns
+     - +9.3 ps
+   * - power at the workload (goal)
+     - 7.46 mW (7.87)
+     - 35.13 mW (38.9)
+     - 8.53 mW (8.91)
+   * - static drop
+     - 0.28%
+     - 0.04%
+     - 0.38%
+   * - placed cells, of which added by the ECO
+     - 32,177, 230
+     - 39,202, 433
+     - 32,365, 231
+   * - nets rerouted by the ECO
+     - 101
+     - 324
+     - 112
+   * - start cells moved, resized, removed
+     - 0
+     - 0
+     - 0
+   * - mutants caught, all and control
+     - 93.3%, 75%
+     - 93.3%, 75%
+     - 93.3%, 75%
+
+The release 1.2 levels gave their release 1.2 figures again (+64.4 ps, +0.508 ns, +34.9 ps; 7.46, 35.12 and 8.53 mW). Releases 1.2 (06a0962), 1.1 (f1dcbef) and 1.0 (1aca42a) are untouched and build from their commits, since release 1.3 changed none of the files that they build from.
+
+CI (``make ci``, run ci-5) on a clean clone of 7a5f5a8 with an empty HOME, started while release-5 ran, gave 20 passed, 0 failed in about 23 minutes: the function checks of the three release 1.2 levels and, after the patch step, lock, design, bench and mutants on the three ECO levels, besides the placement, equivalence, early and floorplan steps of release 1.2. On a machine shared with the release run it took longer than the 20 minutes that CI aims at.
+
+What was not run: no metal-only change, the spare exemption faults only on ``gadwall_asap7_eco``, and ``make prove-gating`` and ``make prove-slice-rows``, whose RTL release 1.3 does not change (the patched slave is proved by ``equiv`` and ``rtl`` instead).
+
 Release 1.2
 -----------
 

@@ -10,7 +10,7 @@ The routed `gadwall_asap7_eco` of release 1.3 (release-5), with the seven spare-
 
 Release 1.3, commit 28c6aa6, signed off on three ECO levels, `gadwall_asap7_eco`, `gadwall_ihp_eco` and `gadwall_asap7_fast_eco`. Release 1.3 adds a read-only identification register, `ID` at 0x38, which gives software the block code, kit, grade and release of the macro in each sector position (0x48540013, 0x48541013 and 0x48540113). It went in as a functional ECO on the signed-off layouts of release 1.2: the release 1.2 RTL, bench, constraints, design files and flow are unchanged and still build the release 1.2 levels bit for bit, the RTL and bench changes are patches in `eco/` applied to a copy, and a scripted round puts a hand-written netlist patch of 27 or 28 cells on each frozen final database. The same round places seven islands of spare cells on each level (217 cells and 18.8 um2 on ASAP7, 434 cells on IHP) for later metal-only fixes. No start cell was moved, resized or removed (`runs/eco.rst`).
 
-The release run release-5, from a clean clone of that commit with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`: it built the three release 1.2 levels, applied the ECOs and gave SIGNOFF PASS under the release bars on all six configurations, with the power goals and the ECO levels' goals on their start met and nothing open. Our own checks passed on all six: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, the floorplan check with all 3,072 accumulator flops in their slices, the clock slew after routing, and each footprint against its committed level. `doc/integration.rst` is for the chip teams and says which views belong to which release and grade.
+The release run release-5, from a clean clone of that commit with an empty build folder, ran `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`: it built the three release 1.2 levels, applied the ECOs and gave SIGNOFF PASS under the release bars on all six configurations, with the power goals and the ECO levels' goals on their start met and nothing open. Our own checks passed on all six: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, the floorplan check with all 3,072 accumulator flops in their slices, the clock slew after routing, and each footprint against its committed level. `doc/integration.rst` is for the chip teams and says which views belong to which release and grade.
 
 Release 1.2 is commit 06a0962, release 1.1 f1dcbef and release 1.0 1aca42a (`runs/release.rst`). Each still builds from its commit.
 
