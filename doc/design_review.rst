@@ -251,7 +251,7 @@ The plan of the 1.2 GHz grade ``gadwall_asap7_fast`` (specification, section Spe
 Identification register and ECO review
 --------------------------------------
 
-The plan of release 1.3 (specification, section Release 1.3, and the interface document's register and response tables) was reviewed before the first patch, from the statement of work, the specification, the interface document and sign-off's own documentation. The reviewer worked a read of ``ID`` at each edge of a core reset and of a configuration reset, a read and a write of 0x38 waiting in one cycle, writes with ``s_axi_wstrb`` of 0x0, 0x1, 0x3 and 0xF, the new read path at the slow corner and hold at the fast one, fill and resized cells under ``[frozen]``, spare cells under ``structure``, ``crossings``, ``equiv`` and our own checks, and the area budget. Every reset edge, the read and write in one cycle and all four strobe values came out as the interface says. The first five rows were found while the plan was written, the last three in the first trial rounds and sign-off runs.
+The plan of release 1.3 (specification, section Release 1.3, and the interface document's register and response tables) was reviewed before the first patch, from the statement of work, the specification, the interface document and sign-off's own documentation. The reviewer worked a read of ``ID`` at each edge of a core reset and of a configuration reset, a read and a write of 0x38 waiting in one cycle, writes with ``s_axi_wstrb`` of 0x0, 0x1, 0x3 and 0xF, the new read path at the slow corner and hold at the fast one, fill and resized cells under ``[frozen]``, spare cells under ``structure``, ``crossings``, ``equiv`` and our own checks, and the area budget. Every reset edge, the read and write in one cycle and all four strobe values came out as the interface says. Rows E1 to E10 are the review's, E11 to E14 were found while the plan was written, and E15 to E17 in the first trial rounds and sign-off runs.
 
 .. list-table::
    :header-rows: 1
