@@ -21,6 +21,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
+# The design file's defines give the identification register its kit, grade and release.
+foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
 foreach parameter $::env(SYNTH_PARAMETERS) {
     read_rtl -parameter $parameter
 }

@@ -11,13 +11,9 @@ EQUIV := eqcheck
 synth_script := tools/synth.tcl
 synth_version := $(shell $(SYNTH) --version 2>/dev/null)
 
-# A level whose design file gives defines (the ECO levels) reads them ahead of the script.
-synth_defines_script := tools/synth_defines.tcl
-synth_scripts = $(synth_script)$(if $(call rtl_defines,$(1)), $(synth_defines_script))
-
-$(BUILD)/%/synth/inputs.sha1: $$($$*.sources) FORCE
+$(BUILD)/%/synth/inputs.sha1: FORCE
 	$(call update_stamp,$(call rtl_files,$*) constraints/func.sdc constraints/kit_$($*.kit).tcl \
-	    /opt/signoff/sdc.tcl $(call synth_scripts,$*),ROWS=$(ROWS) $($($*.kit).slow_libs) $($($*.kit).lefs) \
+	    /opt/signoff/sdc.tcl $(synth_script),ROWS=$(ROWS) $($($*.kit).slow_libs) $($($*.kit).lefs) \
 	    $($($*.kit).synth_dont_use) $(synth_version)$(if $($*.grade), GRADE=$($*.grade))$(if $(call rtl_defines,$*), DEFINES=$(call rtl_defines,$*)))
 
 $(BUILD)/%/synth/$(TOP).v: $(BUILD)/%/synth/inputs.sha1
@@ -26,7 +22,7 @@ $(BUILD)/%/synth/$(TOP).v: $(BUILD)/%/synth/inputs.sha1
 	SYNTH_FILES='$(call rtl_files,$*)' SYNTH_PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
 	SYNTH_LIBS='$($($*.kit).slow_libs)' SYNTH_LEFS='$($($*.kit).lefs)' \
 	SYNTH_DONT_USE='$($($*.kit).synth_dont_use)' SYNTH_SDC=constraints/func.sdc SYNTH_DEFINES='$(call rtl_defines,$*)' \
-	$(SYNTH) --run-record $(@D)/run.json $(lastword $(call synth_scripts,$*)) > $(@D)/synth.log 2>&1 \
+	$(SYNTH) --run-record $(@D)/run.json $(synth_script) > $(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/summary.rpt

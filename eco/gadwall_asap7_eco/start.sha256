@@ -1,1 +1,0 @@
-c4bbbce2c128cdbdde0fcf6d563dddd58e879e998b8f231bd7b86f86d7aceca1

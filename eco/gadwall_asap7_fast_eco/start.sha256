@@ -1,1 +1,0 @@
-5cb4011825552bb9c99cf6ef0e365b88e96c4f0a628525f36af685c627798d5c

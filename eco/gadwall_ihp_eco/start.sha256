@@ -1,1 +1,0 @@
-889f4c135a4f189f09981190d7d29c1f5a91b125eff50943b18fcd301a7d0be7
