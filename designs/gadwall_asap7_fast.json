@@ -3,6 +3,7 @@
   "files": [
     "rtl/kit/asap7/gadwall_clock_gate.sv",
     "rtl/kit/asap7/gadwall_sync_cell.sv",
+    "rtl/kit/asap7/gadwall_tie_cell.sv",
     "rtl/gadwall_reset_sync.sv",
     "rtl/gadwall_input_stage.sv",
     "rtl/gadwall_row_value_front.sv",
@@ -64,6 +65,12 @@
       "+test=resets_min +seed=9 +cfg_ratio=2.05 +cfg_jitter=3 +verilator+rand+reset+2",
       "+test=snapshot +seed=10 +cfg_jitter=2",
       "+test=registers +seed=11 +cfg_ratio=1.98"
+    ],
+    "defines": [
+      "GADWALL_ID_KIT=0",
+      "GADWALL_ID_GRADE=1",
+      "GADWALL_ID_MAJOR=2",
+      "GADWALL_ID_MINOR=0"
     ]
   },
   "spec": "doc/specification.rst",
@@ -80,5 +87,11 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": [
+    "GADWALL_ID_KIT=0",
+    "GADWALL_ID_GRADE=1",
+    "GADWALL_ID_MAJOR=2",
+    "GADWALL_ID_MINOR=0"
+  ]
 }
