@@ -1,7 +1,6 @@
 # GADWALL-HTF build: synthesis, layout and equivalence for both kits
 
-FROZEN_LEVELS := gadwall_asap7 gadwall_ihp gadwall_asap7_fast
-LEVELS := $(FROZEN_LEVELS) gadwall_asap7_eco gadwall_ihp_eco gadwall_asap7_fast_eco
+LEVELS := gadwall_asap7 gadwall_ihp gadwall_asap7_fast
 LEVEL ?= $(LEVELS)
 THREADS ?= 4
 BUILD ?= build
@@ -52,7 +51,7 @@ ihp.synth_dont_use := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg
     sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 
 # RTL sources and defines of a level, from its design file
-design_file = $(or $($(1).design),designs/$(1).json)
+design_file = designs/$(1).json
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))"))["files"]))')
 rtl_defines = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))")).get("defines") or []))')
 
@@ -80,9 +79,8 @@ equivalence: $(addprefix equivalence-,$(LEVEL))
 
 # The checks of every landing, with a closing line of passed and failed steps
 ci:
-	LEVELS='$(filter-out $(ECO_LEVELS),$(LEVEL))' ECO_LEVELS='$(filter $(ECO_LEVELS),$(LEVEL))' scripts/ci.sh
+	LEVELS='$(LEVEL)' scripts/ci.sh
 
-include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -92,8 +90,7 @@ include scripts/checks.mk
 # SIGNOFF_THREADS jobs and its log in the build folder's signoff/LEVEL.log.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_THREADS ?= 5
-SIGNOFF_FIRST := gadwall_ihp gadwall_ihp_eco
-# An ECO level keeps its frozen level's clock tree, whose check after the tree stage stands.
+SIGNOFF_FIRST := gadwall_ihp
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 # Sign-off compares the committed views with the ones built from this layout, so they come first.
 .PHONY: signoff
@@ -105,7 +102,7 @@ signoff: gds
 	    sh -c 'signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/{}.log 2>&1; \
 	    result=$$?; tail -n 1 $(BUILD)/signoff/{}.log; exit $$result' || status=1; \
 	$(MAKE) -k scan-sim four-state check-targets check-views check-footprint check-layout LEVEL='$(LEVEL)' || status=1; \
-	$(MAKE) check-clock-slew LEVEL='$(filter-out $(ECO_LEVELS),$(LEVEL))' || status=1; \
+	$(MAKE) check-clock-slew LEVEL='$(LEVEL)' || status=1; \
 	$(MAKE) check-clock-slew CLOCK_STAGE=final LEVEL='$(LEVEL)' || status=1; \
 	exit $$status
 

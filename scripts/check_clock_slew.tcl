@@ -1,8 +1,6 @@
 # Slew at the clock pins of every register and clock gate, against the clock limit at the slow corner
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
-# An ECO level runs on its frozen level's settings and passes its own name.
-set checked_level [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 source $block_dir/clock.tcl
 set stage_dir $::env(STAGE_DIR)
 set out_dir $::env(OUT_DIR)
@@ -54,7 +52,7 @@ puts "clock slew: $stage_dir on $wires at $slow_corner, limit $clock_max_transit
 # clock pins
 # Timers differ on the SDC's -clock_path limit once the clocks are propagated (OpenROAD's drops
 # it), so the slews are read at the slow corner and compared with the kit's limit here.
-# The ECO levels' spare flops are no functional registers while unused: every input, the clock
+# Spare flops are no functional registers while unused: every input, the clock
 # included, tied low and the output open.
 set spare_cells {spare_*}
 # A spare cell is unused while every input is tied by a tie cell and no output drives anything.
@@ -162,5 +160,5 @@ foreach row [lsort -real -decreasing -index 0 $rows] {
 close $report
 
 puts [format "clock slew of %s at %s: %d passed, %d failed, worst %.3f %s at %s" \
-  $checked_level $slow_corner $passed $failed $worst $unit $worst_pin]
+  $level $slow_corner $passed $failed $worst $unit $worst_pin]
 if {$failed} { exit 1 }

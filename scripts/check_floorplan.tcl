@@ -1,8 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
-# An ECO level runs on its frozen level's settings and passes its own name.
-set checked_level [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 source $flow_dir/lib/slices.tcl
 source $flow_dir/lib/chains.tcl
 set stage_dir $::env(STAGE_DIR)
@@ -264,7 +262,7 @@ verdict macros [lmap macro $macros { string cat "macro $macro in a design that h
 
 # scan flops
 # Every register is a scan flop but the listed synchronizer stages, which must stay plain. The
-# ECO levels' spare flops are no functional registers while unused: plain, with every input tied
+# Spare flops are no functional registers while unused: plain, with every input tied
 # low and the output open. A spare flop put to use counts as a functional one.
 set spare_cells {spare_*}
 # A spare cell is unused while every input is tied by a tie cell and no output drives anything.
@@ -437,5 +435,5 @@ dict for {slice insts} $flops {
 verdict slices $faults [format "%d accumulator flops in their slices of %d rows by %d bins, %.2f um2 each" \
   $count $rows $accumulator_bins $smallest]
 
-puts "floorplan check of $checked_level: $passed passed, $failed failed"
+puts "floorplan check of $level: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

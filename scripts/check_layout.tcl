@@ -1,8 +1,6 @@
 # Layout targets that sign-off does not measure: SLVT share, utilization, tie cones, clock trees, grid currents
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
-# An ECO level runs on its frozen level's settings and passes its own name.
-set checked_level [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 set final_dir $::env(FINAL_DIR)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
@@ -57,7 +55,7 @@ verdict utilization [expr {$utilization <= $place_density}] \
 # Each tied pin takes its tie cell's output directly, so no buffer or inverter may stand in the
 # logic behind a tie cell, up to the registers. A constant output port keeps the buffer that
 # synthesis gave it, since sign-off wants one at every port, so a buffer between a tie and its
-# port alone is allowed. The ECO levels' spare cells are tied low with their outputs open, so a
+# port alone is allowed. Spare cells are tied low with their outputs open, so a
 # spare buffer or inverter whose output drives nothing is allowed too.
 set spare_cells {spare_*}
 proc stops_cone {master} {
@@ -108,28 +106,26 @@ verdict tie-cones [expr {![llength $behind]}] [expr {[llength $behind] \
   : "$ties tie cells, no buffer or inverter behind them ($port_buffers buffers of constant output ports and $spare_ends open spare cells aside)"}]
 
 # release ties
-# On the ECO levels each bit of the release field has a tie cell of its own that drives one gate
-# input and nothing else, so that a metal-only change can move that input to another tie.
-if {[string match *_eco $checked_level]} {
-  set faults {}
-  set release_ties 0
-  foreach inst [$block getInsts] {
-    if {![string match eco_id_release_tie* [$inst getName]]} continue
-    incr release_ties
-    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    set loads [expr {$output eq "" || [$output getNet] eq "NULL" ? {} : [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]}]
-    if {![is_tie_cell [$inst getMaster]]} {
-      lappend faults "[$inst getName] is no tie cell"
-    } elseif {[llength $loads] != 1} {
-      lappend faults "[$inst getName] drives [llength $loads] pins"
-    } elseif {[cell_kind [[[lindex $loads 0] getInst] getMaster]] ne "other"} {
-      lappend faults "[$inst getName] drives a buffer or inverter"
-    }
+# Each bit of the release field has a tie cell of its own that drives one gate input and nothing
+# else, so that a metal-only change can move that input to another tie.
+set faults {}
+set release_ties 0
+foreach inst [$block getInsts] {
+  if {![string match *release_tie* [$inst getName]]} continue
+  incr release_ties
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set loads [expr {$output eq "" || [$output getNet] eq "NULL" ? {} : [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]}]
+  if {![is_tie_cell [$inst getMaster]]} {
+    lappend faults "[$inst getName] is no tie cell"
+  } elseif {[llength $loads] != 1} {
+    lappend faults "[$inst getName] drives [llength $loads] pins"
+  } elseif {[cell_kind [[[lindex $loads 0] getInst] getMaster]] ne "other"} {
+    lappend faults "[$inst getName] drives a buffer or inverter"
   }
-  if {$release_ties != 8} { lappend faults "$release_ties release ties, not 8" }
-  verdict release-ties [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults {; }] \
-    : "8 release ties, each driving one gate input"}]
 }
+if {$release_ties != 8} { lappend faults "$release_ties release ties, not 8" }
+verdict release-ties [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults {; }] \
+  : "8 release ties, each driving one gate input"}]
 
 # clock trees
 # Latency and skew are taken over the register clock pins on the extracted wires, with the
@@ -238,8 +234,8 @@ if {[dict size $limits]} {
   set run_sum ""
   set run_report [file dirname $ir_dir]/report.json
   if {[file exists $run_report]} {
-    # An ECO level's report names its start DEF too, so the level's own final DEF is matched.
-    set pattern [string map [list LEVEL $checked_level] {"[^"]*/LEVEL/final/gadwall_htf\.def": "([0-9a-f]+)"}]
+    # The report may name other DEFs too, so the level's own final DEF is matched.
+    set pattern [string map [list LEVEL $level] {"[^"]*/LEVEL/final/gadwall_htf\.def": "([0-9a-f]+)"}]
     regexp $pattern [read [open $run_report]] -> run_sum
   }
 
@@ -368,5 +364,5 @@ if {[dict size $limits]} {
   close $density_report
 }
 
-puts "layout targets of $checked_level: $passed passed, $failed failed"
+puts "layout targets of $level: $passed passed, $failed failed"
 if {$failed} { exit 1 }

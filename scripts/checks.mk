@@ -4,9 +4,6 @@
 
 TCLSH ?= tclsh
 
-# An ECO level's layout scripts run on the settings of its frozen level.
-settings_level = $(or $($(1).frozen),$(1))
-
 # A bench run, judged by its exit status and by its closing line
 # $(1) folder with files.f, $(2) simulate or simulate_netlist, $(3) top module, $(4) name on the closing line
 define run_bench
@@ -82,7 +79,7 @@ check-targets: $(addprefix layout-targets-,$(LEVEL))
 
 layout-targets-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/layout
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) FINAL_DIR=$(BUILD)/$*/final OUT_DIR=$(BUILD)/$*/checks/layout \
+	LEVEL=$* KIT=$($*.kit) FINAL_DIR=$(BUILD)/$*/final OUT_DIR=$(BUILD)/$*/checks/layout \
 	IR_DIR=$(or $(IR_DIR),$(BUILD)/signoff/$*/ir) CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl > $(BUILD)/$*/checks/layout/check_layout.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/layout/check_layout.log; \
@@ -99,7 +96,7 @@ check-clock-slew: $(addprefix check-clock-slew-,$(LEVEL))
 check-clock-slew-%: $$(call clock_stage_file,$$*)
 	rm -rf $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)
 	mkdir -p $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) STAGE_DIR=$(BUILD)/$*/$(CLOCK_STAGE) OUT_DIR=$(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE) \
+	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(BUILD)/$*/$(CLOCK_STAGE) OUT_DIR=$(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE) \
 	CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) scripts/check_clock_slew.tcl \
 	    > $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log; \
@@ -116,7 +113,7 @@ view_files = $(TOP).gds $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc \
 
 # $(1) level, $(2) log name, $(3) settings of the session
 define write_view
-LEVEL=$(call settings_level,$(1)) NAME=$(1) KIT=$($(1).kit) FINAL_DIR=$(BUILD)/$(1)/final VIEWS_DIR=$(BUILD)/$(1)/views \
+LEVEL=$(1) KIT=$($(1).kit) FINAL_DIR=$(BUILD)/$(1)/final VIEWS_DIR=$(BUILD)/$(1)/views \
 WORK_DIR=$(BUILD)/$(1)/checks/views CONSTRAINTS_DIR=$(CONSTRAINTS) $(3) \
 $(PNR) $(PNR_FLAGS) scripts/views.tcl > $(BUILD)/$(1)/checks/views/$(2).log 2>&1 \
     || { tail -n 20 $(BUILD)/$(1)/checks/views/$(2).log; exit 1; }
@@ -159,7 +156,7 @@ check-views: $(addprefix check-views-,$(LEVEL))
 
 # $(1) level, $(2) step, $(3) corner
 define check_view
-LEVEL=$(call settings_level,$(1)) NAME=$(1) KIT=$($(1).kit) STEP=$(2) CORNER=$(3) FINAL_DIR=$(BUILD)/$(1)/final \
+LEVEL=$(1) KIT=$($(1).kit) STEP=$(2) CORNER=$(3) FINAL_DIR=$(BUILD)/$(1)/final \
 VIEWS_DIR=$(or $(CHECK_VIEWS_DIR),$(BUILD)/$(1)/views) OUT_DIR=$(BUILD)/$(1)/checks/view_check \
 CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) scripts/check_views.tcl \
     >> $(BUILD)/$(1)/checks/view_check/check_views.log 2>&1 || status=1;
@@ -201,7 +198,7 @@ path-classes: $(addprefix path-classes-,$(LEVEL))
 path-classes-%:
 	@test -s $(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb || { echo "path-classes: no $(CLASS_STAGE) stage of $*"; exit 1; }
 	mkdir -p $(BUILD)/$*/classes
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) STAGE_DB=$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	LEVEL=$* KIT=$($*.kit) STAGE_DB=$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	MARGIN=$(MARGIN) PROPAGATED=$(if $(filter floorplan place,$(CLASS_STAGE)),0,1) \
 	GLOBAL_ROUTE=$(if $(filter floorplan place stitch,$(CLASS_STAGE)),0,1) \
 	SPEF=$(if $(filter route eco,$(CLASS_STAGE)),$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).spef) \
@@ -220,7 +217,7 @@ clock-tree: $(addprefix clock-tree-,$(LEVEL))
 
 clock-tree-%:
 	mkdir -p $(BUILD)/$*/clock_tree
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) ODB=$(or $(CLOCK_TREE_DB),$(BUILD)/$*/final/$(TOP).odb) \
+	LEVEL=$* KIT=$($*.kit) ODB=$(or $(CLOCK_TREE_DB),$(BUILD)/$*/final/$(TOP).odb) \
 	OUT_DIR=$(BUILD)/$*/clock_tree CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	$(PNR) $(PNR_FLAGS) scripts/clock_tree_compare.tcl > $(BUILD)/$*/clock_tree/clock_tree.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$*/clock_tree/clock_tree.log; exit 1; }

@@ -6,9 +6,6 @@ cd "$(dirname "$0")/.."
 
 levels=${LEVELS-"gadwall_asap7 gadwall_ihp gadwall_asap7_fast"}
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
-# The ECO levels' checks need only the patched copy of the RTL and bench.
-eco_levels=${ECO_LEVELS-"gadwall_asap7_eco gadwall_ihp_eco gadwall_asap7_fast_eco"}
-eco_function_checks=${ECO_FUNCTION_CHECKS:-lock,design,bench,mutants}
 log=build/ci
 mkdir -p "$log"
 
@@ -33,11 +30,8 @@ run() {
 }
 
 # function checks on the RTL, every level side by side with the layout
-run eco_sources make eco-sources
-for level in $levels $eco_levels; do
-    checks=$function_checks
-    [[ " $eco_levels " == *" $level "* ]] && checks=$eco_function_checks
-    signoff run "signoff/$level.toml" --only "$checks" -j 2 \
+for level in $levels; do
+    signoff run "signoff/$level.toml" --only "$function_checks" -j 2 \
         --out "build/signoff/$level.function" >"$log/function_$level.log" 2>&1 &
     eval "function_pid_$level=$!"
 done
@@ -67,7 +61,7 @@ waited_for() {
     fi
 }
 
-for level in $levels $eco_levels; do
+for level in $levels; do
     pid_name="function_pid_$level"
     waited_for "function_$level" "${!pid_name}"
 done
