@@ -227,7 +227,7 @@ The register file is on ``cfg_clk``. Addresses are byte addresses and every regi
      - block code[31:16], kit[15:12], grade[11:8], release major[7:4], release minor[3:0]
      - the level's constant
 
-``ID`` exists from release 1.3, on the ECO levels. The release 1.2 levels answer SLVERR at 0x38. Its value is 0x48540013 on ``gadwall_asap7_eco``, 0x48541013 on ``gadwall_ihp_eco`` and 0x48540113 on ``gadwall_asap7_fast_eco``: block code 0x4854, kit 0 for ASAP7 and 1 for IHP SG13G2, grade 0 for the kit's base clock and 1 for the 1.2 GHz grade, release 1.3. It reads the same in every state of the core, in and out of a core reset and with the core clock stopped.
+``ID`` gives block code 0x4854, kit 0 for ASAP7 and 1 for IHP SG13G2, grade 0 for the kit's base clock and 1 for the 1.2 GHz grade, and the release. Release 2.0 reads 0x48540020 on ``gadwall_asap7``, 0x48541020 on ``gadwall_ihp`` and 0x48540120 on ``gadwall_asap7_fast``. Release 1.3, where the register first came in on the ECO levels, read 0x48540013, 0x48541013 and 0x48540113, and releases up to 1.2 answer SLVERR at 0x38. The register reads the same in every state of the core, in and out of a core reset and with the core clock stopped.
 
 A write to SCAN with a shift above 4 stores 4. The registers from 0x00 to 0x1C are staging registers. They take effect in the core only through a commit. Writes honour ``s_axi_wstrb`` byte by byte.
 
@@ -250,7 +250,7 @@ The slave serves one transaction at a time. A write is taken when both ``s_axi_a
    * - read or write of 0x00 to 0x1C
      - OKAY
      - as the register table
-   * - read of STATUS, or of ID (release 1.3)
+   * - read of STATUS or ID
      - OKAY
      - ``s_axi_rvalid`` high at edge 0, in every state of the core
    * - read of a counter with the core ready
@@ -268,10 +268,10 @@ The slave serves one transaction at a time. A write is taken when both ``s_axi_a
    * - write of 0x20 to 0x34
      - SLVERR
      - none
-   * - write of ID (release 1.3), with any ``s_axi_wstrb``
+   * - write of ID, with any ``s_axi_wstrb``
      - SLVERR
      - none
-   * - any access to 0x3C to 0xFC, and to 0x38 in release 1.2
+   * - any access to 0x3C to 0xFC
      - SLVERR
      - none, rdata 0
 
@@ -321,7 +321,7 @@ Where requests meet
      - the load happens either before the first hit of that region is looked up, and the region uses the new configuration, or after the region closes, and it uses the old one; which one is free
    * - an AXI read and write to one register wait in the same cycle
      - the write goes first and the read returns the new value
-   * - an AXI read and write of ID (release 1.3) wait in the same cycle
+   * - an AXI read and write of ID wait in the same cycle
      - the write goes first and answers SLVERR, then the read answers OKAY with the unchanged value
    * - a read of ID during a core reset, or with the core clock stopped
      - OKAY with the level's value, as at any other time

@@ -238,6 +238,40 @@ A read while the core is not ready answers SLVERR at once. A read that gets no a
 
 A core reset should follow every restart of a stopped core clock. Otherwise a counter read that races the restart can return a stale value.
 
+Identification register
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` is word 14 (offset 0x38) of the register map, a read-only constant of the level, so that software can tell which kit, grade and release sits in a sector position. Both ASAP7 grades have the same footprint and pins, and without the register only the integration notes would tell them apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - value
+   * - 31:16
+     - block code
+     - 0x4854 on every level
+   * - 15:12
+     - kit
+     - 0 for ASAP7, 1 for IHP SG13G2 (``GADWALL_ID_KIT``)
+   * - 11:8
+     - grade
+     - 0 for the kit's base clock (1.06 GHz on ASAP7, 175 MHz on IHP), 1 for the 1.2 GHz grade of ASAP7 (``GADWALL_ID_GRADE``)
+   * - 7:4
+     - release, major
+     - 2 in release 2.0 (``GADWALL_ID_MAJOR``)
+   * - 3:0
+     - release, minor
+     - 0 in release 2.0 (``GADWALL_ID_MINOR``)
+
+Release 2.0 therefore reads 0x48540020 on ``gadwall_asap7``, 0x48541020 on ``gadwall_ihp`` and 0x48540120 on ``gadwall_asap7_fast``. Kit, grade and release come from the four defines named in the table, which each level's design file gives to the RTL. The block code is fixed in the RTL. The testbench takes kit and grade from the same design file, holds the grade to the run's core period, and has the release written in itself, so a design file left at another release fails the bench.
+
+A read of ``ID`` is a register read like one of STATUS. The slave's own decode answers it, with ``s_axi_rvalid`` raised at the edge that completes the address transfer, and it needs nothing from the core. It therefore answers OKAY with the value while the core is in reset, while its clock is stopped and while a commit or a counter read of an earlier access is still settling. Address bits 1:0 are ignored as for every register, so 0x39 to 0x3B are ``ID`` too. The design file may give kit 0 with grade 0 or 1, and kit 1 with grade 0 only. A write to ``ID`` answers SLVERR and changes nothing, whatever its strobes, as writes to STATUS and the counters do. In a configuration reset ``ID`` behaves as every other register, since the slave itself is in reset. Offsets 0x3C to 0xFC answer SLVERR with zero data.
+
+Each bit of the release field comes from a tie cell of its own, instantiated in the RTL through a kit wrapper, ``gadwall_tie_cell``, as the clock gates and synchronizers are. Synthesis keeps the eight cells as written. Each net runs straight to the gate that puts its bit into the read data, with one load and no buffer or inverter, and no repair may touch it. A later release can then change the number with metal alone, by moving a bit's gate input from its tie to a spare tie of the other value. Block code, kit and grade are ordinary constants that synthesis folds into the read logic.
+
 Resets
 ------
 
@@ -298,7 +332,7 @@ The block has full scan. Every flop is a scan flop except the first stage of eac
 
 The clock gates are the kit's integrated clock gates behind one wrapper. Their test enable is ``scan_en``, so every gate is open during shift and works normally in capture. ``scan_mode`` only bypasses the reset synchronizers.
 
-The synchronizers and clock gates are the only kit cells in the RTL. Each has a wrapper for each kit, with the same name and ports, and each kit's design file lists its own wrappers.
+The synchronizers, clock gates and the release field's tie cells are the only kit cells in the RTL. Each has a wrapper for each kit, with the same name and ports, and each kit's design file lists its own wrappers.
 
 Floorplan
 ---------
@@ -430,49 +464,15 @@ The grid is that of ``gadwall_asap7``. The static drop scales with the current, 
 
 The two-flop synchronizers of the commit and snapshot handshakes, the core's ready flag and both resets resolve in one period of the receiving clock, 0.833 ns on ``clk`` and 1.666 ns on ``cfg_clk``, less the first stage's clock-to-output and the second stage's setup (about 0.71 ns and 1.54 ns at SS). The ASAP7 Liberty gives no metastability figures for its flops (no resolution time constant or metastability window), so no MTBF is stated for either grade.
 
-Release 1.3: identification register and spare cells
------------------------------------------------------
+Release 1.3: the register as an ECO
+-----------------------------------
 
-Release 1.3 adds a read-only identification register, ``ID``, to the configuration slave, so that software can tell which kit, grade and release sits in a sector position. Both ASAP7 grades have the same footprint and pins, and without the register only the integration notes would tell them apart. The register goes in as a functional ECO on the layouts signed off in release 1.2, and the same ECO round places spare cells for later metal-only fixes. The release 1.2 levels stay as they are and are rebuilt unchanged. The ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco`` start from their final databases.
-
-Identification register
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``ID`` is word 14 (offset 0x38) of the register map. Its value is a constant of the level.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 20 66
-
-   * - bits
-     - field
-     - value
-   * - 31:16
-     - block code
-     - 0x4854 on every level
-   * - 15:12
-     - kit
-     - 0 for ASAP7, 1 for IHP SG13G2
-   * - 11:8
-     - grade
-     - 0 for the kit's base clock (1.06 GHz on ASAP7, 175 MHz on IHP), 1 for the 1.2 GHz grade of ASAP7
-   * - 7:4
-     - release, major
-     - 1
-   * - 3:0
-     - release, minor
-     - 3
-
-This gives 0x48540013 on ``gadwall_asap7_eco``, 0x48541013 on ``gadwall_ihp_eco`` and 0x48540113 on ``gadwall_asap7_fast_eco``. Kit and grade come from two defines of the level's design file, ``GADWALL_ID_KIT`` and ``GADWALL_ID_GRADE``, which the testbench reads too. Block code and release are fixed in the RTL.
-
-A read of ``ID`` is a register read like one of STATUS. The slave's own decode answers it, with ``s_axi_rvalid`` raised at the edge that completes the address transfer, and it needs nothing from the core. It therefore answers OKAY with the value while the core is in reset, while its clock is stopped and while a commit or a counter read of an earlier access is still settling. Address bits 1:0 are ignored as for every register, so 0x39 to 0x3B are ``ID`` too. The design file may give kit 0 with grade 0 or 1, and kit 1 with grade 0 only. A write to ``ID`` answers SLVERR and changes nothing, whatever its strobes, as writes to STATUS and the counters do. In a configuration reset ``ID`` behaves as every other register, since the slave itself is in reset. Offsets 0x3C to 0xFC keep their release 1.2 behaviour (SLVERR with zero data).
-
-Each bit of the release field comes from a tie cell of its own, instantiated in the RTL through a kit wrapper, ``gadwall_tie_cell``, as the clock gates and synchronizers are. Its net runs straight to the gate that puts it into the read data, with no buffer or inverter, and neither synthesis nor the ECO may repair it. A later release can then change the number with metal alone, by moving a bit's gate input from its tie to a spare tie of the other value. Block code, kit and grade are ordinary constants that synthesis folds into the read logic.
+This section records how release 1.3 (commit 28c6aa6) brought in the identification register. The register went in as a functional ECO on the layouts signed off in release 1.2, and the same ECO round placed spare cells for later metal-only fixes. The release 1.2 levels stayed as they were and were rebuilt unchanged. The ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco`` started from their final databases. Block code, kit and grade were as in section Identification register, and the release field read 1.3 (0x48540013, 0x48541013 and 0x48540113). The ECO levels, their patches and the round are kept at that commit for a later change and build from there. Release 2.0 has the register in its RTL and is built on the three base levels.
 
 The ECO and what stays frozen
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The statement of work asks that the frozen design's RTL and scripts stay as they are, so that the build still makes its database. ``rtl/``, ``tb/``, ``constraints/``, ``designs/``, ``flow/`` and the three release 1.2 sign-off configurations therefore keep their release 1.2 content, and ``make`` still builds and signs off the release 1.2 levels bit for bit. Everything new is in ``eco/``:
+The statement of work asked that the frozen design's RTL and scripts stay as they were, so that the build still made its database. At commit 28c6aa6, ``rtl/``, ``tb/``, ``constraints/``, ``designs/``, ``flow/`` and the three release 1.2 sign-off configurations therefore keep their release 1.2 content, and ``make`` there builds and signs off the release 1.2 levels bit for bit. Everything new of release 1.3 is in that commit's ``eco/``:
 
 * ``rtl.patch`` and ``tb.patch``, which the build applies to a copy of ``rtl/`` and ``tb/`` in the build folder. The ECO levels' design files name that copy, and synthesis of the copy gives each ECO level's reference netlist.
 * one hand-written netlist patch per level (``eco/LEVEL/patch.tcl``), with one comment per change, written from the register's definition above. It decodes word 14 from the address register and takes the read's address transfer from the slave's own ``arready`` term (the read phase masked by the reset) and ``s_axi_arvalid``, so the select is low in reset. It then adds one OR term into each read data bit that is 1 in ``ID``, one AND-OR term with its tie for each release bit, and a term that clears the read error. It changes no register and no other logic, and no existing net gets more loads than the kit's fanout limit allows. Synthesizing the patched RTL and copying the read multiplexer's cone would have replaced a few hundred cells of the signed-off slave for no gain.
@@ -491,7 +491,7 @@ The new read path runs on ``cfg_clk`` from the address register ``word``, the re
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only fix reconnects cells that are already placed, so each ECO level carries islands of unused cells where a fix is likely to be needed. The islands follow the data flow. Each island sits at the centre of the registers of the units that it serves, found by name in the start layout. Global placement spread the scanner's and the peak finder's registers between the accumulator's row bands, so their island lies near the middle of the die rather than at the south edge:
+A metal-only fix reconnects cells that are already placed, so each ECO level of release 1.3 carries islands of unused cells where a fix is likely to be needed. The islands follow the data flow. Each island sits at the centre of the registers of the units that it serves, found by name in the start layout. Global placement spread the scanner's and the peak finder's registers between the accumulator's row bands, so their island lies near the middle of the die rather than at the south edge:
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 # GADWALL-HTF
 
-GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a Level-1 muon trigger. Hits arrive on two 16-bit lanes, vote into a grid of 16 slope rows by 32 intercept bins, and once a region ends the grid is scanned for local maxima, which leave the block as 32-bit candidates, up to eight per region, one region every 40 cycles. One SystemVerilog RTL is hardened into two macros: `gadwall_asap7` (ASAP7, 1.06 GHz core clock) and `gadwall_ihp` (IHP SG13G2, 175 MHz), with a 1.2 GHz grade of the ASAP7 macro, `gadwall_asap7_fast`. Release 1.3 carries each of the three as an ECO level with an identification register and spare cells.
+GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a Level-1 muon trigger. Hits arrive on two 16-bit lanes, vote into a grid of 16 slope rows by 32 intercept bins, and once a region ends the grid is scanned for local maxima, which leave the block as 32-bit candidates, up to eight per region, one region every 40 cycles. One SystemVerilog RTL is hardened into two macros: `gadwall_asap7` (ASAP7, 1.06 GHz core clock) and `gadwall_ihp` (IHP SG13G2, 175 MHz), with a 1.2 GHz grade of the ASAP7 macro, `gadwall_asap7_fast`. The signed-off release is 1.3. `main` holds the RTL and testbench of release 2.0, which are not yet laid out.
 
 ![Routed ASAP7 layout of release 1.3, the L outline with the spare islands in green and the ID patch in yellow](doc/images/gadwall_asap7_eco.png)
 
@@ -8,11 +8,11 @@ The routed `gadwall_asap7_eco` of release 1.3 (release-5), with the seven spare-
 
 ## Status
 
-Release 1.3, commit 28c6aa6, signed off on three ECO levels, `gadwall_asap7_eco`, `gadwall_ihp_eco` and `gadwall_asap7_fast_eco`. Release 1.3 adds a read-only identification register, `ID` at 0x38, which gives software the block code, kit, grade and release of the macro in each sector position (0x48540013, 0x48541013 and 0x48540113). It went in as a functional ECO on the signed-off layouts of release 1.2: the release 1.2 RTL, bench, constraints, design files and flow are unchanged and still build the release 1.2 levels bit for bit, the RTL and bench changes are patches in `eco/` applied to a copy, and a scripted round puts a hand-written netlist patch of 27 or 28 cells on each frozen final database. The same round places seven islands of spare cells on each level (217 cells and 18.8 um2 on ASAP7, 434 cells on IHP) for later metal-only fixes. No start cell was moved, resized or removed (`runs/eco.rst`).
+Release 1.3, commit 28c6aa6, is the signed-off release. It carries each of the three macros as an ECO level, `gadwall_asap7_eco`, `gadwall_ihp_eco` and `gadwall_asap7_fast_eco`. Release 1.3 adds a read-only identification register, `ID` at 0x38, which gives software the block code, kit, grade and release of the macro in each sector position (0x48540013, 0x48541013 and 0x48540113). It went in as a functional ECO on the signed-off layouts of release 1.2, and the same round placed seven islands of spare cells on each level (217 cells and 18.8 um2 on ASAP7, 434 cells on IHP) for later metal-only fixes. No start cell was moved, resized or removed (`runs/eco.rst`).
 
-The release run release-5, from a clean clone of that commit with an empty build folder, ran `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`: it built the three release 1.2 levels, applied the ECOs and gave SIGNOFF PASS under the release bars on all six configurations, with the power goals and the ECO levels' goals on their start met and nothing open. Our own checks passed on all six: the scan shift through all 8 chains, the four-state start-up of the RTL and of the final netlist, the layout targets, the view check at a top level, the floorplan check with all 3,072 accumulator flops in their slices, the clock slew after routing, and each footprint against its committed level. `doc/integration.rst` is for the chip teams and says which views belong to which release and grade.
+The release run release-5, from a clean clone of 28c6aa6 with an empty build folder, ran `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`. It built the three release 1.2 levels, applied the ECOs and gave SIGNOFF PASS under the release bars on all six configurations, with the power goals and the ECO levels' goals on their start met and nothing open. Our own checks passed on all six. The same command in a clone of 28c6aa6 rebuilds release 1.3 (`runs/release.rst`). `doc/integration.rst` is for the chip teams and says which views belong to which release and grade.
 
-Release 1.2 is commit 06a0962, release 1.1 f1dcbef and release 1.0 1aca42a (`runs/release.rst`). Each still builds from its commit.
+Release 1.2 is commit 06a0962, release 1.1 f1dcbef and release 1.0 1aca42a. Each still builds from its commit.
 
 | target | `gadwall_asap7_eco` | `gadwall_ihp_eco` | `gadwall_asap7_fast_eco` | run |
 |---|---|---|---|---|
@@ -49,15 +49,14 @@ Open points of release 1.3: the router rewired start nets next to the new cells 
 
 | path | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; `rtl/kit/` holds each kit's clock-gate and synchronizer wrappers |
+| `rtl/` | the RTL, one module per file; `rtl/kit/` holds each kit's clock-gate, synchronizer and tie-cell wrappers |
 | `tb/` | the reference model, the self-checking testbench and the benches of our own scan and four-state checks |
 | `constraints/` | the timing constraints by mode, shared by both kits |
 | `flow/` | the layout flow: a shared Tcl library and each block's setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `designs/`, `signoff/` | the design files of the three release 1.2 levels, the sign-off configurations of all six levels and the locked limits; `signoff/pending` lists open items when there are any |
-| `eco/` | release 1.3: the RTL and bench patches, each ECO level's design file, netlist patch and start checksum, the ECO round and the spare islands |
-| `views/` | the committed LEF abstract and per-corner Liberty models of each of the six levels, generated by `make views` and `make update-views` |
-| `tests/cases/` | the property proofs of the clock gates against release 1.0 (`make prove-gating`), of the row slice and of the candidate queue's equivalent mutants, and the planted faults against the spare exemptions of our checks |
+| `designs/`, `signoff/` | the design files of the three levels, their sign-off configurations and the locked limits; `signoff/pending` lists open items when there are any |
+| `views/` | the committed LEF abstract and per-corner Liberty models of each level, generated by `make views` and `make update-views`; they are release 1.2's until release 2.0 is laid out |
+| `tests/cases/` | the property proofs of the clock gates against release 1.0 (`make prove-gating`), of the row slice and of the candidate queue's equivalent mutants |
 | `scripts/` | the project's own checks and the CI driver |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
@@ -68,16 +67,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage and mutants) on the three release 1.2 levels, applies the ECO patches and runs lock, design, bench and mutants on the three ECO levels, takes the release 1.2 levels through global placement, proves the placed netlists equal to the RTL, runs sign-off's early checks on the placed layouts, our own floorplan check and the four-state start-up of the RTL, and ends with a line `N passed, N failed`.
+It runs sign-off's function checks (lock, design, bench, coverage and mutants) on the three levels, takes them through global placement, proves the placed netlists equal to the RTL, runs sign-off's early checks on the placed layouts, our own floorplan check and the four-state start-up of the RTL, and ends with a line `N passed, N failed`.
 
-Other targets, each for all six levels unless `LEVEL=...` names some (`gadwall_asap7`, `gadwall_ihp`, `gadwall_asap7_fast` and their ECO levels `gadwall_asap7_eco`, `gadwall_ihp_eco`, `gadwall_asap7_fast_eco`). The stages before routing (`make place` and the like) serve the release 1.2 levels only:
+Other targets, each for all three levels unless `LEVEL=...` names some (`gadwall_asap7`, `gadwall_ihp`, `gadwall_asap7_fast`):
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis |
 | `make place` | floorplan, scan-flop swap, slice placement and global placement |
-| `make gds` | scan stitching, clock trees, routing, filler, the ECO stage and the GDS; for an ECO level, the frozen level's GDS, the start check, the ECO round and its own GDS |
-| `make eco-sources` | the patched copy of the RTL and bench in `build/eco/source/`, which the ECO levels' design files name |
+| `make gds` | scan stitching, clock trees, routing, filler, the ECO stage and the GDS |
 | `make signoff` | `make gds` and `make views`, then a whole sign-off of every level, three side by side (`SIGNOFF_JOBS`), and our own checks (`scan-sim`, `four-state`, `check-targets`, `check-views`, `check-footprint`, `check-layout`, `check-clock-slew`); `SIGNOFF_FLAGS=--record` or `--release` reach the sign-off command |
 | `make check-layout` | the floorplan check of the final layout, with the accumulator flops in their slices |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC; `make update-views` copies the LEF and Liberty into `views/`, and `make check-views` times them at a small top level |
@@ -90,6 +88,6 @@ Other targets, each for all six levels unless `LEVEL=...` names some (`gadwall_a
 | `make path-classes` | the setup endpoints of a stage grouped by pipeline stage, unit and register (`CLASS_STAGE=place`, `cts` at global route, `route` or `eco`) |
 | `make power-units` | the power of each unit from a sign-off run's instance report (`POWER_RUN` names another run) |
 
-Our own checks cover what sign-off does not measure: the floorplan and scan targets (`make check-floorplan`, `make check-layout`), a scan shift through every chain of the final netlist (`make scan-sim`), a four-state start-up with every control output known after reset (`make four-state`), the SLVT share, L utilization, tie cells with no buffer behind them, one load on each release tie of the ECO levels, clock skew and insertion and the IHP grid's current densities (`make check-targets`), the clock slew at the slow corner after the tree and after routing (`make check-clock-slew`), and each footprint against the committed level whose outline and pins it shares (`make check-footprint`). Unused spare cells of the ECO levels (`spare_*`, inputs tied, outputs open) are exempt from the scan, clock and tie rules, and a spare put to use is not. The blocks are flat, so no timing across a hierarchy is needed.
+Our own checks cover what sign-off does not measure: the floorplan and scan targets (`make check-floorplan`, `make check-layout`), a scan shift through every chain of the final netlist (`make scan-sim`), a four-state start-up with every control output known after reset (`make four-state`), the SLVT share, L utilization, tie cells with no buffer behind them, one load on each release tie, clock skew and insertion and the IHP grid's current densities (`make check-targets`), the clock slew at the slow corner after the tree and after routing (`make check-clock-slew`), and each footprint against the committed level whose outline and pins it shares (`make check-footprint`). Unused spare cells (`spare_*`, inputs tied, outputs open), which release 1.3 placed and release 2.0 will place in the base layers, are exempt from the scan, clock and tie rules, and a spare put to use is not. The blocks are flat, so no timing across a hierarchy is needed.
 
-The project needs the `signoff` command installed on the machine, which judges every level, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The open tools it uses are OpenROAD (pictures and our own checks), KLayout (the GDS merge), Verilator (through sign-off), and `patch` and Python 3 for the ECO's sources and reports. The kits are ASAP7 and IHP SG13G2 as installed under `$FLOW_HOME` and `$PDK_ROOT`.
+The project needs the `signoff` command installed on the machine, which judges every level, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The open tools it uses are OpenROAD (pictures and our own checks), KLayout (the GDS merge), Verilator (through sign-off), and Python 3 for reports. The kits are ASAP7 and IHP SG13G2 as installed under `$FLOW_HOME` and `$PDK_ROOT`.
