@@ -381,7 +381,7 @@ Software tells the position's macro by ``ID``, which reads OKAY in every state o
      - 0x48540113
      - ASAP7, 1.2 GHz
 
-The views of release 1.3 are ``views/gadwall_asap7_eco/``, ``views/gadwall_ihp_eco/`` and ``views/gadwall_asap7_fast_eco/``, with the full set in ``build/LEVEL_eco/views/``. The release 1.2 views in ``views/gadwall_asap7/``, ``views/gadwall_ihp/`` and ``views/gadwall_asap7_fast/`` stay for release 1.2 and must not be mixed with them, since the netlists, GDS and parasitics differ. The scan chain tables are unchanged, but the tester should still take each level's from its own build.
+The views of release 1.3 are ``views/gadwall_asap7_eco/``, ``views/gadwall_ihp_eco/`` and ``views/gadwall_asap7_fast_eco/`` at commit 28c6aa6, with the full set in ``build/LEVEL_eco/views/`` of a build of that commit. The release 1.2 views in ``views/gadwall_asap7/``, ``views/gadwall_ihp/`` and ``views/gadwall_asap7_fast/`` must not be mixed with them, since the netlists, GDS and parasitics differ. The scan chain tables are unchanged, but the tester should still take each level's from its own build.
 
 The spare islands sit at the centres of the units that they serve. Each ASAP7 island holds four NAND2, four NOR2, four inverters, two buffers, two AO21, two OA21, two AO22 (in place of a multiplexer), two XOR2, one flop and a spare tie-high and tie-low, with six tie-low cells on its inputs (31 cells, 2.68 um2). Each IHP island holds twice that (62 cells, 635 um2, with mux2 in place of AO22 and o21ai in place of OA21). Every spare is named ``spare_ISLAND_FUNCTIONn``, has its inputs tied low and its output open, is on no scan chain and no clock net, and is marked don't-touch.
 
@@ -421,7 +421,7 @@ The spare islands sit at the centres of the units that they serve. Each ASAP7 is
      - 19.6, 11.0
      - 170.5, 196.4
 
-On ``gadwall_asap7_fast_eco`` the islands lie within a few um of the ``gadwall_asap7_eco`` centres. A later metal-only fix, including a change of the release number in ``ID``, reconnects these cells on the upper layers and leaves the base layers as they are. Each release bit has its own tie cell driving one AND-OR input, so a release change moves those inputs between the freed ties and the slave island's spare ties.
+On ``gadwall_asap7_fast_eco`` the islands lie within a few um of the ``gadwall_asap7_eco`` centres. The ECO round of release 1.3, with its netlist patches, start checksums and spare islands, is kept at commit 28c6aa6 for a later metal-only change of those layouts, and builds from there. Release 2.0, on ``main``, has the register in its RTL and will place its spare cells in the base layers. Until it is laid out, ``main`` holds no layout of its own, and its ``views/`` are those of release 1.2. A later metal-only fix, including a change of the release number in ``ID``, reconnects these cells on the upper layers and leaves the base layers as they are. Each release bit has its own tie cell driving one AND-OR input, so a release change moves those inputs between the freed ties and the slave island's spare ties.
 
 Not checked
 -----------

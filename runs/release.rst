@@ -1,6 +1,13 @@
 Releases
 ========
 
+Each release builds from its own commit. ``main`` after release 1.3 holds the RTL and testbench of release 2.0 and no longer carries the ECO levels, so release 1.3 is rebuilt from its commit with the command that release-5 ran::
+
+   git clone REPOSITORY gadwall && cd gadwall && git checkout 28c6aa6
+   make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4
+
+The build folder must start empty. In release-5 it took 58 minutes on 15 cores and left the six levels' layouts, views, sign-off runs and own checks in ``build/``.
+
 Release 1.3
 -----------
 
