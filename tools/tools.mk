@@ -42,6 +42,17 @@ equivalence-%: $(BUILD)/$$*/synth/$(TOP).v $$(call eq_netlist,$$*)
 	LIBS='$($($*.kit).slow_libs)' \
 	tools/eqcheck/prove.sh $(call eq_netlist,$*) $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
 
+# Roll-in of the identification register: the RTL with the release defines at 1.3 proved equal to
+# release 1.3's patched RTL, and a planted change of the block code seen to fail
+.PHONY: prove-rollin
+prove-rollin: $(addprefix prove-rollin-,$(LEVEL))
+
+prove-rollin-%:
+	TOP=$(TOP) THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+	FILES='$(call rtl_files,$*)' DEFINES='$(call rtl_defines,$*)' PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
+	LIBS='$($($*.kit).slow_libs)' \
+	tools/eqcheck/rollin.sh $* $(BUILD)/$*/rollin
+
 # The four tools must be on the path
 .PHONY: tool-check
 tool-check:
