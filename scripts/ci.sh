@@ -39,6 +39,8 @@ done
 # both kits through global placement, side by side
 run place make place LEVEL="$levels" THREADS=4 -j2
 
+run rollin make prove-rollin LEVEL="$levels" THREADS=4
+
 for level in $levels; do
     run "four_state_$level" make "four-state-rtl-$level"
     run "floorplan_check_$level" make check-floorplan LEVEL="$level"
