@@ -526,3 +526,13 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 20 passed, 0 failed
      - release.rst, section Release 1.3
+   * - rollin-1
+     - all three
+     - ``make prove-rollin`` on the release 2.0 RTL with the release at 1.3
+     -
+     -
+     -
+     -
+     -
+     - equal to release 1.3's patched RTL on each level, 6,498 registers paired; planted block-code bit caught
+     - rollin.rst
