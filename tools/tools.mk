@@ -38,7 +38,7 @@ eq_netlist = $(if $(findstring /,$(NETLIST)),$(NETLIST),$(BUILD)/$(1)/$(NETLIST)
 equivalence-%: $(BUILD)/$$*/synth/$(TOP).v $$(call eq_netlist,$$*)
 	$(if $(and $(findstring /,$(NETLIST)),$(word 2,$(LEVEL))),$(error a netlist file belongs to one LEVEL))
 	TOP=$(TOP) THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
-	FILES='$(call rtl_files,$*)' PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
+	FILES='$(call rtl_files,$*)' DEFINES='$(call rtl_defines,$*)' PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
 	LIBS='$($($*.kit).slow_libs)' \
 	tools/eqcheck/prove.sh $(call eq_netlist,$*) $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
 

@@ -23,7 +23,11 @@ parameter_flags=""
 for parameter in $PARAMETERS; do
     parameter_flags="$parameter_flags -G $parameter"
 done
-$SYNTH ref --top "$TOP" $lib_flags $parameter_flags --remove-port scan_out --threads "$THREADS" \
+define_flags=""
+for define in ${DEFINES:-}; do
+    define_flags="$define_flags -D $define"
+done
+$SYNTH ref --top "$TOP" $lib_flags $parameter_flags $define_flags --remove-port scan_out --threads "$THREADS" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $FILES
 
 # Netlist without the scan outputs
