@@ -41,6 +41,8 @@ Pins
 
 Signal pins sit on the die edge, 0.084 um deep on ASAP7 and 0.72 um deep on IHP, on the layers below. Their order along each edge is in the LEF. Release 1.2 moved no pin and no supply strap on either level, and the IHP abstract differs from release 1.1's only in the pins' antenna figures.
 
+The pins of release 1.2 hold for every later release on all three levels, so the chip's wiring to the block does not change. The layout copies every signal pin, layer and rectangle, from release 1.2's abstract of the level, kept unchanged in ``footprint/``, and ``make check-footprint`` holds each new abstract equal to it in size, every pin, the supply straps and the obstructions outside the L. Only the antenna figures of a pin may differ, since they follow the new layout's own wiring to it.
+
 .. list-table::
    :header-rows: 1
 
@@ -318,7 +320,7 @@ One model holds both modes. It was written from the functional constraints with 
 Speed grade
 -----------
 
-``gadwall_asap7_fast`` is a second grade of the ASAP7 macro, closed at 1.2 GHz (``clk`` 0.833 ns, ``cfg_clk`` 1.666 ns) from the same RTL. It has the outline, die area, notch, obstructions and pins of ``gadwall_asap7``: every pin has the same name, layer and rectangle, so a sector processor can place either grade in the same hole with the same wiring. Its LEF differs from ``gadwall_asap7``'s only in its header line, and ``make check-footprint`` compares the two in every release run. The supply straps and the grid are those of ``gadwall_asap7`` too.
+``gadwall_asap7_fast`` is a second grade of the ASAP7 macro, closed at 1.2 GHz (``clk`` 0.833 ns, ``cfg_clk`` 1.666 ns) from the same RTL. It has the outline, die area, notch, obstructions and pins of ``gadwall_asap7``: every pin has the same name, layer and rectangle, so a sector processor can place either grade in the same hole with the same wiring. Its LEF differs from ``gadwall_asap7``'s only in its header line, and ``make check-footprint`` compares it with release 1.2's abstracts of both grades in every release run. The supply straps and the grid are those of ``gadwall_asap7`` too.
 
 The grades differ in their timing views and in the layout behind them, so the views must not be mixed. ``views/gadwall_asap7/`` and ``build/gadwall_asap7/views/`` belong to the 1.06 GHz grade, and ``views/gadwall_asap7_fast/`` and ``build/gadwall_asap7_fast/views/`` to the 1.2 GHz grade: GDS, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of both modes. The chip reads the Liberty, SPEF and GDS of the grade that it places.
 

@@ -373,6 +373,16 @@ Data flows from west to east. Hits enter on the west edge, at its middle. The tw
 
 The grid folds into the L by bin columns. About 23 bins stand as tall, narrow columns in the west arm and the rest as short, wide columns under the notch, sized so that every (row, bin) slice has the same area. Row bands therefore step down where they cross into the east arm, while the neighbour compares stay in the straight peak-finder band. The flow places every accumulator flop in its slice before global placement, and a check of our own confirms after routing that every one is still inside it.
 
+The pins of every level are those of release 1.2, so that every later release drops into the same hole with the same wiring. Release 1.2 placed them on the edges given above with the pin placer (the grade copied those of ``gadwall_asap7``) and committed them in each level's abstract. Those three abstracts are kept as copies from commit 06a0962 in ``footprint/``, with their SHA-256 sums, where no view update writes. The floorplan takes every signal pin, its layer and its rectangle, from the level's own copy and stops when the die differs from its SIZE, when a port has no pin there or when a pin there has no port. The pin placer no longer runs on any level. The outline comes from the fixed die size and notch shares as before.
+
+Three checks follow the pins:
+
+* The floorplan check holds every port to its planned edge, stretch and layer.
+* ``make check-pins``, in every CI run, compares the placed DEF with the reference: the die polygon, and every pin's name, direction, layer, rectangle and edge, the supply straps included.
+* ``make check-footprint``, in every sign-off run, compares the abstract built from the final layout with the reference: size, every pin and the obstructions outside the L. Antenna figures follow each layout's own wiring to the pin and are not compared.
+
+Both comparisons first check the reference against its SHA-256 sum, so that an edited copy fails as well.
+
 Power
 -----
 
@@ -381,7 +391,7 @@ ASAP7 routes signals on M2 to M7 and carries the grid on M8 and M9, with the blo
 Speed grade
 -----------
 
-The ASAP7 macro has a second grade, ``gadwall_asap7_fast``, closed at 1.2 GHz from the same RTL and the same top. It has the outline, die area, blockages and pins of ``gadwall_asap7``, so that a sector processor can place either grade in the same hole. Its pins are not placed by the pin placer but copied, layer and rectangle, from the committed abstract of ``gadwall_asap7``. The grade has its own design file, sign-off configuration, flow folder and build folder. Its flow folder takes every setting of ``gadwall_asap7`` and changes only the clock grade of the constraints, the pins and the utilization bounds below.
+The ASAP7 macro has a second grade, ``gadwall_asap7_fast``, closed at 1.2 GHz from the same RTL and the same top. It has the outline, die area, blockages and pins of ``gadwall_asap7``, so that a sector processor can place either grade in the same hole. Like every level, it copies its pins from its release 1.2 abstract (section Floorplan), which differs from that of ``gadwall_asap7`` only in its header line. The grade has its own design file, sign-off configuration, flow folder and build folder. Its flow folder takes every setting of ``gadwall_asap7`` and changes only the clock grade of the constraints and the utilization bounds below.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +454,7 @@ No pipeline stage can be added, since the testbench is cycle-exact (a region's f
      - 32-bit increments, 17 to 20 cells
      - SLVT on the cells of the path
 
-The grade as built therefore uses the release 1.1 RTL unchanged, with no SLVT stage and no useful skew, and its flow folder changes only the clock grade, the pins and the utilization bounds. The rules below apply to any later change.
+The grade as built therefore uses the release 1.1 RTL unchanged, with no SLVT stage and no useful skew, and its flow folder changes only the clock grade and the utilization bounds. The rules below apply to any later change.
 
 A change that adds area goes behind a wrapper module with one implementation for each level, which each level's design file selects, as the kit wrappers are selected now, so that the released levels' design files still name their release 1.1 implementation. Since all levels are signed off from one commit, both released levels are rebuilt and signed off with it. The change is proved equal to release 1.1's RTL, and a row slice is proved at every ``ROW`` from 0 to 15, because at ``ROW`` 0 the product is zero and the adder is not exercised (``make prove-slice-rows``).
 
@@ -456,7 +466,7 @@ The clock gates' enables are timed at the gates' clock pins at 0.833 ns. An enab
 
 The scan chains are stitched for each level by the same rules (seven chains on ``clk`` balanced within 10% and one on ``cfg_clk``), so the grade's chains have their own lengths and inversions, which the scan shift check reads from the grade's own chain table. Scan shift is timed at 100 MHz over the grade's own tree, and shift-mode hold at the fast corner is repaired as on ``gadwall_asap7``.
 
-The pins stay equal to those of ``gadwall_asap7`` through two checks in ``make signoff``: sign-off holds the committed abstract of ``gadwall_asap7`` equal to the one built from its layout, and our footprint check holds the grade's built abstract equal to that committed one, in size, every pin's layer and rectangle, and the obstructions outside the L.
+The pins stay equal to those of ``gadwall_asap7`` because both grades are held to release 1.2's abstracts, which are equal in every pin. The footprint check compares the grade's built abstract with its own release 1.2 abstract and also with that of ``gadwall_asap7``, so the check fails wherever the grade's pins leave those of ``gadwall_asap7``.
 
 The start and routed shares are both measured as the floorplan check measures them, the scan netlist's or the final cells' area over the core L. The released ASAP7 level went from 58.6% to 65.5%, 6.9 points. A grade that starts at the 63% bound therefore needs to grow by no more than 7 points to stay within 70%, which leaves no room for extra repair. The grade's own figures are in the run record.
 

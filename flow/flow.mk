@@ -1,13 +1,14 @@
 # Layout stages through global placement, and the floorplan check
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place check-floorplan check-pins
 
 OPENROAD ?= openroad
 
 layout_library := flow/lib/common.tcl flow/lib/design.tcl
-# A level's own settings, and those of the level whose footprint it shares, with that level's abstract
+# A level's own settings, those of the level whose outline and pins it shares, and its release 1.2 abstract
 block_file = flow/$(1)/$(2).tcl $(if $($(1).footprint),flow/$($(1).footprint)/$(2).tcl)
-footprint_abstract = $(if $($(1).footprint),views/$($(1).footprint)/$(TOP).lef)
+footprint_abstract = footprint/$(1).lef
+footprint_sums := footprint/release_1.2.sha256
 floorplan_scripts = $(layout_library) flow/lib/floorplan.tcl flow/lib/scan.tcl $(call block_file,$(1),setup) $(call block_file,$(1),floorplan) \
     $(call footprint_abstract,$(1))
 place_scripts = $(layout_library) flow/lib/place.tcl flow/lib/slices.tcl $(call block_file,$(1),setup)
@@ -17,6 +18,7 @@ mode_constraints = $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/kit_$($(1).kit).tcl /o
 floorplan: $(foreach level,$(LEVEL),$(BUILD)/$(level)/floorplan/$(TOP).odb)
 place: $(foreach level,$(LEVEL),$(BUILD)/$(level)/place/$(TOP).odb)
 check-floorplan: $(addprefix check-floorplan-,$(LEVEL))
+check-pins: $(addprefix check-pins-,$(LEVEL))
 
 # Floorplan: scan flops, L outline, taps, grid and pins
 $(BUILD)/%/floorplan/inputs.sha1: $(BUILD)/%/synth/$(TOP).v FORCE
@@ -45,6 +47,16 @@ check-floorplan-%: $(BUILD)/%/place/$(TOP).odb
 	LEVEL=$* STAGE_DIR=$(BUILD)/$*/place FLOORPLAN_DIR=$(BUILD)/$*/floorplan \
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/$*/place/check_floorplan.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/place/check_floorplan.log; exit $$status
+
+# Every pin of the placed design against the level's release 1.2 abstract: name, layer, rectangle and edge
+# PINS_DEF puts another DEF in place of the placed one.
+PINS_DEF ?=
+pins_log = $(if $(PINS_DEF),$(PINS_DEF).check_pins.log,$(BUILD)/$(1)/place/check_pins.log)
+
+check-pins-%: $$(if $$(PINS_DEF),,$(BUILD)/%/place/$(TOP).odb)
+	python3 scripts/check_footprint.py --level $* --sums $(footprint_sums) $(call footprint_abstract,$*) \
+	    --def $(or $(PINS_DEF),$(BUILD)/$*/place/$(TOP).def) > $(call pins_log,$*); \
+	status=$$?; grep -h -e "^FAIL" -e "^pins compared" -e "passed," $(call pins_log,$*); exit $$status
 
 # Layout stages from scan stitching to the routed GDS
 

@@ -133,3 +133,71 @@ Each fault is a short Tcl script that ``apply.tcl`` loads into the router. The n
 The first version of the exemptions went by name alone, and two of these faults passed it: a spare flop put to use as a functional register was counted as a spare by the scan-flops step, and a spare flop clocked from a data net was left out of the clock-slew check. Both steps now exempt only unused spares, and both faults fail. The first run of the clock-slew check on the clean copy also stopped before any verdict, because it read a pin property that the router's timer does not have. It failed on every level, and was mended before the record runs.
 
 Only ``gadwall_asap7_eco`` was tried. The IHP and fast ASAP7 ECO levels share the scripts, and sign-off was not run on any of the copies.
+
+Pins against release 1.2
+------------------------
+
+Until release 1.3 only the grade copied its pins, from ``views/gadwall_asap7/``, which ``make update-views`` rewrites from every new layout. ``gadwall_asap7`` and ``gadwall_ihp`` were placed by the pin placer, so a netlist of release 2.0 with another port order or pin count could have moved the pins of both ASAP7 grades together and passed every check. Release 1.2's abstracts of the three levels are now kept in ``footprint/`` (copies from commit 06a0962, byte for byte, with their SHA-256 sums), the floorplan of every level copies its pins from its own file there, and two checks compare with it:
+
+* ``make check-pins`` reads the placed DEF and compares its die polygon and every pin (name, direction, layer, rectangle and edge, supply straps included) with the reference. CI runs it on every level after the floorplan check.
+* ``make check-footprint`` compares the abstract built from the final layout with the reference, and the grade's also with the reference of ``gadwall_asap7``, as before in every sign-off run.
+
+Both first check the reference against its sum, which adds one item to the earlier counts (218 on ASAP7, 213 on IHP).
+
+The placement trial pins-1 ran ``make place`` on the three levels one after another (``THREADS=4``) at the base of release 2.0, with the identification register in the RTL. The floorplan log reads ``pins: 192 pins placed at the rectangles of footprint/gadwall_ihp.lef``, and the same on both ASAP7 grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (run pins-1)
+     - ``gadwall_asap7``
+     - ``gadwall_ihp``
+     - ``gadwall_asap7_fast``
+   * - placed pins against release 1.2 (``make check-pins``)
+     - 194 pins compared, 0 differing, die equal (199 of 199 items)
+     - 194, 0, die equal (199 of 199)
+     - 194, 0, die equal (199 of 199)
+   * - floorplan check after placement
+     - 9 of 9
+     - 9 of 9
+     - 9 of 9
+   * - sign-off's early checks on the placed DEF
+     - 4 passed
+     - 3 passed, placement not applicable
+     - 4 passed
+   * - placed netlist equal to the RTL (``NETLIST=place``)
+     - equivalent
+     - equivalent
+     - equivalent
+   * - footprint of release-5's built abstract against release 1.2
+     - 218 of 218
+     - 213 of 213
+     - 218 of 218, and 218 of 218 against ``gadwall_asap7``
+
+The 194 pins are the 192 signal pins and the two supply pins.
+
+Each check was seen to fail on a copy with one pin moved by one routing track, and the pin check also on a taller die (``tests/cases/moved_pin/run.sh build/moved_pin``, 8 of 8 cases as expected). A clean copy of each input passed first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - check
+     - verdict line
+   * - IHP abstract, ``hit_eor`` 0.42 um up on Metal3
+     - check-footprint
+     - ``FAIL pin hit_eor: only here Metal3 0 301.46 0.72 301.66; only in the reference Metal3 0 301.04 0.72 301.24``
+   * - IHP reference itself edited the same way
+     - check-footprint (reference)
+     - ``FAIL reference: ... has SHA-256 f4d60bfb20b0956e, footprint/release_1.2.sha256 lists 996c9512062f119c``
+   * - placed IHP DEF, ``hit_eor`` one track up
+     - check-pins
+     - ``FAIL pin hit_eor``, the same rectangles
+   * - placed grade DEF, ``cand_data[0]`` 0.048 um up on M4
+     - check-pins
+     - ``FAIL pin cand_data[0]: only here M4 110.4 4.752 110.484 4.776; only in the reference M4 110.4 4.704 110.484 4.728``
+   * - placed IHP DEF, die 0.42 um taller in the west arm
+     - check-pins (die)
+     - ``FAIL die: 6 corners, ..., the DEF's corners 0, 0; 0, 1002.12; ...``
+
+No layout of release 2.0 was routed, so ``make check-footprint`` has not yet run on an abstract built from one. It ran on release-5's built abstracts of the release 1.2 levels and on copies of the reference. The sums catch an edit of a reference copy, not one made together with its sum, which only the history shows.

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Outline, pins and notch of a LEF abstract against the abstract whose footprint it shares."""
+"""Outline, pins and notch of a LEF abstract or a placed DEF against a reference abstract."""
 
 import argparse
 import decimal
+import hashlib
+import os
 import re
 import sys
 
@@ -181,6 +183,111 @@ def read_lef(path):
     return macro
 
 
+# Placed design
+# The DEF's die polygon and its PINS section. As in the LEF reader, a pin statement that we can't
+# interpret stops the reading.
+class Design:
+    def __init__(self, path):
+        self.path = path
+        self.die = None
+        self.pins = {}
+
+
+# Pin shapes are given around the placement point, turned by the orientation as in OpenDB.
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FE": lambda x, y: (-y, -x), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x),
+}
+
+
+def def_points(words, where):
+    values = [word for word in words if word not in ("(", ")")]
+    if len(values) % 2 or words.count("(") != len(values) // 2:
+        raise LefError(f"{where}: unparsed points '{' '.join(words)}'")
+    try:
+        numbers = [Decimal(value) for value in values]
+    except decimal.InvalidOperation:
+        raise LefError(f"{where}: unparsed points '{' '.join(words)}'")
+    return list(zip(numbers[0::2], numbers[1::2]))
+
+
+def read_def_pin(words, units):
+    name = words[1]
+    pin = {"direction": None, "use": "SIGNAL", "shape": None, "ports": []}
+    ports = []
+    port = None
+    parts = " ".join(words[2:]).split(" + ")
+    if not parts[0].startswith("+"):
+        raise LefError(f"PIN {name}: unparsed statement '{' '.join(words)}'")
+    parts[0] = parts[0][1:].strip()
+    for part in parts:
+        fields = part.split()
+        keyword = fields[0] if fields else ""
+        if keyword in ("NET", "SPECIAL") or keyword.startswith("ANTENNA"):
+            continue
+        if keyword in ("DIRECTION", "USE") and len(fields) == 2:
+            pin[keyword.lower()] = fields[1]
+        elif keyword == "PORT" and len(fields) == 1:
+            port = {"shapes": [], "at": None}
+            ports.append(port)
+        elif keyword == "LAYER" and len(fields) == 10:
+            if port is None:
+                port = {"shapes": [], "at": None}
+                ports.append(port)
+            port["shapes"].append((fields[1], def_points(fields[2:], f"PIN {name}")))
+        elif keyword in ("PLACED", "FIXED", "COVER") and len(fields) == 6 and fields[5] in ORIENTATIONS:
+            if port is None or port["at"] is not None:
+                raise LefError(f"PIN {name}: a placement with no shapes before it")
+            port["at"] = (def_points(fields[1:5], f"PIN {name}")[0], fields[5])
+        else:
+            raise LefError(f"PIN {name}: unparsed part '+ {part}'")
+    for port in ports:
+        if port["at"] is None:
+            raise LefError(f"PIN {name}: shapes that are not placed")
+        (x, y), orientation = port["at"]
+        turn = ORIENTATIONS[orientation]
+        shapes = []
+        for layer, corners in port["shapes"]:
+            (x0, y0), (x1, y1) = (turn(*corner) for corner in corners)
+            box = (min(x0, x1) + x, min(y0, y1) + y, max(x0, x1) + x, max(y0, y1) + y)
+            shapes.append((layer,) + tuple(value / units for value in box))
+        pin["ports"].append(tuple(sorted(shapes)))
+    pin["ports"].sort()
+    return name, pin
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = Design(path)
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise LefError("no UNITS DISTANCE MICRONS")
+    units = Decimal(units.group(1))
+    die = re.search(r"^DIEAREA\s+([^;]*);", text, re.M)
+    if not die:
+        raise LefError("no DIEAREA")
+    points = def_points(die.group(1).split(), "DIEAREA")
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    design.die = [(x / units, y / units) for x, y in points]
+    section = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        raise LefError("no PINS section")
+    statements = [words for words in (part.split() for part in section.group(2).split(";")) if words]
+    for words in statements:
+        if words[0] != "-" or len(words) < 2:
+            raise LefError(f"unparsed pin statement '{' '.join(words[:8])}'")
+        name, pin = read_def_pin(words, units)
+        if name in design.pins:
+            raise LefError(f"PIN {name} appears twice")
+        design.pins[name] = pin
+    if len(design.pins) != int(section.group(1)):
+        raise LefError(f"PINS {section.group(1)} lists {len(design.pins)} pins")
+    return design
+
+
 # Geometry
 def overlap(box, region):
     x0, y0 = max(box[0], region[0]), max(box[1], region[1])
@@ -281,37 +388,97 @@ def sample(names):
     return ", ".join(names[:10]) + (f" and {len(names) - 10} more" if len(names) > 10 else "")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reference", help="abstract of the level whose footprint is shared")
-    parser.add_argument("abstract", help="abstract under check")
-    parser.add_argument("--level", help="name on the closing line, by default the abstract's path")
-    arguments = parser.parse_args()
-    level = arguments.level or arguments.abstract
-    counts = {"PASS": 0, "FAIL": 0}
+def reference_sum(path, sums):
+    """The file's SHA-256, and the one that the list gives for its name."""
+    with open(path, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    listed = {}
+    with open(sums) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2:
+                listed[fields[1].lstrip("*")] = fields[0]
+    return digest, listed.get(os.path.basename(path))
 
-    def verdict(ok, item, detail):
-        state = "PASS" if ok else "FAIL"
-        counts[state] += 1
-        print(f"{state} {item}: {detail}")
 
-    def close():
-        print(f"footprint of {level}: {counts['PASS']} passed, {counts['FAIL']} failed")
-        return 0 if counts["FAIL"] == 0 and counts["PASS"] > 0 else 1
+def edges_of(shapes, bounds, notch):
+    """The die edges that a pin's shapes lie on: west, east, south, north, or the notch."""
+    edges = set()
+    for _, x0, y0, x1, y1 in shapes:
+        edges.update(edge for edge, touching in (
+            ("west", x0 == bounds[0]), ("east", x1 == bounds[2]),
+            ("south", y0 == bounds[1]), ("north", y1 == bounds[3]),
+            ("notch", notch is not None and ((x1 == notch[0] and y1 > notch[1]) or (y1 == notch[1] and x1 > notch[0]))),
+        ) if touching)
+    return " and ".join(sorted(edges)) or "inside"
 
-    # both abstracts
-    macros = []
-    for path in (arguments.reference, arguments.abstract):
-        try:
-            macros.append(read_lef(path))
-            verdict(True, "read", f"{path}, MACRO {macros[-1].name} with {len(macros[-1].pins)} pins")
-        except OSError as error:
-            verdict(False, "read", f"{path}: {error.strerror}")
-        except LefError as error:
-            verdict(False, "read", f"{path}: {error}")
-    if len(macros) < 2:
-        return close()
-    reference, abstract = macros
+
+def l_polygon(bounds, notch):
+    x0, y0, x1, y1 = bounds
+    if notch is None:
+        return sorted([(x0, y0), (x1, y0), (x1, y1), (x0, y1)])
+    return sorted([(x0, y0), (x1, y0), (x1, notch[1]), (notch[0], notch[1]), (notch[0], y1), (x0, y1)])
+
+
+def compare_pin_names(reference, checked, verdict):
+    missing = set(reference.pins) - set(checked.pins)
+    extra = set(checked.pins) - set(reference.pins)
+    detail = f"{len(checked.pins)} pins against {len(reference.pins)}"
+    if missing:
+        detail += f", missing {sample(missing)}"
+    if extra:
+        detail += f", extra {sample(extra)}"
+    verdict(not missing and not extra, "pin names", detail)
+    return sorted(set(reference.pins) & set(checked.pins))
+
+
+def compare_placed(reference, design, verdict, compared):
+    # Die
+    # The DEF's die polygon must be the reference's L, which its first OBS layer gives.
+    if not reference.obstruction_layers:
+        verdict(False, "die", f"no OBS section in {reference.path}")
+        return
+    try:
+        bounds, notch = l_outline(reference)
+    except LefError as error:
+        verdict(False, "die", f"{reference.path}: {error}")
+        return
+    wanted = l_polygon(bounds, notch)
+    found = sorted(design.die)
+    verdict(found == wanted, "die",
+            f"{len(found)} corners, bounding box {microns(bounds[2:], ' x ')} um"
+            + (f", notch from ({microns(notch, ', ')}) um" if notch else "")
+            + ("" if found == wanted else
+               f", the DEF's corners {'; '.join(microns(point, ', ') for point in found)}"))
+
+    # Pins
+    # Shapes are compared as sets on each pin, since the DEF may group a supply pin's shapes into
+    # other ports than the LEF. The edge follows from the shapes, and is named in each line.
+    for name in compare_pin_names(reference, design, verdict):
+        pin, expected = design.pins[name], reference.pins[name]
+        shapes = {shape for port in pin["ports"] for shape in port}
+        wanted_shapes = {shape for port in expected["ports"] for shape in port}
+        edge, wanted_edge = edges_of(shapes, bounds, notch), edges_of(wanted_shapes, bounds, notch)
+        found = []
+        for field in ("direction", "use"):
+            if pin[field] != expected[field]:
+                found.append(f"{field} {pin[field]} against {expected[field]}")
+        for label, group in (("only here", shapes - wanted_shapes), ("only in the reference", wanted_shapes - shapes)):
+            if group:
+                listed = ", ".join(f"{shape[0]} {microns(shape[1:])}" for shape in sorted(group)[:3])
+                found.append(f"{label} {listed}" + (f" and {len(group) - 3} more" if len(group) > 3 else ""))
+        if edge != wanted_edge:
+            found.append(f"edge {edge} against {wanted_edge}")
+        compared["pins"] += 1
+        if found:
+            compared["differ"] += 1
+            verdict(False, f"pin {name}", "; ".join(found))
+        else:
+            verdict(True, f"pin {name}", f"{edge}, " + describe_pin(expected))
+
+
+def compare_abstracts(reference, abstract, verdict, compared):
+    macros = [reference, abstract]
 
     # macro and size
     verdict(reference.name == abstract.name, "macro", f"{reference.name} against {abstract.name}")
@@ -321,20 +488,14 @@ def main():
             + ("" if size_ok else
                f", the reference {microns(reference.size, ' x ')} um at origin {microns(reference.origin)}"))
 
-    # pin names, then every pin found on both sides
-    missing = set(reference.pins) - set(abstract.pins)
-    extra = set(abstract.pins) - set(reference.pins)
-    detail = f"{len(abstract.pins)} pins against {len(reference.pins)}"
-    if missing:
-        detail += f", missing {sample(missing)}"
-    if extra:
-        detail += f", extra {sample(extra)}"
-    verdict(not missing and not extra, "pin names", detail)
-    for name in sorted(set(reference.pins) & set(abstract.pins)):
+    # every pin found on both sides
+    for name in compare_pin_names(reference, abstract, verdict):
         pin, expected = abstract.pins[name], reference.pins[name]
+        compared["pins"] += 1
         if pin == expected:
             verdict(True, f"pin {name}", describe_pin(pin))
         else:
+            compared["differ"] += 1
             verdict(False, f"pin {name}", pin_difference(pin, expected))
 
     # Notch
@@ -346,7 +507,7 @@ def main():
     if not reference.obstruction_layers or not abstract.obstruction_layers:
         verdict(False, "outline", "no OBS section in " + " and ".join(
             macro.path for macro in macros if not macro.obstruction_layers))
-        return close()
+        return
     outlines = []
     for macro in macros:
         try:
@@ -354,7 +515,7 @@ def main():
         except LefError as error:
             verdict(False, "outline", f"{macro.path}: {error}")
     if len(outlines) < 2:
-        return close()
+        return
     (bounds, notch), (_, other_notch) = outlines
     where = f"notch from ({microns(notch, ', ')}) um" if notch else "no notch"
     verdict(notch == other_notch, "outline",
@@ -378,6 +539,72 @@ def main():
                       f"differing over {microns([differing])} um2")
         verdict(differing == 0, f"outside the L on {layer}", detail)
 
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reference", help="abstract that the footprint must equal")
+    parser.add_argument("abstract", nargs="?", help="abstract under check")
+    parser.add_argument("--def", dest="placed", metavar="DEF", help="placed DEF under check, in place of an abstract")
+    parser.add_argument("--sums", help="SHA-256 list that the reference must match")
+    parser.add_argument("--level", help="name on the closing line, by default the path under check")
+    arguments = parser.parse_args()
+    if (arguments.abstract is None) == (arguments.placed is None):
+        parser.error("give either an abstract or --def")
+    subject = arguments.abstract or arguments.placed
+    level = arguments.level or subject
+    counts = {"PASS": 0, "FAIL": 0}
+    compared = {"pins": 0, "differ": 0}
+
+    def verdict(ok, item, detail):
+        state = "PASS" if ok else "FAIL"
+        counts[state] += 1
+        print(f"{state} {item}: {detail}")
+
+    def close():
+        if compared["pins"]:
+            print(f"pins compared: {compared['pins']}, differing: {compared['differ']}")
+        closing = "placed pins" if arguments.placed else "footprint"
+        print(f"{closing} of {level}: {counts['PASS']} passed, {counts['FAIL']} failed")
+        return 0 if counts["FAIL"] == 0 and counts["PASS"] > 0 else 1
+
+    # the reference's own sum
+    if arguments.sums:
+        try:
+            digest, listed = reference_sum(arguments.reference, arguments.sums)
+            verdict(digest == listed, "reference",
+                    f"{arguments.reference} has SHA-256 {digest[:16]}, {arguments.sums} "
+                    + (f"lists {listed[:16]}" if listed else "does not list it"))
+        except OSError as error:
+            verdict(False, "reference", f"{error.filename}: {error.strerror}")
+
+    # reference and the abstract or DEF under check
+    try:
+        reference = read_lef(arguments.reference)
+        verdict(True, "read", f"{arguments.reference}, MACRO {reference.name} with {len(reference.pins)} pins")
+    except OSError as error:
+        verdict(False, "read", f"{arguments.reference}: {error.strerror}")
+        return close()
+    except LefError as error:
+        verdict(False, "read", f"{arguments.reference}: {error}")
+        return close()
+    try:
+        if arguments.placed:
+            checked = read_def(arguments.placed)
+            verdict(True, "read", f"{arguments.placed}, {len(checked.pins)} pins")
+        else:
+            checked = read_lef(arguments.abstract)
+            verdict(True, "read", f"{arguments.abstract}, MACRO {checked.name} with {len(checked.pins)} pins")
+    except OSError as error:
+        verdict(False, "read", f"{subject}: {error.strerror}")
+        return close()
+    except LefError as error:
+        verdict(False, "read", f"{subject}: {error}")
+        return close()
+
+    if arguments.placed:
+        compare_placed(reference, checked, verdict, compared)
+    else:
+        compare_abstracts(reference, checked, verdict, compared)
     return close()
 
 

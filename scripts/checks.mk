@@ -174,7 +174,8 @@ check-views-%:
 	echo "views of $*: $$passed passed, $$failed failed"; \
 	test $$status -eq 0 -a $$failed -eq 0 -a $$passed -gt 0
 
-# The abstract against the committed one of the level whose outline and pins it shares
+# The abstract built from the final layout against the level's release 1.2 abstract, and also
+# against that of the level whose outline and pins it shares
 # FOOTPRINT_LEF puts another abstract in place of the built one.
 FOOTPRINT_LEF ?=
 
@@ -182,9 +183,16 @@ FOOTPRINT_LEF ?=
 check-footprint: $(addprefix check-footprint-,$(LEVEL))
 
 check-footprint-%:
-	@if [ -z "$($*.footprint)" ]; then echo "footprint of $*: shares no other level's footprint, nothing to compare"; \
-	else python3 scripts/check_footprint.py --level $* views/$($*.footprint)/$(TOP).lef \
-	    $(or $(FOOTPRINT_LEF),$(BUILD)/$*/views/$(TOP).lef); fi
+	@mkdir -p $(BUILD)/$*/checks
+	@status=0; \
+	for reference in $* $($*.footprint); do \
+	    label="$* against release 1.2"; [ $$reference = $* ] || label="$$label of $$reference"; \
+	    python3 scripts/check_footprint.py --level "$$label" --sums $(footprint_sums) \
+	        footprint/$$reference.lef $(or $(FOOTPRINT_LEF),$(BUILD)/$*/views/$(TOP).lef) \
+	        > $(BUILD)/$*/checks/footprint_$$reference.log || status=1; \
+	    grep -h -e "^FAIL" -e "^pins compared" -e "passed," $(BUILD)/$*/checks/footprint_$$reference.log; \
+	done; \
+	exit $$status
 
 # Setup endpoints of a stage grouped into path classes, with the worst path of each
 # CLASS_STAGE names the stage: cts by default, timed on global routes, or route and eco, timed on

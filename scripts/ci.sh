@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: sign-off's function checks with coverage and mutants, the flow through
-# global placement, equivalence, the early sign-off and the floorplan check.
+# global placement, equivalence, the early sign-off, the floorplan check and the placed pins against
+# release 1.2's abstracts.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +45,7 @@ run rollin make prove-rollin LEVEL="$levels" THREADS=4
 for level in $levels; do
     run "four_state_$level" make "four-state-rtl-$level"
     run "floorplan_check_$level" make check-floorplan LEVEL="$level"
+    run "pins_$level" make check-pins LEVEL="$level"
     run "equivalence_$level" make equivalence LEVEL="$level" NETLIST=place
     run "early_$level" signoff run "signoff/$level.toml" --early "build/$level/place/gadwall_htf.def" \
         --out "build/signoff/$level.early"

@@ -7,10 +7,6 @@ source $flow_dir/gadwall_asap7/setup.tcl
 # constraints: the 1.2 GHz core clock and 600 MHz configuration clock of the kit's figures
 set grade fast
 
-# floorplan
-# Every signal pin stands at the rectangle of gadwall_asap7's committed abstract.
-set pin_abstract views/gadwall_asap7/gadwall_htf.lef
-
 # utilization
 # On the fixed outline the grade's netlist may fill at most 63% of the L at the start and 70%
 # after routing (the specification's section on the speed grade).

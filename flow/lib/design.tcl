@@ -27,7 +27,10 @@ set plain_flops {*_sync.stage1 *_reset_sync.sync.stage1 *_reset_sync.sync.stage2
 set band_units {core.peak_finder.* core.candidate_queue.* config_slave.* core_control.* *_reset_sync.*}
 set column_units {core.input_stage.* core.front0.* core.front1.* core.slice*}
 
-# pins: ports, die edge, and the stretch of that edge as shares of its length
+# pins
+# The floorplan copies every signal pin from release 1.2's abstract of the level. The plan below
+# gives the edge and the stretch of it, as shares of its length, that the checks hold each port to.
+set pin_abstract footprint/$level.lef
 set pin_plan {
   {hit_*}                       left   0.30 0.70
   {cand_*}                      right  0.05 0.60

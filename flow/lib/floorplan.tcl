@@ -58,15 +58,17 @@ source $block_dir/floorplan.tcl
 set_routing_layers -signal $signal_layers
 
 # pins
-# A level that shares another's footprint takes every signal pin from that level's committed
-# abstract, on the same layer and at the same rectangle, and leaves the pin placer out.
-proc abstract_pins {path} {
+# Every signal pin takes its layer and rectangle from release 1.2's abstract of the level, and the
+# pin placer is not run, so that each release drops into the hole of release 1.2.
+proc read_abstract {path} {
   set channel [open $path]
+  set size {}
   set pins {}
   set name ""
   foreach line [split [read $channel] \n] {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
+      SIZE { set size [list [lindex $words 1] [lindex $words 3]] }
       PIN { set name [lindex $words 1]; set use SIGNAL; set layer "" }
       USE { set use [string trimright [lindex $words 1] " ;"] }
       LAYER { set layer [lindex $words 1] }
@@ -79,54 +81,35 @@ proc abstract_pins {path} {
     }
   }
   close $channel
-  return $pins
+  return [list $size $pins]
 }
 
-if {[info exists pin_abstract]} {
-  set pins [abstract_pins $project_dir/$pin_abstract]
-  set missing {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {![dict exists $pins $name]} { lappend missing $name; continue }
-    lassign [dict get $pins $name] layer llx lly urx ury
-    place_pin -pin_name $name -layer $layer -pin_size [list [expr {$urx - $llx}] [expr {$ury - $lly}]] \
-      -location [list [expr {($llx + $urx) / 2.0}] [expr {($lly + $ury) / 2.0}]]
-  }
-  if {[llength $missing]} {
-    error "pins: [llength $missing] ports have no pin in $pin_abstract, such as [join [lrange $missing 0 9] {, }]"
-  }
-  if {[dict size $pins] != [llength [lmap b [$block getBTerms] { expr {[$b getSigType] in {POWER GROUND} ? [continue] : 1} }]]} {
-    error "pins: $pin_abstract has [dict size $pins] signal pins, the netlist another number"
-  }
-  puts "pins: [dict size $pins] pins placed at the rectangles of $pin_abstract"
-} else {
-  dict for {edge layer} {left horizontal right horizontal bottom vertical top vertical} {
-    set edge_layer($edge) [dict get $pin_layers $layer]
-  }
-  set placed_ports {}
-  foreach {patterns edge from to} $pin_plan {
-    set names {}
-    foreach port [get_ports $patterns] {
-      set name [get_name $port]
-      if {$name ni $placed_ports} {
-        lappend names $name
-        lappend placed_ports $name
-      }
-    }
-    set length [expr {$edge in {left right} ? $die_y : $die_x}]
-    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge [expr {$from * $length}] [expr {$to * $length}]]
-  }
-  set unplanned {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_ports} {
-      lappend unplanned [$bterm getName]
-    }
-  }
-  if {[llength $unplanned]} {
-    error "pins: no edge planned for [join $unplanned {, }]"
-  }
-  place_pins -hor_layers $edge_layer(left) -ver_layers $edge_layer(bottom)
+lassign [read_abstract $project_dir/$pin_abstract] size pins
+
+# The die comes from the level's own settings, so it is held to the abstract's SIZE here.
+set dbu [$block getDbUnitsPerMicron]
+lassign $size size_x size_y
+if {$size eq "" || round($size_x * $dbu) != round($die_x * $dbu) || round($size_y * $dbu) != round($die_y * $dbu)} {
+  error "pins: the die is $die_x x $die_y um, $pin_abstract $size_x x $size_y um"
 }
+
+set missing {}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_ports
+  if {![dict exists $pins $name]} { lappend missing $name; continue }
+  lassign [dict get $pins $name] layer llx lly urx ury
+  place_pin -pin_name $name -layer $layer -pin_size [list [expr {$urx - $llx}] [expr {$ury - $lly}]] \
+    -location [list [expr {($llx + $urx) / 2.0}] [expr {($lly + $ury) / 2.0}]]
+}
+if {[llength $missing]} {
+  error "pins: [llength $missing] ports have no pin in $pin_abstract, such as [join [lrange $missing 0 9] {, }]"
+}
+if {[dict size $pins] != $signal_ports} {
+  error "pins: $pin_abstract has [dict size $pins] signal pins, the netlist $signal_ports"
+}
+puts "pins: [dict size $pins] pins placed at the rectangles of $pin_abstract"
 
 save_stage $stage_dir
