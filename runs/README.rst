@@ -536,3 +536,13 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - equal to release 1.3's patched RTL on each level, 6,498 registers paired; planted block-code bit caught
      - rollin.rst
+   * - pins-1
+     - all three
+     - ``make place`` with pins from release 1.2's abstracts, then ``make check-pins``, the floorplan check, equivalence and the early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 194 of 194 pins equal to release 1.2 on each level; scan netlist at 58.6% / 58.4% / 58.6% of the L
+     - checks.rst
