@@ -260,6 +260,26 @@ verdict routing-layers $faults "signals to $top_layer, supplies to $top_supply_l
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
 verdict macros [lmap macro $macros { string cat "macro $macro in a design that has none" }] "none, as planned"
 
+# release ties
+# Each bit of the release field keeps a tie cell of its own with one load, from placement on.
+set faults {}
+set release_ties 0
+foreach inst [$block getInsts] {
+  if {![string match *release_tie* [$inst getName]]} continue
+  incr release_ties
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set loads [expr {$output eq "" || [$output getNet] eq "NULL" ? {} : [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]}]
+  if {![is_tie_cell [$inst getMaster]]} {
+    lappend faults "[$inst getName] is no tie cell"
+  } elseif {[llength $loads] != 1} {
+    lappend faults "[$inst getName] drives [llength $loads] pins"
+  } elseif {[cell_kind [[[lindex $loads 0] getInst] getMaster]] ne "other"} {
+    lappend faults "[$inst getName] drives a buffer or inverter"
+  }
+}
+if {$release_ties != 8} { lappend faults "$release_ties release ties, not 8" }
+verdict release-ties $faults "8 release ties, each driving one gate input"
+
 # scan flops
 # Every register is a scan flop but the listed synchronizer stages, which must stay plain. The
 # Spare flops are no functional registers while unused: plain, with every input tied

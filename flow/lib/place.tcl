@@ -348,6 +348,17 @@ if {[dict size $tie_limits]} {
   puts "ties: [llength $removed] tree cells removed, [llength $replaced] last cells replaced by ties in place"
 }
 
+# release ties
+# Repair drops tie cells whose loads a neighbouring tie can serve. Each bit of the release field
+# must keep its own tie and net, so that a metal-only change can move one bit, so both are held.
+foreach inst [$block getInsts] {
+  if {![string match *release_tie* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
+
 # repair
 # Every port that switches gets a buffer of its own, as sign-off wants; clock and constant ports
 # are left out.
