@@ -474,6 +474,206 @@ The grid is that of ``gadwall_asap7``. The static drop scales with the current, 
 
 The two-flop synchronizers of the commit and snapshot handshakes, the core's ready flag and both resets resolve in one period of the receiving clock, 0.833 ns on ``clk`` and 1.666 ns on ``cfg_clk``, less the first stage's clock-to-output and the second stage's setup (about 0.71 ns and 1.54 ns at SS). The ASAP7 Liberty gives no metastability figures for its flops (no resolution time constant or metastability window), so no MTBF is stated for either grade.
 
+Release 2.0 plan
+----------------
+
+Release 2.0 rebuilds all three levels from the RTL on release 1.2's outlines and pins, so that it drops into the same hole as every earlier release. It has the identification register in its RTL, and it is to carry the largest power saving left (clock gates on groups of accumulator bins), a cheaper IHP clock tree and spare cells in the base layers. The RTL of the register and the testbench of 2.0 are in place. The testbench is then held as it is until release 2.0 is out, so it already holds the port-level tests that the group gates need. The figures below come from the trial run gating-1 (synthesis, placement and the tree stage of each grouping on each level), the spare trial spares-1 and release-5, and are recorded in the release 2.0 trial record.
+
+Area budget
+~~~~~~~~~~~
+
+The outline stays fixed, so every added cell raises the share of the L. The start bound applies to the scan netlist at the floorplan, and the routed bound to every cell with taps after routing. Release-5 grew by 11.9%, 10.6% and 12.8% from start to routing. The room below each bound before any gate or spare is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core L
+     - start bound, room
+     - routed bound, room
+   * - ``gadwall_asap7``
+     - 7,468.9 um2
+     - 59%, 33.4 um2
+     - 66%, 35.8 um2
+   * - ``gadwall_ihp``
+     - 1,116,204 um2
+     - 59%, 7,212 um2
+     - 66%, 16,115 um2
+   * - ``gadwall_asap7_fast``
+     - 7,468.9 um2
+     - 63%, 325.8 um2
+     - 70%, 288.3 um2
+
+Spare cells are put into free sites after detailed placement (see below), so they count against the routed bound only. Gates and their enable logic are in the netlist and count against both. No bound is raised.
+
+Bin-group gates
+~~~~~~~~~~~~~~~
+
+A row gate opens for 13.1 edges of each 40-cycle region and then clocks all 192 flops of its row for a set that touches one or two bins. A group gate clocks only the group that a set hits. Groups are runs of adjacent bins, and a group's enable is the set-port decode of the top bin bits of either lane, ORed with the row's clear register: ``(set_valid0 & group of set_bin0) | (set_valid1 & group of set_bin1) | clear``. The clear register holds the core reset, so every group gate has its reset term as the row gate does, and its test enable is ``scan_en``. Group gates can replace the row gate or sit below it. In the workload run, a row's flops are clocked on 0.60, 0.35 and 0.22 of its open edges with 2, 4 and 8 groups.
+
+.. list-table:: Trial groupings (gating-1)
+   :header-rows: 1
+
+   * - level
+     - grouping
+     - gates added
+     - netlist added
+     - routed room left, with the spares
+     - saving, estimate and trial tree
+   * - ``gadwall_asap7``
+     - 2 groups of 16, replacing
+     - 16
+     - +10.3 um2
+     - 16.3 um2
+     - 0.49 to 0.75 mW, 0.71 mW
+   * - ``gadwall_asap7``
+     - 4 groups of 8, replacing
+     - 48
+     - +21.1 um2
+     - -9.3 um2
+     - 0.93 to 1.19 mW, 1.06 mW
+   * - ``gadwall_asap7``
+     - 4 groups of 8, below the row gate
+     - 64
+     - +18.0 um2
+     - -6.5 um2
+     - 1.16 mW, 1.24 mW
+   * - ``gadwall_asap7``
+     - 8 groups of 4
+     - 112 or 128
+     - +35.9 or +38.5 um2
+     - over the start bound alone
+     - 1.14 to 1.40 mW
+   * - ``gadwall_ihp``
+     - 4 groups of 8, below the row gate
+     - 64
+     - +5,435 um2
+     - 5,443 um2
+     - 6.10 mW, 6.62 mW
+   * - ``gadwall_ihp``
+     - 8 groups of 4, replacing
+     - 112
+     - +4,590 um2
+     - 2,371 um2
+     - 5.14 to 7.20 mW, 6.92 mW
+   * - ``gadwall_ihp``
+     - 8 groups of 4, below the row gate
+     - 128
+     - +6,477 um2
+     - -4,567 um2
+     - 7.32 mW, 6.95 mW
+   * - ``gadwall_asap7_fast``
+     - 8 groups of 4, below the row gate
+     - 128
+     - +53.6 um2
+     - 271.6 um2
+     - 1.60 mW, 1.83 mW
+
+The routed figures are the tree stage plus release-5's growth after it, not routed layouts. On ``gadwall_asap7`` the layout itself scatters by about 15 um2 at the tree stage, which is as large as the budget being judged. No grouping of 4 or 8 fits ``gadwall_asap7`` beside its spares, and 2 groups fit only inside that scatter. On ``gadwall_asap7`` the gates therefore give way to the spares: its design file keeps the row gate alone, and the level meets its power goal without them. IHP takes 4 groups below the kept row gate, within 0.9 mW of 8 groups and with 5,443 um2 left after routing, because below kept row gates the tree builder balanced the deeper branches of 8 groups with 146 large buffers, which alone overrun the routed bound. The grade has room for every grouping and takes 8 groups below the kept row gate. The speed grade's wrapper rule lets each level's design file select its row bank in this way.
+
+Timing of the group enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enable is timed at its gate's clock pin, which the tree reaches earlier than the flops behind it: 94 to 131 ps on ``gadwall_asap7``, 91 to 125 ps on the grade and 0.76 to 0.87 ns on IHP for the row gates of release-5. A group gate below a kept row gate is reached 60 to 80 ps (ASAP7) and 0.5 ns (IHP) after the row gate, which gives its enable that much more time. The enables start at the row slices' ``set_valid`` and ``set_bin`` registers of both lanes and at the bank's ``clear`` register, in the same cycle as the row gate's, so no stage is added. The worst at the tree stage of gating-1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, grouping
+     - worst enable setup, slow corner
+     - hold, fast corner
+     - from, depth
+   * - ``gadwall_asap7``, row gate
+     - +372 ps at 0.943 ns
+     - +115 ps
+     - ``clear`` or ``set_bin``, 2 to 5 cells
+   * - ``gadwall_asap7_fast``, 8 below the row gate
+     - +271 ps at 0.833 ns
+     - +73 ps
+     - ``clear``, up to 7 cells
+   * - ``gadwall_ihp``, 4 below the row gate
+     - +1.209 ns at 5.714 ns
+     - +0.435 ns
+     - ``clear``, up to 14 cells
+
+The depth counts the buffers of the ``clear`` net, which reaches the 192 flops and every gate of a row across its band. At placement, with ideal clocks less the early arrival, the far group gates of IHP's 4 groups read -0.260 ns before the tree stage buffers that net. A clear register per half row, 3 to 7 flops a row, would take that path out of repair if sign-off is tight. A group enable is a compare, an AND and an OR of register outputs, more than the one gate that section Speed grade allows an enable, so that rule is widened for group gates with the slack above.
+
+Place of the gates
+~~~~~~~~~~~~~~~~~~
+
+The mask flops keep their names, so the slice plan places them before global placement as now, and all 3,072 stay in their slices in every trial, after placement and after the tree stage. The tree stage moves each gate to the median of its loads. On the grade all 128 group gates then sit inside their group's slices. On IHP 54 of 64 do, and the rest lie within 38 um. A kept row gate moves to the median of its group gates. One group of each row straddles the fold of the slice plan at bin 23, and its leaf is the long one (up to 38 um on ASAP7 and 459 um on IHP). On the grade each group gate drives its 24 flops directly. On IHP, with the kit's fanout limit of 8, three leaves hang under each group gate.
+
+Verification of the gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gating is to be proved equal at the outputs to release 1.3's RTL with the release defines at 1.3, in two ways. The accumulator proof of the clock-gating proofs compares all 3,072 mask outputs with release 1.0's accumulator (unchanged since) in every cycle after a reset from any start state, with a nested gate folded as the AND of both enables. In gating-1 it proved 4 replacing groups in 417 s and 8 groups below the row gate in 424 s, and gave counterexamples for a removed clear term, a removed lane term and wrong bin bits. The whole design is compared with release 1.3's patched RTL by the roll-in script in reset mode (registers free, every output after a 16-cycle reset), which proved every trial in about 10 s and failed on each planted gating fault. A register-by-register proof from the first frame cannot serve here, since the group gates have no counterpart in release 1.3.
+
+Sign-off's mutants that only keep a group gate open change no output, because a group's set bits are zero unless a set hits it. Sign-off replaces such a mutant when its own proof shows that, and one still undecided after about a minute counts as a survivor. The accumulator proof took 452 s to prove one such mutant, so some may stay survivors, which the bars allow for within their margin. A mutant that closes a gate or drops a term is caught by the bench's group tests.
+
+Spare cells in the base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 places its spares on a grid of tiles over the core L, one group at the centre of each tile (of its part in the L where the notch cuts it). A half group keeps every function of release 1.3's mix at half its count: two NAND2, two NOR2, two inverters, one each of buffer, AND-OR, OR-AND, AO22 or multiplexer, exclusive OR and flop, and a spare tie-high and tie-low, with their input ties (18 cells and 1.58 um2 on ASAP7, 31 cells and 318 um2 on IHP). A fix that needs more takes the rest from the next group, one pitch away. The groups go into free sites at the end of the placement stage, after detailed placement. Fixed before global placement, each spare flop is an unclocked register to the placement's own setup check, which stops the run, and the groups gave global placement another start and so another placement (up to 0.23 ns of setup at placement on IHP). After detailed placement nothing else moves. Names, ties, open outputs and the exemptions of our checks are release 1.3's, and the flops are left free of don't-touch so that the tree builder runs.
+
+.. list-table:: Spare grid (spares-1, reach from every register to its nearest group)
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - groups, cells, area
+     - reach, worst / 95%
+     - release 1.3
+   * - ``gadwall_asap7`` and ``gadwall_asap7_fast``
+     - 40 um (3 x 3 tiles)
+     - 8, 144, 12.6 um2
+     - 22.2 / 18.7 um
+     - 18.8 um2, 39.4 / 29.7 um (44.1 um on the grade)
+   * - ``gadwall_ihp``
+     - 300 um (5 x 4 tiles)
+     - 18, 558, 5,715 um2
+     - 180 / 151 um
+     - 4,445 um2, 522 / 385 um
+
+Both ASAP7 grades keep one grid, since they share outline and pins. On ``gadwall_asap7`` the grid takes 12.6 of the 35.8 um2 of routed room. IHP's grid with 4 groups below the row gates leaves about 4,200 um2 below the routed bound.
+
+IHP clock tree
+~~~~~~~~~~~~~~
+
+BODY_IHP_TREE
+
+Power goals
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grouping
+     - release 1.3
+     - expected, estimate / trial tree
+     - proposed goal
+     - margin
+   * - ``gadwall_asap7``
+     - row gate
+     - 7.46 mW
+     - 7.46 mW
+     - 7.87 mW, as now
+     - 0.41 mW
+   * - ``gadwall_ihp``
+     - 4 groups below the row gate
+     - 35.13 mW
+     - 29.03 / 28.51 mW
+     - 30.5 mW
+     - 1.47 mW
+   * - ``gadwall_asap7_fast``
+     - 8 groups below the row gate
+     - 8.53 mW
+     - 6.93 / 6.70 mW
+     - 7.3 mW
+     - 0.37 mW
+
+The margin of about 5% covers a tree that comes out differently on a moved placement, which cost 0.58 mW of clock network power on IHP between releases 1.1 and 1.2. The IHP clock-tree change is not counted in the estimate.
+
 Release 1.3: the register as an ECO
 -----------------------------------
 

@@ -17,8 +17,19 @@ package gadwall_model;
   localparam bit [7:0] ADDRESS_OVERFLOWS = 8'h2C;
   localparam bit [7:0] ADDRESS_DROPPED = 8'h30;
   localparam bit [7:0] ADDRESS_FRAMING = 8'h34;
+  localparam bit [7:0] ADDRESS_ID = 8'h38;
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
+
+  // Identification register. Kit and grade come from the level's defines, which must be given. The
+  // release is this model's own and never the define that the RTL reads, so that a design file left
+  // at another release fails.
+  localparam bit [15:0] ID_BLOCK_CODE = 16'h4854;
+  localparam int ID_KIT = `GADWALL_ID_KIT;
+  localparam int ID_GRADE = `GADWALL_ID_GRADE;
+  localparam bit [3:0] ID_RELEASE_MAJOR = 4'd2;
+  localparam bit [3:0] ID_RELEASE_MINOR = 4'd0;
+  localparam bit [31:0] ID_VALUE = {ID_BLOCK_CODE, 4'(ID_KIT), 4'(ID_GRADE), ID_RELEASE_MAJOR, ID_RELEASE_MINOR};
 
   // Counter indices, in register order from REGIONS
   localparam int COUNT_REGIONS = 0;
@@ -298,7 +309,7 @@ package gadwall_model;
       return SLVERR;
     endfunction
 
-    // Reads of the staging registers; STATUS and the counters come from elsewhere
+    // Reads of the staging registers and ID; STATUS and the counters come from elsewhere
     function bit [1:0] read(bit [7:0] address, output bit [31:0] data);
       bit [7:0] word;
       word = {address[7:2], 2'b00};
@@ -313,6 +324,10 @@ package gadwall_model;
       end
       if (word == ADDRESS_CONTROL) begin
         data = {31'b0, enable};
+        return OKAY;
+      end
+      if (word == ADDRESS_ID) begin
+        data = ID_VALUE;
         return OKAY;
       end
       return SLVERR;

@@ -253,6 +253,7 @@ module gadwall_tb;
   class expected_region;
     longint eor_cycle;
     longint start;
+    bit [5:0] tag;
     int alternatives;
     bit [31:0] words0[$];
     bit [31:0] words1[$];
@@ -561,6 +562,7 @@ module gadwall_tb;
     region = new();
     region.eor_cycle = eor_cycle;
     region.start = eor_cycle + FIRST_EDGE;
+    region.tag = tag;
     peaks = region_candidates(config_old, ROWS, hits, tag, words);
     region.words0 = words;
     region.epoch[0] = epoch;
@@ -584,7 +586,7 @@ module gadwall_tb;
 
   function automatic string describe(expected_region region);
     string text;
-    text = $sformatf("region with hit_eor in cycle %0d:", region.eor_cycle);
+    text = $sformatf("region with hit_eor in cycle %0d, tag %0d:", region.eor_cycle, region.tag);
     for (int alternative = 0; alternative < region.alternatives; alternative++) begin
       text = {text, $sformatf(" [configuration %0d:", region.epoch[alternative])};
       for (int index = 0; index < words_size(region, alternative); index++)
@@ -1024,6 +1026,69 @@ module gadwall_tb;
     if (pending || !ready) seen_busy = 1'b1;
   endtask
 
+  // ID answers OKAY with the level's value in every state of the core, and raises s_axi_rvalid at edge 0.
+  // The release is written here and in the model, never taken from the defines that the RTL reads.
+  localparam bit [3:0] BENCH_RELEASE_MAJOR = 4'd2;
+  localparam bit [3:0] BENCH_RELEASE_MINOR = 4'd0;
+
+  int id_reads = 0;
+
+  function automatic void check_id(bit [31:0] data, bit [1:0] response, string moment);
+    if (response != OKAY) begin
+      fail($sformatf("ID read %s answered %0d data %h", moment, response, data));
+      return;
+    end
+    if (data[31:16] != ID_BLOCK_CODE)
+      fail($sformatf("ID read %s gave block code %h, expected %h", moment, data[31:16], ID_BLOCK_CODE));
+    if (data[15:12] != ID_KIT) fail($sformatf("ID read %s gave kit %0d, expected %0d", moment, data[15:12], ID_KIT));
+    if (data[11:8] != ID_GRADE)
+      fail($sformatf("ID read %s gave grade %0d, expected %0d", moment, data[11:8], ID_GRADE));
+    if (data[7:4] != BENCH_RELEASE_MAJOR)
+      fail($sformatf("ID read %s gave release major %0d, expected %0d", moment, data[7:4], BENCH_RELEASE_MAJOR));
+    if (data[3:0] != BENCH_RELEASE_MINOR)
+      fail($sformatf("ID read %s gave release minor %0d, expected %0d", moment, data[3:0], BENCH_RELEASE_MINOR));
+    id_reads++;
+  endfunction
+
+  task automatic read_id(string moment);
+    bit [31:0] data;
+    bit [1:0] response;
+    bit lost;
+    axi_read(ADDRESS_ID + 8'(random_range(0, 3)), data, response, lost);
+    if (lost) begin
+      fail($sformatf("ID read %s lost", moment));
+      return;
+    end
+    check_id(data, response, moment);
+    if (read_valid_cfg - (read_taken_cfg + 1) != 0)
+      fail($sformatf("ID read %s raised s_axi_rvalid at edge %0d, expected 0", moment,
+                     read_valid_cfg - (read_taken_cfg + 1)));
+  endtask
+
+  task automatic write_id(bit [31:0] value, bit [3:0] strobe);
+    bit [1:0] response;
+    bit lost;
+    axi_write(ADDRESS_ID + 8'(random_range(0, 3)), value, strobe, response, lost);
+    if (lost) fail($sformatf("write of %h to ID with strobe %b lost", value, strobe));
+    else if (response != SLVERR)
+      fail($sformatf("write of %h to ID with strobe %b answered %0d, expected SLVERR", value, strobe, response));
+  endtask
+
+  // The defines must give the kit and grade whose core clock the run applies. IHP runs at 5.714 ns, and
+  // the ASAP7 grades at 0.943 and 0.833 ns, so 2 ns and 0.89 ns tell them apart.
+  function automatic void check_id_defines();
+    int kit;
+    int grade;
+    kit = (period_ns > 2.0) ? 1 : 0;
+    grade = (period_ns < 0.89) ? 1 : 0;
+    if (ID_KIT != kit || ID_GRADE != grade)
+      fail($sformatf("defines give kit %0d grade %0d, but a %.3f ns core clock is that of kit %0d grade %0d", ID_KIT,
+                     ID_GRADE, period_ns, kit, grade));
+    if (ID_RELEASE_MAJOR != BENCH_RELEASE_MAJOR || ID_RELEASE_MINOR != BENCH_RELEASE_MINOR)
+      fail($sformatf("model expects release %0d.%0d, bench %0d.%0d", ID_RELEASE_MAJOR, ID_RELEASE_MINOR,
+                     BENCH_RELEASE_MAJOR, BENCH_RELEASE_MINOR));
+  endfunction
+
   // Poll STATUS until the core is ready and nothing is pending, then take the reload or commit as done
   task automatic settle();
     bit pending;
@@ -1319,6 +1384,143 @@ module gadwall_tb;
     push_idle(gap);
   endtask
 
+  // Accumulator clock gating as seen at the ports. Under grid_config(1) a hit at strip 32 x row + bin sets
+  // that one bin, and a bin whose neighbours are empty is a peak of its own, so each set below decides one
+  // candidate word. Bin 4q + offset lies in quarter q of its row, and the eight quarters cover every group
+  // of four or of eight bins. A set that is lost, or a bit that outlives a clear, changes a candidate.
+  function automatic bit [15:0] grid_lane(int row, int bin, int layer);
+    return lane_word(make_hit(layer, 32 * row + bin));
+  endfunction
+
+  // One lane sets one bin in each quarter of one row, a set per cycle, never the same group twice in a row,
+  // and hit_eor comes with the last set. Every row is done from each lane, and each region follows the one
+  // before as early as the framing window allows.
+  task automatic gating_each_group();
+    int order [8] = '{0, 5, 2, 7, 4, 1, 6, 3};
+    port_cycle_t word;
+    int quarter;
+    int offset;
+    $display("gating: a set into each quarter of each row from each lane");
+    for (int lane = 0; lane < 2; lane++)
+      for (int row = 0; row < ROWS; row++) begin
+        offset = (row + lane) % 4;
+        for (int step = 0; step < 8; step++) begin
+          quarter = order[(step + row) % 8];
+          word = idle_word();
+          if (lane == 0) word.lane0 = grid_lane(row, 4 * quarter + offset, (row + step) % LAYERS);
+          else word.lane1 = grid_lane(row, 4 * quarter + offset, (row + step) % LAYERS);
+          if (step == 7) begin
+            word.eor = 1'b1;
+            word.tag = 6'(ROWS * lane + row);
+          end
+          drive_queue.push_back(word);
+        end
+        push_idle(FRAMING_WINDOW);
+      end
+    wait_quiet();
+    expect_counters();
+    $display("gating: each quarter done");
+  endtask
+
+  // Both lanes set one row in the same cycle, in two quarters. The four pairs of a region match up the eight
+  // quarters, and over fourteen regions every ordered pair of quarters comes once.
+  task automatic gating_lane_pairs();
+    port_cycle_t word;
+    int round;
+    int row;
+    int offset;
+    int first;
+    int second;
+    int swap;
+    $display("gating: both lanes into two quarters of one row in one cycle");
+    for (int region = 0; region < 14; region++) begin
+      round = region % 7;
+      row = (3 * region + 1) % ROWS;
+      offset = region % 4;
+      for (int pair = 0; pair < 4; pair++) begin
+        if (pair == 0) begin
+          first = 7;
+          second = round;
+        end
+        else begin
+          first = (round + pair) % 7;
+          second = (round + 7 - pair) % 7;
+        end
+        if (region >= 7) begin
+          swap = first;
+          first = second;
+          second = swap;
+        end
+        word = idle_word();
+        word.lane0 = grid_lane(row, 4 * first + offset, (2 * pair + region) % LAYERS);
+        word.lane1 = grid_lane(row, 4 * second + offset, (2 * pair + region + 1) % LAYERS);
+        if (pair == 3) begin
+          word.eor = 1'b1;
+          word.tag = 6'(40 + region);
+        end
+        drive_queue.push_back(word);
+      end
+      push_idle(FRAMING_WINDOW);
+    end
+    wait_quiet();
+    expect_counters();
+    $display("gating: lane pairs done");
+  endtask
+
+  // Regions of one word each, 21 cycles apart, the closest that the framing window allows. Each word's sets
+  // are the last of their region, followed by its clear, and the first after the clear of the region before.
+  // Each row takes two regions on the same two bins with other layers, so a bit left over from before the
+  // clear shows in a mask, and one left in another row shows as an extra peak.
+  task automatic gating_clear_chain();
+    port_cycle_t word;
+    int pair;
+    int row;
+    int offset;
+    int layer;
+    $display("gating: last sets followed by the clear, next sets as early as allowed");
+    for (int region = 0; region < 32; region++) begin
+      pair = region / 2;
+      row = pair % ROWS;
+      offset = pair % 4;
+      layer = pair + 2 * (region % 2);
+      word = idle_word();
+      word.lane0 = grid_lane(row, 4 * (pair % 8) + offset, layer % LAYERS);
+      word.lane1 = grid_lane(row, 4 * ((pair + 3 + pair / 8) % 8) + offset, (layer + 1) % LAYERS);
+      word.eor = 1'b1;
+      word.tag = 6'(region);
+      drive_queue.push_back(word);
+      push_idle(FRAMING_WINDOW);
+    end
+    wait_quiet();
+    expect_counters();
+    $display("gating: clear chain done");
+  endtask
+
+  // Both lanes set every quarter of every row of an open region until a core reset, which must clear them
+  // all. The region after the reset has one known peak and nothing else.
+  task automatic gating_reset_clear();
+    port_cycle_t word;
+    hit_t hits[$];
+    $display("gating: sets streaming into a core reset");
+    for (int index = 0; index < 4 * ROWS; index++) begin
+      word = idle_word();
+      word.lane0 = grid_lane(index / 4, 8 * (index % 4) + index % 3, index % LAYERS);
+      word.lane1 = grid_lane(index / 4, 8 * (index % 4) + 4 + index % 3, (index + 3) % LAYERS);
+      drive_queue.push_back(word);
+    end
+    while (drive_queue.size() > 6) @(posedge clk);
+    reset_core();
+    settle();
+    push_eor(6'd61);
+    push_idle(FRAMING_WINDOW + 1);
+    put_bin(hits, ROWS / 2, 15, 6'b100001);
+    push_hits(hits, 1'b1, 6'd62, 2);
+    push_idle(30);
+    wait_quiet();
+    expect_counters();
+    $display("gating: reset clear done");
+  endtask
+
   // Start of every run: both resets at their minimum length, defaults checked, then the row probe
   task automatic startup();
     hit_t hits[$];
@@ -1451,6 +1653,11 @@ module gadwall_tb;
     hit_t hits[$];
     bit [5:0] mask;
     int threshold;
+
+    // gating cases first, so that a fault they catch is reported under them
+    commit(grid_config(1));
+    gating_each_group();
+    gating_lane_pairs();
 
     commit(grid_config(4));
     put_bin(hits, 2, 5, mask_of(4));
@@ -1658,6 +1865,9 @@ module gadwall_tb;
     hit_t none;
     int stray_cycles [5] = '{1, 3, 16, 17, 20};
     none = '0;
+    commit(grid_config(1));
+    gating_clear_chain();
+
     commit(grid_config(2));
     put_bin(base, 4, 10, mask_of(3));
     put_bin(base, 9, 3, 6'b000110);
@@ -1800,6 +2010,7 @@ module gadwall_tb;
     commit_write(1'b1);
     read_status(pending, ready);
     if (!pending) fail("commit_pending low with the core clock stopped");
+    read_id("with the core clock stopped and a commit pending");
     stage(grid_config(1));
     commit_write(1'b0, 1'b1);
     read_register(ADDRESS_CONTROL, data);
@@ -1867,6 +2078,9 @@ module gadwall_tb;
     bit pending;
     bit ready;
 
+    commit(grid_config(1));
+    gating_reset_clear();
+
     frame_geometry = track_config(3);
     commit(frame_geometry);
     sustained = 1'b1;
@@ -1874,6 +2088,13 @@ module gadwall_tb;
     for (int read = 0; read < 25; read++) begin
       expect_counter_bounded(random_range(0, COUNTERS - 1));
       wait_clk(random_range(0, 40));
+    end
+
+    // ID straight after a counter read, while its handshake returns to idle
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_counter(index, value, response, lost);
+      if (response != OKAY) fail($sformatf("%s read under traffic answered %0d", counter_name(index), response));
+      read_id("right after a counter read");
     end
     stop_frames();
     wait_quiet();
@@ -1888,6 +2109,9 @@ module gadwall_tb;
         fail($sformatf("counter read with the core clock stopped answered %0d data %h", response, value));
       check_timeout_edge();
     end
+    read_id("with the core clock stopped after a counter time-out");
+    write_id(random32(), 4'(random32()));
+    read_id("with the core clock stopped after a write of ID");
     read_status(pending, ready);
     if (!ready) fail("core_ready low with the core clock stopped");
     clk_running = 1'b1;
@@ -1904,10 +2128,12 @@ module gadwall_tb;
     // reads during a core reset and before the reload has finished
     sustained = 1'b1;
     wait_clk(random_range(20, 60));
-    start_core_reset(100, 50);
+    read_id("in traffic before a core reset");
+    start_core_reset(120, 60);
     wait_cfg(10);
     read_status(pending, ready);
     if (ready) fail("core_ready high during a core reset");
+    read_id("during a core reset");
     for (int index = 0; index < COUNTERS; index++) begin
       read_counter(index, value, response, lost);
       if (response != SLVERR || value != 0)
@@ -1915,6 +2141,7 @@ module gadwall_tb;
       if (read_done_cfg - read_taken_cfg > 4)
         fail($sformatf("SLVERR in a core reset took %0d cfg_clk cycles", read_done_cfg - read_taken_cfg));
     end
+    read_id("during a core reset after counter reads");
     if (!core_reset_request) fail("counter reads outlasted the core reset");
     wait_resets();
     hold_reload(value);
@@ -1960,6 +2187,7 @@ module gadwall_tb;
     if (ready) fail("core_ready high while the reload is pending");
     read_counter(COUNT_REGIONS, value, response, lost);
     if (response != SLVERR || value != 0) fail("counter read before the reload answered");
+    read_id("with the core clock stopped and the reload pending");
     stage(random_config());
     commit_write(1'b1, 1'b1);
     clk_running = 1'b1;
@@ -1972,6 +2200,10 @@ module gadwall_tb;
     bit [31:0] value;
     bit [1:0] response;
     bit [1:0] read_response;
+    bit [31:0] wanted;
+    bit committed;
+    bit pending;
+    bit ready;
     bit lost;
     int address;
 
@@ -1995,12 +2227,27 @@ module gadwall_tb;
     // read-only and unmapped
     for (address = ADDRESS_STATUS; address < 256; address += 4) begin
       write_register(8'(address + random_range(0, 3)), random32(), 4'hF);
-      if (address > ADDRESS_FRAMING) begin
+      if (address == ADDRESS_ID) read_id("in the register walk");
+      else if (address > ADDRESS_FRAMING) begin
         axi_read(8'(address + random_range(0, 3)), data, response, lost);
         if (response != SLVERR || data != 0) fail($sformatf("read of unmapped %h answered %0d data %h", address, response, data));
       end
     end
     check_staging();
+    expect_counters();
+
+    // ID writes with every strobe change nothing
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      write_id(~ID_VALUE, 4'(strobe));
+      write_id(random32() | 32'h3, 4'(strobe));
+      read_id($sformatf("after writes with strobe %b", 4'(strobe)));
+    end
+    check_staging();
+    read_status(pending, ready);
+    if (pending || !ready) fail($sformatf("STATUS pending %b ready %b after writes to ID", pending, ready));
+    expect_counters();
+    random_regions(config_old, 4);
+    wait_quiet();
     expect_counters();
 
     // write and read waiting in the same cycle
@@ -2018,6 +2265,35 @@ module gadwall_tb;
     void'(registers.read(8'h08, value));
     if (response != OKAY || read_response != OKAY || data != value)
       fail($sformatf("read behind a held write response gave %h, expected %h", data, value));
+
+    // ID: the write goes first and is refused, the read then gives the unchanged value
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      value = (strobe % 2) ? ~ID_VALUE : random32();
+      axi_write_read(ADDRESS_ID + 8'(random_range(0, 3)), value, 4'(strobe), ADDRESS_ID + 8'(random_range(0, 3)),
+                     response, data, read_response);
+      if (response != SLVERR)
+        fail($sformatf("write of ID with strobe %b beside a read of ID answered %0d", 4'(strobe), response));
+      check_id(data, read_response, "beside a write of ID");
+    end
+
+    // ID beside a staging register, both ways
+    value = random32();
+    axi_write_read(ADDRESS_ID, value, 4'hF, 8'h14, response, data, read_response);
+    void'(registers.read(8'h14, wanted));
+    if (response != SLVERR || read_response != OKAY || data != wanted)
+      fail($sformatf("write of ID beside a read of LAYER5 answered %0d, read %h response %0d, expected %h", response,
+                     data, read_response, wanted));
+    axi_write_read(8'h14, value, 4'hF, ADDRESS_ID, response, data, read_response);
+    void'(registers.write(8'h14, value, 4'hF, 1'b0, committed));
+    if (response != OKAY) fail($sformatf("write of LAYER5 beside a read of ID answered %0d", response));
+    check_id(data, read_response, "beside a write of LAYER5");
+    check_staging();
+
+    // ID while a commit settles
+    stage(random_config());
+    commit_write(1'b1);
+    read_id("while a commit settles");
+    settle();
 
     // the staged values take effect only through a commit
     commit(random_config());
@@ -2143,6 +2419,7 @@ module gadwall_tb;
       bit ready;
       read_status(pending, ready);
     end
+    read_id("right after a core reset");
     write_register(8'h10, random32());
     expect_counter_bounded(random_range(0, COUNTERS - 1), 1'b1);
     settle();
@@ -2206,6 +2483,21 @@ module gadwall_tb;
       expect_counters();
     end
     $display("reads across a core reset: SLVERR %0d, value before the reset %0d", refused, answered);
+
+    // ID read back to back from before a core reset to after it, from several starting phases
+    for (int delay = 0; delay < 6; delay++) begin
+      int reads_inside;
+      reads_inside = 0;
+      read_id("before a core reset");
+      start_core_reset(CORE_RESET_CLK, CORE_RESET_CFG, delay);
+      while (core_reset_go) begin
+        read_id("through a core reset");
+        if (core_reset_request && read_taken_cycle >= core_reset_cycle + RESET_SETTLE) reads_inside++;
+      end
+      read_id("right after a core reset");
+      if (reads_inside == 0) fail("no ID read was taken inside the core reset");
+      settle();
+    end
   endtask
 
   // A boundary hit_eor, then one region whose candidates tell the configurations apart
@@ -2228,8 +2520,7 @@ module gadwall_tb;
   // edge offer, holds it until the transfer and takes the response from edge take on. A transfer at
   // edge 1 or 2 is served as usual, but its response is lost unless taken by edge 3. From edge 3 nothing
   // is taken until rise edge 4, where the held access is served as after any reset.
-  task automatic access_across_reset(bit write, int offer, int take);
-    bit [7:0] address;
+  task automatic access_across_reset(bit write, int offer, int take, bit [7:0] address = 8'h08);
     bit [31:0] value;
     bit [31:0] prior;
     bit [31:0] data;
@@ -2247,9 +2538,8 @@ module gadwall_tb;
     string kind;
     string place;
     string outcome;
-    address = 8'h08;
     value = random32() & 32'h3FFF_3FFF;
-    prior = registers.layer_word[2];
+    prior = (address == ADDRESS_ID) ? ID_VALUE : registers.layer_word[2];
     transfer_edge = 0;
     transfer_rise = 0;
     response_edge = 0;
@@ -2309,12 +2599,16 @@ module gadwall_tb;
       fail($sformatf("access offered for edge %0d of a configuration reset answered, expected it lost", offer));
     if (!answered && answer_due)
       fail($sformatf("access offered for edge %0d of a configuration reset lost, expected an answer", offer));
-    if (answered && response != OKAY) fail($sformatf("access across a configuration reset answered %0d", response));
-    if (answered && !write && data != ((wanted_transfer > 0) ? prior : 32'h0))
-      fail($sformatf("read across a configuration reset gave %h, expected %h", data,
-                     (wanted_transfer > 0) ? prior : 32'h0));
+    if (answered && response != ((write && address == ADDRESS_ID) ? SLVERR : OKAY))
+      fail($sformatf("%s of %h offered for edge %0d of a configuration reset answered %0d, expected %0d", kind, address,
+                     offer, response, (write && address == ADDRESS_ID) ? SLVERR : OKAY));
+    if (answered && !write && data != ((wanted_transfer > 0 || address == ADDRESS_ID) ? prior : 32'h0))
+      fail($sformatf("read of %h across a configuration reset gave %h, expected %h", address, data,
+                     (wanted_transfer > 0 || address == ADDRESS_ID) ? prior : 32'h0));
     if (write && taken && transfer_rise > 0) void'(registers.write(address, value, 4'hF, 1'b0, commit));
     check_staging();
+    if (address == ADDRESS_ID)
+      read_id($sformatf("after a %s of ID offered for edge %0d of a configuration reset", kind, offer));
   endtask
 
   function automatic void drive_reset_access(bit write, bit [7:0] address, bit [31:0] value, bit valid, bit ready);
@@ -2374,13 +2668,21 @@ module gadwall_tb;
     end
     access_across_reset(1'b1, 1, RESET_SETTLE + 1);
     access_across_reset(1'b0, 1, RESET_SETTLE + 1);
+    for (int offer = 0; offer <= RESET_SETTLE; offer++) begin
+      access_across_reset(1'b1, offer, 0, ADDRESS_ID);
+      access_across_reset(1'b0, offer, 0, ADDRESS_ID);
+    end
+    access_across_reset(1'b1, 1, RESET_SETTLE + 1, ADDRESS_ID);
+    access_across_reset(1'b0, 1, RESET_SETTLE + 1, ADDRESS_ID);
     settle();
     commit(setting[0]);
 
     // a core reset then reloads the reset values
     sustained = 1'b1;
     wait_clk(200);
+    read_id("in traffic before a configuration reset");
     reset_configuration();
+    read_id("right after a configuration reset");
     settle();
     wait_clk(100);
     reset_core();
@@ -2456,6 +2758,7 @@ module gadwall_tb;
     sustained = 1'b1;
     wait_clk(random_range(40, 200));
     reset_both();
+    read_id("right after both resets");
     settle();
     wait_clk(200);
     stop_frames();
@@ -2505,6 +2808,7 @@ module gadwall_tb;
                        read_data));
     end
     wait_resets();
+    read_id("right after a configuration reset in scan mode");
     void'(registers.write(8'h0C, value, 4'hF, 1'b0, lost));
     check_staging();
     settle();
@@ -2647,6 +2951,7 @@ module gadwall_tb;
              cfg_period_ps, cfg_jitter_ps, ROWS);
 
     settings_done = 1'b1;
+    check_id_defines();
     startup();
     if (!(test_name inside {"workload", "random", "peaks", "framing", "commit", "snapshot", "registers",
                             "core_reset", "cfg_reset", "resets_min"}))
@@ -2665,6 +2970,7 @@ module gadwall_tb;
     if (open_regions > 0)
       $display("regions open to two configurations %0d: old %0d new %0d either %0d", open_regions, open_regions_old,
                open_regions_new, open_regions - open_regions_old - open_regions_new);
+    if (id_reads > 0) $display("ID reads %0d", id_reads);
     $display("FIGURE latency_cycles %0d", worst_latency);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");

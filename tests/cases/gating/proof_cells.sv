@@ -25,6 +25,16 @@ module gadwall_clock_gate (
 
 endmodule
 
+module gadwall_tie_cell #(
+  parameter bit VALUE = 1'b0
+) (
+  output logic q
+);
+
+  assign q = VALUE;
+
+endmodule
+
 module gadwall_sync_cell (
   input  logic clk,
   input  logic d,

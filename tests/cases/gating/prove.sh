@@ -29,6 +29,9 @@ for module in $(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' release/*.sv); do
   sed -i "s/\b$module\b/release_$module/g" release/*.sv
 done
 
+# The identification register's defines, as gadwall_asap7's design file gives them
+defines=$(python3 -c "import json; print(' '.join('-D ' + d for d in json.load(open('$root/designs/gadwall_asap7.json'))['defines']))") || exit 1
+
 # Miters that carry their own invariants: the frames checked before the induction step, and the
 # outputs that hold the invariants
 declare -A first_frames=([queue_miter]=20 [row_order_miter]=60)
@@ -56,7 +59,7 @@ prove() {
   fi
 
   cat > $name/build.ys <<YS
-read_slang --top $top -j 1 $here/proof_cells.sv $source $(echo release/*.sv) $(echo $name/design/*.sv)
+read_slang --top $top -j 1 $defines $here/proof_cells.sv $source $(echo release/*.sv) $(echo $name/design/*.sv)
 hierarchy -top $top
 proc
 flatten

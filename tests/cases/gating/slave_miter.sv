@@ -27,6 +27,7 @@ module slave_miter (
 
   logic reset;
   logic checking;
+  logic [7:0] read_address;
   logic        awready [2];
   logic        wready [2];
   logic        bvalid [2];
@@ -44,6 +45,10 @@ module slave_miter (
   logic        snapshot_request [2];
   logic [2:0]  snapshot_index [2];
 
+  // Reads of ID (word 14), which release 1.0 answered with SLVERR, go to word 15 in both copies.
+  // The roll-in proof compares them with release 1.3, where the register came in.
+  assign read_address = s_axi_araddr[7:2] == 6'd14 ? {6'd15, s_axi_araddr[1:0]} : s_axi_araddr;
+
   reset_schedule #(.LENGTH(8)) schedule (
     .clk          (clk),
     .reset_request(reset_request),
@@ -56,7 +61,7 @@ module slave_miter (
     .s_axi_awvalid(s_axi_awvalid), .s_axi_awready(awready[0]), .s_axi_awaddr(s_axi_awaddr),
     .s_axi_wvalid(s_axi_wvalid), .s_axi_wready(wready[0]), .s_axi_wdata(s_axi_wdata), .s_axi_wstrb(s_axi_wstrb),
     .s_axi_bvalid(bvalid[0]), .s_axi_bready(s_axi_bready), .s_axi_bresp(bresp[0]),
-    .s_axi_arvalid(s_axi_arvalid), .s_axi_arready(arready[0]), .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid), .s_axi_arready(arready[0]), .s_axi_araddr(read_address),
     .s_axi_rvalid(rvalid[0]), .s_axi_rready(s_axi_rready), .s_axi_rdata(rdata[0]), .s_axi_rresp(rresp[0]),
     .commit_request(commit_request[0]), .commit_acknowledge(commit_acknowledge), .core_ready(core_ready),
     .hold_base(hold_base[0]), .hold_step(hold_step[0]), .hold_shift(hold_shift[0]),
@@ -70,7 +75,7 @@ module slave_miter (
     .s_axi_awvalid(s_axi_awvalid), .s_axi_awready(awready[1]), .s_axi_awaddr(s_axi_awaddr),
     .s_axi_wvalid(s_axi_wvalid), .s_axi_wready(wready[1]), .s_axi_wdata(s_axi_wdata), .s_axi_wstrb(s_axi_wstrb),
     .s_axi_bvalid(bvalid[1]), .s_axi_bready(s_axi_bready), .s_axi_bresp(bresp[1]),
-    .s_axi_arvalid(s_axi_arvalid), .s_axi_arready(arready[1]), .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid), .s_axi_arready(arready[1]), .s_axi_araddr(read_address),
     .s_axi_rvalid(rvalid[1]), .s_axi_rready(s_axi_rready), .s_axi_rdata(rdata[1]), .s_axi_rresp(rresp[1]),
     .commit_request(commit_request[1]), .commit_acknowledge(commit_acknowledge), .core_ready(core_ready),
     .hold_base(hold_base[1]), .hold_step(hold_step[1]), .hold_shift(hold_shift[1]),
