@@ -347,3 +347,118 @@ The plan of release 1.3 (specification, section Release 1.3, and the interface d
      - serious
      - Repair runs only for misses on paths through the patch's cells and on the limits, and every start cell and start net is don't-touch during it.
      - the round's log ("0 start cells moved or resized"); sign-off's ``frozen`` and ``goals``
+
+Release 2.0 plan review
+-----------------------
+
+The plan of release 2.0 (specification, section Release 2.0 plan) was reviewed with the statement of work before the testbench was final, against the gating trial's RTL and runs, the spare trial, the testbench and its planted faults, the pin reference and the roll-in proof. The reviewer worked the cases below cycle by cycle where it mattered. Rows P1 to P14 are the review's cases, and P15 to P20 are the findings that shaped this release's first step, with the review's reading of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - Both lanes set two groups of one row in one cycle (row 7, lane 0 into bin 3, lane 1 into bin 29).
+     - none
+     - Each group's enable takes its own lane term, and each group loads only its own bits, so both bits land. A shared decode or a lost lane term drops the lane 1 bit.
+     - ``+test=peaks`` lane-pair phase (every ordered pair of 4-bin groups), planted faults ``lane1_term`` and ``shared_decode``
+   * - P2
+     - A set in the cycle of the clear.
+     - minor
+     - It cannot come from the ports in functional mode: the next region's first set reaches the banks four edges after the clear, and a core reset clears ``set_valid`` at the edge at which it raises ``clear``. Clear keeps priority and opens every group gate, so an overlap gives release 1.3's result. The bench runs the nearest reachable spacing, and the overlap itself is left to the accumulator proof, whose set ports are free.
+     - ``+test=framing`` clear-chain phase, ``+test=snapshot`` sets streaming into a core reset, accumulator proof of gating-1
+   * - P3
+     - A region's last set followed by the clear.
+     - none
+     - ``clear`` opens every group gate, and with a kept row gate the row's enable holds it too. A group without the clear term keeps its bits into the next region.
+     - ``+test=framing`` clear-chain phase, planted fault ``clear_term``
+   * - P4
+     - Core reset from a random state, with the group gates' reset term.
+     - minor
+     - The group gates take the reset through the bank's ``clear`` register, one edge late, as the row gates do, so a 16-cycle reset keeps every group gate open for at least 15 edges. The specification states this in section Release 2.0 plan.
+     - ``core_reset`` and ``resets_min`` runs from random starts, sign-off's gate-level runs, four-state simulation (on the gated RTL when it lands)
+   * - P5
+     - Scan shift and capture with two levels of gates: release-5 already has a chain path into a mask flop with +8.1 ps of hold at the fast corner, and a second gate level delays that flop's clock.
+     - moderate
+     - Every group gate has ``scan_en`` as its test enable, so shift passes both levels. Hold repair on chain paths into group leaves is counted in the next release's tree stage, and the stitch may avoid chaining across gate levels.
+     - sign-off hold in shift mode, scan shift simulation (open until the gated layout)
+   * - P6
+     - Group enables at the slow corner on both ASAP7 grades, with the gate's clock pin up to 131 ps ahead of its flops; a group enable is a compare, an AND and an OR, more than the one gate that section Speed grade allows.
+     - minor
+     - The trial's tree stage gives +372 ps (row gate, 1.06 GHz) and +271 ps (8 groups below the row gate, 1.2 GHz). Placement slack is quoted less the early arrival. The rule is widened for group gates with these figures.
+     - gating-1 tree stage, sign-off setup on both ASAP7 levels
+   * - P7
+     - Group enables for hold at the fast corner.
+     - none
+     - The gate's clock pin is earlier than the launching slice flops, which widens hold: +73 ps or more on ASAP7 and +0.42 ns on IHP at the tree stage.
+     - gating-1, sign-off hold at the fast corner
+   * - P8
+     - The slice rule with the gates in or beside the slices; one group of each row straddles the fold at bin 23, and a kept row gate's place depends on the order in which gates are moved.
+     - minor
+     - All 3,072 flops stay in their slices in every trial. The straddling group's leaf is the long one. The tree stage should move the group gates first and then the row gate to their median.
+     - floorplan check after placement and routing, clock-tree report (open until the gated layout)
+   * - P9
+     - Area on ``gadwall_asap7``: 4 groups below the row gate plus release 1.3's spares exceed the routed room by 3 um2 by the synthesis figures, and 8 groups break the start bound alone.
+     - serious
+     - ``gadwall_asap7`` keeps the row gate alone and spends its room on spares (40 um grid, 12.6 um2). The level meets its power goal without the gates.
+     - layout check's utilization on the release 2.0 layout
+   * - P10
+     - Area on IHP: 8 groups below the row gate reach 58.93% at the start and overrun the routed bound with the spares.
+     - moderate
+     - IHP takes 4 groups below the row gate (5,443 um2 routed room left with release 1.3's spares, about 4,200 um2 with release 2.0's grid). Spares go in after detailed placement and count at the routed bound.
+     - gating-1 and spares-1 figures, layout check on the release 2.0 layout
+   * - P11
+     - Pins against the reference: the trial's placement ran before the pins were taken from the reference.
+     - minor
+     - On main every level takes its pins from ``footprint/``, and pins-1 found all 194 equal on each level. The gated layout is checked the same way.
+     - ``make check-pins`` (CI), ``make check-footprint`` (sign-off), ``tests/cases/moved_pin``
+   * - P12
+     - The release ties through layout: placement repair removed six of the eight IHP release ties as ties whose loads a neighbour serves, and CI had no release-ties check before routing.
+     - serious
+     - Placement marks each release tie and its net don't-touch, and the floorplan check, which CI runs after placement, has a release-ties step. It fails on the earlier IHP placement (two ties, one driving 7 pins) and passes on the new one. Synthesis keeps all eight ties with one load each.
+     - ``make check-floorplan`` release-ties (CI), ``make check-targets`` release-ties after routing
+   * - P13
+     - The gating proved equal to release 1.3: the register-by-register roll-in proof cannot pair group gates that release 1.3 lacks, and the accumulator proof did not build with a gate below another gate.
+     - moderate
+     - The whole design is compared in the roll-in script's reset mode (registers free), and the accumulator proof folds a nested gate as the AND of both enables. Both passed on the trial and failed on planted faults.
+     - gating-1 proofs (to land with the gating)
+   * - P14
+     - Mutants in the group enables: one that keeps a gate open changes no output, but the accumulator proof of such a mutant took 452 s, so sign-off may leave it undecided and count it a survivor, against a control bar that release 1.3 met with one to spare.
+     - moderate
+     - A mutant that closes a gate or drops a term is caught by the group tests. Open-gate survivors are listed with the proof that shows them harmless. The trial's mutant run is recorded in the release 2.0 trial record.
+     - sign-off's mutants on the trial (see the trial record)
+   * - P15
+     - The area of gates and spares on ``gadwall_asap7``: about 33 um2 below the start bound and 36 um2 below the routed bound, before any gate or spare.
+     - serious
+     - Each level selects its own row bank by the wrapper rule, and ``gadwall_asap7`` gives the gates up for the spares (P9).
+     - gating-1 area tables
+   * - P16
+     - A lock that held the files this release changes: release 1.3's ECO rule froze ``rtl/``, ``tb/``, ``designs/`` and ``flow/``, and the ECO levels' limits stood beside the base levels'.
+     - serious
+     - The ECO levels left ``main`` and build from 28c6aa6. The lock holds the three base levels, and ``signoff lock`` passes.
+     - ``signoff lock``, CI
+   * - P17
+     - Pins that no check held to release 1.2: two levels ran the pin placer, and the grade copied a view that every view update rewrites.
+     - serious
+     - ``footprint/`` holds release 1.2's abstracts with their sums, every level copies its pins from them, and two checks compare with them.
+     - ``make check-pins``, ``make check-footprint``, ``tests/cases/moved_pin``
+   * - P18
+     - A release check that read the same define as the RTL: release 1.3's bench took the release from the define, so a design file left at 1.3 would pass.
+     - serious
+     - The bench and the model have release 2.0 written in them. A design file set to 1.3 fails seven of the twelve runs ("gave release major 1, expected 2").
+     - ``tests/cases/bench_faults/plant.sh`` fault ``release_13``
+   * - P19
+     - A bench locked before the gating that it must test exists.
+     - serious
+     - The gating trial RTL is kept in ``tests/cases/gating_trial``, and every port-level gating test was seen to fail on planted gating faults in it before the bench was fixed.
+     - ``tests/cases/bench_faults/plant.sh -t tests/cases/gating_trial/rtl``
+   * - P20
+     - The committed gating proofs no longer built once the register was in the RTL: they read ``rtl/`` without its defines, and release 1.0's slave answers a read of ``ID`` with SLVERR.
+     - moderate
+     - The proofs read the design file's defines, and the slave's miter maps reads of word 14 to word 15 in both copies, since the roll-in proof compares ``ID`` with release 1.3. The slave proof passes in 12 s and still fails on its planted fault.
+     - ``make prove-gating``
