@@ -639,7 +639,7 @@ Both ASAP7 grades keep one grid, since they share outline and pins. On ``gadwall
 IHP clock tree
 ~~~~~~~~~~~~~~
 
-BODY_IHP_TREE
+The clock-tree record traced release 1.2's 9.09 mW of IHP clock network power, against release 1.1's 8.51 mW, to a placement moved by a density cap and the tie change. The RTL of release 2.0 built as it stands gave 9.26 mW, with both lane gates one level deeper. Over seven trees on the same flow the clock power ranged from 8.61 to 9.61 mW, and it followed how many of the 1,000 leaf drivers the builder sized up to buf_8 (73 to 524). Release 2.0 therefore fixes the leaf buffer of IHP at buf_4, which drives its eight flops with room to spare (``clock_leaf_buffer`` in the IHP clock settings). Three trees on two placements then drew 8.51, 8.45 and 8.44 mW, with both lane gates back at level 2, ``cfg_clk``'s tree down from 0.25 to 0.16 mW, 34.46 mW in all against 35.25 mW, and a port skew of 0.060 ns against 0.3 ns (spares-1, sign-off's power step on each layout). With 4 groups below the row gates the clock network is expected at about 7.0 to 7.6 mW, an estimate from the row's open edges, not from a layout. Replacing the row gates on IHP would cost about 2 mW of that, which is one more reason to keep them. The leaf setting was not tried on ASAP7.
 
 Power goals
 ~~~~~~~~~~~

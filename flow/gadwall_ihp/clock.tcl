@@ -12,6 +12,10 @@ set clock_gate_masters sg13g2_slgcp_*
 # buffer distance of 300 um put four levels back.
 set clock_sink_cluster 8
 set clock_cluster_diameter 100
+# Every leaf is a buf_4, which drives its eight flops with room to spare. Left to choose, the
+# builder sized 135 to 524 of its 1,000 leaves up to buf_8 from one placement to the next, and the
+# clock power at the workload moved between 8.6 and 9.6 mW with them.
+set clock_leaf_buffer sg13g2_buf_4
 
 # clock wires
 set clock_wire_layer Metal4

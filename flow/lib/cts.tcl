@@ -34,8 +34,9 @@ detailed_placement
 # clock tree
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set leaf_option [expr {[info exists clock_leaf_buffer] ? [list -sink_clustering_buffer $clock_leaf_buffer] : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_cluster_diameter {*}$leaf_option \
   -max_skew $clock_port_skew -max_slew $clock_max_slew
 report_cts
 
