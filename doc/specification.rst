@@ -634,7 +634,7 @@ Release 2.0 places its spares on a grid of tiles over the core L, one group at t
      - 180 / 151 um
      - 4,445 um2, 522 / 385 um
 
-Both ASAP7 grades keep one grid, since they share outline and pins. On ``gadwall_asap7`` the grid takes 12.6 of the 35.8 um2 of routed room. IHP's grid with 4 groups below the row gates leaves about 4,200 um2 below the routed bound.
+Both ASAP7 grades keep one grid, since they share outline and pins. On ``gadwall_asap7`` the grid takes 12.6 of the 35.8 um2 of routed room that release-5 left. The RTL of release 2.0, routed as it stands in spares-1, ended at 65.69% of the L and at 65.87% with the grid, which leaves about 9 um2 below the bound, less than any grouping of 4 or 8 needs. If more room is needed, a 50 um grid (9.45 um2, reach 26.7 um) still beats release 1.3. IHP's grid with 4 groups below the row gates leaves about 4,200 um2 below the routed bound.
 
 IHP clock tree
 ~~~~~~~~~~~~~~

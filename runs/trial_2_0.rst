@@ -164,4 +164,6 @@ Placed into ``main``'s placement after detailed placement, the groups moved no o
 
 The IHP placement with the 300 um grid went through the rest of the flow: the same scan chains, 0 overflow, 0 antenna and 0 rule faults from the router, +0.473 ns setup and +0.063 ns hold at the route stage, and 35.090 mW at the workload in sign-off's power step against 35.246 mW without spares. The floorplan check counted "18 spare flops" and passed, and the clock-slew check left the 18 unclocked spare flops out and passed after the tree and after routing. Sign-off's other steps, the scan simulation and the four-state run were not run on that layout.
 
-On that IHP layout and on ``main``'s own IHP layout without spares, the layout targets failed in two steps: release-ties (the placement repair had merged the release ties, fixed since in placement) and tie-cones, with 15 buffers and inverters behind tie cells. The second is open for the next release's layout.
+All three levels were then taken through routing with their grids: every spare kept its place, routing ended with 0 overflow and 0 antenna and rule faults, the floorplan and layout checks passed 9 of 9 (8, 8 and 18 spare flops), the clock-slew check 4 of 4 after the tree and after routing, and the layout targets 12 of 12 on both ASAP7 levels. ``gadwall_asap7`` routed at 65.69% of the L without the grid and 65.87% with it.
+
+On the IHP layout with spares and on ``main``'s own IHP layout without spares, the layout targets failed in two steps: release-ties (the placement repair had merged the release ties, fixed since in placement) and tie-cones, with 15 buffers and inverters behind tie cells. The second is open for the next release's layout.
