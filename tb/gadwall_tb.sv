@@ -1392,9 +1392,9 @@ module gadwall_tb;
     return lane_word(make_hit(layer, 32 * row + bin));
   endfunction
 
-  // One lane sets one bin in each quarter of one row, a set per cycle, never the same group twice in a row,
-  // and hit_eor comes with the last set. Every row is done from each lane, and each region follows the one
-  // before as early as the framing window allows.
+  // One lane sets one bin in each quarter of one row, a set per cycle and never one group in two cycles
+  // running, and hit_eor comes with the last set. Every row is done from each lane, and each region follows
+  // the one before as early as the framing window allows.
   task automatic gating_each_group();
     int order [8] = '{0, 5, 2, 7, 4, 1, 6, 3};
     port_cycle_t word;
@@ -1654,7 +1654,7 @@ module gadwall_tb;
     bit [5:0] mask;
     int threshold;
 
-    // gating cases first, so that a fault they catch is reported under them
+    // Gating cases first, so that a gating fault is reported under them before the 20-error stop
     commit(grid_config(1));
     gating_each_group();
     gating_lane_pairs();
