@@ -546,3 +546,43 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 194 of 194 pins equal to release 1.2 on each level; scan netlist at 58.6% / 58.4% / 58.6% of the L
      - checks.rst
+   * - gating-1
+     - all three
+     - synthesis and the tree stage of the bin-group gate trial, 2 to 8 groups with and without the row gate
+     - see the trial record
+     -
+     - +73 ps / +0.42 ns or more on the group enables at the tree stage
+     -
+     -
+     - +10 to +54 um2 (ASAP7), +728 to +6,477 um2 (IHP); savings 0.5 to 1.8 mW (ASAP7), 1.8 to 7.3 mW (IHP)
+     - trial_2_0.rst
+   * - spares-1
+     - all three
+     - spare grids placed after detailed placement, then routed; IHP clock-tree variants
+     - +0.473 ns (IHP route stage, with spares)
+     -
+     - +0.063 ns
+     - 0
+     - 0
+     - reach 22.2 / 180 um; IHP clock network 8.44 to 8.51 mW with buf_4 leaves
+     - trial_2_0.rst
+   * - bench-faults-1
+     - gadwall_asap7
+     - planted release, configuration-reset and six gating faults in copies, on the RTL of main and on three trial groupings
+     -
+     -
+     -
+     -
+     -
+     - every fault caught, baseline 16 of 16
+     - bench.rst, section Release 2.0 testbench
+   * - ci-6
+     - all three
+     - ``make ci`` on a clean clone of c34fbb1 with an empty HOME and environment
+     -
+     -
+     -
+     -
+     -
+     - 20 passed, 0 failed in 25 minutes; bench 12 of 12, coverage 100% / 100%, mutants 93.3% / 75% on each level
+     - bench.rst, section Release 2.0 testbench

@@ -198,3 +198,83 @@ any change of the queue by hand.
 
 Not run: a directed access across a configuration reset in scan mode, where only the monitor checks
 the edges. The short simulations that gave the traces above were run outside the repository.
+
+Release 2.0 testbench
+---------------------
+
+The testbench of release 2.0 carries release 1.3's identification checks, which that release applied as a patch to a copy: reads of ``ID`` in six of the existing runs (before, during and right after a core reset, with the core clock stopped, after a counter read or its time-out, while a commit settles, after writes with every strobe value, around a configuration reset), SLVERR for a write with any strobes, and the 0x38 check of the unmapped range moved to 0x3C. Kit and grade come from the design file's defines, and the grade is still held to the run's core period. The release is written in the bench and in the reference model as 2.0, so a design file left at another release fails. Sign-off still allows twelve runs, so every new case sits in an existing test, and the snapshot run's core reset stays at release 1.3's 120 cycles.
+
+Two gaps were closed. Release 1.3's record named one: no fault showed that a write of ``ID`` in flight across a configuration reset was checked. The ``cfg_reset`` run now offers a write of 0x38 at each edge around the reset and checks its response and the value read after it. The second is the bin-group gating of release 2.0, which lands after this bench is fixed. Four port-level phases test it, each of which makes a lost or extra set change a candidate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - run
+     - what it drives
+   * - each group
+     - ``peaks``
+     - one lane sets one bin in each quarter of one row, one set a cycle and never one group in two cycles running, for every row from each lane
+   * - lane pairs
+     - ``peaks``
+     - both lanes set two groups of one row in one cycle, each ordered pair of 4-bin groups once
+   * - clear chain
+     - ``framing``
+     - one-word regions 21 cycles apart, so that a region's last set is followed by the clear and the next region's sets come as early as the framing window allows, into the same bins with other layers
+   * - reset clear
+     - ``snapshot``
+     - sets streaming into a core reset
+
+A set in the very cycle of the clear cannot be driven from the ports in functional mode (section Release 2.0 plan of the specification). The nearest reachable spacing is the clear chain, and the overlap itself is left to the accumulator proof.
+
+Planted faults (``tests/cases/bench_faults/plant.sh``, each in a copy of the repository, run bench-faults-1). The gating faults were planted in the trial RTL kept in ``tests/cases/gating_trial/rtl`` with 4 groups below the row gate, 8 groups replacing it and 8 groups below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - result on the RTL of ``main`` or on each grouping
+   * - none (baseline)
+     - 16 of 16 items pass on ``main`` and on each grouping
+   * - release defines at 1.3 in the design file
+     - caught, 7 runs fail ("gave release major 1, expected 2")
+   * - ``ID`` response leaking across a configuration reset
+     - caught in ``cfg_reset`` ("write of 38 across a configuration reset answered 0")
+   * - lane 1's term missing from a group enable
+     - caught on all three groupings
+   * - group decode off by one group
+     - caught on all three groupings
+   * - clear term missing from a group enable
+     - caught on all three groupings
+   * - group enable from a set delayed by one cycle
+     - caught on all three groupings
+   * - one group's gate stuck closed
+     - caught on all three groupings
+   * - one decode shared by both lanes
+     - caught on all three groupings
+
+On the grouping of 4 below the row gate, the each-group phase failed under five of the six gating faults, the lane-pair phase under the shared decode, the clear chain under all six and the reset-clear phase under three. Every fault also failed runs outside the gating phases.
+
+The function checks on all three levels, as run by CI on a clean clone of commit c34fbb1 (run ci-6, ``signoff run ... --only lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench runs
+     - lines, branches
+     - mutants, all and control
+   * - ``gadwall_asap7``
+     - 12 of 12
+     - 100%, 100%
+     - 93.3%, 75%
+   * - ``gadwall_ihp``
+     - 12 of 12
+     - 100%, 100%
+     - 93.3%, 75%
+   * - ``gadwall_asap7_fast``
+     - 12 of 12
+     - 100%, 100%
+     - 93.3%, 75%
+
+These equal release 1.3's figures. The surviving mutants are the draw's as before (queue mutants 93, 102 and 107 among them, section Proof harness). The bench was not run on the gated RTL through sign-off's mutants in this step, so the group enables' mutants are judged when the gating lands.
