@@ -45,6 +45,12 @@ The release 1.2 levels, rebuilt in the same run, kept their release 1.2 figures 
 
 Open points of release 1.3: the router rewired start nets next to the new cells to clear its rules, 10 on `gadwall_asap7_eco`, 19 on the grade (one a `cfg_clk` leaf net) and 190 on IHP (nine clock leaf nets), each within 11.3 um of a new cell. The clock trees' cells, places and sinks are unchanged and the clock figures stand, and `runs/eco.rst` names every such net. The IHP clock network still draws 9.09 mW, 0.58 mW more than in release 1.1, because the tree was rebuilt on a placement that a density cap and the tie change had moved (`runs/clock_tree.rst`); the ECO keeps that tree, and the record says what a base-layer release would change. No metal-only change has been made with the spares. The cell estimate of 46,000 on ASAP7 is not reached even at the largest accepted size of 16 rows: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size.
 
+## Release 2.0 on `main`
+
+`main` holds the RTL and testbench of release 2.0, which rebuilds all three levels from the RTL on release 1.2's outlines and pins. The identification register is in the RTL and reads 0x48540020, 0x48541020 and 0x48540120. With the release defines set to 1.3, each level's RTL is proved equal, register by register from the first frame, to release 1.3's patched RTL (`make prove-rollin`, `runs/rollin.rst`). Every level takes its pins from release 1.2's abstracts in `footprint/`, and a placement of each level gave all 194 pins equal to them (pins-1). The testbench holds release 1.3's checks with release 2.0 written in, and port-level tests of the bin-group clock gates that the next step lands, each seen to fail on planted gating faults (`runs/bench.rst`). On all three levels it gives 12 of 12 runs, 100% of lines and branches, and 93.3% and 75% of mutants (ci-6). The testbench is now held as it is until release 2.0 is out.
+
+No layout of release 2.0 has been signed off. The plan is in the specification, section Release 2.0 plan, from the trials in `runs/trial_2_0.rst`: `gadwall_asap7` keeps its row gates and spends its area on a grid of spare cells, IHP takes 4 bin groups below each row gate and the grade 8, spares go into free sites after detailed placement, the IHP clock tree gets fixed leaf buffers, and the proposed power goals are 7.87, 30.5 and 7.3 mW. Open for that step: the tie-cone check found 15 buffers behind tie cells on a trial IHP layout of the release 2.0 RTL, and `scripts/power_units.py` refuses an IHP antenna cell with a negative internal power.
+
 ## Layout of the repository
 
 | path | contents |
@@ -68,7 +74,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage and mutants) on the three levels, takes them through global placement, proves the placed netlists equal to the RTL, runs sign-off's early checks on the placed layouts, our own floorplan check and the four-state start-up of the RTL, and ends with a line `N passed, N failed`.
+It runs sign-off's function checks (lock, design, bench, coverage and mutants) on the three levels, the roll-in proof, takes the levels through global placement, compares their pins with `footprint/`, proves the placed netlists equal to the RTL, runs sign-off's early checks on the placed layouts, our own floorplan check and the four-state start-up of the RTL, and ends with a line `N passed, N failed`.
 
 Other targets, each for all three levels unless `LEVEL=...` names some (`gadwall_asap7`, `gadwall_ihp`, `gadwall_asap7_fast`):
 
