@@ -430,8 +430,8 @@ The plan of release 2.0 (specification, section Release 2.0 plan) was reviewed w
    * - P14
      - Mutants in the group enables: one that keeps a gate open changes no output, but the accumulator proof of such a mutant took 452 s, so sign-off may leave it undecided and count it a survivor, against a control bar that release 1.3 met with one to spare.
      - moderate
-     - A mutant that closes a gate or drops a term is caught by the group tests. Open-gate survivors are listed with the proof that shows them harmless. The trial's mutant run is recorded in the release 2.0 trial record.
-     - sign-off's mutants on the trial (see the trial record)
+     - A mutant that closes a gate or drops a term is caught by the group tests. Open-gate survivors are listed with the proof that shows them harmless. On the grade's trial with 8 groups below the row gate, sign-off caught 27 of 30 and 17 of 20 with no mutant in a group enable, and one new survivor inverts a row gate's clock pin, which no port can see. Open until the gated RTL's own mutant run.
+     - sign-off's mutants on the trial (release 2.0 trial record)
    * - P15
      - The area of gates and spares on ``gadwall_asap7``: about 33 um2 below the start bound and 36 um2 below the routed bound, before any gate or spare.
      - serious

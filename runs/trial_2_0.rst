@@ -115,6 +115,29 @@ Proofs (gating-1)
 
 The accumulator miter of the gating proofs, with the nested fold and the release defines at 1.3, proved g4 in 417 s and g8r in 424 s, and gave counterexamples for the group clear term removed (2 s), the lane 1 term removed (384 s) and wrong bits of ``set_bin`` (465 s) on g4, and for the row gate's clear term removed on g8r. A mutant that holds a group enable open was proved harmless in 452 s. The roll-in script in reset mode proved g4r on IHP, g8r on the grade, g2 and g1 on ``gadwall_asap7`` equal to release 1.3's patched RTL in about 10 s each, and each planted clear or lane fault gave a difference at ``cand_data`` within 55 to 77 s.
 
+Coverage and mutants on the trial (gating-1)
+--------------------------------------------
+
+Sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` ran on ``gadwall_asap7_fast`` with 8 groups below the row gate and the testbench of release 2.0: 12 of 12 runs, 100% of lines and branches, and 27 of 30 (90.0%) and 17 of 20 (85%) mutants, against bars of 26 and 14. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 8
+     - clock pin of bank 9's row gate inverted
+     - The bank then loads half a cycle early, from set registers that are already stable, and the masks are read many cycles later, so no port sees it. No port-level test can answer it. Sign-off's clock and timing checks of the layout see a gate clocked from the wrong edge.
+   * - 11, 22, 100
+     - lane, scanner and peak gate enables held open
+     - They only keep a gate open and change no output. The gating proofs prove the same change of mutant 11 and 22 harmless (``make prove-gating``).
+   * - 94, 105
+     - candidate queue entry and slot hits
+     - The queue survivors of earlier releases, proved unable to lose a write (testbench record, section Proof harness).
+
+No mutant fell into a group enable in this draw, so the group enables' mutants were not judged here. The same run on IHP with 4 groups below the row gate had not finished when this record was written.
+
 Spares (spares-1)
 -----------------
 
