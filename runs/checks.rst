@@ -92,7 +92,7 @@ Weaknesses
 Spare cells against planted faults
 ----------------------------------
 
-The ECO levels of release 1.3 carry spare islands, whose cells are named ``spare_``. Three of our checks pass them while they are unused, that is while every input is driven by a tie cell and no output drives anything: the scan-flops step of ``make check-layout`` counts such a plain flop as a spare, the clock-slew check leaves out its clock pin, and the tie-cone step of ``make check-targets`` allows such a buffer or inverter behind a tie. The ECO round also refuses to start unless the frozen level's final DEF has the SHA-256 kept in ``eco/LEVEL/start.sha256``. To see that none of these lets a real fault through, we planted one fault at a time in copies of the final database of ``gadwall_asap7_eco`` and ran the checks on each copy as make runs them (run spare-faults, ``tests/cases/spare_exemptions/prove.sh``, about six minutes).
+The ECO levels of release 1.3 carried spare islands, whose cells are named ``spare_``. The levels, the ECO round and the fault test below are kept at commit 28c6aa6, and the exemptions stay in our checks for release 2.0's spares in the base layers, whose layout runs them again. Three of our checks pass them while they are unused, that is while every input is driven by a tie cell and no output drives anything: the scan-flops step of ``make check-layout`` counts such a plain flop as a spare, the clock-slew check leaves out its clock pin, and the tie-cone step of ``make check-targets`` allows such a buffer or inverter behind a tie. The ECO round also refuses to start unless the frozen level's final DEF has the SHA-256 kept in ``eco/LEVEL/start.sha256``. To see that none of these lets a real fault through, we planted one fault at a time in copies of the final database of ``gadwall_asap7_eco`` and ran the checks on each copy as make runs them (run spare-faults, ``tests/cases/spare_exemptions/prove.sh``, about six minutes).
 
 Each fault is a short Tcl script that ``apply.tcl`` loads into the router. The netlist is edited, new cells are placed and legalized with every other cell locked, and only the changed nets are routed again, as in the ECO round. The routing step is needed because the extraction refuses a layout whose wires no longer match its nets, so that a copy with a bare netlist edit would fail the clock checks for the wrong reason. A clean copy goes through the same steps with no edit. For the start layout the script gives the round's stamp rule a copy of the release 1.2 DEF, once unchanged and once with one byte appended.
 
@@ -201,3 +201,8 @@ Each check was seen to fail on a copy with one pin moved by one routing track, a
      - ``FAIL die: 6 corners, ..., the DEF's corners 0, 0; 0, 1002.12; ...``
 
 No layout of release 2.0 was routed, so ``make check-footprint`` has not yet run on an abstract built from one. It ran on release-5's built abstracts of the release 1.2 levels and on copies of the reference. The sums catch an edit of a reference copy, not one made together with its sum, which only the history shows.
+
+Release ties from placement on
+------------------------------
+
+Placement of the release 2.0 RTL on IHP (pins-1) logged "Removed 6 tie cells whose loads a neighbour serves": repair had merged six of the eight release ties into two, one of which then drove seven gate inputs. The ASAP7 levels kept all eight. Placement now marks each release tie and its net don't-touch before repair, and the floorplan check, which CI runs after placement, has a release-ties step as the layout targets have after routing: eight ties, each a tie cell driving one gate input and no buffer or inverter. On pins-1's IHP placement the step fails ("config_slave.release_tie[3].tie.low.tie drives 7 pins; 2 release ties, not 8"), and on a new placement it passes with all eight (10 of 10 steps).
