@@ -586,3 +586,13 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 20 passed, 0 failed in 25 minutes; bench 12 of 12, coverage 100% / 100%, mutants 93.3% / 75% on each level
      - bench.rst, section Release 2.0 testbench
+   * - ci-7
+     - all three
+     - ``make ci`` on a clean clone of 05a1133 with an empty HOME and environment
+     -
+     -
+     -
+     -
+     -
+     - 20 passed, 0 failed
+     - bench.rst, section Release 2.0 testbench

@@ -136,7 +136,7 @@ Sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` ran on ``gadwall_
      - candidate queue entry and slot hits
      - The queue survivors of earlier releases, proved unable to lose a write (testbench record, section Proof harness).
 
-No mutant fell into a group enable in this draw, so the group enables' mutants were not judged here. The same run on IHP with 4 groups below the row gate had not finished when this record was written.
+The same runs on ``gadwall_ihp`` and ``gadwall_asap7`` with 4 groups below the row gate also gave 12 of 12 runs and 100% of lines and branches, with 28 of 30 and 16 of 20 (IHP) and 27 of 30 and 16 of 20 (``gadwall_asap7``) mutants. Every group-enable mutant drawn in the three runs was stuck at 0 or inverted and was caught, mostly by the framing run. None held a gate open, so none was replaced as proved. Mutant 8 (a row gate's clock pin inverted) is the one new survivor, on the ASAP7 levels, and stays open for a structural check.
 
 Spares (spares-1)
 -----------------
