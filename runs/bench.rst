@@ -238,8 +238,8 @@ Planted faults (``tests/cases/bench_faults/plant.sh``, each in a copy of the rep
      - 16 of 16 items pass on ``main`` and on each grouping
    * - release defines at 1.3 in the design file
      - caught, 7 runs fail ("gave release major 1, expected 2")
-   * - ``ID`` response leaking across a configuration reset
-     - caught in ``cfg_reset`` ("write of 38 across a configuration reset answered 0")
+   * - write response masked by the slave's synchronized reset, so that a write of ``ID`` taken at edge 2 answers OKAY at edge 3
+     - caught in ``cfg_reset`` only, once ("write of 38 offered for edge 1 of a configuration reset answered 0, expected 2")
    * - lane 1's term missing from a group enable
      - caught on all three groupings
    * - group decode off by one group
