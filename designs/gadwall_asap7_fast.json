@@ -8,6 +8,7 @@
     "rtl/gadwall_input_stage.sv",
     "rtl/gadwall_row_value_front.sv",
     "rtl/gadwall_row_slice.sv",
+    "rtl/bank_gates/row_8_groups/gadwall_bank_gates.sv",
     "rtl/gadwall_row_bank.sv",
     "rtl/gadwall_accumulator.sv",
     "rtl/gadwall_row_scanner.sv",

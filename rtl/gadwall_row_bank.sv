@@ -1,7 +1,8 @@
 // One slope row of the accumulator, 32 bins of 6-bit layer masks. The two set
 // ports are decoded next to the flops and ORed in, so hits on one bin merge
-// without a read-modify-write. The row has its own clock gate, open for a set
-// or the clear, and the mask flops have no reset because reset drives the clear.
+// without a read-modify-write. The bank's clock gates come from the level's
+// implementation of gadwall_bank_gates, as a clock for each bin, and the mask
+// flops have no reset because reset drives the clear.
 module gadwall_row_bank (
   input  logic         clk,
   input  logic         reset,
@@ -17,8 +18,7 @@ module gadwall_row_bank (
 );
 
   logic clear;
-  logic gate_enable;
-  logic gated_clk;
+  logic [31:0] bin_clk;
   logic [31:0] bin_hit0;
   logic [31:0] bin_hit1;
   logic [5:0] layer_hit0;
@@ -30,14 +30,16 @@ module gadwall_row_bank (
     clear <= reset | clear_request;
   end
 
-  // Row clock gate
-  assign gate_enable = set_valid0 | set_valid1 | clear;
-
-  gadwall_clock_gate row_gate (
+  // Clock gates of the bank
+  gadwall_bank_gates bank_gates (
     .clk        (clk),
-    .enable     (gate_enable),
     .test_enable(test_enable),
-    .gated_clk  (gated_clk)
+    .set_valid0 (set_valid0),
+    .set_bin0   (set_bin0),
+    .set_valid1 (set_valid1),
+    .set_bin1   (set_bin1),
+    .clear      (clear),
+    .bin_clk    (bin_clk)
   );
 
   // Set port decode
@@ -57,12 +59,14 @@ module gadwall_row_bank (
     end
   end
 
-  // Mask flops
-  always_ff @(posedge gated_clk) begin
-    if (clear) begin
-      masks <= '0;
-    end else begin
-      masks <= masks | set_bits;
+  // Mask flops, one process for each bin's clock
+  for (genvar bin = 0; bin < 32; bin++) begin : bins
+    always_ff @(posedge bin_clk[bin]) begin
+      if (clear) begin
+        masks[6 * bin +: 6] <= '0;
+      end else begin
+        masks[6 * bin +: 6] <= masks[6 * bin +: 6] | set_bits[6 * bin +: 6];
+      end
     end
   end
 
