@@ -11,7 +11,7 @@ footprint_abstract = footprint/$(1).lef
 footprint_sums := footprint/release_1.2.sha256
 floorplan_scripts = $(layout_library) flow/lib/floorplan.tcl flow/lib/scan.tcl $(call block_file,$(1),setup) $(call block_file,$(1),floorplan) \
     $(call footprint_abstract,$(1))
-place_scripts = $(layout_library) flow/lib/place.tcl flow/lib/slices.tcl $(call block_file,$(1),setup)
+place_scripts = $(layout_library) flow/lib/place.tcl flow/lib/slices.tcl flow/lib/spares.tcl $(call block_file,$(1),setup)
 CONSTRAINTS ?= constraints
 mode_constraints = $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/kit_$($(1).kit).tcl /opt/signoff/sdc.tcl
 
@@ -38,7 +38,7 @@ $(BUILD)/%/place/$(TOP).odb: $(BUILD)/%/place/inputs.sha1
 	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(@D) FLOORPLAN_DB=$(BUILD)/$*/floorplan/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	$(PNR) $(PNR_FLAGS) flow/lib/place.tcl > $(@D)/place.log 2>&1 \
 	    || { tail -n 30 $(@D)/place.log; exit 1; }
-	@grep -h -e "^slices:" -e "^scan:" -e "^timing:" -e "^cells:" $(@D)/place.log
+	@grep -h -e "^slices:" -e "^scan:" -e "^timing:" -e "^cells:" -e "^spares:" $(@D)/place.log
 	LEVEL=$* STAGE_DIR=$(@D) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/picture.tcl \
 	    > $(@D)/picture.log 2>&1 || echo "picture: not drawn, see $(@D)/picture.log"
 
@@ -63,13 +63,12 @@ check-pins-%: $$(if $$(PINS_DEF),,$(BUILD)/%/place/$(TOP).odb)
 .PHONY: stitch cts route eco final gds layout check-layout
 
 KLAYOUT ?= klayout
-ECO_PARASITICS ?= $(BUILD)/signoff/$(1).layout/parasitics
 
 stitch_scripts = $(layout_library) flow/lib/chains.tcl flow/lib/stitch.tcl $(call block_file,$(1),setup)
 cts_scripts = $(layout_library) flow/lib/cts.tcl $(call block_file,$(1),setup) $(call block_file,$(1),clock) $(call block_file,$(1),eco)
 route_scripts = $(layout_library) flow/lib/route.tcl $(call block_file,$(1),setup) $(call block_file,$(1),clock) $(call block_file,$(1),eco)
 eco_scripts = $(layout_library) flow/lib/chains.tcl flow/lib/eco.tcl $(call block_file,$(1),setup) $(call block_file,$(1),clock) \
-    $(call block_file,$(1),eco) $(wildcard $(call ECO_PARASITICS,$(1))/*.spef $(call ECO_PARASITICS,$(1))/../report.json)
+    $(call block_file,$(1),eco)
 
 stitch: $(foreach level,$(LEVEL),$(BUILD)/$(level)/stitch/$(TOP).odb)
 cts: $(foreach level,$(LEVEL),$(BUILD)/$(level)/cts/$(TOP).odb)
@@ -110,13 +109,12 @@ $(BUILD)/%/route/$(TOP).odb: $(BUILD)/%/route/inputs.sha1
 	    || { tail -n 30 $(@D)/route.log; exit 1; }
 	@grep -h -e "^route:" -e "^timing: clock" -e "^cells:" $(@D)/route.log
 
-# ECO round on the routed database, with sign-off's parasitics where a run has left them
+# ECO round on the routed database
 $(BUILD)/%/eco/inputs.sha1: $(BUILD)/%/route/$(TOP).odb FORCE
 	$(call update_stamp,$(BUILD)/$*/route/inputs.sha1 $(call eco_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
 
 $(BUILD)/%/eco/$(TOP).odb: $(BUILD)/%/eco/inputs.sha1
 	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(@D) ROUTE_DB=$(BUILD)/$*/route/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
-	PARASITICS_DIR=$(call ECO_PARASITICS,$*) \
 	$(PNR) $(PNR_FLAGS) flow/lib/eco.tcl > $(@D)/eco.log 2>&1 \
 	    || { tail -n 30 $(@D)/eco.log; exit 1; }
 	@grep -h -e "^eco:" -e "^route:" -e "^timing: clock" $(@D)/eco.log

@@ -26,11 +26,15 @@ set block [ord::get_db_block]
 set cells 0
 set slvt 0
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   if {$type eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
   if {$type in {CORE_WELLTAP CORE_ENDCAP ENDCAP}} continue
   incr cells
   if {[info exists slvt_pattern] && [string match $slvt_pattern [$master getName]]} { incr slvt }
@@ -48,8 +52,8 @@ lassign [core_outline] x0 y0 x1 y1 notch_x notch_y
 set core_area [expr {($x1 - $x0) * ($y1 - $y0) - ($x1 - $notch_x) * ($y1 - $notch_y)}]
 set utilization [expr {$cell_area / $core_area}]
 verdict utilization [expr {$utilization <= $place_density}] \
-  [format "cells and taps %.1f um2 in a core L of %.1f um2, %.1f%% (limit %.0f%%, the placement density)" \
-    $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $place_density}]]
+  [format "cells and taps %.1f um2 in a core L of %.1f um2, %.1f%% (limit %.0f%%, the placement density), spares %.1f um2 of it" \
+    $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $place_density}] $spare_area]
 
 # tie cones
 # Each tied pin takes its tie cell's output directly, so no buffer or inverter may stand in the

@@ -15,8 +15,6 @@ set slew_margin 0
 # cells that repairs may not add
 set eco_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICGx*DC_* HB*_ASAP7*}
 
-# sign-off's corner of each flow corner, for its parasitics
-set signoff_corners {SS SS FF FF}
 
 # Edits of the routed database, one Tcl command each, run before the repairs of the round.
 set eco_edits {}

@@ -55,6 +55,12 @@ set place_density 0.66
 set slvt_pattern *_ASAP7_75t_SL
 set slvt_max_share 0.35
 
+# spares
+# Half groups on a 40 um grid, 8 groups of 18 cells, so that any register has a group within
+# about 22 um (the specification's section Release 2.0 plan).
+set spare_pitch 40.0
+set spare_size half
+
 # routing
 # Global routing keeps 10% of each signal layer back. The platform's 25% left one to three gcell
 # edges over their cut capacity, in the densest band of row slices.

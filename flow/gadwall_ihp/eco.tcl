@@ -15,8 +15,6 @@ set slew_margin 35
 # cells that repairs may not add
 set eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 
-# sign-off's corner of each flow corner, for its parasitics
-set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
 # Edits of the routed database, one Tcl command each, run before the repairs of the round.
 set eco_edits {}

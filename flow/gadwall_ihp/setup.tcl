@@ -49,6 +49,12 @@ set place_density 0.66
 # the cap in percent. The reach is about one west slice (29 um), and the cap under half the target.
 set notch_corner_density {30 30}
 
+# spares
+# Half groups on a 300 um grid, so that any register has a group within about 180 um (the
+# specification's section Release 2.0 plan).
+set spare_pitch 300.0
+set spare_size half
+
 # routing
 # Metal2 carries most pin access and crowds first, so global routing keeps 40% of it back and 30%
 # of Metal3, the upper layers 15%. At 0.65 and 0.5 some 45 gcell edges under the notch were over

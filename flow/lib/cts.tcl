@@ -13,21 +13,34 @@ set_dont_use $eco_dont_use
 set block [ord::get_db_block]
 
 # clock gates
-# Each gate moves to the median of its flops, so that its subtree starts from the middle of its
-# row band. Its enable path is short against the period on both kits.
-foreach inst [$block getInsts] {
-  if {![string match $clock_gate_masters [[$inst getMaster] getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
+# Each gate moves to the median of its loads, so that its subtree starts from the middle of the
+# cells it clocks. A gate that clocks other gates moves after them, so that a row gate lands among
+# its group gates where they stand in their bins, not where synthesis left them.
+proc gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
   }
-  set middle [expr {[llength $xs] / 2}]
-  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  return $loads
+}
+
+set pending [lmap inst [$block getInsts] { expr {[string match $clock_gate_masters [[$inst getMaster] getName]] ? $inst : [continue]} }]
+while {[llength $pending]} {
+  set later {}
+  foreach gate $pending {
+    set loads [gate_loads $gate]
+    if {![llength $loads]} continue
+    if {[llength [lmap load $loads { expr {$load in $pending ? $load : [continue]} }]]} {
+      lappend later $gate
+      continue
+    }
+    set xs [lsort -integer [lmap load $loads { lindex [$load getLocation] 0 }]]
+    set ys [lsort -integer [lmap load $loads { lindex [$load getLocation] 1 }]]
+    set middle [expr {[llength $loads] / 2}]
+    $gate setLocation [lindex $xs $middle] [lindex $ys $middle]
+  }
+  if {[llength $later] == [llength $pending]} { error "clock gates: [llength $later] gates clock each other" }
+  set pending $later
 }
 detailed_placement
 

@@ -15,28 +15,9 @@ set_dont_use $eco_dont_use
 set block [ord::get_db_block]
 
 # parasitics
-# Sign-off's own extraction serves only if its run read this very routed DEF, as its report's
-# input sums tell; otherwise the flow extracts the wires itself.
-set route_def [file rootname $::env(ROUTE_DB)].def
-set route_sum [lindex [exec sha256sum $route_def] 0]
-set report_file [file dirname $::env(PARASITICS_DIR)]/report.json
-set signoff_sum ""
-if {[file exists $report_file]} {
-  set report [read [open $report_file]]
-  regexp {"[^"]*final/gadwall_htf\.def": "([0-9a-f]+)"} $report -> signoff_sum
-}
-set signoff_files {}
-foreach {corner name} $signoff_corners {
-  set file $::env(PARASITICS_DIR)/$name.spef
-  if {[file exists $file]} { lappend signoff_files $corner $file }
-}
-if {$signoff_sum eq $route_sum && [llength $signoff_files] == 4} {
-  foreach {corner file} $signoff_files { read_spef -corner $corner $file }
-  puts "eco: timed on sign-off's parasitics from $::env(PARASITICS_DIR)"
-} else {
-  time_extracted $stage_dir
-  puts "eco: timed on the flow's own extraction, since sign-off's parasitics are missing or of another layout"
-}
+# The round times on the flow's own extraction, never on a sign-off run's leftovers, so that a
+# build from an empty folder makes the same fixes.
+time_extracted $stage_dir
 set misses [timing_misses]
 puts "eco: before the round, misses $misses"
 

@@ -368,6 +368,22 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# spares
+# Groups of unused cells on a grid, for metal-only changes, placed into free sites once every
+# other cell stands, so that none of them moves. Their inputs sit on ties of their own.
+source $flow_dir/lib/spares.tcl
+lassign [spare_grid $spare_pitch] columns rows tile_width tile_height points
+spare_free_sites
+set spare_cells {}
+foreach point $points {
+  lassign $point name x y
+  lappend spare_cells {*}[create_spare_group $name $x $y $::env(KIT) $spare_size]
+}
+set spare_area [tcl::mathop::+ {*}[lmap inst $spare_cells { expr {[microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]} }]]
+puts [format "spares: %d groups of %s size on %d x %d tiles of %.1f x %.1f um, %d cells, %.2f um2" \
+  [llength $points] $spare_size $columns $rows $tile_width $tile_height [llength $spare_cells] $spare_area]
+check_placement -verbose
 foreach net {VDD VSS} { check_power_grid -net $net }
 
 save_stage $stage_dir
