@@ -108,7 +108,8 @@ scheme = "qualified"
 from = ["core_control.snapshot_value"]
 reason = "the snapshot register is held while the snapshot acknowledge is high, and the configuration side takes it only on the synchronized acknowledge"
 
-# Power at the workload: at least 20% below release 1.0 (9.84 mW and 48.6 mW)
+# Power at the workload: at least 20% below release 1.0's 9.84 mW. Release 2.0 keeps the row gates
+# alone here, since its spares take the room that bin-group gates would need.
 [[goal]]
 figure = "power_mw"
 max = 7.87

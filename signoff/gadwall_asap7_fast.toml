@@ -108,7 +108,8 @@ scheme = "qualified"
 from = ["core_control.snapshot_value"]
 reason = "the snapshot register is held while the snapshot acknowledge is high, and the configuration side takes it only on the synchronized acknowledge"
 
-# Power at the workload: no more energy per region than gadwall_asap7's bar, 7.87 mW scaled by 1.2 / 1.06
+# Power at the workload: at least 10% below release 1.3's 8.53 mW, by the bin-group gates of
+# release 2.0 (gadwall_asap7's 7.87 mW scaled by 1.2 / 1.06 gave 8.91 mW up to release 1.3)
 [[goal]]
 figure = "power_mw"
-max = 8.91
+max = 7.68

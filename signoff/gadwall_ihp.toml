@@ -108,7 +108,8 @@ scheme = "qualified"
 from = ["core_control.snapshot_value"]
 reason = "the snapshot register is held while the snapshot acknowledge is high, and the configuration side takes it only on the synchronized acknowledge"
 
-# Power at the workload: at least 20% below release 1.0 (9.84 mW and 48.6 mW)
+# Power at the workload: at least 10% below release 1.3's 35.1 mW, by the bin-group gates of
+# release 2.0 (release 1.0's 48.6 mW less 20% gave 38.9 mW up to release 1.3)
 [[goal]]
 figure = "power_mw"
-max = 38.9
+max = 31.6
