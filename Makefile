@@ -101,7 +101,7 @@ signoff: gds
 	printf '%s\n' $(filter $(SIGNOFF_FIRST),$(LEVEL)) $(filter-out $(SIGNOFF_FIRST),$(LEVEL)) | xargs -P $(SIGNOFF_JOBS) -I '{}' \
 	    sh -c 'signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/{}.log 2>&1; \
 	    result=$$?; tail -n 1 $(BUILD)/signoff/{}.log; exit $$result' || status=1; \
-	$(MAKE) -k scan-sim four-state check-targets check-views check-footprint check-layout LEVEL='$(LEVEL)' || status=1; \
+	$(MAKE) -k scan-sim four-state check-targets check-views check-footprint check-layout check-spares LEVEL='$(LEVEL)' || status=1; \
 	$(MAKE) check-clock-slew LEVEL='$(LEVEL)' || status=1; \
 	$(MAKE) check-clock-slew CLOCK_STAGE=final LEVEL='$(LEVEL)' || status=1; \
 	exit $$status

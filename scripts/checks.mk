@@ -85,6 +85,18 @@ layout-targets-%: $(BUILD)/%/final/$(TOP).def
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/layout/check_layout.log; \
 	test $$status -eq 0 && grep -q "^layout targets of $*: [1-9][0-9]* passed, 0 failed$$" $(BUILD)/$*/checks/layout/check_layout.log
 
+# Spare groups of the final layout: each whole and unused, and the distance from every register to
+# its nearest group
+.PHONY: check-spares
+check-spares: $(addprefix check-spares-,$(LEVEL))
+
+check-spares-%: $(BUILD)/%/final/$(TOP).def
+	mkdir -p $(BUILD)/$*/checks/spares
+	LEVEL=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/spares \
+	$(PNR) $(PNR_FLAGS) scripts/spare_reach.tcl > $(BUILD)/$*/checks/spares/spare_reach.log 2>&1; \
+	status=$$?; grep -h -e "^PASS" -e "^FAIL" $(BUILD)/$*/checks/spares/spare_reach.log; \
+	test $$status -eq 0 && grep -q "^PASS spares: " $(BUILD)/$*/checks/spares/spare_reach.log
+
 # Slew at the clock pins of the registers and clock gates, at the slow corner
 # CLOCK_STAGE names the stage (cts by default, final for the routed layout).
 CLOCK_STAGE ?= cts
