@@ -60,7 +60,7 @@ module gadwall_row_bank (
   end
 
   // Mask flops, one process for each bin's clock
-  for (genvar bin = 0; bin < 32; bin++) begin : bins
+  for (genvar bin = 0; bin < 32; bin++) begin : bin_masks
     always_ff @(posedge bin_clk[bin]) begin
       if (clear) begin
         masks[6 * bin +: 6] <= '0;

@@ -50,7 +50,7 @@ module gadwall_bank_gates (
   end
 
   // Bin clocks
-  for (genvar bin = 0; bin < 32; bin++) begin : bins
+  for (genvar bin = 0; bin < 32; bin++) begin : bin_clocks
     assign bin_clk[bin] = group_clk[bin / GROUP_BINS];
   end
 
