@@ -56,11 +56,13 @@ verdict utilization [expr {$utilization <= $place_density}] \
     $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $place_density}] $spare_area]
 
 # tie cones
-# Each tied pin takes its tie cell's output directly, so no buffer or inverter may stand in the
-# logic behind a tie cell, up to the registers. A constant output port keeps the buffer that
-# synthesis gave it, since sign-off wants one at every port, so a buffer between a tie and its
-# port alone is allowed. Spare cells are tied low with their outputs open, so a
-# spare buffer or inverter whose output drives nothing is allowed too.
+# Each tied pin takes its tie cell's output directly, so no buffer or inverter may carry the
+# constant of a tie cell. A cell carries it when every signal input is driven by a tie cell or by
+# another such cell. Logic that also takes a live input, such as the read multiplexer behind the
+# release ties, carries data, and its buffers are repair's own. A constant output port keeps the
+# buffer that synthesis gave it, since sign-off wants one at every port, so a buffer between a tie
+# and its port alone is allowed. Spare cells are tied low with their outputs open, so a spare
+# buffer or inverter whose output drives nothing is allowed too.
 set spare_cells {spare_*}
 proc stops_cone {master} {
   set name [$master getName]
@@ -71,40 +73,56 @@ proc stops_cone {master} {
   return $::cone_stops($name)
 }
 
-set ties 0
-set port_buffers 0
-set spare_ends 0
-set behind {}
+proc input_drivers {inst} {
+  lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    expr {$net eq "NULL" || [$net getFirstOutput] eq "NULL" ? "NULL" : [[$net getFirstOutput] getInst]}
+  }
+}
+
+set constant {}
 foreach inst [$block getInsts] {
-  if {![is_tie_cell [$inst getMaster]]} continue
-  incr ties
-  set queue [list $inst]
-  while {[llength $queue]} {
-    set queue [lassign $queue cell]
-    foreach output [$cell getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach sink [[$output getNet] getITerms] {
-        set next [$sink getInst]
-        if {![$sink isInputSignal] || [stops_cone [$next getMaster]]} continue
-        if {[cell_kind [$next getMaster]] ne "other"} {
-          set driven [lmap iterm [$next getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
-          if {[matches_any [$next getName] $spare_cells] && $driven eq "NULL"} {
-            incr spare_ends
-            continue
-          }
-          if {$cell eq $inst && [llength $driven] == 1 && [lindex $driven 0] ne "NULL" \
-              && [llength [[lindex $driven 0] getBTerms]] && [llength [[lindex $driven 0] getITerms]] == 1} {
-            incr port_buffers
-            continue
-          }
-          lappend behind [$next getName]
-        }
-        lappend queue $next
-      }
+  if {[is_tie_cell [$inst getMaster]]} { dict set constant $inst tie }
+}
+set ties [dict size $constant]
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $constant $inst] || [stops_cone [$inst getMaster]]} continue
+    set drivers [input_drivers $inst]
+    if {![llength $drivers]} continue
+    set fed 1
+    foreach driver $drivers {
+      if {$driver eq "NULL" || ![dict exists $constant $driver]} { set fed 0; break }
+    }
+    if {$fed} {
+      dict set constant $inst cell
+      set added 1
     }
   }
 }
-set behind [lsort -unique $behind]
+
+set port_buffers 0
+set spare_ends 0
+set behind {}
+dict for {inst source} $constant {
+  if {$source eq "tie" || [cell_kind [$inst getMaster]] eq "other"} continue
+  set driven [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+  if {[matches_any [$inst getName] $spare_cells] && $driven eq "NULL"} {
+    incr spare_ends
+    continue
+  }
+  set driver [lindex [input_drivers $inst] 0]
+  if {[dict get $constant $driver] eq "tie" && [llength $driven] == 1 && [lindex $driven 0] ne "NULL" \
+      && [llength [[lindex $driven 0] getBTerms]] && [llength [[lindex $driven 0] getITerms]] == 1} {
+    incr port_buffers
+    continue
+  }
+  lappend behind [$inst getName]
+}
+set behind [lsort $behind]
 verdict tie-cones [expr {![llength $behind]}] [expr {[llength $behind] \
   ? "[llength $behind] buffers and inverters behind $ties tie cells, such as [join [lrange $behind 0 4] {, }]" \
   : "$ties tie cells, no buffer or inverter behind them ($port_buffers buffers of constant output ports and $spare_ends open spare cells aside)"}]
