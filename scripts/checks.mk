@@ -97,6 +97,18 @@ check-spares-%: $(BUILD)/%/final/$(TOP).def
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" $(BUILD)/$*/checks/spares/spare_reach.log; \
 	test $$status -eq 0 && grep -q "^PASS spares: " $(BUILD)/$*/checks/spares/spare_reach.log
 
+# Report of the accumulator's gate subtrees in the final layout: leaves and flops under each gate,
+# leaf spans of the groups across the fold, and each row gate against its group gates
+.PHONY: clock-groups
+clock-groups: $(addprefix clock-groups-,$(LEVEL))
+
+clock-groups-%: $(BUILD)/%/final/$(TOP).def
+	mkdir -p $(BUILD)/$*/checks/clock_groups
+	LEVEL=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/clock_groups \
+	$(PNR) $(PNR_FLAGS) scripts/clock_groups.tcl > $(BUILD)/$*/checks/clock_groups/clock_groups.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$*/checks/clock_groups/clock_groups.log; exit 1; }
+	@grep -h "^clock groups:" $(BUILD)/$*/checks/clock_groups/clock_groups.log
+
 # Slew at the clock pins of the registers and clock gates, at the slow corner
 # CLOCK_STAGE names the stage (cts by default, final for the routed layout).
 CLOCK_STAGE ?= cts
