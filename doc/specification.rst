@@ -569,7 +569,7 @@ A row gate opens for 13.1 edges of each 40-cycle region and then clocks all 192 
      - 271.6 um2
      - 1.60 mW, 1.83 mW
 
-The routed figures are the tree stage plus release-5's growth after it, not routed layouts. On ``gadwall_asap7`` the layout itself scatters by about 15 um2 at the tree stage, which is as large as the budget being judged. No grouping of 4 or 8 fits ``gadwall_asap7`` beside its spares, and 2 groups fit only inside that scatter. On ``gadwall_asap7`` the gates therefore give way to the spares: its design file keeps the row gate alone, and the level meets its power goal without them. IHP takes 4 groups below the kept row gate, within 0.9 mW of 8 groups and with 5,443 um2 left after routing, because below kept row gates the tree builder balanced the deeper branches of 8 groups with 146 large buffers, which alone overrun the routed bound. The grade has room for every grouping and takes 8 groups below the kept row gate. The speed grade's wrapper rule lets each level's design file select its row bank in this way.
+The routed figures are the tree stage plus release-5's growth after it, not routed layouts. On ``gadwall_asap7`` the layout itself scatters by about 15 um2 at the tree stage, which is as large as the budget being judged. No grouping of 4 or 8 fits ``gadwall_asap7`` beside its spares, and 2 groups fit only inside that scatter. On ``gadwall_asap7`` the gates therefore give way to the spares: its design file keeps the row gate alone, and the level meets its power goal without them. IHP takes 4 groups below the kept row gate, within 0.9 mW of 8 groups and with 5,443 um2 left after routing, because below kept row gates the tree builder balanced the deeper branches of 8 groups with 146 large buffers, which alone overrun the routed bound. The grade has room for every grouping and takes 8 groups below the kept row gate. The speed grade's wrapper rule lets each level's design file select its row bank in this way. In the RTL the row bank takes a clock for each bin from the module ``gadwall_bank_gates``, which has three implementations (the row gate alone, and 4 or 8 group gates below it), and each level's design file names one of them.
 
 Timing of the group enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,7 +601,7 @@ The depth counts the buffers of the ``clear`` net, which reaches the 192 flops a
 Place of the gates
 ~~~~~~~~~~~~~~~~~~
 
-The mask flops keep their names, so the slice plan places them before global placement as now, and all 3,072 stay in their slices in every trial, after placement and after the tree stage. The tree stage moves each gate to the median of its loads. On the grade all 128 group gates then sit inside their group's slices. On IHP 54 of 64 do, and the rest lie within 38 um. A kept row gate moves to the median of its group gates. One group of each row straddles the fold of the slice plan at bin 23, and its leaf is the long one (up to 38 um on ASAP7 and 459 um on IHP). On the grade each group gate drives its 24 flops directly. On IHP, with the kit's fanout limit of 8, three leaves hang under each group gate.
+The mask flops keep their names, so the slice plan places them before global placement as now, and all 3,072 stay in their slices in every trial, after placement and after the tree stage. The tree stage moves each gate to the median of its loads. On the grade all 128 group gates then sit inside their group's slices. On IHP 54 of 64 do, and the rest lie within 38 um. A kept row gate moves to the median of its group gates, after they have moved. One group of each row straddles the fold of the slice plan at bin 23, and its leaves are the long ones. In the release layouts the grade's group gates drive their 24 flops through one leaf each, up to 47 um long across the fold and 20 um elsewhere. On IHP the kit's fanout limit of 8 puts six to eight leaves under each group gate of 48 flops (at least six are needed, not the three that the trial's count gave), up to 85 um long across the fold and 75 um elsewhere.
 
 Verification of the gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,12 +634,12 @@ Release 2.0 places its spares on a grid of tiles over the core L, one group at t
      - 180 / 151 um
      - 4,445 um2, 522 / 385 um
 
-Both ASAP7 grades keep one grid, since they share outline and pins. On ``gadwall_asap7`` the grid takes 12.6 of the 35.8 um2 of routed room that release-5 left. The RTL of release 2.0, routed as it stands in spares-1, ended at 65.69% of the L and at 65.87% with the grid, which leaves about 9 um2 below the bound, less than any grouping of 4 or 8 needs. If more room is needed, a 50 um grid (9.45 um2, reach 26.7 um) still beats release 1.3. IHP's grid with 4 groups below the row gates leaves about 4,200 um2 below the routed bound.
+Both ASAP7 grades keep one grid. Spares are not in the abstract, so the grade could have its own, but the 40 um grid fits both. On ``gadwall_asap7`` the grid takes 12.6 of the 35.8 um2 of routed room that release-5 left. The release layout of ``gadwall_asap7`` stood at 65.3% of the L after the tree stage and 65.7% after routing, spares included, so the 40 um grid stays. The RTL of release 2.0, routed as it stands in spares-1, ended at 65.69% of the L and at 65.87% with the grid, which leaves about 9 um2 below the bound, less than any grouping of 4 or 8 needs. If more room is needed, a 50 um grid (9.45 um2, reach 26.7 um) still beats release 1.3. IHP's grid with 4 groups below the row gates leaves about 4,200 um2 below the routed bound.
 
 IHP clock tree
 ~~~~~~~~~~~~~~
 
-The clock-tree record traced release 1.2's 9.09 mW of IHP clock network power, against release 1.1's 8.51 mW, to a placement moved by a density cap and the tie change. The RTL of release 2.0 built as it stands gave 9.26 mW, with both lane gates one level deeper. Over seven trees on the same flow the clock power ranged from 8.61 to 9.61 mW, and it followed how many of the 1,000 leaf drivers the builder sized up to buf_8 (73 to 524). Release 2.0 therefore fixes the leaf buffer of IHP at buf_4, which drives its eight flops with room to spare (``clock_leaf_buffer`` in the IHP clock settings). Three trees on two placements then drew 8.51, 8.45 and 8.44 mW, with both lane gates back at level 2, ``cfg_clk``'s tree down from 0.25 to 0.16 mW, 34.46 mW in all against 35.25 mW, and a port skew of 0.060 ns against 0.3 ns (spares-1, sign-off's power step on each layout). With 4 groups below the row gates the clock network is expected at about 7.0 to 7.6 mW, an estimate from the row's open edges, not from a layout. Replacing the row gates on IHP would cost about 2 mW of that, which is one more reason to keep them. The leaf setting was not tried on ASAP7.
+The clock-tree record traced release 1.2's 9.09 mW of IHP clock network power, against release 1.1's 8.51 mW, to a placement moved by a density cap and the tie change. The RTL of release 2.0 built as it stands gave 9.26 mW, with both lane gates one level deeper. Over seven trees on the same flow the clock power ranged from 8.61 to 9.61 mW, and it followed how many of the 1,000 leaf drivers the builder sized up to buf_8 (73 to 524). Release 2.0 therefore fixes the leaf buffer of IHP at buf_4, which drives its eight flops with room to spare (``clock_leaf_buffer`` in the IHP clock settings). Three trees on two placements then drew 8.51, 8.45 and 8.44 mW, with both lane gates back at level 2, ``cfg_clk``'s tree down from 0.25 to 0.16 mW, 34.46 mW in all against 35.25 mW, and a port skew of 0.060 ns against 0.3 ns (spares-1, sign-off's power step on each layout). With 4 groups below the row gates the clock network is expected at about 7.0 to 7.6 mW, an estimate from the row's open edges, not from a layout. Replacing the row gates on IHP would cost about 2 mW of that, which is one more reason to keep them. On ``gadwall_asap7`` BUFx4 leaves saved 0.077 mW of clock network power on one layout, but lost 0.6 ps of routed hold and added 0.4 um2, so the ASAP7 levels keep the builder's own leaves.
 
 Power goals
 ~~~~~~~~~~~
@@ -673,6 +673,8 @@ Power goals
      - 0.37 mW
 
 The margin of about 5% covers a tree that comes out differently on a moved placement, which cost 0.58 mW of clock network power on IHP between releases 1.1 and 1.2. The IHP clock-tree change is not counted in the estimate.
+
+The goals in the sign-off configurations do not rest on these tree-stage figures. They are set at least 10% below release 1.3 on the gated levels, 31.6 mW on ``gadwall_ihp`` and 7.68 mW on ``gadwall_asap7_fast``, and stay at 7.87 mW on ``gadwall_asap7``. The release layouts drew 28.74, 6.83 and 7.57 mW at the workload, within the plan's margin of its estimate.
 
 Release 1.3: the register as an ECO
 -----------------------------------

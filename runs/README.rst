@@ -596,3 +596,63 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 20 passed, 0 failed
      - bench.rst, section Release 2.0 testbench
+   * - layout-4
+     - all three
+     - routed, release 2.0 at 3bb49f8 (flow timing)
+     - +54.0 ps, +0.526 ns, +22.6 ps
+     - 0
+     - +8.5 ps, +0.073 ns, +6.8 ps
+     - 0, 2 edges (one track each), 0
+     - 0 router rule faults
+     - 65.7%, 65.7%, 66.1% of the L with spares
+     - release_2_0.rst
+   * - signoff-10
+     - all three
+     - whole sign-off of layout-4; RTL did not elaborate (generate label ``bins``)
+     - +62.3 ps, +0.584 ns, +33.0 ps
+     -
+     - +6.8 ps, +0.076 ns, +6.4 ps
+     -
+     - clean
+     -
+     - release_2_0.rst
+   * - signoff-11
+     - all three
+     - whole sign-off of layout-4 with the labels renamed; all but the committed views and the record
+     - as signoff-12
+     -
+     - as signoff-12
+     -
+     - clean
+     -
+     - release_2_0.rst
+   * - leaf-1
+     - gadwall_asap7
+     - routed and power, BUFx4 tree leaves
+     - +61.4 ps (flow)
+     - 0
+     - +7.9 ps (flow)
+     - 0
+     - 0
+     - 4,906.4 um2 (4,906.0 without); not kept
+     - release_2_0.rst
+   * - overflow-1
+     - gadwall_ihp
+     - routed, Metal3 global-route adjustment 0.25
+     - +0.581 ns (flow)
+     - 0
+     - +0.072 ns (flow)
+     - 2 edges
+     - 0
+     - not kept
+     - release_2_0.rst
+   * - signoff-12
+     - all three
+     - SIGNOFF PASS with --record (80d6bb8, recorded at b563b6d)
+     - +62.3 ps, +0.584 ns, +33.0 ps
+     - 0
+     - +6.8 ps, +0.076 ns, +6.4 ps
+     -
+     - clean
+     - 7.568, 28.735, 6.834 mW
+     - release_2_0.rst, power.rst

@@ -229,3 +229,41 @@ Not done
 * The candidate queue's proof against release 1.0 takes the scanner's row order as given
   (rows 0 to 15 on consecutive cycles, no start before the last row). Release 1.2 proves that
   order on the core (case ``row_order`` of ``make prove-gating``, release record of 1.2).
+
+Release 2.0
+-----------
+
+Release 2.0 adds the bin-group gates below the row gates on ``gadwall_ihp`` (4 groups of 8 bins) and ``gadwall_asap7_fast`` (8 groups of 4), keeps the row gates alone on ``gadwall_asap7``, and fixes IHP's tree leaves at buf_4. Its goals are at least 10% below release 1.3 on the gated levels, 31.6 mW and 7.68 mW, and 7.87 mW on ``gadwall_asap7`` as before. Sign-off's power at the workload in signoff-12 (same bench run and periods as release 1.3):
+
+.. code-block:: text
+
+   level                release 1.3 (release-5)   release 2.0 (signoff-12)   goal       plan
+   gadwall_asap7         7.463 mW                  7.568 mW                  <= 7.87    7.46
+   gadwall_ihp          35.128 mW                 28.735 mW  (-18.2%)        <= 31.6    29.03
+   gadwall_asap7_fast    8.534 mW                  6.834 mW  (-19.9%)        <= 7.68    6.93
+
+By unit, from ``make power-units`` on release-5's ECO levels and on signoff-12 (mW):
+
+.. code-block:: text
+
+                         gadwall_asap7      gadwall_ihp        gadwall_asap7_fast
+   unit                  1.3      2.0       1.3      2.0       1.3      2.0
+   accumulator           1.385    1.372     7.860    3.450     1.554    0.577
+   row slices            0.963    0.960     5.255    5.231     1.096    1.088
+   row scanner           0.592    0.592     3.310    3.285     0.662    0.659
+   candidate queue       0.338    0.334     1.853    1.853     0.380    0.379
+   peak finder           0.148    0.146     0.848    0.836     0.165    0.167
+   input stage           0.094    0.095     0.512    0.508     0.109    0.107
+   front ends            0.099    0.088     0.425    0.432     0.113    0.113
+   lane pipeline         0.037    0.036     0.123    0.127     0.040    0.038
+   core control          0.033    0.033     0.192    0.195     0.036    0.037
+   configuration         0.048    0.049     0.282    0.280     0.055    0.055
+   clock tree            1.917    2.013     8.920    6.565     2.215    1.503
+   other cells           1.810    1.851     5.549    5.972     2.108    2.112
+   total                 7.463    7.568    35.128   28.735     8.534    6.834
+
+On the gated levels the accumulator (its mask flops, gates and enables) and the clock tree carry the whole saving, 4.41 and 2.36 mW on IHP and 0.98 and 0.71 mW on the grade, and every other unit stays within 0.03 mW of release 1.3. Both figures lie within the plan's margin of its estimate (29.03 and 6.93 mW, margins 1.47 and 0.37 mW): IHP came out 0.30 mW and the grade 0.10 mW below it, so no gap needed a cause. The IHP clock network (the tree's own cells) draws 6.57 mW, against 8.51 mW in release 1.1 and 8.92 mW in release 1.3, within the plan's estimate of 7.0 to 7.6 mW for the whole network with its gates; the buf_4 leaves and the group gates both count in it. "Other cells" rose by 0.42 mW on IHP, the group enables' logic and the buffers on the clear and set nets that the kit's fanout limit of 8 needs.
+
+``gadwall_asap7`` drew 0.105 mW more than in release 1.3: its tree was rebuilt on a new placement with the spare groups in it and came out 0.096 mW higher, which is the scatter of the tree between placements that the plan's margin allows for. The fixed-leaf trial on this level (leaf-1, release 2.0 record) drew 1.936 mW in the tree and 7.512 mW in all, but was not kept, because its routed hold and area came out slightly worse.
+
+``scripts/power_units.py`` now reads a negative internal power as the Liberty gives it. It parsed release-5's ``gadwall_ihp_eco`` run, whose antenna cells carry such a figure and which the earlier script refused; the estimate of the plan had used a copy with that figure set to zero.
