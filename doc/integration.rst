@@ -1,7 +1,7 @@
 GADWALL-HTF integration notes
 =============================
 
-GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification. The figures of ``gadwall_ihp`` and of the speed grade come from release-4, the release run of release 1.2 at commit 06a0962. The figures of ``gadwall_asap7`` come from release-2, the release run of release 1.1. Release 1.3 delivers each level as an ECO level with an identification register and spare cells (section Release 1.3), whose figures come from release-5, the release run of release 1.3 at commit 28c6aa6. The ECO moved no cell, so the release 1.2 figures below stand for the ECO levels too, except where that section says otherwise.
+GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification. The figures of ``gadwall_ihp`` and of the speed grade come from release-4, the release run of release 1.2 at commit 06a0962. The figures of ``gadwall_asap7`` come from release-2, the release run of release 1.1. Release 1.3 delivers each level as an ECO level with an identification register and spare cells (section Release 1.3), whose figures come from release-5, the release run of release 1.3 at commit 28c6aa6. The ECO moved no cell, so the release 1.2 figures below stand for the ECO levels too, except where that section says otherwise. Release 2.0 rebuilt all three levels on the same outline and pins (section Release 2.0). Its views, ID values, clock gates, spares and power are given in that section; the port slacks, clock arrivals and drop figures in the sections before it are those of the earlier releases named here and have not been re-measured for release 2.0.
 
 Release 1.2 changed the IHP layout. Tie cells now drive the flops' reset pins in place of buffer trees. Each tie cell stands where the last buffer or inverter of its tree stood, the cells above it were taken out, and the views were rebuilt. The ``gadwall_asap7`` layout did not change. Its final DEF in release 1.2 is byte for byte that of release 1.1 (SHA-256 c4bbbce2c128cdbdde0fcf6d563dddd58e879e998b8f231bd7b86f86d7aceca1), so its figures stand from release-2.
 
@@ -423,7 +423,42 @@ The spare islands sit at the centres of the units that they serve. Each ASAP7 is
      - 19.6, 11.0
      - 170.5, 196.4
 
-On ``gadwall_asap7_fast_eco`` the islands lie within a few um of the ``gadwall_asap7_eco`` centres. The ECO round of release 1.3, with its netlist patches, start checksums and spare islands, is kept at commit 28c6aa6 for a later metal-only change of those layouts, and builds from there. Release 2.0, on ``main``, has the register in its RTL and will place its spare cells in the base layers. Until it is laid out, ``main`` holds no layout of its own, and its ``views/`` are those of release 1.2. A later metal-only fix, including a change of the release number in ``ID``, reconnects these cells on the upper layers and leaves the base layers as they are. Each release bit has its own tie cell driving one AND-OR input, so a release change moves those inputs between the freed ties and the slave island's spare ties.
+On ``gadwall_asap7_fast_eco`` the islands lie within a few um of the ``gadwall_asap7_eco`` centres. The ECO round of release 1.3, with its netlist patches, start checksums and spare islands, is kept at commit 28c6aa6 for a later metal-only change of those layouts, and builds from there.
+
+Release 2.0
+-----------
+
+Release 2.0 rebuilds the three levels from the RTL, so each has a new netlist, placement, clock tree, GDS and parasitics, and its views replace release 1.2's in ``views/gadwall_asap7/``, ``views/gadwall_ihp/`` and ``views/gadwall_asap7_fast/`` (LEF and Liberty at each corner), with the full set (GDS, netlist, SPEF at each corner, SDC of both modes) in ``build/LEVEL/views/`` of a build of the release commit. The views of release 2.0 must not be mixed with those of releases 1.2 and 1.3.
+
+What stays is the footprint. Each level's outline, pins, supply straps and obstructions are those of its release 1.2 abstract, which ``footprint/`` keeps, and ``make check-footprint`` holds the new abstracts equal to them, so release 2.0 drops into the same hole in all twelve sector positions and on the chamber chip. Only the antenna figures of the IHP pins differ, since they follow the new wiring. The port budgets, modes, resets, scan ports and chain count are unchanged. The chains are restitched on the new placement, so the tester takes each level's chain table from the release build (``build/LEVEL/final/chains.tsv``). The clock pins now load the chip's tree with 4.6 fF and 2.5 fF on ``gadwall_asap7`` (SS), 5.3 fF and 2.3 fF on the grade (SS), and 0.086 pF and 0.026 pF on ``gadwall_ihp`` (slow), as the release 2.0 Liberty gives them.
+
+``ID`` reads the release as 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``ID``
+     - clock gates of the accumulator
+     - power at the workload
+   * - ``gadwall_asap7``
+     - 0x48540020
+     - 16 row gates
+     - 7.57 mW
+   * - ``gadwall_ihp``
+     - 0x48541020
+     - 16 row gates, each over 4 group gates of 8 bins
+     - 28.74 mW
+   * - ``gadwall_asap7_fast``
+     - 0x48540120
+     - 16 row gates, each over 8 group gates of 4 bins
+     - 6.83 mW
+
+A group gate opens for a set into its bins or for the row's clear, and the row gate above it for any set into the row. Like every gate, they take ``scan_en`` as their test enable, so all are open while the chains shift, and a reset of the minimum length reaches every mask flop through the clear. Nothing at the ports changes with them. The power figures are sign-off's at the bench workload, 18% and 20% below release 1.3 on the gated levels. IHP's clock tree now draws 6.57 mW at the workload.
+
+Spare cells stand in the base layers on a grid of tiles over the L, one group at the centre of each tile's part in the L: 8 groups on a 40 um grid (3 x 3 tiles of 36.1 x 26.9 um) on both ASAP7 levels, and 18 groups on a 300 um grid (5 x 4 tiles of 264.4 x 246.6 um) on IHP. A group holds half of release 1.3's island mix. On ASAP7 that is two NAND2, two NOR2, two inverters, one each of buffer, AO21, OA21, AO22, XOR2 and flop, and a spare tie-high and tie-low, with tie-low cells on its inputs (18 cells, 1.58 um2). On IHP it is four each of nand2, nor2 and inv, two each of buf, a21o, o21ai, mux2 and xor2, one flop and a spare tiehi and tielo, with their input ties (31 cells, 318 um2). Every register has a group within 22.2 um on ``gadwall_asap7`` (95% within 18.7 um), 22.3 um on the grade and 181 um on IHP (95% within 149 um), as ``make check-spares`` reads the release layouts. Each spare is named ``spare_xCyR_FUNCTIONn`` after its tile's column and row, has its inputs tied low and its output open, is on no scan chain and no clock net, and is marked don't-touch except for the flop, which stays free so that the tree builder runs.
+
+A metal-only fix uses the group nearest the logic that it changes: it disconnects the spare's inputs from their ties, wires them and its output on the routing layers, and leaves every base layer as it is, so the new masks are the metal and via layers alone. A fix that needs more cells of one kind takes them from the next group, one pitch away. A change of the release number in ``ID`` moves the release bits' inputs between their own tie cells and a group's spare tie-high and tie-low, since each release bit has its own tie cell driving one input. No metal-only change has been made with the release 2.0 spares.
 
 Not checked
 -----------
@@ -433,5 +468,5 @@ Not checked
 * The IHP views rest on the router's extraction, whose mean ``clk`` arrival at the slow corner is 2.5% below sign-off's (1.464 against 1.502 ns). The model's IHP output arcs are short by about that much.
 * The SPEF files of all ASAP7 corners carry the same wires, since the kit's extraction rules hold one process corner. On IHP the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off does.
 * The shift-mode arcs, the reset arcs and the ``scan_en`` and ``scan_mode`` arcs of the models were not compared with the block.
-* No metal-only change has been made with the spare cells, so their reach and the timing of a fix through them are estimates.
+* No metal-only change has been made with the spare cells, so the timing of a fix through them is an estimate. Their reach is measured on the release layouts.
 * The drop figures assume every strap fed along its length. A chip grid that feeds the straps at fewer points adds its own drop to the block's, which the chip must take from its share.
