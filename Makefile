@@ -104,6 +104,7 @@ signoff: gds
 	$(MAKE) -k scan-sim four-state check-targets check-views check-footprint check-layout check-spares LEVEL='$(LEVEL)' || status=1; \
 	$(MAKE) check-clock-slew LEVEL='$(LEVEL)' || status=1; \
 	$(MAKE) check-clock-slew CLOCK_STAGE=final LEVEL='$(LEVEL)' || status=1; \
+	$(MAKE) check-clock-polarity POLARITY_STAGE=final LEVEL='$(LEVEL)' || status=1; \
 	exit $$status
 
 # Power by unit, from a sign-off run's instance report and the clock tree of the layout it read

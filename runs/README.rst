@@ -656,3 +656,33 @@ Each row is a run that decided something, with the stage it reached and its main
      - clean
      - 7.568, 28.735, 6.834 mW
      - release_2_0.rst, power.rst
+   * - bench-gated-1
+     - all three
+     - ``signoff run ... --only lock,design,bench,coverage,mutants`` and the RTL four-state run on the gated RTL; 3bb53bd stops at the design check (``bins`` is a keyword), figures from 645b022's RTL
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs, 100% / 100% on each level; mutants 90.0% / 75%, 93.3% / 75%, 90.0% / 75%; four-state 9 of 9
+     - bench.rst, section Release 2.0 function checks
+   * - polarity-1
+     - all three
+     - ``make check-clock-polarity`` on the synthesized and final netlists, and the trial's mutant 8 planted in copies (``tests/cases/clock_polarity``)
+     -
+     -
+     -
+     -
+     -
+     - 4 of 4 on every netlist; mutant 8 fails on bank 9 alone on each level (193, 197 and 201 faults)
+     - checks.rst, section Clock polarity of the accumulator
+   * - power-units-1
+     - gadwall_ihp
+     - ``make power-units`` on release-5's IHP run with negative internal power read as reported
+     -
+     -
+     -
+     -
+     -
+     - 35.1203 mW in all, the antenna diode among the other cells; 5 of 5 cases of ``tests/cases/power_units``
+     - power.rst, section Antenna diodes in the instance report

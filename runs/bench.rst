@@ -278,3 +278,124 @@ The function checks on all three levels, as run by CI on a clean clone of commit
      - 93.3%, 75%
 
 These equal release 1.3's figures. The surviving mutants are the draw's as before (queue mutants 93, 102 and 107 among them, section Proof harness). The bench was not run on the gated RTL through sign-off's mutants in this step, so the group enables' mutants are judged when the gating lands.
+
+Release 2.0 function checks
+---------------------------
+
+Commit 3bb53bd put the bin-group gates behind ``gadwall_bank_gates``, and each level's design file selects its grouping: the row gate alone on ``gadwall_asap7``, 4 groups of 8 bins below the row gate on ``gadwall_ihp`` and 8 groups of 4 below it on ``gadwall_asap7_fast``. On that commit the function checks stopped at the design check on every level, because the generate blocks of the row bank and of the group gates were named ``bins``, which is a keyword of SystemVerilog:
+
+.. code-block:: text
+
+   ERROR design       11 of 12 items passed, 1 s
+           error ports: the RTL does not elaborate: %Error: rtl/bank_gates/row_4_groups/gadwall_bank_gates.sv:53:49: syntax error, unexpected bins; ...
+   ERROR mutants ...  error run: Yosys cannot read the RTL: ERROR: Design elaboration failed; ...
+
+The simulator of our four-state run refused the same name, and only synthesis accepted it. Commit 645b022 renamed the blocks ``bin_masks`` and ``bin_clocks``. The runs below (bench-gated-1) used a copy of the repository whose ``rtl/``, ``tb/`` and ``designs/`` are byte for byte those of 645b022, one level after the other:
+
+.. code-block:: sh
+
+   signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 2 --out ...
+
+The lock check was not applicable, since the copy had no lock folder beside it, so the lock went unchecked in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, grouping
+     - bench runs
+     - lines, branches
+     - mutants, all (bar 26)
+     - mutants, control (bar 14)
+   * - ``gadwall_asap7``, row gate
+     - 12 of 12
+     - 100%, 100%
+     - 27 of 30, 90.0%
+     - 15 of 20, 75%
+   * - ``gadwall_ihp``, 4 groups below the row gate
+     - 12 of 12
+     - 100%, 100%
+     - 28 of 30, 93.3%
+     - 15 of 20, 75%
+   * - ``gadwall_asap7_fast``, 8 groups below the row gate
+     - 12 of 12
+     - 100%, 100%
+     - 27 of 30, 90.0%
+     - 15 of 20, 75%
+
+Every level passes both bars. Against ci-6, on the RTL before the gates (93.3% and 75% on each level), the IHP figures are unchanged, and each ASAP7 level has one survivor more in the draw over all modules, the counter gate below.
+
+Mutants in the gates
+~~~~~~~~~~~~~~~~~~~~
+
+Each draw holds some mutants of the bank gates. Those that close a gate, invert a clock or break a decode were caught, and those that only keep a gate open were proved by sign-off itself to change no output, so it drew others in their place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught
+     - proved and replaced
+   * - ``gadwall_asap7``
+     -
+     - 9 and 99, the row enable held open
+   * - ``gadwall_ihp``
+     - 6, the clock pin of bank 4's group gate 3 inverted (``framing``), and 90, the lane 0 term of a group enable inverted (``framing``)
+     - 10 and 100, the row enable held open, 26, a group gate's test enable held at 1, and 109, the lane 0 decode of bank 1's group 1 held true
+   * - ``gadwall_asap7_fast``
+     - 8, one bit of the lane 1 group decode inverted (``snapshot``), and 91, the lane 0 term of a group enable inverted (``framing``)
+     - 100, the row enable held open
+
+No open-gate mutant of the accumulator was left undecided, so the case of row P14 of the design review did not arise in these draws. Such a mutant changes only which edges reach a group's flops, and the ``accumulator`` step of ``make prove-gating`` compares every mask output with release 1.0's accumulator, so a survivor of that kind is answered by that step with the mutation applied. The trial's mutant 8, a row gate's clock pin inverted, was not drawn on any level this time. The new clock-polarity check covers it (checks record, section Clock polarity of the accumulator).
+
+Survivors
+~~~~~~~~~
+
+The numbers are given for ``gadwall_asap7``, ``gadwall_ihp`` and ``gadwall_asap7_fast`` in that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 36 28
+
+   * - mutant
+     - change
+     - why no port sees it
+     - covered by
+   * - 8, none, 10
+     - test enable of status counter 4's clock gate held at 1, so the FRAMING counter is clocked in every cycle
+     - The counter adds its registered event count on each clocked edge, and that count is zero in every cycle in which the gate would be closed, so the counter holds the same value. Sign-off's own proof, which starts from zeros without a reset, reported a difference in its first frame and kept the mutant.
+     - The control miter of the gating proofs with this gate's test enable held high proved core control equal to release 1.0 at its outputs after a 16-cycle reset (31 s). That case ran on a copy of the proof script with one added line and is not yet among its cases.
+   * - 12, 12, 12
+     - ``front_valid0`` held at 1 in lane 0's ``awake`` term, so lane 0's gate stays open
+     - It only opens the gate on more edges, and the front end's valid bits keep every register exact.
+     - case ``mutant_11`` of ``make prove-gating``
+   * - 25, 25, 25
+     - the scanner's ``awake`` held at 1
+     - as above, for the scanner gate
+     - case ``mutant_22``
+   * - 100, 101, 101
+     - ``middle_valid`` held at 1 in the peak gate's enable
+     - as above, for the peak gate
+     - case ``mutant_99``
+   * - 106, 107, 107
+     - ``rank_valid`` held at 1 in the tag write of slot bank 1
+     - The tag sits behind the bank's slot gate, which opens only for a valid rank into that bank or in reset, so the mutant loads the tag only during a reset. The bank's next row 0 loads it again before the drain reads it.
+     - case ``mutant_105``
+   * - 93, 94, 94
+     - hit of entry 2 held at 1
+     - section Candidate queue fill counts
+     - ``tests/cases/queue_mutants``, mutant 94
+   * - 103, 104, 104
+     - the running slot operand of one fill step inverted
+     - section Candidate queue fill counts
+     - ``tests/cases/queue_mutants``, mutant 101
+   * - 108, 110, 109
+     - the running slot operand of one fill step held at 0
+     - section Candidate queue fill counts
+     - ``tests/cases/queue_mutants``, mutant 105
+
+The cases ``mutant_11``, ``mutant_22``, ``mutant_99`` and ``mutant_105`` are named after the draw in which they were first found. We ran them again on 645b022's RTL, with the grade's bank gates added to the proof's copy of the RTL because the core front end's miter holds the whole core, and all four proved (172, 545, 444 and 15 s). The queue harness, whose queue is unchanged since it was written, proved its three mutants again and found its planted lost write. Sign-off's report names no loop index, so that these draws hit the same slot and fill count as the harness is not shown.
+
+Four-state start-up
+~~~~~~~~~~~~~~~~~~~
+
+``make four-state-rtl-LEVEL`` on the same RTL (645b022) gave 9 of 9 control outputs known in every sample after both resets on each level (442 ``clk`` and 220 ``cfg_clk`` samples), with the traffic phase ending at ``REGIONS 5`` and 4 candidates seen. On 3bb53bd it stops before simulating, as said above. The netlist half of ``make four-state`` needs a final layout of the gated RTL and was not run.

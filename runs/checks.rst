@@ -206,3 +206,43 @@ Release ties from placement on
 ------------------------------
 
 Placement of the release 2.0 RTL on IHP (pins-1) logged "Removed 6 tie cells whose loads a neighbour serves": repair had merged six of the eight release ties into two, one of which then drove seven gate inputs. The ASAP7 levels kept all eight. Placement now marks each release tie and its net don't-touch before repair, and the floorplan check, which CI runs after placement, has a release-ties step as the layout targets have after routing: eight ties, each a tie cell driving one gate input and no buffer or inverter. On pins-1's IHP placement the step fails ("config_slave.release_tie[3].tie.low.tie drives 7 pins; 2 release ties, not 8"), and on a new placement it passes with all eight (10 of 10 steps).
+
+Clock polarity of the accumulator
+---------------------------------
+
+The gating trial left one survivor that no port can see, mutant 8, which inverts the clock pin of bank 9's row gate. The bank then loads half a cycle early from set registers that are already stable, and the masks are read many cycles later (release 2.0 trial record). We therefore hold the netlist itself to the clock structure of the accumulator. ``make check-clock-polarity`` (``scripts/check_clock_polarity.tcl``) reads a netlist of the level with the slow corner's Liberty and follows the clock pin of every mask flop and of every clock gate of the bank gates back to its source. The source must be the ``clk`` port, and only buffers and clock gates entered at their clock pin may lie on the way. Every flop and gate must act on the rising edge.
+
+The cells are judged from their Liberty timing arcs, so the check has no list of cell names. A clock gate is a cell whose input reaches the output through a combinational arc and also clocks a setup check on another pin, which is how both kits describe their integrated gates. The check fails on an inverter or any other cell in the path, on an arc that turns one edge into the other, and on a flop or gate whose clock-to-output arc or setup check starts at the falling edge. It also counts its targets: each row must hold 192 mask flops, and as many gates as the level's grouping in the specification gives it (1 for the row gate alone on ``gadwall_asap7``, 5 with 4 groups on ``gadwall_ihp``, 9 with 8 groups on the grade), so that a gate lost in synthesis or a renamed flop fails as well. A step of its own holds the design file to that grouping, since the three bank-gate implementations are equal at the ports and no bench run, proof or power goal would tell them apart on every level. With the grade's design file pointed at the 4-group implementation, the check of its final netlist failed that step ("the design file selects 4 group gates a row, the specification 8") and passed the other four. ``polarity.rpt`` beside the log lists each target with its source and the buffers and gates on its path.
+
+CI runs the check on the synthesized netlist of each level (about 2 s on IHP and 8 s on ASAP7, mostly reading the Liberty), and ``make signoff`` runs it on the final netlists (``POLARITY_STAGE=final``), which it reads as they stand.
+
+.. list-table:: Run polarity-1
+   :header-rows: 1
+
+   * - netlist
+     - ``gadwall_asap7``
+     - ``gadwall_ihp``
+     - ``gadwall_asap7_fast``
+   * - synthesized, 3bb53bd
+     - 4 of 4: 3,072 flops through 1 gate, 16 gates straight from the port
+     - 4 of 4: 3,072 flops through 2 gates, 80 gates through 0 or 1
+     - 4 of 4: 3,072 flops through 2 gates, 144 gates through 0 or 1
+   * - final, from a layout of the gated RTL
+     - 4 of 4: flops through 1 gate and 4 to 5 buffers, gates through 2 to 3 buffers
+     - 4 of 4: flops through 2 gates and 5 buffers, gates through 2 to 3 buffers
+     - 4 of 4: flops through 2 gates and 3 buffers, gates through 2 to 3 buffers
+
+The final netlists come from a layout of the gated RTL with the spare grid that was built beside this run, not by it, and were read as they stood. The layouts of the release run will be checked by ``make signoff``.
+
+Mutant 8 as a failing case
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/clock_polarity/run.sh`` first runs the check on the level's own synthesized netlist, which must pass. It then copies the repository, plants the mutant and synthesizes the copy. The mutant goes in through a parameter that the accumulator sets for bank 9 alone, so that the row gate of that bank alone takes ``~clk``. The copy must fail, and every fault in ``polarity.rpt`` must lie in bank 9, with every flop and gate of bank 9 among them. All three levels behave as expected (6 of 6 cases, about 2 minutes at three threads):
+
+.. code-block:: text
+
+   PASS gadwall_asap7 mutant 8: 193 faults, all of bank 9, FAIL flop-clocks: 192 of 3072 mask flops not on the rising edge of clk, such as core.accumulator.bank[9].row_bank.masks[0]$_DFF_P_: inverter _26183_ (INVx1_ASAP7_75t_R); ...
+   PASS gadwall_ihp mutant 8: 197 faults, all of bank 9, FAIL flop-clocks: 192 of 3072 ...: inverter _26004_ (sg13g2_inv_1); ...
+   PASS gadwall_asap7_fast mutant 8: 201 faults, all of bank 9, FAIL flop-clocks: 192 of 3072 ...: inverter _27474_ (INVx1_ASAP7_75t_R); ...
+
+with, on the grade, ``FAIL gate-clocks: 9 of 144 clock gates not on the rising edge of clk``, the row gate and its eight group gates. Synthesis put one inverter in front of the row gate on each kit. The falling-edge rule was tried only on single cells, where the ASAP7 flop ``DFFLQNx1`` comes out as a register on the falling edge and ``AND2x2`` as a cell that may not carry the clock. No netlist with such a flop was built, and the check has not run on a final netlist of a mutant.

@@ -220,6 +220,28 @@ mutants that only keep a gate open must prove equal:
    PASS mutant_99: proved in 458 s
    PASS mutant_105: proved in 13 s
 
+Antenna diodes in the instance report
+-------------------------------------
+
+``make power-units`` stopped on release-5's IHP run at the first line of its instance report:
+
+.. code-block:: text
+
+   ANTENNA_1	sg13g2_antennanp	-3.9077785061666925e-13	0.0	4.3200005205024095e-12	3.929222832516066e-12
+   ERROR: .../gadwall_ihp/power/instances.tsv:2: negative power
+
+The kit's Liberty gives the diode's pin a passive power table with negative rise values and positive fall values (about 2.5e-4 either way), so the reported internal power can be negative, and that is no fault of the run. The release 2.0 trial therefore split the IHP power from a copy of the report with that value set to zero. ``scripts/power_units.py`` now takes internal power with the sign that the report gives it. It still stops on a value that is no number or no finite number, on negative switching or leakage power, and on a total that differs from the sum of its parts. On the same report (run power-units-1, ``POWER_RUN`` set to release-5's IHP sign-off folder) it reads all 83,583 lines and gives 35.1203 mW in all, with the one antenna diode in "other cells".
+
+``tests/cases/power_units/run.sh`` holds six lines of that report, the antenna diode among them, and runs the script on them and on four copies with one bad value each (5 of 5 cases as expected):
+
+.. code-block:: text
+
+   PASS report: other cells 0 0 -0.0000 0.0000 0.0000 0.0000 0.0000
+   PASS not_a_number: ERROR: .../not_a_number.tsv:2: a power value is not a number
+   PASS not_finite: ERROR: .../not_finite.tsv:2: a power value is not a finite number
+   PASS negative_leakage: ERROR: .../negative_leakage.tsv:2: negative switching or leakage power
+   PASS wrong_total: ERROR: .../wrong_total.tsv:3: internal + switching + leakage differ from total
+
 Not done
 --------
 

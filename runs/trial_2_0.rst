@@ -108,7 +108,7 @@ At the tree stage all 3,072 accumulator flops are in their slices on every trial
 Power estimate (gating-1)
 -------------------------
 
-A row opens for 13.08 edges of 40 in the workload, and its flops are clocked on 0.597, 0.352 and 0.218 of those edges with 2, 4 and 8 groups. Sets into one row hit 1.18 groups of 4 and 1.22 of 8 on average, fewer than the 1.6 that the power record assumed, because a track's hits fall in one or two neighbouring bins and both lanes set together in only 26% of set edges. Clocked power below the row gates in release-5 is 2.022 mW on ``gadwall_asap7``, 10.670 mW on IHP and 2.318 mW on the grade. The savings per grouping, by the estimate and priced on the trial's own trees, are in the specification's plan. ``make power-units`` on release-5's IHP run refuses an antenna cell whose internal power is reported as -3.9e-13 W, so the IHP figures come from a copy of its instance report with that value set to zero. That fault of ``scripts/power_units.py`` is open.
+A row opens for 13.08 edges of 40 in the workload, and its flops are clocked on 0.597, 0.352 and 0.218 of those edges with 2, 4 and 8 groups. Sets into one row hit 1.18 groups of 4 and 1.22 of 8 on average, fewer than the 1.6 that the power record assumed, because a track's hits fall in one or two neighbouring bins and both lanes set together in only 26% of set edges. Clocked power below the row gates in release-5 is 2.022 mW on ``gadwall_asap7``, 10.670 mW on IHP and 2.318 mW on the grade. The savings per grouping, by the estimate and priced on the trial's own trees, are in the specification's plan. ``make power-units`` on release-5's IHP run refuses an antenna cell whose internal power is reported as -3.9e-13 W, so the IHP figures come from a copy of its instance report with that value set to zero. That fault of ``scripts/power_units.py`` was mended later (power record, section Antenna diodes in the instance report).
 
 Proofs (gating-1)
 -----------------
@@ -136,7 +136,7 @@ Sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` ran on ``gadwall_
      - candidate queue entry and slot hits
      - The queue survivors of earlier releases, proved unable to lose a write (testbench record, section Proof harness).
 
-The same runs on ``gadwall_ihp`` and ``gadwall_asap7`` with 4 groups below the row gate also gave 12 of 12 runs and 100% of lines and branches, with 28 of 30 and 16 of 20 (IHP) and 27 of 30 and 16 of 20 (``gadwall_asap7``) mutants. Every group-enable mutant drawn in the three runs was stuck at 0 or inverted and was caught, mostly by the framing run. None held a gate open, so none was replaced as proved. Mutant 8 (a row gate's clock pin inverted) is the one new survivor, on the ASAP7 levels, and stays open for a structural check.
+The same runs on ``gadwall_ihp`` and ``gadwall_asap7`` with 4 groups below the row gate also gave 12 of 12 runs and 100% of lines and branches, with 28 of 30 and 16 of 20 (IHP) and 27 of 30 and 16 of 20 (``gadwall_asap7``) mutants. Every group-enable mutant drawn in the three runs was stuck at 0 or inverted and was caught, mostly by the framing run. None held a gate open, so none was replaced as proved. Mutant 8 (a row gate's clock pin inverted) is the one new survivor, on the ASAP7 levels, and the clock-polarity check now answers it (checks record, section Clock polarity of the accumulator).
 
 Spares (spares-1)
 -----------------

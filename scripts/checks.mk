@@ -109,6 +109,27 @@ clock-groups-%: $(BUILD)/%/final/$(TOP).def
 	    || { tail -n 5 $(BUILD)/$*/checks/clock_groups/clock_groups.log; exit 1; }
 	@grep -h "^clock groups:" $(BUILD)/$*/checks/clock_groups/clock_groups.log
 
+# Clock polarity of the accumulator: every mask flop and bank clock gate on the rising edge of clk,
+# through buffers and clock gates alone
+# POLARITY_STAGE names the netlist (synth by default, or final). The synthesized netlist is built
+# when it is out of date, and the final one is read as it stands.
+POLARITY_STAGE ?= synth
+
+.PHONY: check-clock-polarity
+check-clock-polarity: $(addprefix check-clock-polarity-,$(LEVEL))
+
+check-clock-polarity-%: $$(if $$(filter synth,$$(POLARITY_STAGE)),$(BUILD)/$$*/synth/$(TOP).v)
+	@test -s $(BUILD)/$*/$(POLARITY_STAGE)/$(TOP).v \
+	    || { echo "check-clock-polarity: no netlist $(BUILD)/$*/$(POLARITY_STAGE)/$(TOP).v"; exit 1; }
+	rm -rf $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)
+	mkdir -p $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)
+	LEVEL=$* KIT=$($*.kit) NETLIST=$(BUILD)/$*/$(POLARITY_STAGE)/$(TOP).v OUT_DIR=$(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE) \
+	$(OPENROAD) -exit -no_init -no_splash scripts/check_clock_polarity.tcl \
+	    > $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)/check_clock_polarity.log 2>&1; \
+	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)/check_clock_polarity.log; \
+	test $$status -eq 0 && grep -q "^clock polarity of $*, .*: [1-9][0-9]* passed, 0 failed$$" \
+	    $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)/check_clock_polarity.log
+
 # Slew at the clock pins of the registers and clock gates, at the slow corner
 # CLOCK_STAGE names the stage (cts by default, final for the routed layout).
 CLOCK_STAGE ?= cts

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: sign-off's function checks with coverage and mutants, the flow through
-# global placement, equivalence, the early sign-off, the floorplan check and the placed pins against
-# release 1.2's abstracts.
+# global placement, equivalence, the early sign-off, the floorplan check, the placed pins against
+# release 1.2's abstracts and the clock polarity of the accumulator.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +44,7 @@ run rollin make prove-rollin LEVEL="$levels" THREADS=4
 
 for level in $levels; do
     run "four_state_$level" make "four-state-rtl-$level"
+    run "clock_polarity_$level" make check-clock-polarity LEVEL="$level"
     run "floorplan_check_$level" make check-floorplan LEVEL="$level"
     run "pins_$level" make check-pins LEVEL="$level"
     run "equivalence_$level" make equivalence LEVEL="$level" NETLIST=place

@@ -10,12 +10,15 @@ through the tree below it; a clock gate counts in the unit that holds it.
 
     power_units.py --instances instances.tsv --edges edges.tsv [--tsv out.tsv]
 
-Any line that can't be read, an instance that maps to no unit, or totals that
-differ from the report's sum stop the script with exit status 1.
+Any line that can't be read, a value that is no finite number, negative
+switching or leakage power, an instance that maps to no unit, or totals that
+differ from the report's sum stop the script with exit status 1. Internal power
+is taken with its sign, since the Liberty may give it negative.
 """
 
 import argparse
 import collections
+import math
 import sys
 
 # Units by instance name, first match wins. Names are the flat names of the
@@ -73,9 +76,14 @@ def read_instances(path):
                 values = [float(value) for value in fields[2:]]
             except ValueError:
                 fail(f"{path}:{number}: a power value is not a number")
-            if any(value < 0 for value in values):
-                fail(f"{path}:{number}: negative power")
-            if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * values[3]:
+            if not all(math.isfinite(value) for value in values):
+                fail(f"{path}:{number}: a power value is not a finite number")
+            # Internal power keeps the sign that the Liberty gives it. A pin's passive power table
+            # may be negative, as on IHP's antenna diode (sg13g2_antennanp), and a cell's total
+            # may then be below its leakage.
+            if values[1] < 0 or values[2] < 0:
+                fail(f"{path}:{number}: negative switching or leakage power")
+            if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * abs(values[3]):
                 fail(f"{path}:{number}: internal + switching + leakage differ from total")
             rows[fields[0].replace("\\", "")] = (fields[1], values)
     if not rows:
