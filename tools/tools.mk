@@ -42,8 +42,9 @@ equivalence-%: $(BUILD)/$$*/synth/$(TOP).v $$(call eq_netlist,$$*)
 	LIBS='$($($*.kit).slow_libs)' \
 	tools/eqcheck/prove.sh $(call eq_netlist,$*) $(BUILD)/$*/synth/stages $(BUILD)/$*/eqcheck
 
-# Roll-in of the identification register: the RTL with the release defines at 1.3 proved equal to
-# release 1.3's patched RTL, and a planted change of the block code seen to fail
+# Roll-in of the identification register and the bank gates: the RTL with the release defines at 1.3
+# proved equal to release 1.3's patched RTL, register by register where the level keeps the row gates
+# alone and from a 16-cycle reset where it has group gates, and the planted faults seen to fail
 .PHONY: prove-rollin
 prove-rollin: $(addprefix prove-rollin-,$(LEVEL))
 

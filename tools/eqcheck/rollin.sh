@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Roll-in proof of one level, run by tools/tools.mk: the working tree's RTL with the release set to
-# 1.3 against release 1.3's patched RTL, register by register from the first frame
+# 1.3 against release 1.3's patched RTL, register by register from the first frame where the level
+# keeps the row gates alone, and otherwise from a reset
 # Usage: rollin.sh LEVEL WORK_FOLDER
 set -uo pipefail
 level=$1
@@ -99,20 +100,43 @@ if cmp -s <(grep -v '^/\* generated-by' "$work/in/release.v") <(grep -v '^/\* ge
     echo "$level: both references are the same text"
 fi
 
-# Planted fault: one bit of the block code in a rolled-in copy
-mkdir -p "$work/planted"
-for file in $FILES; do
-    mkdir -p "$work/planted/$(dirname "$file")"
-    cp "$file" "$work/planted/$file"
-done
-sed -i "s/localparam logic \[15:0\] BLOCK_CODE = 16'h4854;/localparam logic [15:0] BLOCK_CODE = 16'h4855;/" "$work/planted/rtl/gadwall_config_slave.sv"
-if cmp -s rtl/gadwall_config_slave.sv "$work/planted/rtl/gadwall_config_slave.sv"; then
-    echo "FAIL $level: the block code 16'h4854 is not in rtl/gadwall_config_slave.sv"
+# planted NAME FILE SED: a reference of a rolled-in copy with one file changed
+planted() {
+    local name=$1 file=$2 edit=$3
+    local copy=$work/copies/$name
+    for source in $FILES; do
+        mkdir -p "$copy/$(dirname "$source")"
+        cp "$source" "$copy/$source"
+    done
+    sed -i "$edit" "$copy/$file"
+    if cmp -s "$file" "$copy/$file"; then
+        echo "FAIL $level: '$edit' changes nothing in $file"
+        return 1
+    fi
+    if ! candidate $name "$rollin_defines" $(for source in $FILES; do echo "$copy/$source"; done); then
+        echo "FAIL $level: no reference of the copy $name, see $work/$name.ref.log and $work/$name.gates.log"
+        return 1
+    fi
+}
+
+# Row gates alone pair every register with release 1.3. A group gate has no counterpart there, so
+# such a level is compared from a reset, with the registers free.
+bank_gates=$(printf '%s\n' $FILES | grep '^rtl/bank_gates/.*/gadwall_bank_gates\.sv$')
+if [ "$(echo "$bank_gates" | wc -w)" -ne 1 ]; then
+    echo "FAIL $level: the design file names no single bank gates implementation"
     exit 1
 fi
-if ! candidate planted "$rollin_defines" $(for file in $FILES; do echo "$work/planted/$file"; done); then
-    echo "FAIL $level: no reference of the planted copy, see $work/planted.ref.log and $work/planted.gates.log"
-    exit 1
+group_gates=1
+if [ "$bank_gates" = rtl/bank_gates/row/gadwall_bank_gates.sv ]; then
+    group_gates=0
+fi
+
+# Planted faults: one bit of the block code, and on a level with group gates the last group's clear
+# term removed
+planted block_code rtl/gadwall_config_slave.sv \
+    "s/localparam logic \[15:0\] BLOCK_CODE = 16'h4854;/localparam logic [15:0] BLOCK_CODE = 16'h4855;/" || exit 1
+if [ $group_gates -eq 1 ]; then
+    planted group_clear $bank_gates 's/^\( *\)| clear;$/\1| (clear \& (group != GROUPS - 1));/' || exit 1
 fi
 
 boxes=""
@@ -121,8 +145,14 @@ if [ -f "$work/in/release.v.boxes" ]; then
 fi
 liberty=$(for lib in $LIBS; do printf "'%s', " "$lib"; done | sed 's/, $//')
 
+# Both resets are held for the specification's minimum of 16 clk cycles. The checker ticks both
+# clocks together while they are held, so cfg_clk gets 16 edges too, twice its minimum of 8.
+reset_cycles=16
+
 # job NAME CANDIDATE [reset]: registers paired from the first frame, with both clocks and every input
-# free, or with a trace from reset in functional mode
+# free, or with a trace from reset in functional mode. With the registers free beside two clocks the
+# checker refuses to judge glitches on clocks and resets, so that rule is off from reset, and
+# crossings are left to sign-off's own check.
 job() {
     local name=$1 netlist=$2 from=${3:-}
     mkdir -p "$work/$name"
@@ -136,8 +166,9 @@ job() {
         if [ "$from" = reset ]; then
             echo "mode: reset"
             echo "reset: {rst_n: 0, cfg_rst_n: 0}"
-            echo "reset_cycles: 4"
+            echo "reset_cycles: $reset_cycles"
             echo "constants: {scan_en: 0, scan_mode: 0}"
+            echo "control_rule: off"
         else
             echo "registers: paired"
             echo "mode: strict"
@@ -165,11 +196,14 @@ run() {
 import json, sys
 report = json.load(open(sys.argv[1]))
 if report["exit_code"] == 0:
-    paired = report["registers"]["paired"]
-    unpaired = report["registers"]["unpaired"]
     points = report["comparison"]["compare_points_compared"]
     outputs = report["counted"]["outputs_compared"]
-    print(f"{paired} registers paired ({unpaired[0]} and {unpaired[1]} left), {points} points compared, {outputs} of them outputs")
+    registers = report.get("registers") or {}
+    if registers.get("paired") is not None:
+        unpaired = registers["unpaired"]
+        print(f"{registers['paired']} registers paired ({unpaired[0]} and {unpaired[1]} left), {points} points compared, {outputs} of them outputs")
+    else:
+        print(f"registers free, {points} points compared, {outputs} of them outputs")
 else:
     failing = (report.get("diagnosis") or {}).get("failing") or [{}]
     point = failing[0].get("candidate")
@@ -189,10 +223,17 @@ PYTHON
     fi
 }
 
-job rollin rollin
-run rollin proved
-job planted planted
-run planted fails
-job planted_from_reset planted reset
-run planted_from_reset fails
+if [ $group_gates -eq 0 ]; then
+    job rollin rollin
+    run rollin proved
+    job block_code block_code
+    run block_code fails
+else
+    job rollin_from_reset rollin reset
+    run rollin_from_reset proved
+    job group_clear_from_reset group_clear reset
+    run group_clear_from_reset fails
+fi
+job block_code_from_reset block_code reset
+run block_code_from_reset fails
 exit $status
