@@ -462,3 +462,103 @@ The plan of release 2.0 (specification, section Release 2.0 plan) was reviewed w
      - moderate
      - The proofs read the design file's defines, and the slave's miter maps reads of word 14 to word 15 in both copies, since the roll-in proof compares ``ID`` with release 1.3. The slave proof passes in 12 s and still fails on its planted fault.
      - ``make prove-gating``
+
+Release 2.0 closure review
+--------------------------
+
+The closure of release 2.0 (commit 80d6bb8) was reviewed the same way, from the statement of work, the specification, the integration notes, the tables above and the final layouts, flow logs and reports of the closing sign-off run. The enable, chain and spare cases were timed on the final databases with the router's timer, on the flow's own extraction at both corners and with each mode's constraints. That extraction reads 8 to 10 ps (0.06 ns on IHP) less setup slack than sign-off and agrees with its hold within 0.4 ps (0.003 ns), so the figures below are close to sign-off's but are not its own. The spare fix was timed on placement estimates, before and after the change. The proofs were run with the project's own scripts and jobs in a scratch folder. Rows C1 to C5 are the review's cases. C6 and C8 to C11 take up the findings that shaped this release, and C7, C12 and C13 were found on the way. The last four rows answer the open rows of the plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - The row-gate enable on ``gadwall_asap7`` and a group enable on the grade, setup and hold against the gate's clock at both corners.
+     - none
+     - On ``gadwall_asap7`` the worst row-gate enable has +427 ps of setup at SS (row 14) and +103 ps of hold at FF (row 2, from lane 1's ``set_valid`` on a lane-gate leaf at 101 ps, with the gate's clock pin at 67 ps). On the grade the worst group enable has +166 ps of setup at SS (row 15, group 7, from the ``clear`` register through 9 cells, with the gate's clock pin 65 ps ahead of that register's) and +87 ps of hold at FF (row 14, group 3). Setup at FF and hold at SS have at least +499 ps and +184 ps. The widened rule of section Release 2.0 plan holds with the tree stage's margins (+372 and +271 ps).
+     - sign-off's slack on both ASAP7 levels. No check of our own times the enables apart.
+   * - C2
+     - An IHP group enable at the far corner of its band: row 15, group 0, at (251, 970) um, 1,363 um of Manhattan distance from its row's ``clear`` register, which placement put in the east arm at (1,176, 531) um.
+     - none
+     - Setup +1.80 ns at the slow corner and hold +0.51 ns at the fast corner. The worst of the 64 group enables is close to its register (row 11, group 3, 12 cells after ``clear``) at +0.817 ns, and the worst hold is +0.436 ns (row 9, group 1, from ``set_bin[3]``). That is 0.39 ns less than the tree stage's +1.209 ns and needs no clear register per half row.
+     - sign-off's slack on ``gadwall_ihp``
+   * - C3
+     - Shift-mode hold on a chain path into a flop behind the row gate and a group gate, launched on the free clock or on another gate's leaf.
+     - none
+     - On the grade the worst such path keeps +9.12 ps at FF, from the candidate queue's ``rank_masks`` (rank-gate leaf, clock at 100.5 ps) into row 5, bin 22 (clock at 116.2 ps behind both gates), and the path from row 3's ``clear`` register on the free clock keeps +9.18 ps. On IHP the worst keeps +0.086 ns at the fast corner, from ``input_stage.tag`` on the free clock into row 1's masks. Both lie above the repair margins (6 ps, 0.03 ns). ``gadwall_asap7`` keeps +8.46 ps with its row gates alone.
+     - sign-off's hold in shift mode; scan shift simulation, 8 of 8 chains on each level
+   * - C4
+     - A one-gate fix at the register farthest from any spare group: the buffer of the nearest half group put into that register's data input.
+     - moderate
+     - On ``gadwall_asap7`` (bank 3, mask bit 71, 22.2 um from group x1y0) the buffer costs 118 ps of setup behind an AO332x1. On the grade (``core_control.regions[31]``, 22.3 um from x1y0) it costs 88 ps, from +92.8 to +5.1 ps, more than the grade's worst slack of +33 ps. On IHP (``core.slice[1].lane1_slice.difference[9]``, 181 um from x1y1, 264 um of Manhattan distance) it costs 0.86 ns, from +1.82 to +0.96 ns, and the xor2_1 that drives the detour reaches a 0.66 ns transition against the 0.64 ns limit. A far fix therefore serves only a path with about 0.12 ns (ASAP7) or 0.9 ns (IHP) of slack, and not a size-1 driver on IHP. A 200 um IHP grid (32 groups, about 10,200 um2) does not fit the 9,100 um2 of routed room that the gates leave. No layout change. The specification gives this cost beside the reach, and a metal-only fix is planned from it.
+     - none. ``make check-spares`` measures distance only.
+   * - C5
+     - A design file left at release 1.3: its defines at 1.3, its bank-gates file missing, or the wrong bank-gates file.
+     - minor
+     - Defines at 1.3 fail seven of the twelve bench runs (P18). A missing file stops elaboration of the row bank ("unknown module 'gadwall_bank_gates'") in synthesis, the bench and the proofs. The wrong file is not caught, because the three wrappers are equal at the ports, so the bench, equivalence, a reset-mode roll-in proof and our layout checks pass with any of them. Only power and area tell. ``gadwall_ihp`` with the row gate alone misses its power goal (about 34.5 mW in spares-1, against 31.6 mW), but the grade with 4 groups would draw about 7.2 mW by the plan's estimates, under its 7.68 mW goal, and ``gadwall_asap7`` with 4 groups would miss its routed bound by about 0.3 um2, inside the layout's scatter. Fix: the clock-polarity check holds the design file's bank gates to the level's grouping in the specification (none, 4 or 8) and counts the gates of each row bank against it.
+     - ``tests/cases/bench_faults/plant.sh`` fault ``release_13`` for the defines. For the wrong file, the grouping step of ``make check-clock-polarity`` (CI on the synthesized netlists, ``make signoff`` on the final ones), which holds each design file to the specification's grouping and failed on the grade's design file pointed at the 4-group implementation (checks record).
+   * - C6
+     - The roll-in proof, which could not pair the group gates and held the reset for 4 cycles where the specification gives 16.
+     - serious
+     - Found on 80d6bb8: the roll-in script still paired registers from the first frame, so ``make prove-rollin`` stopped without a verdict on the unpaired gates on ``gadwall_ihp`` and ``gadwall_asap7_fast``, and CI would have failed there. Its one reset-mode job reset for 4 cycles under the checker's rule on clock and reset control, under which the unplanted RTL also ended without a verdict. Fixed: the levels with group gates take the reset-mode proof with both resets held for 16 cycles and that rule off, with a planted fault that removes the last group's clear term, and ``gadwall_asap7`` keeps the paired proof from the first frame. In rollin-2 every level proved equal to release 1.3 (8, 12 and 12 s) and every planted fault was caught (``cand_data[10]`` for the clear term). The reset mode compares the 82 output bits only and leaves glitches on clocks and resets to sign-off's crossing check, as the roll-in record says.
+     - ``make prove-rollin`` in CI; rollin-2 (roll-in record)
+   * - C7
+     - The accumulator proof with a gate below another gate.
+     - moderate
+     - Found on 80d6bb8: the gating proofs copied only the top-level RTL files, so every miter that holds a row bank stopped at "unknown module 'gadwall_bank_gates'", and the gate fold refused a gate clocked by another gate. Fixed: each case reads its files and defines from a design file, the fold turns a group gate below the row gate into one enable, the AND of both, after splitting the gate nets into bits, and the accumulator is proved once for each implementation. In gating-proofs-2 all 28 cases passed, the three accumulator proofs in 436 to 503 s, and the planted faults of gating-1 (clear term, lane term, wrong bin bits) were caught on both gated implementations.
+     - ``make prove-gating`` (outside CI); gating-proofs-2 (power record, section Proofs)
+   * - C8
+     - Power goals resting on tree-stage figures.
+     - minor
+     - The routed layouts bear the estimates out: 28.735 mW on ``gadwall_ihp`` against 29.0 expected and 6.834 mW on the grade against 6.9. The sign-off configurations hold 31.6 and 7.68 mW (10% below release 1.3), while the specification's table of power goals proposed 30.5 and 7.3 mW and section Speed grade gives 8.91 mW for releases 1.2 and 1.3. The looser goal also lets the grade pass with the wrong grouping (C5). Fix: the specification's section Power goals now states the configured goals with their basis and the routed figures below the plan's table, which stays as the plan's proposal.
+     - sign-off's power goal on each level
+   * - C9
+     - A locked bench whose fault could never leave the pending list.
+     - none
+     - The bench ran 12 of 12 on the gated RTL of all three levels in the closing sign-off run, and nothing stands pending. Its gating tests were seen to fail on planted faults before it was locked (P19).
+     - sign-off's bench on each level; bench-faults-1
+   * - C10
+     - Closing fixes that depended on a build folder's leftovers (ECO timing on sign-off's parasitics).
+     - none
+     - The ECO round now times on the flow's own extraction only, and its make rule no longer lists sign-off's parasitics among its inputs. No other stage of the flow reads a sign-off folder, and the layout check refuses sign-off's grid currents of another layout by the DEF's sum. The release run from a clean clone with an empty build folder (release-6) gave final DEFs equal to the working checkout's on all three levels.
+     - release-6 (release record)
+   * - C11
+     - ``gadwall_asap7``'s routed room against its layout scatter of about 15 um2 at the tree stage.
+     - none
+     - The routed block takes 4,906.0 of 7,468.9 um2 (65.69%), 23.5 um2 below the 66% bound with the 12.6 um2 grid inside it and 13.5 um2 under the plan's 65.87%, so a layout that scatters the full 15 um2 upward still fits. The BUFx4 leaf trial moved the area by 0.4 um2.
+     - our layout check's utilization (``make check-targets``)
+   * - C12
+     - The integration notes and the README say that main is not laid out and that its ``views/`` are release 1.2's, while 80d6bb8 replaced ``views/`` with the abstracts and timing models of the release 2.0 layouts, which no release run has signed off.
+     - moderate
+     - A chip team that takes ``views/`` from main as the notes describe gets views of another release. Fix: the integration notes' section Release 2.0 and the README say that ``views/`` holds release 2.0's views, signed off in signoff-12 and the release run.
+     - sign-off's ``rebuilt`` in signoff-12 and release-6
+   * - C13
+     - The ASAP7 leaf trial and the closing sign-off run have no run record or row in the run table, and the specification still says that the leaf setting was not tried on ASAP7.
+     - minor
+     - The trial traded 0.077 mW of clock network power and 7.4 ps of setup for 0.6 ps of hold and 0.4 um2, and that choice needs its figures in the record. Fix: the release 2.0 record gives the trial (leaf-1), the layouts and the closing runs with rows in the run table, and the specification's IHP clock-tree section gives the trial's outcome.
+     - leaf-1, signoff-12 (release 2.0 record)
+   * - P5
+     - Scan shift and capture with two levels of gates.
+     - none
+     - Closed by C3. Chain paths into flops behind two gate levels keep +9.1 ps (grade) and +0.086 ns (IHP) of hold at the fast corner in shift mode, with the stitch unchanged.
+     - sign-off's hold in shift mode; scan shift simulation
+   * - P8
+     - The slice rule with the gates, the straddling group's leaf and the order in which gates move.
+     - minor
+     - All 3,072 flops stay in their slices after routing on every level, and each row gate stands at the median of its group gates. The straddling group still spans the fold (row 15 on IHP has bin 22 at y 965.8 um and bin 23 at y 546.2 um), but the tree balances it, and its sampled flops take their clock within 9 ps of each other at the slow corner. The clock-groups report gives the half-perimeter of each leaf net (84.5 um at most), which cannot show the straddle. Fix: the report gives each group's span over all its flops and the spread of their clock arrivals.
+     - floorplan check after routing; ``make clock-groups``
+   * - P13
+     - The gating proved equal to release 1.3.
+     - serious
+     - Closed by C6 and C7: rollin-2 proves every level equal to release 1.3 at its outputs (``gadwall_asap7`` register by register), and gating-proofs-2 proves each grouping's accumulator equal to release 1.0's with nested gates folded.
+     - ``make prove-rollin``, ``make prove-gating``
+   * - P14
+     - Mutants in the group enables.
+     - minor
+     - The closing mutant runs left four survivors on each level, within the bars. Survivors 8 (``gadwall_asap7``) and 10 (the grade) hold the test enable of status counter 4's gate at 1, on the ``scan_en`` net that the row gates share, and only keep that gate open. They and the survivors that hold the lane, scanner and peak gates open change no port, which the bench record shows with a proof for each: cases of ``make prove-gating`` for the open lane, scanner and peak gates, and for the counter gate a control miter with that test enable held high, run from a copy of the proof script and not yet one of its cases. No group-gate mutant was left undecided, so the case of P14 did not arise.
+     - bench-gated-1 (bench record)

@@ -606,7 +606,7 @@ The mask flops keep their names, so the slice plan places them before global pla
 Verification of the gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gating is to be proved equal at the outputs to release 1.3's RTL with the release defines at 1.3, in two ways. The accumulator proof of the clock-gating proofs compares all 3,072 mask outputs with release 1.0's accumulator (unchanged since) in every cycle after a reset from any start state, with a nested gate folded as the AND of both enables. In gating-1 it proved 4 replacing groups in 417 s and 8 groups below the row gate in 424 s, and gave counterexamples for a removed clear term, a removed lane term and wrong bin bits. The whole design is compared with release 1.3's patched RTL by the roll-in script in reset mode (registers free, every output after a 16-cycle reset), which proved every trial in about 10 s and failed on each planted gating fault. A register-by-register proof from the first frame cannot serve here, since the group gates have no counterpart in release 1.3.
+The gating is proved equal at the outputs to release 1.3's RTL with the release defines at 1.3, in two ways. The accumulator proof of the clock-gating proofs compares all 3,072 mask outputs with release 1.0's accumulator (unchanged since) in every cycle after a reset from any start state, with a nested gate folded as the AND of both enables. In gating-1 it proved 4 replacing groups in 417 s and 8 groups below the row gate in 424 s, and gave counterexamples for a removed clear term, a removed lane term and wrong bin bits. The whole design is compared with release 1.3's patched RTL by the roll-in script in reset mode (registers free, every output after a 16-cycle reset), which proved every trial in about 10 s and failed on each planted gating fault. A register-by-register proof from the first frame cannot serve here, since the group gates have no counterpart in release 1.3, so only ``gadwall_asap7`` takes it. On the landed RTL the accumulator proof passed for each of the three implementations (gating-proofs-2) and the roll-in proof on every level (rollin-2).
 
 Sign-off's mutants that only keep a group gate open change no output, because a group's set bits are zero unless a set hits it. Sign-off replaces such a mutant when its own proof shows that, and one still undecided after about a minute counts as a survivor. The accumulator proof took 452 s to prove one such mutant, so some may stay survivors, which the bars allow for within their margin. A mutant that closes a gate or drops a term is caught by the bench's group tests.
 

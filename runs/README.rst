@@ -686,3 +686,23 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 35.1203 mW in all, the antenna diode among the other cells; 5 of 5 cases of ``tests/cases/power_units``
      - power.rst, section Antenna diodes in the instance report
+   * - rollin-2
+     - all three
+     - ``make prove-rollin`` on the landed bank gates (645b022) with the release at 1.3: registers paired on ``gadwall_asap7``, from a 16-cycle reset on the two levels with group gates
+     -
+     -
+     -
+     -
+     -
+     - equal on each level; block code fault caught on each, the last group's clear term removed caught on ``gadwall_ihp`` and ``gadwall_asap7_fast``; 3 min 29 s
+     - rollin.rst
+   * - gating-proofs-2
+     - RTL
+     - ``make prove-gating`` on the landed bank gates (645b022): the accumulator proved for each of the three implementations, nested gates folded; every unit, reset term, bank gate fault, mutant and row order case rerun
+     -
+     -
+     -
+     -
+     -
+     - 28 of 28 cases pass in 61 min 53 s, accumulator 436 to 503 s
+     - power.rst, section Proofs

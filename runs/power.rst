@@ -242,6 +242,66 @@ The kit's Liberty gives the diode's pin a passive power table with negative rise
    PASS negative_leakage: ERROR: .../negative_leakage.tsv:2: negative switching or leakage power
    PASS wrong_total: ERROR: .../wrong_total.tsv:3: internal + switching + leakage differ from total
 
+Release 2.0 bank gates (gating-proofs-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 puts each row bank's clock gates behind ``gadwall_bank_gates``, and each level's design file selects one of its three implementations: the row gate alone (``gadwall_asap7``), 4 groups of 8 bins below the row gate (``gadwall_ihp``) and 8 groups of 4 below it (``gadwall_asap7_fast``). At commit 645b022 the committed proofs built no case that holds the accumulator (the accumulator, core front and row order cases), because they read only the files directly in ``rtl/`` and so lacked ``gadwall_bank_gates`` ("unknown module"). With an implementation given, the fold of the clock gates stopped at the first group gate ("groups[3].group_gate.gated_clk is gated from groups[0].group_gate.clk, not from clk").
+
+Each case now reads the RTL files and defines of one level's design file, with the kit's cells from the proof models, and the accumulator is proved once for each implementation against release 1.0's accumulator, all 3,072 mask outputs in every cycle after a 16-cycle reset from any start state of both copies. A group gate below the row gate is folded into one enable, the AND of its own enable and the row gate's. The latch model gives exactly that, because a group's flops load at an edge only when both enables were high before it. After flattening, a group's enable and gated clock are single bits of the vectors ``group_enable`` and ``group_clk``, so the fold first splits every net at a gate into bits and checks that each enable and gated clock it renames is one bit wide. Every other case reads the grade's design file. The core front and row order cases hold the whole core, but no accumulator flop lies in the cone of their outputs, so the grouping does not reach them.
+
+The planted faults of gating-1 are made in a copy of each grouping's bank gates: the clear term of the last group removed, lane 1's term removed, and the group decoded from bits 3 and below of the bin instead of the top bits. On the row gate alone the row gate's clear term is removed. Planted faults are now searched by bounded model checking up to 80 cycles, which found each within 1 s, where ``pdr`` took 324 s on ``lane1_term_4``. A fault with no trace in 80 cycles fails its case, as does a proof of it.
+
+``make -s prove-gating`` at commit 645b022's RTL, on one thread of a machine shared with other jobs, passed 28 of 28 cases in 61 min 53 s. The times below are those of the proof engine and leave out the build of each miter (up to about a minute for the accumulator with 8 groups). The fold's count covers both copies, with release 1.0's 16 row gates in each accumulator case.
+
+.. code-block:: text
+
+   PASS core_front: proved in 133 s, 2 gates folded, 0 nested
+   PASS scan: proved in 421 s, 2 gates folded, 0 nested
+   PASS queue: proved in 17 s, 3 gates folded, 0 nested
+   PASS control: proved in 54 s, 9 gates folded, 0 nested
+   PASS slave: proved in 13 s, 3 gates folded, 0 nested
+   PASS accumulator_row: proved in 503 s, 32 gates folded, 0 nested
+   PASS accumulator_row_4_groups: proved in 455 s, 96 gates folded, 64 nested
+   PASS accumulator_row_8_groups: proved in 436 s, 160 gates folded, 128 nested
+   PASS lane_reset: counterexample in 1 s, differ_lane0 in cycle 16
+   PASS scanner_reset: counterexample in 1 s, differ_clear_request in cycle 16
+   PASS peak_reset: counterexample in 1 s, differ_peak_flags in cycle 16
+   PASS rank_reset: counterexample in 1 s, differ_count_overflow in cycle 33
+   PASS counter_reset: counterexample in 0 s, differ_snapshot_value in cycle 16
+   PASS staging_reset: counterexample in 1 s, differ_read_data in cycle 10
+   PASS row_clear: counterexample in 0 s, differ_row_masks in cycle 16
+   PASS group_clear_4: counterexample in 0 s, differ_row_masks in cycle 16
+   PASS lane1_term_4: counterexample in 1 s, differ_row_masks in cycle 18
+   PASS bin_bits_4: counterexample in 0 s, differ_row_masks in cycle 18
+   PASS group_clear_8: counterexample in 1 s, differ_row_masks in cycle 16
+   PASS lane1_term_8: counterexample in 1 s, differ_row_masks in cycle 18
+   PASS bin_bits_8: counterexample in 1 s, differ_row_masks in cycle 18
+   PASS mutant_11: proved in 152 s, 2 gates folded, 0 nested
+   PASS mutant_22: proved in 458 s, 2 gates folded, 0 nested
+   PASS mutant_99: proved in 411 s, 2 gates folded, 0 nested
+   PASS mutant_105: proved in 13 s, 3 gates folded, 0 nested
+   PASS row_order: proved in 0 s, 2 gates folded, 0 nested
+   PASS framing_short: counterexample in 0 s, row_out_of_order in cycle 55
+   PASS row_skip: counterexample in 0 s, row_out_of_order in cycle 52
+
+.. list-table::
+   :header-rows: 1
+
+   * - accumulator
+     - before, earlier RTL
+     - gating-proofs-2, landed RTL
+   * - row gate alone
+     - proved in 362 s (gating-proofs, release 1.1)
+     - proved in 503 s, row clear fault in cycle 16
+   * - 4 groups below the row gate
+     - 4 groups in place of the row gate proved in 417 s, its three faults found in 2 to 465 s (gating-1)
+     - proved in 455 s, each of the three faults within 1 s
+   * - 8 groups below the row gate
+     - proved in 424 s (gating-1)
+     - proved in 436 s, each of the three faults within 1 s
+
+Not run: a group enable held open as a mutant (gating-1 proved one in 452 s), sign-off's mutants on the landed RTL, and scan capture through nested gates, since every miter holds the test enable low.
+
 Not done
 --------
 

@@ -40,7 +40,7 @@ done
 # both kits through global placement, side by side
 run place make place LEVEL="$levels" THREADS=4 -j2
 
-run rollin make prove-rollin LEVEL="$levels" THREADS=4
+run rollin make -k prove-rollin LEVEL="$levels" THREADS=4
 
 for level in $levels; do
     run "four_state_$level" make "four-state-rtl-$level"
