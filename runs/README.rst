@@ -706,3 +706,13 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 28 of 28 cases pass in 61 min 53 s, accumulator 436 to 503 s
      - power.rst, section Proofs
+   * - release-6
+     - all three
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release`` from a clean clone of 202cfd3 (release 2.0)
+     - +62.3 ps / +0.584 ns / +33.0 ps
+     - 0
+     - +6.8 ps / +0.076 ns / +6.4 ps
+     - 0 / 2 edges / 0
+     - 0
+     - 7.57 / 28.74 / 6.83 mW; SIGNOFF PASS on all three, own checks pass, DEFs equal to signoff-12's
+     - release.rst, section Release 2.0

@@ -1,12 +1,69 @@
 Releases
 ========
 
-Each release builds from its own commit. ``main`` after release 1.3 holds the RTL and testbench of release 2.0 and no longer carries the ECO levels, so release 1.3 is rebuilt from its commit with the command that release-5 ran::
+Each release builds from its own commit, with the command that its release run ran. Release 2.0 is commit 202cfd3::
 
-   git clone REPOSITORY gadwall && cd gadwall && git checkout 28c6aa6
+   git clone REPOSITORY gadwall && cd gadwall && git checkout 202cfd3
    make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4
 
-The build folder must start empty. In release-5 it took 58 minutes on 15 cores and left the six levels' layouts, views, sign-off runs and own checks in ``build/``.
+The build folder must start empty. Release 1.3 rebuilds the same way from 28c6aa6, which still carries its ECO levels, in about an hour (release-5 took 58 minutes on 15 cores).
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 202cfd3. It builds the three levels from the RTL with the bin-group gates, the base-layer spares and the IHP leaf setting, on release 1.2's outlines and pins (release 2.0 record). From a clean clone of that commit with an empty build folder, ``make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`` (run release-6) synthesized and laid out the three levels, built and checked every view, and judged them with the whole sign-off under the release bars, three runs side by side, followed by our own checks. It took 30 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS gadwall_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS gadwall_asap7_fast: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS gadwall_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+
+Nothing is listed as open, the power goals passed, and ``record`` passed against ``runs/signoff.csv`` (signoff-12) on all three. Every figure of the three reports equals signoff-12's but the RTL simulation's run time, and the final DEFs have signoff-12's SHA-256 (release 2.0 record), so the layouts of the working checkout came back from an empty build folder with the ECO stage timing on the flow's own extraction.
+
+.. list-table:: release-6
+   :header-rows: 1
+
+   * - figure
+     - ``gadwall_asap7``
+     - ``gadwall_ihp``
+     - ``gadwall_asap7_fast``
+   * - setup, slow corner
+     - +62.3 ps
+     - +0.584 ns
+     - +33.0 ps
+   * - hold, fast corner, functional / shift
+     - +6.8 / +7.1 ps
+     - +0.076 / +0.076 ns
+     - +6.4 / +6.4 ps
+   * - power at the workload (goal; release 1.3)
+     - 7.568 mW (7.87; 7.463)
+     - 28.735 mW (31.6; 35.128)
+     - 6.834 mW (7.68; 8.534)
+   * - clock network (tree cells, ``make power-units``)
+     - 2.013 mW
+     - 6.565 mW (release 1.1: 8.51)
+     - 1.503 mW
+   * - share of the L, start / routed with spares
+     - 58.5% / 65.7%
+     - 58.7% / 65.7%
+     - 59.4% / 66.1%
+   * - spare reach, worst / 95%
+     - 22.2 / 18.7 um
+     - 181.1 / 148.8 um
+     - 22.3 / 18.8 um
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, all and control
+     - 90.0%, 75%
+     - 93.3%, 75%
+     - 90.0%, 75%
+
+Our own checks in the run passed on all three: scan shift 8 of 8, four-state 9 of 9 on RTL and netlist, layout targets 12, 13 and 12, views 59 of 59, footprint 218, 213 and 218 (and 218 against ``gadwall_asap7``), the routed floorplan check 10 of 10 with 3,072 accumulator flops in their slices, clock slew after the tree (worst 56.7 ps, 0.104 ns, 62.4 ps) and after routing (53.2 ps, 0.095 ns, 56.5 ps), and the spare reach. The clock-polarity check landed after the release commit (0a4e63c), and ran on release-6's final netlists from the working checkout: 5 of 5 on each level.
+
+The proofs ran before the release run on RTL byte-equal to the release commit's (645b022, after which ``rtl/`` and ``designs/`` did not change): ``make prove-gating`` 28 of 28 in 62 minutes with the accumulator proved for each grouping (gating-proofs-2), and ``make prove-rollin`` equal on every level with every planted fault caught (rollin-2). Their scripts landed after the release commit (c11d8c0, c92c730), so the release commit's own ``make prove-gating`` and ``make prove-rollin`` do not build the gated accumulator; a later commit's do. No file that the release builds from changed after 202cfd3.
 
 Release 1.3
 -----------
