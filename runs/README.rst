@@ -716,3 +716,13 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - 7.57 / 28.74 / 6.83 mW; SIGNOFF PASS on all three, own checks pass, DEFs equal to signoff-12's
      - release.rst, section Release 2.0
+   * - ci-8
+     - all three
+     - ``make ci`` on a clean clone of c92c730 with an empty HOME and environment
+     -
+     -
+     -
+     -
+     -
+     - 23 passed, 0 failed in 21 minutes (roll-in of every level with its faults, clock polarity, function checks)
+     - release.rst, section Release 2.0

@@ -65,6 +65,8 @@ Our own checks in the run passed on all three: scan shift 8 of 8, four-state 9 o
 
 The proofs ran before the release run on RTL byte-equal to the release commit's (645b022, after which ``rtl/`` and ``designs/`` did not change): ``make prove-gating`` 28 of 28 in 62 minutes with the accumulator proved for each grouping (gating-proofs-2), and ``make prove-rollin`` equal on every level with every planted fault caught (rollin-2). Their scripts landed after the release commit (c11d8c0, c92c730), so the release commit's own ``make prove-gating`` and ``make prove-rollin`` do not build the gated accumulator; a later commit's do. No file that the release builds from changed after 202cfd3.
 
+CI (``make ci``, run ci-8) on a clean clone of c92c730, the commit that landed those scripts, with an empty HOME and environment, gave 23 passed, 0 failed in 21 minutes, with the roll-in proof of every level and the clock-polarity check among its steps.
+
 Release 1.3
 -----------
 
