@@ -560,5 +560,5 @@ The closure of release 2.0 (commit 80d6bb8) was reviewed the same way, from the 
    * - P14
      - Mutants in the group enables.
      - minor
-     - The closing mutant runs left four survivors on each level, within the bars. Survivors 8 (``gadwall_asap7``) and 10 (the grade) hold the test enable of status counter 4's gate at 1, on the ``scan_en`` net that the row gates share, and only keep that gate open. They and the survivors that hold the lane, scanner and peak gates open change no port, which the bench record shows with a proof for each: cases of ``make prove-gating`` for the open lane, scanner and peak gates, and for the counter gate a control miter with that test enable held high, run from a copy of the proof script and not yet one of its cases. No group-gate mutant was left undecided, so the case of P14 did not arise.
+     - The closing mutant runs left four survivors on each level, within the bars. Survivors 8 (``gadwall_asap7``) and 10 (the grade) hold the test enable of status counter 4's gate at 1, on the ``scan_en`` net that the row gates share, and only keep that gate open. They and the survivors that hold the lane, scanner and peak gates open change no port, which the bench record shows with a proof for each: cases of ``make prove-gating`` for the open lane, scanner and peak gates, and for the counter gate the case ``counter_gate_open``, the control miter with that test enable held high (proved in 30 s). No group-gate mutant was left undecided, so the case of P14 did not arise.
      - bench-gated-1 (bench record)

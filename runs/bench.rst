@@ -363,7 +363,7 @@ The numbers are given for ``gadwall_asap7``, ``gadwall_ihp`` and ``gadwall_asap7
    * - 8, none, 10
      - test enable of status counter 4's clock gate held at 1, so the FRAMING counter is clocked in every cycle
      - The counter adds its registered event count on each clocked edge, and that count is zero in every cycle in which the gate would be closed, so the counter holds the same value. Sign-off's own proof, which starts from zeros without a reset, reported a difference in its first frame and kept the mutant.
-     - The control miter of the gating proofs with this gate's test enable held high proved core control equal to release 1.0 at its outputs after a 16-cycle reset (31 s). That case ran on a copy of the proof script with one added line and is not yet among its cases.
+     - The control miter of the gating proofs with this gate's test enable held high proved core control equal to release 1.0 at its outputs after a 16-cycle reset (31 s). It is now the case ``counter_gate_open`` of ``make prove-gating``, which proved in 30 s on the working checkout after release 2.0.
    * - 12, 12, 12
      - ``front_valid0`` held at 1 in lane 0's ``awake`` term, so lane 0's gate stays open
      - It only opens the gate on more edges, and the front end's valid bits keep every register exact.

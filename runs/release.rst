@@ -63,7 +63,7 @@ Nothing is listed as open, the power goals passed, and ``record`` passed against
 
 Our own checks in the run passed on all three: scan shift 8 of 8, four-state 9 of 9 on RTL and netlist, layout targets 12, 13 and 12, views 59 of 59, footprint 218, 213 and 218 (and 218 against ``gadwall_asap7``), the routed floorplan check 10 of 10 with 3,072 accumulator flops in their slices, clock slew after the tree (worst 56.7 ps, 0.104 ns, 62.4 ps) and after routing (53.2 ps, 0.095 ns, 56.5 ps), and the spare reach. The clock-polarity check landed after the release commit (0a4e63c), and ran on release-6's final netlists from the working checkout: 5 of 5 on each level.
 
-The proofs ran before the release run on RTL byte-equal to the release commit's (645b022, after which ``rtl/`` and ``designs/`` did not change): ``make prove-gating`` 28 of 28 in 62 minutes with the accumulator proved for each grouping (gating-proofs-2), and ``make prove-rollin`` equal on every level with every planted fault caught (rollin-2). Their scripts landed after the release commit (c11d8c0, c92c730), so the release commit's own ``make prove-gating`` and ``make prove-rollin`` do not build the gated accumulator; a later commit's do. No file that the release builds from changed after 202cfd3.
+The proofs ran before the release run on RTL byte-equal to the release commit's (645b022, after which ``rtl/`` and ``designs/`` did not change): ``make prove-gating`` 28 of 28 in 62 minutes with the accumulator proved for each grouping (gating-proofs-2), and ``make prove-rollin`` equal on every level with every planted fault caught (rollin-2). Their scripts landed after the release commit (c11d8c0, c92c730), so the release commit's own ``make prove-gating`` and ``make prove-rollin`` do not build the gated accumulator; a later commit's do. No file that the release builds from changed after 202cfd3. A later commit added the case ``counter_gate_open`` to ``make prove-gating`` (the mutant that holds status counter 4's gate open, proved equal in 30 s).
 
 CI (``make ci``, run ci-8) on a clean clone of c92c730, the commit that landed those scripts, with an empty HOME and environment, gave 23 passed, 0 failed in 21 minutes, with the roll-in proof of every level and the clock-polarity check among its steps.
 

@@ -189,6 +189,7 @@ prove mutant_11 core_front_miter $unit_level proved rtl/gadwall_core.sv 's/lane_
 prove mutant_22 scan_miter $unit_level proved rtl/gadwall_row_scanner.sv 's/awake <= start | reading | next_valid | middle_valid;/awake <= 1'"'"'b1;/'
 prove mutant_99 scan_miter $unit_level proved rtl/gadwall_peak_finder.sv 's/assign gate_enable = middle_valid | peak_valid | reset;/assign gate_enable = 1'"'"'b1 | peak_valid | reset;/'
 prove mutant_105 queue_miter $unit_level proved rtl/gadwall_candidate_queue.sv 's/if (rank_valid \&\& rank_row == 4'"'"'d0 \&\& write_bank == 1'"'"'(bank)) begin/if (1'"'"'b1 \&\& rank_row == 4'"'"'d0 \&\& write_bank == 1'"'"'(bank)) begin/'
+prove counter_gate_open control_miter $unit_level proved rtl/gadwall_core_control.sv '/begin : counter_gate$/,/test_enable/ s/\.test_enable(scan_en),/.test_enable(scan_en | (counter == 4)),/'
 
 # Row order at the queue's input on the whole core, then broken once in the framing window, which
 # then spaces the scanner's starts 16 cycles apart, and once in the scanner's read counter

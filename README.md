@@ -41,7 +41,7 @@ Release 1.3 is commit 28c6aa6 and rebuilds from a clone of that commit with `mak
 
 The runs are listed in `runs/README.rst`, each with its record; the layouts and closure of release 2.0 are in `runs/release_2_0.rst`.
 
-Open points of release 2.0: IHP's global route ends with 2 gcell edges one track over the adjusted capacity, at the fold of the slice plan, where free tracks remain and detailed routing is clean; one trial setting did not clear it (`runs/release_2_0.rst`). A one-gate fix through the farthest spare group costs about 0.12 ns of setup on ASAP7 and 0.9 ns on IHP, so a metal-only fix far from a group needs that much slack (design review, row C4). The mutant that holds status counter 4's gate open is shown harmless by a proof that is not yet a case of `make prove-gating`. The cell estimate of 46,000 on ASAP7 is not reached: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size.
+Open points of release 2.0: IHP's global route ends with 2 gcell edges one track over the adjusted capacity, at the fold of the slice plan, where free tracks remain and detailed routing is clean; one trial setting did not clear it (`runs/release_2_0.rst`). A one-gate fix through the farthest spare group costs about 0.12 ns of setup on ASAP7 and 0.9 ns on IHP, so a metal-only fix far from a group needs that much slack (design review, row C4). The cell estimate of 46,000 on ASAP7 is not reached: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size.
 
 ## Layout of the repository
 
