@@ -156,7 +156,10 @@ For each region the core sends up to eight candidates, one per cycle in consecut
    * - 25
      - last
      - the region's final candidate
-   * - 31:26
+   * - 28:26
+     - sequence
+     - release 2.1: the candidate's place in its region, 0 for the first and one more for each next, so the last of n candidates carries n - 1. Release 2.0: zero
+   * - 31:29
      -
      - zero
 
@@ -227,7 +230,7 @@ The register file is on ``cfg_clk``. Addresses are byte addresses and every regi
      - block code[31:16], kit[15:12], grade[11:8], release major[7:4], release minor[3:0]
      - the level's constant
 
-``ID`` gives block code 0x4854, kit 0 for ASAP7 and 1 for IHP SG13G2, grade 0 for the kit's base clock and 1 for the 1.2 GHz grade, and the release. Release 2.0 reads 0x48540020 on ``gadwall_asap7``, 0x48541020 on ``gadwall_ihp`` and 0x48540120 on ``gadwall_asap7_fast``. Release 1.3, where the register first came in on the ECO levels, read 0x48540013, 0x48541013 and 0x48540113, and releases up to 1.2 answer SLVERR at 0x38. The register reads the same in every state of the core, in and out of a core reset and with the core clock stopped.
+``ID`` gives block code 0x4854, kit 0 for ASAP7 and 1 for IHP SG13G2, grade 0 for the kit's base clock and 1 for the 1.2 GHz grade, and the release. Release 2.1 reads 0x48540021 on ``gadwall_asap7``, 0x48541021 on ``gadwall_ihp`` and 0x48540121 on ``gadwall_asap7_fast``. Release 2.0 reads 0x48540020, 0x48541020 and 0x48540120 on the same levels. Release 1.3, where the register first came in on the ECO levels, read 0x48540013, 0x48541013 and 0x48540113, and releases up to 1.2 answer SLVERR at 0x38. The register reads the same in every state of the core, in and out of a core reset and with the core clock stopped.
 
 A write to SCAN with a shift above 4 stores 4. The registers from 0x00 to 0x1C are staging registers. They take effect in the core only through a commit. Writes honour ``s_axi_wstrb`` byte by byte.
 

@@ -264,9 +264,9 @@ Identification register
      - 2 in release 2.0 (``GADWALL_ID_MAJOR``)
    * - 3:0
      - release, minor
-     - 0 in release 2.0 (``GADWALL_ID_MINOR``)
+     - 0 in release 2.0, 1 in release 2.1 (``GADWALL_ID_MINOR``)
 
-Release 2.0 therefore reads 0x48540020 on ``gadwall_asap7``, 0x48541020 on ``gadwall_ihp`` and 0x48540120 on ``gadwall_asap7_fast``. Kit, grade and release come from the four defines named in the table, which each level's design file gives to the RTL. The block code is fixed in the RTL. The testbench takes kit and grade from the same design file, holds the grade to the run's core period, and has the release written in itself, so a design file left at another release fails the bench.
+Release 2.0 therefore reads 0x48540020 on ``gadwall_asap7``, 0x48541020 on ``gadwall_ihp`` and 0x48540120 on ``gadwall_asap7_fast``, and release 2.1 reads 0x48540021, 0x48541021 and 0x48540121. Kit, grade and release come from the four defines named in the table, which each level's design file gives to the RTL. The block code is fixed in the RTL. The testbench takes kit and grade from the same design file, holds the grade to the run's core period, and has the release written in itself, so a design file left at another release fails the bench.
 
 A read of ``ID`` is a register read like one of STATUS. The slave's own decode answers it, with ``s_axi_rvalid`` raised at the edge that completes the address transfer, and it needs nothing from the core. It therefore answers OKAY with the value while the core is in reset, while its clock is stopped and while a commit or a counter read of an earlier access is still settling. Address bits 1:0 are ignored as for every register, so 0x39 to 0x3B are ``ID`` too. The design file may give kit 0 with grade 0 or 1, and kit 1 with grade 0 only. A write to ``ID`` answers SLVERR and changes nothing, whatever its strobes, as writes to STATUS and the counters do. In a configuration reset ``ID`` behaves as every other register, since the slave itself is in reset. Offsets 0x3C to 0xFC answer SLVERR with zero data.
 
@@ -473,6 +473,81 @@ The start and routed shares are both measured as the floorplan check measures th
 The grid is that of ``gadwall_asap7``. The static drop scales with the current, and the released level's 0.28% at 7.46 mW would become about 0.32% at the grade's 8.5 mW, far below 2%.
 
 The two-flop synchronizers of the commit and snapshot handshakes, the core's ready flag and both resets resolve in one period of the receiving clock, 0.833 ns on ``clk`` and 1.666 ns on ``cfg_clk``, less the first stage's clock-to-output and the second stage's setup (about 0.71 ns and 1.54 ns at SS). The ASAP7 Liberty gives no metastability figures for its flops (no resolution time constant or metastability window), so no MTBF is stated for either grade.
+
+Release 2.1: the sequence field by a metal-only ECO
+---------------------------------------------------
+
+Release 2.1 adds a sequence field to the candidate word and raises the release number to 2.1. Both go in through metal and vias alone, on the base layers of release 2.0 (commit 202cfd3), which stay exactly as signed off. It is the first change made through the spare groups of section Spare cells in the base layers, so its figures replace the estimates of the design review's row C4 for the cost of such a fix.
+
+The change
+~~~~~~~~~~
+
+Bits 28:26 of ``cand_data`` carry the candidate's place among its region's candidates. The first candidate of a region carries 0 and each next one carries one more, so the last candidate of a region with n candidates carries n - 1 (7 for an overflowed region, which sends eight). A sector sorter that counts along can then see a lost or a doubled word on the link. Bits 31:29 stay zero, and the whole word still reads zero while ``cand_valid`` is low. The field is the drain index of the candidate queue, registered in the same output register and the same cycle as the rest of the word, so the timing of the port, the order, the latency of 33 cycles and the region period of 40 cycles do not change.
+
+``ID`` reads release 2.1: 0x48540021 on ``gadwall_asap7``, 0x48541021 on ``gadwall_ihp`` and 0x48540121 on ``gadwall_asap7_fast``. Only bit 0 of the release field changes, from 0 to 1, as planned in section Identification register. The release 2.0 levels keep bits 28:26 at zero and their ``ID`` values.
+
+In the RTL the change is one line of the queue's output register, which takes ``drain_index`` in place of three zeros, and the minor release define of the ECO levels' design files.
+
+The form of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The statement of work asks that the frozen design's RTL and scripts stay as they are when a change comes as an ECO. ``rtl/``, ``tb/``, ``constraints/``, ``designs/``, ``flow/`` and the three release 2.0 sign-off configurations therefore keep release 2.0's content, and ``make`` still builds and signs off ``gadwall_asap7``, ``gadwall_ihp`` and ``gadwall_asap7_fast`` bit for bit (the final DEFs of the release 2.0 run). Those final databases are the ECO's start, in the same checkout. Everything of release 2.1 is in ``eco/``:
+
+* ``rtl.patch`` and ``tb.patch``, which the build applies to a copy of ``rtl/`` and ``tb/`` in the build folder. The ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco`` have their own design files, which name the copy and the release 2.1 defines. Synthesis of the copy gives each ECO level's reference netlist.
+* one netlist patch per level (``eco/LEVEL/patch.tcl``), written by hand with one comment per change.
+* the ECO round, a script of OpenROAD commands on the frozen level's final database.
+* for each level, the SHA-256 of the release 2.0 final DEF. The build refuses to start the round from any other layout.
+
+Each ECO level has its own sign-off configuration with the locked limits of its frozen level, the power goal of its frozen level (7.87, 31.6 and 7.68 mW) and a ``[frozen]`` table against the frozen final DEF that keeps the base layers, placement, ports, pins, pin order, outline and clock tree. No exception is needed, since the patch adds no cell, flop, clock sink or chain. Its goals hold the cells added, removed, moved and resized at zero and bound the nets rerouted.
+
+Release 1.3 added cells in its ECO round (its register patch and the spare islands). Release 2.1 adds none, fill included: the round changes only connections, and the router redraws only the nets whose pins change.
+
+The metal-only patch
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps constant registers under their names, so release 2.0 already holds ``cand_data[26]`` to ``cand_data[28]`` as scan flops on the output register's clock, in their chains and behind their port buffers, with their data pins on tie-low cells. The patch moves each data pin from its tie to a spare gate that forms the AND of the word's enable (reset low and the drain active) and ``drain_index[k]``, so bit 26 + k takes index bit k. The enable is the term that clears the rest of the word, and the gate takes it in the polarity that the neighbouring bits use. No flop, clock pin, scan pin or port driver changes, so the scan chains, their order and the clock tree are release 2.0's. The old tie cells stay in place with their outputs open.
+
+The release bit moves the same way. The gate input of the read multiplexer that takes release bit 0 leaves its own tie-low (``config_slave.release_tie[0]``), which is left open, and goes to the tie-high of the nearest spare group.
+
+A spare gate of a group takes its unused inputs from the group's input ties, so an AND-OR gate with its OR input left on its tie-low, or an OR-AND gate with one OR input left there, serves as a two-input AND. A multiplexer with its 0 input on the tie-low and the enable on its select serves too.
+
+.. list-table:: Patch plan
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - level
+     - groups
+     - cells
+   * - ``gadwall_asap7``
+     - x2y0 (91, 15 um), x0y0 (19, 15 um)
+     - bits 26 and 27: the two NOR2 of x2y0, on the inverted enable and the index flops' QN, as bit 24 of the word. Bit 28: the AO21 of x2y0, on the true enable and index bit. Release bit 0: the tie-high of x0y0, 12 um from its gate.
+   * - ``gadwall_ihp``
+     - x4y0 (1,196, 131 um), x0y0 (140, 132 um)
+     - bits 26 to 28: the two a21o_1 and one mux2_1 of x4y0, as AND gates on the true enable and index bit, as bit 24 of the word. The enable net already drives seven loads, so a buf_2 of the group gives the three gates their own copy and keeps every net within the kit's fanout of 8. The gates are about 200 um of Manhattan distance from their flops, next to the east edge below the notch, so the second buf_2 follows the gate of the longest net if its transition at the slow corner comes out over 80% of the limit of 0.64 ns. Release bit 0: the tie-high of x0y0, 73 um from its gate.
+   * - ``gadwall_asap7_fast``
+     - x2y0 (91, 15 um), x0y0 (19, 15 um)
+     - bits 26 to 28: the AO21, the OA21 and the AO22 of x2y0, as AND gates on the true enable and index bit, as the AND2 of bit 24. Release bit 0: the tie-high of x0y0, 13 um from its gate.
+
+The patch files pick each net by the function that it carries (the enable from the data input of ``cand_data[24]``, the index from the flop's output) and check it, so a rebuilt start with other net names stops the patch rather than connecting the wrong net. Equivalence of the final netlist with the synthesis of the patched RTL then proves each connection.
+
+The round reads the frozen final database, applies the patch, removes the wires of every net whose pins changed (the new gate outputs, the flops' old tie nets, the group input ties that lost a pin and the source nets that gained one), routes them incrementally, repairs antennas by layer changes alone, and lets the router clean up. Every other net keeps its wires. The router may still rewire a neighbouring net where the new wires leave it no legal path, and the round lists every start net that it rewired with the cause. The goal on rerouted nets is the patch's own nets plus that list. The round works on the flow's own extraction, as the release 2.0 ECO stage does, and gives the same database from an empty build folder.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new path starts at a ``drain_index`` flop or at the enable's driver and ends at a ``cand_data`` flop on the same clock. On ASAP7 the index flops sit 16 um from the flops that they feed and the group between them, so the path is a flop, up to 25 um of wire, one gate and 20 um of wire. Release 2.0's paths into ``cand_data[24]`` and ``cand_data[25]`` run the same way with one gate more, so setup is expected within 20 ps of theirs and well inside the level's slack (+62.3 ps, +33.0 ps on the grade). Review row C4 estimated up to 0.12 ns for a far group, and the group here is the nearest one, 28 um away.
+
+On IHP the path is a flop, about 40 um to the group, the gate (and buffer), and about 200 um to the flop, near C4's case of a far fix (0.9 ns of setup and a size-1 driver at 0.66 ns of transition over 264 um). The clock period is 5.714 ns, and the slowest path of the level has +0.584 ns, so the new paths keep several nanoseconds of setup. Transition is the binding limit, which the second buffer covers. Hold at the fast corner is expected above release 2.0's worst (+6.8 ps, +0.076 ns, +6.4 ps), since every new path has at least one gate and tens of microns of wire between two flops on leaves of the same tree. Sign-off times every new path in both modes at every corner, and the ECO record gives each path's setup, hold and transition against these expectations.
+
+In shift mode the three flops take their scan input, and their data pins are not used, so the shift paths are release 2.0's. In capture the flops take the gate's output, which is the function of the patched RTL.
+
+Verification of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench patch checks the sequence field on every candidate of every region of every run (first 0, each next one more, the last equal to the count less one, bits 31:29 zero) and ``ID``'s release 2.1 value wherever the bench reads ``ID``. No check is removed.
+* A proof compares the patched RTL, with release 2.0's defines, with release 2.0's RTL register by register, with only ``cand_data[28:26]`` left out, so the patch changes nothing else. It is seen to fail on a planted change of a STATUS bit.
+* Sign-off proves each ECO level's final netlist equal to the synthesis of the patched RTL, runs the bench on the final netlist, and times it. The scan shift check runs on every chain of the final netlists.
+* On the ECO levels the release-ties step of our layout checks accepts a release bit whose gate input sits on a spare tie of the other value with its own tie left open, and the spare check holds the used spares to the patch's list and every other spare to release 2.0's rule.
 
 Release 2.0 plan
 ----------------
