@@ -11,7 +11,7 @@ EQUIV := eqcheck
 synth_script := tools/synth.tcl
 synth_version := $(shell $(SYNTH) --version 2>/dev/null)
 
-$(BUILD)/%/synth/inputs.sha1: FORCE
+$(BUILD)/%/synth/inputs.sha1: $$($$*.sources) FORCE
 	$(call update_stamp,$(call rtl_files,$*) constraints/func.sdc constraints/kit_$($*.kit).tcl \
 	    /opt/signoff/sdc.tcl $(synth_script),ROWS=$(ROWS) $($($*.kit).slow_libs) $($($*.kit).lefs) \
 	    $($($*.kit).synth_dont_use) $(synth_version)$(if $($*.grade), GRADE=$($*.grade))$(if $(call rtl_defines,$*), DEFINES=$(call rtl_defines,$*)))
