@@ -1,6 +1,8 @@
 # GADWALL-HTF build: synthesis, layout and equivalence for both kits
 
-LEVELS := gadwall_asap7 gadwall_ihp gadwall_asap7_fast
+FROZEN_LEVELS := gadwall_asap7 gadwall_ihp gadwall_asap7_fast
+ECO_LEVELS := gadwall_asap7_eco gadwall_ihp_eco gadwall_asap7_fast_eco
+LEVELS := $(FROZEN_LEVELS) $(ECO_LEVELS)
 LEVEL ?= $(LEVELS)
 THREADS ?= 4
 BUILD ?= build
@@ -51,7 +53,9 @@ ihp.synth_dont_use := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg
     sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 
 # RTL sources and defines of a level, from its design file
-design_file = designs/$(1).json
+design_file = $(or $($(1).design),designs/$(1).json)
+# An ECO level's layout scripts and checks run on the settings of its frozen level.
+settings_level = $(or $($(1).frozen),$(1))
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))"))["files"]))')
 rtl_defines = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))")).get("defines") or []))')
 
@@ -79,8 +83,9 @@ equivalence: $(addprefix equivalence-,$(LEVEL))
 
 # The checks of every landing, with a closing line of passed and failed steps
 ci:
-	LEVELS='$(LEVEL)' scripts/ci.sh
+	LEVELS='$(filter-out $(ECO_LEVELS),$(LEVEL))' ECO_LEVELS='$(filter $(ECO_LEVELS),$(LEVEL))' scripts/ci.sh
 
+include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -90,7 +95,8 @@ include scripts/checks.mk
 # SIGNOFF_THREADS jobs and its log in the build folder's signoff/LEVEL.log.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_THREADS ?= 5
-SIGNOFF_FIRST := gadwall_ihp
+SIGNOFF_FIRST := gadwall_ihp gadwall_ihp_eco
+# An ECO level keeps its frozen level's clock tree, whose check after the tree stage stands.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 # Sign-off compares the committed views with the ones built from this layout, so they come first.
 .PHONY: signoff
@@ -102,7 +108,7 @@ signoff: gds
 	    sh -c 'signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/{}.log 2>&1; \
 	    result=$$?; tail -n 1 $(BUILD)/signoff/{}.log; exit $$result' || status=1; \
 	$(MAKE) -k scan-sim four-state check-targets check-views check-footprint check-layout check-spares LEVEL='$(LEVEL)' || status=1; \
-	$(MAKE) check-clock-slew LEVEL='$(LEVEL)' || status=1; \
+	$(MAKE) check-clock-slew LEVEL='$(filter-out $(ECO_LEVELS),$(LEVEL))' || status=1; \
 	$(MAKE) check-clock-slew CLOCK_STAGE=final LEVEL='$(LEVEL)' || status=1; \
 	$(MAKE) check-clock-polarity POLARITY_STAGE=final LEVEL='$(LEVEL)' || status=1; \
 	exit $$status

@@ -1,6 +1,8 @@
 # Clock polarity of the accumulator: every mask flop and bank clock gate on the rising edge of clk
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+# An ECO level runs on its frozen level's settings under its own name.
+set level_name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 set netlist $::env(NETLIST)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
@@ -223,5 +225,5 @@ foreach {step targets} [list flop-clocks $flops gate-clocks $gates] {
 }
 close $report
 
-puts "clock polarity of $level, $netlist: $passed passed, $failed failed"
+puts "clock polarity of $level_name, $netlist: $passed passed, $failed failed"
 if {$failed} { exit 1 }

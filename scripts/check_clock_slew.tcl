@@ -1,6 +1,8 @@
 # Slew at the clock pins of every register and clock gate, against the clock limit at the slow corner
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+# An ECO level runs on its frozen level's settings under its own name.
+set level_name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 source $block_dir/clock.tcl
 set stage_dir $::env(STAGE_DIR)
 set out_dir $::env(OUT_DIR)
@@ -160,5 +162,5 @@ foreach row [lsort -real -decreasing -index 0 $rows] {
 close $report
 
 puts [format "clock slew of %s at %s: %d passed, %d failed, worst %.3f %s at %s" \
-  $level $slow_corner $passed $failed $worst $unit $worst_pin]
+  $level_name $slow_corner $passed $failed $worst $unit $worst_pin]
 if {$failed} { exit 1 }

@@ -1,6 +1,8 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+# An ECO level runs on its frozen level's settings under its own name.
+set level_name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 source $flow_dir/lib/slices.tcl
 source $flow_dir/lib/chains.tcl
 set stage_dir $::env(STAGE_DIR)
@@ -51,7 +53,7 @@ proc area_of {master} {
   expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
 
-set limits [read [open $project_dir/signoff/$level.limits.toml]]
+set limits [read [open $project_dir/signoff/$level_name.limits.toml]]
 regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> top_layer
 regexp {\ntop_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer
 
@@ -455,5 +457,5 @@ dict for {slice insts} $flops {
 verdict slices $faults [format "%d accumulator flops in their slices of %d rows by %d bins, %.2f um2 each" \
   $count $rows $accumulator_bins $smallest]
 
-puts "floorplan check of $level: $passed passed, $failed failed"
+puts "floorplan check of $level_name: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

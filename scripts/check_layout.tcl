@@ -1,6 +1,8 @@
 # Layout targets that sign-off does not measure: SLVT share, utilization, tie cones, clock trees, grid currents
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+# An ECO level runs on its frozen level's settings under its own name.
+set level_name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 set final_dir $::env(FINAL_DIR)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
@@ -257,7 +259,7 @@ if {[dict size $limits]} {
   set run_report [file dirname $ir_dir]/report.json
   if {[file exists $run_report]} {
     # The report may name other DEFs too, so the level's own final DEF is matched.
-    set pattern [string map [list LEVEL $level] {"[^"]*/LEVEL/final/gadwall_htf\.def": "([0-9a-f]+)"}]
+    set pattern [string map [list LEVEL $level_name] {"[^"]*/LEVEL/final/gadwall_htf\.def": "([0-9a-f]+)"}]
     regexp $pattern [read [open $run_report]] -> run_sum
   }
 
@@ -386,5 +388,5 @@ if {[dict size $limits]} {
   close $density_report
 }
 
-puts "layout targets of $level: $passed passed, $failed failed"
+puts "layout targets of $level_name: $passed passed, $failed failed"
 if {$failed} { exit 1 }

@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 
 levels=${LEVELS-"gadwall_asap7 gadwall_ihp gadwall_asap7_fast"}
 function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+# The ECO levels' function checks need only the patched copy of the RTL and bench.
+eco_levels=${ECO_LEVELS-"gadwall_asap7_eco gadwall_ihp_eco gadwall_asap7_fast_eco"}
 log=build/ci
 mkdir -p "$log"
 
@@ -30,8 +32,10 @@ run() {
     fi
 }
 
+run eco_sources make eco-sources
+
 # function checks on the RTL, every level side by side with the layout
-for level in $levels; do
+for level in $levels $eco_levels; do
     signoff run "signoff/$level.toml" --only "$function_checks" -j 2 \
         --out "build/signoff/$level.function" >"$log/function_$level.log" 2>&1 &
     eval "function_pid_$level=$!"
@@ -66,7 +70,7 @@ waited_for() {
     fi
 }
 
-for level in $levels; do
+for level in $levels $eco_levels; do
     pid_name="function_pid_$level"
     waited_for "function_$level" "${!pid_name}"
 done

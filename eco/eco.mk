@@ -1,0 +1,62 @@
+# Release 2.1 ECO levels: a patched copy of the RTL and bench, and a metal-only round on each
+# frozen level's final database
+
+$(foreach level,$(ECO_LEVELS), \
+    $(eval $(level).frozen := $(level:_eco=)) \
+    $(eval $(level).kit := $($(level:_eco=).kit)) \
+    $(eval $(level).grade := $($(level:_eco=).grade)) \
+    $(eval $(level).design := eco/$(level)/design.json) \
+    $(eval $(level).sources := $(BUILD)/eco/source/applied) \
+    $(eval $(level).footprint := $(level:_eco=) $($(level:_eco=).footprint)))
+
+# Patched sources
+# The frozen rtl/ and tb/ are copied into the build folder and patched there. The ECO levels'
+# design files name the copy.
+eco_source := $(BUILD)/eco/source
+eco_patches := eco/rtl.patch $(wildcard eco/tb.patch)
+
+.PHONY: eco-sources
+eco-sources: $(eco_source)/applied
+
+$(eco_source)/inputs.sha1: FORCE
+	$(call update_stamp,$(sort $(shell find rtl tb -type f)) $(eco_patches),)
+
+$(eco_source)/applied: $(eco_source)/inputs.sha1
+	rm -rf $(eco_source)/rtl $(eco_source)/tb
+	cp -r rtl tb $(eco_source)/
+	for patch in $(eco_patches); do patch -d $(eco_source) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# Metal-only round on the frozen level's final database
+eco_round_scripts = eco/round.tcl eco/$(1)_eco/patch.tcl eco/$(1)_eco/used_spares.txt $(layout_library) \
+    flow/lib/chains.tcl flow/lib/spares.tcl $(call block_file,$(1),setup) $(call block_file,$(1),clock) $(call block_file,$(1),eco)
+
+# The round starts only from the signed-off release 2.0 layout, whose DEF's SHA-256 each ECO
+# level keeps in start.sha256.
+$(BUILD)/%_eco/round/inputs.sha1: $(BUILD)/%/final/$(TOP).def FORCE
+	@test "$$(sha256sum < $< | cut -d ' ' -f 1)" = "$$(cat eco/$*_eco/start.sha256)" \
+	    || { echo "eco: $< is not the release 2.0 layout of $* (eco/$*_eco/start.sha256)"; exit 1; }
+	$(call update_stamp,$< eco/$*_eco/start.sha256 $(call eco_round_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
+
+$(BUILD)/%_eco/round/$(TOP).odb: $(BUILD)/%_eco/round/inputs.sha1
+	LEVEL=$* ECO_LEVEL=$*_eco KIT=$($*.kit) STAGE_DIR=$(@D) START_DB=$(BUILD)/$*/final/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	$(PNR) $(PNR_FLAGS) eco/round.tcl > $(@D)/round.log 2>&1 \
+	    || { tail -n 30 $(@D)/round.log; exit 1; }
+	@grep -h "^eco:" $(@D)/round.log
+
+$(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb eco/rerouted.py
+	mkdir -p $(@D)
+	cp $(BUILD)/$*_eco/round/$(TOP).odb $(BUILD)/$*_eco/round/$(TOP).v $(BUILD)/$*_eco/round/chains.tsv $(@D)/
+	cp $(BUILD)/$*_eco/round/$(TOP).def $@.new && mv $@.new $@
+	python3 eco/rerouted.py $(BUILD)/$*/final/$(TOP).def $@ --patch-nets $(BUILD)/$*_eco/round/patch_nets.txt > $(@D)/rerouted.txt \
+	    || { cat $(@D)/rerouted.txt; exit 1; }
+	@head -n 1 $(@D)/rerouted.txt
+	LEVEL=$* STAGE_DIR=$(@D) PICTURE_WIDTH=800 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/picture.tcl \
+	    > $(@D)/picture.log 2>&1 || echo "picture: not drawn, see $(@D)/picture.log"
+
+# Floorplan and scan check of an ECO level's routed design, against its frozen level's stages
+check-layout-%_eco: $(BUILD)/%_eco/final/$(TOP).def
+	LEVEL=$* NAME=$*_eco STAGE_DIR=$(BUILD)/$*_eco/final FLOORPLAN_DIR=$(BUILD)/$*/floorplan PLACE_DIR=$(BUILD)/$*/place \
+	STITCH_DIR=$(BUILD)/$*/stitch \
+	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/$*_eco/final/check_floorplan.log 2>&1; \
+	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*_eco/final/check_floorplan.log; exit $$status

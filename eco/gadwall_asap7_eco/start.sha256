@@ -1,0 +1,1 @@
+f6003f8625a302ca207cfbe85524e091f5204bf0fff6ca8410002880861e9325

@@ -1,0 +1,1 @@
+b762336163dea893ab53232a85e07a64fddd32fc30374b06ec37118b0ad69cf8

@@ -1,0 +1,1 @@
+06a1b367977ced88a05ca1e9522802d58779d6989c1953602f47d26c833cc2f2

@@ -1,0 +1,139 @@
+# Sign-off of release 2.1 of the asap7 hard macro: the sequence-field ECO on the frozen gadwall_asap7
+include = "signoff/gadwall_asap7_eco.limits.toml"
+design = "eco/gadwall_asap7_eco/design.json"
+
+# the build folder; a run on another copy of the layout passes -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/gadwall_asap7_eco/synth/gadwall_htf.v"
+def = "$build/gadwall_asap7_eco/final/gadwall_htf.def"
+gds = "$build/gadwall_asap7_eco/final/gadwall_htf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { KIT = "asap7" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { KIT = "asap7" }
+
+# hand-off views: the committed abstract and timing models equal the ones built from this layout
+[[rebuilt]]
+committed = "views/gadwall_asap7_eco/*.lef"
+built = "$build/gadwall_asap7_eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/gadwall_asap7_eco/*.lib"
+built = "$build/gadwall_asap7_eco/views/*.lib"
+
+# The start: the frozen level's final layout. The patch only reconnects cells that are already
+# placed, so the base layers, fill included, stay as they are.
+[frozen]
+start = "$build/gadwall_asap7/final/gadwall_htf.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# scan is stitched by the layout flow; the RTL holds the ports only
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; functional mode holds scan_en and scan_mode low"
+
+# scan data in functional mode: the tester's budget of half the port's clock period
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 0.943]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 0.943]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4715]
+
+# data transition limit of the constraints, from the kit's delay tables
+[timing]
+max_slew_ns = 0.16
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has a field in data bits 14, 15, 30 or 31"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.sync.stage1"]
+modes = ["func"]
+reason = "the core reset port enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["cfg_reset_sync.sync.stage1"]
+modes = ["func"]
+reason = "the configuration reset port enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_slave.commit_request", "config_slave.snapshot_request", "core_control.commit_acknowledge", "core_control.core_ready", "core_control.snapshot_acknowledge"]
+reason = "the request and acknowledge levels of the commit and snapshot handshakes, and the core's ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_slave.hold_base", "config_slave.hold_step", "config_slave.hold_shift", "config_slave.hold_threshold", "config_slave.hold_enable"]
+reason = "the hold register does not change while the commit request or its synchronized acknowledge is high, and the core loads it only while it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_slave.snapshot_index"]
+reason = "the counter index is held while the snapshot request is high, and the core reads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_control.snapshot_value"]
+reason = "the snapshot register is held while the snapshot acknowledge is high, and the configuration side takes it only on the synchronized acknowledge"
+
+# Power at the workload: at least 20% below release 1.0's 9.84 mW. Release 2.0 keeps the row gates
+# alone here, since its spares take the room that bin-group gates would need.
+[[goal]]
+figure = "power_mw"
+max = 7.87
+
+# The ECO's own bounds on the start: no cell added, removed, moved or resized, and only the nets
+# that the patch reconnects rerouted (the release 2.1 ECO record)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
