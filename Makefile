@@ -54,8 +54,10 @@ ihp.synth_dont_use := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg
 
 # RTL sources and defines of a level, from its design file
 design_file = $(or $($(1).design),designs/$(1).json)
-# An ECO level's layout scripts and checks run on the settings of its frozen level.
+# An ECO level's layout scripts and checks run on the settings of its frozen level, under the
+# name that LEVEL_NAME gives them. It is never taken from the environment.
 settings_level = $(or $($(1).frozen),$(1))
+unexport LEVEL_NAME
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))"))["files"]))')
 rtl_defines = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))")).get("defines") or []))')
 

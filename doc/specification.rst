@@ -505,7 +505,7 @@ Release 1.3 added cells in its ECO round (its register patch and the spare islan
 The metal-only patch
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesis keeps constant registers under their names, so release 2.0 already holds ``cand_data[26]`` to ``cand_data[28]`` as scan flops on the output register's clock, in their chains and behind their port buffers, with their data pins on tie-low cells. The patch moves each data pin from its tie to a spare gate that forms the AND of the word's enable (reset low and the drain active) and ``drain_index[k]``, so bit 26 + k takes index bit k. The enable is the term that clears the rest of the word, and the gate takes it in the polarity that the neighbouring bits use. No flop, clock pin, scan pin or port driver changes, so the scan chains, their order and the clock tree are release 2.0's. The old tie cells stay in place with their outputs open.
+Synthesis keeps constant registers under their names, so release 2.0 already holds ``cand_data[26]`` to ``cand_data[28]`` as scan flops on the output register's clock, in their chains and behind their port buffers, with their data pins on tie-low cells. The patch moves each data pin from its tie to a spare gate that forms the AND of the word's enable (reset low and the drain active) and ``drain_index[k]``, so bit 26 + k takes index bit k. The enable is the term that clears the rest of the word, and the gate takes it in the polarity that the neighbouring bits use. No flop, clock pin, scan pin or port driver changes, so the scan chains, their order and the clock tree are release 2.0's. The old tie cells stay in place. On ASAP7 each had only its own flop and is left open. On IHP one tie-low drives ``cand_data[26]`` to ``cand_data[31]``, and it keeps bits 29 to 31.
 
 The release bit moves the same way. The gate input of the read multiplexer that takes release bit 0 leaves its own tie-low (``config_slave.release_tie[0]``), which is left open, and goes to the tie-high of the nearest spare group.
 
@@ -523,21 +523,21 @@ A spare gate of a group takes its unused inputs from the group's input ties, so 
      - bits 26 and 27: the two NOR2 of x2y0, on the inverted enable and the index flops' QN, as bit 24 of the word. Bit 28: the AO21 of x2y0, on the true enable and index bit. Release bit 0: the tie-high of x0y0, 12 um from its gate.
    * - ``gadwall_ihp``
      - x4y0 (1,196, 131 um), x0y0 (140, 132 um)
-     - bits 26 to 28: the two a21o_1 and one mux2_1 of x4y0, as AND gates on the true enable and index bit, as bit 24 of the word. The enable net already drives seven loads, so a buf_2 of the group gives the three gates their own copy and keeps every net within the kit's fanout of 8. The gates are about 200 um of Manhattan distance from their flops, next to the east edge below the notch, so the second buf_2 follows the gate of the longest net if its transition at the slow corner comes out over 80% of the limit of 0.64 ns. Release bit 0: the tie-high of x0y0, 73 um from its gate.
+     - bits 26 to 28: the two a21o_1 and one mux2_1 of x4y0, as AND gates on the true enable and index bit, as bit 24 of the word. The enable net drives six loads, and with the three gates it would drive nine, so a buf_2 of the group gives the gates their own copy and keeps every net within the kit's fanout of 8. The gates are 177 to 195 um of Manhattan distance from their flops, next to the east edge below the notch. Estimated on the release 2.0 parasitics, their outputs reach 0.23 to 0.26 ns of transition at the slow corner, about 40% of the limit of 0.64 ns, so no second buffer is planned. A buf_2 of the group would follow a gate whose routed net came out over 80% of the limit. Release bit 0: the tie-high of x0y0, about 70 um from its gate.
    * - ``gadwall_asap7_fast``
      - x2y0 (91, 15 um), x0y0 (19, 15 um)
      - bits 26 to 28: the AO21, the OA21 and the AO22 of x2y0, as AND gates on the true enable and index bit, as the AND2 of bit 24. Release bit 0: the tie-high of x0y0, 13 um from its gate.
 
-The patch files pick each net by the function that it carries (the enable from the data input of ``cand_data[24]``, the index from the flop's output) and check it, so a rebuilt start with other net names stops the patch rather than connecting the wrong net. Equivalence of the final netlist with the synthesis of the patched RTL then proves each connection.
+The patch files pick each net by the function that it carries and check it, so a rebuilt start with other net names stops the patch rather than connecting the wrong net. The true enable is the data input of ``cand_valid``, which the RTL loads with exactly the enable, and on ``gadwall_asap7`` the inverted enable is the output of the one inverter that it drives towards the word's NOR2 gates. The index is the output of the ``drain_index`` flop (its QN on ASAP7). Equivalence of the final netlist with the synthesis of the patched RTL then proves each connection.
 
-The round reads the frozen final database, applies the patch, removes the wires of every net whose pins changed (the new gate outputs, the flops' old tie nets, the group input ties that lost a pin and the source nets that gained one), routes them incrementally, repairs antennas by layer changes alone, and lets the router clean up. Every other net keeps its wires. The router may still rewire a neighbouring net where the new wires leave it no legal path, and the round lists every start net that it rewired with the cause. The goal on rerouted nets is the patch's own nets plus that list. The round works on the flow's own extraction, as the release 2.0 ECO stage does, and gives the same database from an empty build folder.
+The round reads the frozen final database and first checks that it is the signed-off one, by the sum of the DEF that it writes from it. It then applies the patch, removes the wires of every net whose pins changed (the new gate outputs, the flops' old tie nets, the group input ties that lost a pin and the source nets that gained one), routes them incrementally, repairs antennas by layer changes alone, and lets the router clean up. Every other net must keep its wires. The router also rewires neighbouring nets, whatever their wire type or don't-touch flag, so the round holds the other nets' wiring fixed while it routes and fails if a clock net or any net outside the patch's list changes. The goal on rerouted nets is the length of the patch's own list, which the patch file fixes before the run: the three gate outputs, the old tie nets, the three index nets, the enable nets, the group's input-tie nets that lost pins and the release bit's two nets, about 15 on each level. The round works on the flow's own extraction, as the release 2.0 ECO stage does, and gives the same database from an empty build folder.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each new path starts at a ``drain_index`` flop or at the enable's driver and ends at a ``cand_data`` flop on the same clock. On ASAP7 the index flops sit 16 um from the flops that they feed and the group between them, so the path is a flop, up to 25 um of wire, one gate and 20 um of wire. Release 2.0's paths into ``cand_data[24]`` and ``cand_data[25]`` run the same way with one gate more, so setup is expected within 20 ps of theirs and well inside the level's slack (+62.3 ps, +33.0 ps on the grade). Review row C4 estimated up to 0.12 ns for a far group, and the group here is the nearest one, 28 um away.
+Each new path starts at a ``drain_index`` flop or at the enable's driver and ends at a ``cand_data`` flop on the same clock. On ASAP7 the index flops sit about 9 um from group x2y0, which lies north of both them and the flops, 26 to 28 um from the three ``cand_data`` flops. The path is a flop, one gate and about 35 um of wire in all. Release 2.0's path into ``cand_data[24]`` has the same single NOR2 from ``drain_overflow`` with less wire. An estimate on the release 2.0 parasitics gives 255 and 252 ps of setup slack into bits 26 and 27 at SS, against 286 ps for bit 24, and well above the level's +62.3 ps (+33.0 ps on the grade).
 
-On IHP the path is a flop, about 40 um to the group, the gate (and buffer), and about 200 um to the flop, near C4's case of a far fix (0.9 ns of setup and a size-1 driver at 0.66 ns of transition over 264 um). The clock period is 5.714 ns, and the slowest path of the level has +0.584 ns, so the new paths keep several nanoseconds of setup. Transition is the binding limit, which the second buffer covers. Hold at the fast corner is expected above release 2.0's worst (+6.8 ps, +0.076 ns, +6.4 ps), since every new path has at least one gate and tens of microns of wire between two flops on leaves of the same tree. Sign-off times every new path in both modes at every corner, and the ECO record gives each path's setup, hold and transition against these expectations.
+On IHP the path is a flop, about 40 um to the group, the enable's buffer where it applies, the gate, and about 190 um to the flop. The estimate gives about +2.3 ns of setup and 0.23 to 0.26 ns of transition. Review row C4 estimated a far fix at 0.9 ns of setup and an xor2_1 driver at 0.66 ns of transition over 264 um. This fix uses the nearest group with stronger AND-OR and multiplexer drivers over a shorter distance, so it does not replace that estimate for a far register, and the ECO record gives both. Hold at the fast corner is estimated at +57 to +80 ps on the ASAP7 levels and +0.33 to +0.36 ns on IHP, far above release 2.0's worst (+6.8 ps, +0.076 ns, +6.4 ps), although on ASAP7 the capturing leaf is 18 ps later than the launching one. Sign-off times every new path in both modes at every corner, and the ECO record gives each path's setup, hold and transition against these estimates.
 
 In shift mode the three flops take their scan input, and their data pins are not used, so the shift paths are release 2.0's. In capture the flops take the gate's output, which is the function of the patched RTL.
 

@@ -7,7 +7,7 @@ $(foreach level,$(ECO_LEVELS), \
     $(eval $(level).grade := $($(level:_eco=).grade)) \
     $(eval $(level).design := eco/$(level)/design.json) \
     $(eval $(level).sources := $(BUILD)/eco/source/applied) \
-    $(eval $(level).footprint := $(level:_eco=) $($(level:_eco=).footprint)))
+    $(eval $(level).footprint := $(strip $(level:_eco=) $($(level:_eco=).footprint))))
 
 # Patched sources
 # The frozen rtl/ and tb/ are copied into the build folder and patched there. The ECO levels'
@@ -21,7 +21,9 @@ eco-sources: $(eco_source)/applied
 $(eco_source)/inputs.sha1: FORCE
 	$(call update_stamp,$(sort $(shell find rtl tb -type f)) $(eco_patches),)
 
+# The ECO levels' design files name the copy under build/, so another build folder can't serve them.
 $(eco_source)/applied: $(eco_source)/inputs.sha1
+	@test "$(BUILD)" = build || { echo "eco: the ECO levels' design files name build/eco/source, so BUILD must be build"; exit 1; }
 	rm -rf $(eco_source)/rtl $(eco_source)/tb
 	cp -r rtl tb $(eco_source)/
 	for patch in $(eco_patches); do patch -d $(eco_source) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
@@ -33,18 +35,21 @@ eco_round_scripts = eco/round.tcl eco/$(1)_eco/patch.tcl eco/$(1)_eco/used_spare
 
 # The round starts only from the signed-off release 2.0 layout, whose DEF's SHA-256 each ECO
 # level keeps in start.sha256.
-$(BUILD)/%_eco/round/inputs.sha1: $(BUILD)/%/final/$(TOP).def FORCE
+# Static pattern rules, so that no other rule can build an ECO level's stages
+eco_targets = $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/$(1))
+
+$(call eco_targets,round/inputs.sha1): $(BUILD)/%_eco/round/inputs.sha1: $(BUILD)/%/final/$(TOP).def FORCE
 	@test "$$(sha256sum < $< | cut -d ' ' -f 1)" = "$$(cat eco/$*_eco/start.sha256)" \
 	    || { echo "eco: $< is not the release 2.0 layout of $* (eco/$*_eco/start.sha256)"; exit 1; }
 	$(call update_stamp,$< eco/$*_eco/start.sha256 $(call eco_round_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
 
-$(BUILD)/%_eco/round/$(TOP).odb: $(BUILD)/%_eco/round/inputs.sha1
+$(call eco_targets,round/$(TOP).odb): $(BUILD)/%_eco/round/$(TOP).odb: $(BUILD)/%_eco/round/inputs.sha1
 	LEVEL=$* ECO_LEVEL=$*_eco KIT=$($*.kit) STAGE_DIR=$(@D) START_DB=$(BUILD)/$*/final/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	$(PNR) $(PNR_FLAGS) eco/round.tcl > $(@D)/round.log 2>&1 \
 	    || { tail -n 30 $(@D)/round.log; exit 1; }
 	@grep -h "^eco:" $(@D)/round.log
 
-$(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb eco/rerouted.py
+$(call eco_targets,final/$(TOP).def): $(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb eco/rerouted.py
 	mkdir -p $(@D)
 	cp $(BUILD)/$*_eco/round/$(TOP).odb $(BUILD)/$*_eco/round/$(TOP).v $(BUILD)/$*_eco/round/chains.tsv $(@D)/
 	cp $(BUILD)/$*_eco/round/$(TOP).def $@.new && mv $@.new $@
@@ -55,8 +60,8 @@ $(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb eco/rerouted.py
 	    > $(@D)/picture.log 2>&1 || echo "picture: not drawn, see $(@D)/picture.log"
 
 # Floorplan and scan check of an ECO level's routed design, against its frozen level's stages
-check-layout-%_eco: $(BUILD)/%_eco/final/$(TOP).def
-	LEVEL=$* NAME=$*_eco STAGE_DIR=$(BUILD)/$*_eco/final FLOORPLAN_DIR=$(BUILD)/$*/floorplan PLACE_DIR=$(BUILD)/$*/place \
+$(addprefix check-layout-,$(ECO_LEVELS)): check-layout-%_eco: $(BUILD)/%_eco/final/$(TOP).def
+	LEVEL=$* LEVEL_NAME=$*_eco STAGE_DIR=$(BUILD)/$*_eco/final FLOORPLAN_DIR=$(BUILD)/$*/floorplan PLACE_DIR=$(BUILD)/$*/place \
 	STITCH_DIR=$(BUILD)/$*/stitch \
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/$*_eco/final/check_floorplan.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*_eco/final/check_floorplan.log; exit $$status

@@ -1,15 +1,13 @@
 --- a/rtl/gadwall_candidate_queue.sv
 +++ b/rtl/gadwall_candidate_queue.sv
-@@ -238,6 +238,8 @@
-   end
- 
-   // Output register, zero between candidates
-+  // The sequence field is the drain index, so a candidate's place in its
-+  // region goes out with it.
-   assign drain_entry = slot_store[drain_bank][drain_index];
+@@ -242,13 +242,14 @@
    assign drain_count = 3'(drain_entry[0]) + 3'(drain_entry[1]) + 3'(drain_entry[2])
                       + 3'(drain_entry[3]) + 3'(drain_entry[4]) + 3'(drain_entry[5]);
-@@ -248,7 +250,7 @@
+ 
++  // The drain index goes out as the candidate's sequence number in its region.
+   always_ff @(posedge clk) begin
+     if (reset || !drain_active) begin
+       cand_valid <= 1'b0;
        cand_data <= '0;
      end else begin
        cand_valid <= 1'b1;

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 # An ECO level runs on its frozen level's settings under its own name.
-set level_name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
+set level_name [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : $level}]
 source $flow_dir/lib/slices.tcl
 source $flow_dir/lib/chains.tcl
 set stage_dir $::env(STAGE_DIR)

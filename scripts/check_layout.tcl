@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 # An ECO level runs on its frozen level's settings under its own name.
-set level_name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
+set level_name [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : $level}]
 set final_dir $::env(FINAL_DIR)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir

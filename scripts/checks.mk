@@ -79,7 +79,7 @@ check-targets: $(addprefix layout-targets-,$(LEVEL))
 
 layout-targets-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/layout
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) FINAL_DIR=$(BUILD)/$*/final OUT_DIR=$(BUILD)/$*/checks/layout \
+	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) FINAL_DIR=$(BUILD)/$*/final OUT_DIR=$(BUILD)/$*/checks/layout \
 	IR_DIR=$(or $(IR_DIR),$(BUILD)/signoff/$*/ir) CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl > $(BUILD)/$*/checks/layout/check_layout.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/layout/check_layout.log; \
@@ -92,7 +92,7 @@ check-spares: $(addprefix check-spares-,$(LEVEL))
 
 check-spares-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/spares
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/spares \
+	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/spares \
 	$(PNR) $(PNR_FLAGS) scripts/spare_reach.tcl > $(BUILD)/$*/checks/spares/spare_reach.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" $(BUILD)/$*/checks/spares/spare_reach.log; \
 	test $$status -eq 0 && grep -q "^PASS spares: " $(BUILD)/$*/checks/spares/spare_reach.log
@@ -104,7 +104,7 @@ clock-groups: $(addprefix clock-groups-,$(LEVEL))
 
 clock-groups-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/clock_groups
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/clock_groups \
+	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/clock_groups \
 	$(PNR) $(PNR_FLAGS) scripts/clock_groups.tcl > $(BUILD)/$*/checks/clock_groups/clock_groups.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/$*/checks/clock_groups/clock_groups.log; exit 1; }
 	@grep -h "^clock groups:" $(BUILD)/$*/checks/clock_groups/clock_groups.log
@@ -123,7 +123,7 @@ check-clock-polarity-%: $$(if $$(filter synth,$$(POLARITY_STAGE)),$(BUILD)/$$*/s
 	    || { echo "check-clock-polarity: no netlist $(BUILD)/$*/$(POLARITY_STAGE)/$(TOP).v"; exit 1; }
 	rm -rf $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)
 	mkdir -p $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) NETLIST=$(BUILD)/$*/$(POLARITY_STAGE)/$(TOP).v OUT_DIR=$(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE) \
+	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) NETLIST=$(BUILD)/$*/$(POLARITY_STAGE)/$(TOP).v OUT_DIR=$(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE) \
 	$(OPENROAD) -exit -no_init -no_splash scripts/check_clock_polarity.tcl \
 	    > $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)/check_clock_polarity.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/clock_polarity/$(POLARITY_STAGE)/check_clock_polarity.log; \
@@ -141,7 +141,7 @@ check-clock-slew: $(addprefix check-clock-slew-,$(LEVEL))
 check-clock-slew-%: $$(call clock_stage_file,$$*)
 	rm -rf $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)
 	mkdir -p $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) STAGE_DIR=$(BUILD)/$*/$(CLOCK_STAGE) OUT_DIR=$(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE) \
+	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) STAGE_DIR=$(BUILD)/$*/$(CLOCK_STAGE) OUT_DIR=$(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE) \
 	CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) scripts/check_clock_slew.tcl \
 	    > $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log; \
@@ -158,7 +158,7 @@ view_files = $(TOP).gds $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc \
 
 # $(1) level, $(2) log name, $(3) settings of the session
 define write_view
-LEVEL=$(call settings_level,$(1)) NAME=$(1) KIT=$($(1).kit) FINAL_DIR=$(BUILD)/$(1)/final VIEWS_DIR=$(BUILD)/$(1)/views \
+LEVEL=$(call settings_level,$(1)) LEVEL_NAME=$(1) KIT=$($(1).kit) FINAL_DIR=$(BUILD)/$(1)/final VIEWS_DIR=$(BUILD)/$(1)/views \
 WORK_DIR=$(BUILD)/$(1)/checks/views CONSTRAINTS_DIR=$(CONSTRAINTS) $(3) \
 $(PNR) $(PNR_FLAGS) scripts/views.tcl > $(BUILD)/$(1)/checks/views/$(2).log 2>&1 \
     || { tail -n 20 $(BUILD)/$(1)/checks/views/$(2).log; exit 1; }
@@ -201,7 +201,7 @@ check-views: $(addprefix check-views-,$(LEVEL))
 
 # $(1) level, $(2) step, $(3) corner
 define check_view
-LEVEL=$(call settings_level,$(1)) NAME=$(1) KIT=$($(1).kit) STEP=$(2) CORNER=$(3) FINAL_DIR=$(BUILD)/$(1)/final \
+LEVEL=$(call settings_level,$(1)) LEVEL_NAME=$(1) KIT=$($(1).kit) STEP=$(2) CORNER=$(3) FINAL_DIR=$(BUILD)/$(1)/final \
 VIEWS_DIR=$(or $(CHECK_VIEWS_DIR),$(BUILD)/$(1)/views) OUT_DIR=$(BUILD)/$(1)/checks/view_check \
 CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) scripts/check_views.tcl \
     >> $(BUILD)/$(1)/checks/view_check/check_views.log 2>&1 || status=1;
@@ -251,7 +251,7 @@ path-classes: $(addprefix path-classes-,$(LEVEL))
 path-classes-%:
 	@test -s $(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb || { echo "path-classes: no $(CLASS_STAGE) stage of $*"; exit 1; }
 	mkdir -p $(BUILD)/$*/classes
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) STAGE_DB=$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) STAGE_DB=$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	MARGIN=$(MARGIN) PROPAGATED=$(if $(filter floorplan place,$(CLASS_STAGE)),0,1) \
 	GLOBAL_ROUTE=$(if $(filter floorplan place stitch,$(CLASS_STAGE)),0,1) \
 	SPEF=$(if $(filter route eco,$(CLASS_STAGE)),$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).spef) \
@@ -270,7 +270,7 @@ clock-tree: $(addprefix clock-tree-,$(LEVEL))
 
 clock-tree-%:
 	mkdir -p $(BUILD)/$*/clock_tree
-	LEVEL=$(call settings_level,$*) NAME=$* KIT=$($*.kit) ODB=$(or $(CLOCK_TREE_DB),$(BUILD)/$*/final/$(TOP).odb) \
+	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) ODB=$(or $(CLOCK_TREE_DB),$(BUILD)/$*/final/$(TOP).odb) \
 	OUT_DIR=$(BUILD)/$*/clock_tree CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	$(PNR) $(PNR_FLAGS) scripts/clock_tree_compare.tcl > $(BUILD)/$*/clock_tree/clock_tree.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$*/clock_tree/clock_tree.log; exit 1; }
