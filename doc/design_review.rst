@@ -562,3 +562,58 @@ The closure of release 2.0 (commit 80d6bb8) was reviewed the same way, from the 
      - minor
      - The closing mutant runs left four survivors on each level, within the bars. Survivors 8 (``gadwall_asap7``) and 10 (the grade) hold the test enable of status counter 4's gate at 1, on the ``scan_en`` net that the row gates share, and only keep that gate open. They and the survivors that hold the lane, scanner and peak gates open change no port, which the bench record shows with a proof for each: cases of ``make prove-gating`` for the open lane, scanner and peak gates, and for the counter gate the case ``counter_gate_open``, the control miter with that test enable held high (proved in 30 s). No group-gate mutant was left undecided, so the case of P14 did not arise.
      - bench-gated-1 (bench record)
+
+Release 2.1 plan review
+-----------------------
+
+The plan of release 2.1 (specification, section Release 2.1) was reviewed before the first netlist patch, from the statement of work, the specification, the interface document, the RTL patch and release 2.0's final netlists and layouts. The reviewer simulated the patched queue alone with 0, 1, 8, 9 and 40 peaks in a region and with two regions' rows fed back to back, and estimated the new paths with the router's timer on each release 2.0 final database, patched in memory, with sign-off's parasitics and estimated wires for the new nets. Those figures are estimates, not routed results. The cases that showed no fault were the sequence for 0, 1, 8 and more than 8 peaks (nothing, 0 with last, 0 to 7, 0 to 7 with overflow on all), back-to-back drains (they cannot overlap, since a drain lasts at most 8 cycles and region ends come at least 16 apart, and the next region starts at 0), a core reset in mid-drain (the word is zero from the first reset edge, and every gate used gives 0 while the enable is 0, even with an unknown index), scan capture and shift (only the data pins move, the chain links are unchanged), hold at the fast corner (+57 to +80 ps on ASAP7, +0.33 to +0.36 ns on IHP), the IHP nets' transition (0.23 to 0.26 ns against 0.64 ns) and the release 2.0 levels built in the same checkout. The bench compares whole words with the model, so a patched model already covers the field in regions cut by a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - On ``gadwall_asap7`` the release bit's gate sits 3 to 4 um from the level's three worst hold endpoints (+6.8 to +7.3 ps, ``config_slave.threshold`` and ``base``). The router rewires neighbouring nets whatever their wire type or don't-touch flag, and the plan bounded the rerouted nets by its own list of what the router did, which cannot fail.
+     - moderate
+     - The round holds every net outside the patch's list and fails if a clock net or any other net changes. The rerouted-net goal is the length of that list, fixed before the run.
+     - the round's rerouted-net list, the ``nets_rerouted`` goal, sign-off hold at every corner in both modes
+   * - R2
+     - On ``gadwall_asap7`` the enable taken from ``cand_data[24]``'s gate is the inverted one, so bit 28's AO21, which needs the true enable, can't be found by that rule.
+     - low
+     - The true enable is the data input of ``cand_valid`` on every level, and the inverted one on ``gadwall_asap7`` is the inverter that it drives. The patch checks that one is the other's inverse.
+     - the patch's own net checks, then sign-off's ``equiv``
+   * - R3
+     - Figures of the plan were off: the IHP enable has 6 loads (9 with the gates, 7 with the buffer), the ASAP7 group lies north of the index flops and the word's flops, bit 24's path has the same single NOR2, the estimate gives 30 to 34 ps less setup than bit 24's path, the IHP transitions are about 40% of the limit, and IHP's old tie keeps bits 29 to 31. This near fix with stronger drivers can't stand in for C4's far-fix estimate.
+     - low
+     - Figures corrected in the specification. C4 stays the far-fix estimate, and the ECO record gives this fix's figures beside it.
+     - the ECO record's new-path table
+   * - R4
+     - The ECO design files name ``build/eco/source``, while the build patches into ``$(BUILD)/eco/source``. With another build folder, synthesis and sign-off read a stale or missing copy.
+     - low
+     - The patched copy is refused when the build folder is not ``build``.
+     - ``make eco-sources BUILD=other`` stops with that message
+   * - R5
+     - While an ECO input was missing, make chose the frozen flow's stage rules for an ECO level's final DEF and failed late and obscurely.
+     - low
+     - The ECO stages are static pattern rules, so a missing input stops make with "No rule to make target".
+     - ``make -n`` on an ECO level's final DEF with ``eco/rerouted.py`` absent
+   * - R6
+     - The checks took the ECO level's name from the generic variable ``NAME``, which an inherited environment could set, so a release 2.0 level's floorplan check could read another level's limits.
+     - low
+     - The name is ``LEVEL_NAME``, set only by the make rules, and the Makefile never exports it from the environment.
+     - the release 2.0 levels' own checks in the release run, equal to release-6's
+   * - R7
+     - The start guard sums the frozen final DEF, but the round reads the database beside it, so a changed database next to an unchanged DEF would pass.
+     - low
+     - The round writes the DEF of the database that it loaded and compares its sum with the kept one before it patches.
+     - a planted edit of the start database stops the round
+   * - R8
+     - The RTL patch's comment stood above the drain index's read rather than above the output register that it describes.
+     - low
+     - Moved onto the output register.
+     - none needed
