@@ -1,6 +1,7 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+source [file join [file dirname [info script]] used_spares.tcl]
 # An ECO level runs on its frozen level's settings under its own name.
 set level_name [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : $level}]
 source $flow_dir/lib/slices.tcl
@@ -263,9 +264,13 @@ set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$
 verdict macros [lmap macro $macros { string cat "macro $macro in a design that has none" }] "none, as planned"
 
 # release ties
-# Each bit of the release field keeps a tie cell of its own with one load, from placement on.
+# Each bit of the release field keeps a tie cell of its own with one load, from placement on. On
+# an ECO level a tie may be left open where the patch moved its bit to a spare tie, at most one
+# for each spare tie that the patch lists. The layout targets hold each move to the release
+# defines and the list.
 set faults {}
 set release_ties 0
+set open_ties 0
 foreach inst [$block getInsts] {
   if {![string match *release_tie* [$inst getName]]} continue
   incr release_ties
@@ -273,6 +278,8 @@ foreach inst [$block getInsts] {
   set loads [expr {$output eq "" || [$output getNet] eq "NULL" ? {} : [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]}]
   if {![is_tie_cell [$inst getMaster]]} {
     lappend faults "[$inst getName] is no tie cell"
+  } elseif {$level_name ne $level && [llength $loads] == 0} {
+    incr open_ties
   } elseif {[llength $loads] != 1} {
     lappend faults "[$inst getName] drives [llength $loads] pins"
   } elseif {[cell_kind [[[lindex $loads 0] getInst] getMaster]] ne "other"} {
@@ -280,7 +287,17 @@ foreach inst [$block getInsts] {
   }
 }
 if {$release_ties != 8} { lappend faults "$release_ties release ties, not 8" }
-verdict release-ties $faults "8 release ties, each driving one gate input"
+set release_detail "8 release ties, each driving one gate input"
+if {$level_name ne $level} {
+  if {[catch {read_used_spares $level_name} used]} {
+    lappend faults $used
+  } else {
+    set spare_ties [llength [lsearch -all -regexp $used {_tie(hi|lo)\d+$}]]
+    if {$open_ties > $spare_ties} { lappend faults "$open_ties release ties open, but the patch lists $spare_ties spare ties" }
+    set release_detail "8 release ties, [expr {8 - $open_ties}] driving one gate input and $open_ties open for $spare_ties listed spare ties"
+  }
+}
+verdict release-ties $faults $release_detail
 
 # scan flops
 # Every register is a scan flop but the listed synchronizer stages, which must stay plain. The

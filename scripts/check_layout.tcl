@@ -1,6 +1,7 @@
 # Layout targets that sign-off does not measure: SLVT share, utilization, tie cones, clock trees, grid currents
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+source [file join [file dirname [info script]] used_spares.tcl]
 # An ECO level runs on its frozen level's settings under its own name.
 set level_name [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : $level}]
 set final_dir $::env(FINAL_DIR)
@@ -132,24 +133,168 @@ verdict tie-cones [expr {![llength $behind]}] [expr {[llength $behind] \
 # release ties
 # Each bit of the release field has a tie cell of its own that drives one gate input and nothing
 # else, so that a metal-only change can move that input to another tie.
+
+# Constant of a tie cell from its Liberty, 0 or 1, or empty when the library gives none.
+proc tie_value {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    if {$pin eq ""} continue
+    switch -- [get_property $pin function] {
+      1 - 1'b1 { return 1 }
+      0 - 1'b0 { return 0 }
+    }
+  }
+  return ""
+}
+
+proc tie_load_count {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] { incr count [$load isInputSignal] }
+    incr count [llength [[$iterm getNet] getBTerms]]
+  }
+  return $count
+}
+
+# Pins on each release tie's net in a written netlist, as lists of instance and pin by the tie's
+# name, all names without their escapes
+proc release_tie_loads {netlist} {
+  set channel [open $netlist]
+  set statements [split [string map [list ";\n" \x01] [read $channel]] \x01]
+  close $channel
+  set ties {}
+  foreach statement $statements {
+    if {[regexp {^\s*\S+\s+\\?(\S*release_tie\S*)\s+\(\s*\.\w+\(\s*(\\?\S+?)\s*\)\s*\)$} $statement -> name net]} {
+      dict set ties $net $name
+    }
+  }
+  if {[dict size $ties] != 8} { error "[dict size $ties] release ties, not 8" }
+  set pattern "\\.(\\w+)\\(\\s*([join [lmap net [dict keys $ties] { regsub -all {\W} $net {\\&} }] |])\\s*\\)"
+  set loads {}
+  foreach statement $statements {
+    if {![regexp {^\s*\S+\s+\\?(\S+)\s*\(} $statement -> name]} continue
+    foreach {match pin net} [regexp -all -inline $pattern $statement] {
+      set tie [dict get $ties $net]
+      if {$name ne $tie} { dict lappend loads $tie [list $name $pin] }
+    }
+  }
+  return $loads
+}
+
 set faults {}
 set release_ties 0
-foreach inst [$block getInsts] {
-  if {![string match *release_tie* [$inst getName]]} continue
-  incr release_ties
-  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-  set loads [expr {$output eq "" || [$output getNet] eq "NULL" ? {} : [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]}]
-  if {![is_tie_cell [$inst getMaster]]} {
-    lappend faults "[$inst getName] is no tie cell"
-  } elseif {[llength $loads] != 1} {
-    lappend faults "[$inst getName] drives [llength $loads] pins"
-  } elseif {[cell_kind [[[lindex $loads 0] getInst] getMaster]] ne "other"} {
-    lappend faults "[$inst getName] drives a buffer or inverter"
+if {$level_name eq $level} {
+  foreach inst [$block getInsts] {
+    if {![string match *release_tie* [$inst getName]]} continue
+    incr release_ties
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set loads [expr {$output eq "" || [$output getNet] eq "NULL" ? {} : [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]}]
+    if {![is_tie_cell [$inst getMaster]]} {
+      lappend faults "[$inst getName] is no tie cell"
+    } elseif {[llength $loads] != 1} {
+      lappend faults "[$inst getName] drives [llength $loads] pins"
+    } elseif {[cell_kind [[[lindex $loads 0] getInst] getMaster]] ne "other"} {
+      lappend faults "[$inst getName] drives a buffer or inverter"
+    }
+  }
+  if {$release_ties != 8} { lappend faults "$release_ties release ties, not 8" }
+  verdict release-ties [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults {; }] \
+    : "8 release ties, each driving one gate input"}]
+} else {
+  # On an ECO level a bit may instead leave its own tie open and take its gate input from a spare
+  # tie of the other value, which the patch must list. The bit's gate input is the pin that its
+  # own tie drives in the frozen level's final netlist, and the value that the bit must read
+  # comes from the release defines of the ECO level's design file.
+  set release {}
+  foreach define [split [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}]] {
+    if {[regexp {^GADWALL_ID_(MAJOR|MINOR)=(\d+)$} $define -> field number]} { dict set release $field $number }
+  }
+  if {[dict size $release] != 2} {
+    lappend faults "the design file's defines give no release (RTL_DEFINES)"
+  }
+  if {[catch {read_used_spares $level_name} used]} {
+    lappend faults $used
+  }
+  set netlist [expr {[info exists ::env(FROZEN_DIR)] ? "$::env(FROZEN_DIR)/gadwall_htf.v" : ""}]
+  if {![file exists $netlist]} {
+    lappend faults "no final netlist of the frozen level $level (FROZEN_DIR)"
+  } elseif {[catch {release_tie_loads $netlist} frozen_loads]} {
+    lappend faults "frozen netlist $netlist: $frozen_loads"
+  }
+
+  if {![llength $faults]} {
+    set value [expr {[dict get $release MAJOR] << 4 | [dict get $release MINOR]}]
+    set instances {}
+    foreach inst [$block getInsts] { dict set instances [string map {\\ ""} [$inst getName]] $inst }
+    set moved {}
+    foreach inst [$block getInsts] {
+      if {![string match *release_tie* [$inst getName]]} continue
+      incr release_ties
+      set name [string map {\\ ""} [$inst getName]]
+      if {![regexp {release_tie\[(\d+)\]} $name -> bit] || ![is_tie_cell [$inst getMaster]] || [tie_value $inst] eq ""} {
+        lappend faults "$name is no tie cell of a release bit"
+        continue
+      }
+      set frozen_pins [expr {[dict exists $frozen_loads $name] ? [dict get $frozen_loads $name] : {}}]
+      if {[llength $frozen_pins] != 1} {
+        lappend faults "$name drives [llength $frozen_pins] pins in the frozen netlist"
+        continue
+      }
+      lassign [lindex $frozen_pins 0] gate_name pin_name
+      set gate [expr {[dict exists $instances $gate_name] ? [dict get $instances $gate_name] : "NULL"}]
+      set input [expr {$gate eq "NULL" ? "NULL" : [$gate findITerm $pin_name]}]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      if {$net eq "NULL"} {
+        lappend faults "bit $bit's gate input $gate_name/$pin_name is missing or open"
+        continue
+      }
+      if {[cell_kind [$gate getMaster]] ne "other"} {
+        lappend faults "bit $bit's gate input is on a buffer or inverter ($gate_name)"
+      }
+      set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set tie_loads [tie_load_count $inst]
+      if {[llength $drivers] != 1} {
+        lappend faults "bit $bit's gate input $gate_name/$pin_name has [llength $drivers] drivers"
+        continue
+      }
+      set driver [lindex $drivers 0]
+      set driver_name [$driver getName]
+      if {$driver eq $inst} {
+        set bit_value [tie_value $inst]
+        if {$tie_loads != 1} { lappend faults "$name drives $tie_loads pins" }
+      } elseif {[regexp {^spare_\w+_tie(hi|lo)\d+$} $driver_name] && [is_tie_cell [$driver getMaster]]} {
+        set bit_value [tie_value $driver]
+        if {$bit_value eq [tie_value $inst]} {
+          lappend faults "bit $bit is on spare tie $driver_name, of the same value as its own tie"
+        }
+        if {$driver_name ni $used} {
+          lappend faults "spare tie $driver_name of bit $bit is not in the patch's list of used spares"
+        }
+        if {[llength $loads] != 1} { lappend faults "spare tie $driver_name of bit $bit drives [llength $loads] pins" }
+        if {$tie_loads} {
+          lappend faults "$name is not open after bit $bit moved to $driver_name ([expr {$tie_loads == 1 ? "one load" : "$tie_loads loads"}])"
+        }
+        lappend moved "bit $bit on $driver_name"
+      } else {
+        lappend faults "bit $bit's gate input $gate_name/$pin_name is driven by $driver_name ([[$driver getMaster] getName]), no tie cell"
+        continue
+      }
+      set wanted [expr {$value >> $bit & 1}]
+      if {$bit_value != $wanted} { lappend faults "bit $bit reads $bit_value where the design file's release wants $wanted" }
+    }
+    if {$release_ties != 8} { lappend faults "$release_ties release ties, not 8" }
+  }
+  if {[llength $faults]} {
+    verdict release-ties 0 [join $faults {; }]
+  } else {
+    verdict release-ties 1 [format "8 release ties read release %d.%d (0x%02X), %s, %d bits on their own ties" \
+      [dict get $release MAJOR] [dict get $release MINOR] $value \
+      [expr {[llength $moved] ? "[join $moved {, }] with its own tie open" : "no bit moved"}] [expr {8 - [llength $moved]}]]
   }
 }
-if {$release_ties != 8} { lappend faults "$release_ties release ties, not 8" }
-verdict release-ties [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults {; }] \
-  : "8 release ties, each driving one gate input"}]
 
 # clock trees
 # Latency and skew are taken over the register clock pins on the extracted wires, with the

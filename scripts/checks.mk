@@ -73,26 +73,34 @@ prove-slice-rows:
 
 # Layout targets that sign-off does not measure, beside the routed floorplan check
 # IR_DIR holds sign-off's grid currents, by default those of the level's last whole run.
+# USED_SPARES puts another list of the spares that a patch uses in place of an ECO level's
+# eco/LEVEL/used_spares.txt.
 IR_DIR ?=
+USED_SPARES ?=
+
+# An ECO level's release ties are found through the frozen level's final netlist and held to the
+# release defines of the ECO level's design file.
+eco_check_settings = $(if $($(1).frozen),FROZEN_DIR=$(BUILD)/$($(1).frozen)/final RTL_DEFINES='$(call rtl_defines,$(1))' USED_SPARES=$(USED_SPARES))
 
 check-targets: $(addprefix layout-targets-,$(LEVEL))
 
 layout-targets-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/layout
 	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) FINAL_DIR=$(BUILD)/$*/final OUT_DIR=$(BUILD)/$*/checks/layout \
-	IR_DIR=$(or $(IR_DIR),$(BUILD)/signoff/$*/ir) CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	IR_DIR=$(or $(IR_DIR),$(BUILD)/signoff/$*/ir) CONSTRAINTS_DIR=$(CONSTRAINTS) $(call eco_check_settings,$*) \
 	$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl > $(BUILD)/$*/checks/layout/check_layout.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/layout/check_layout.log; \
 	test $$status -eq 0 && grep -q "^layout targets of $*: [1-9][0-9]* passed, 0 failed$$" $(BUILD)/$*/checks/layout/check_layout.log
 
-# Spare groups of the final layout: each whole and unused, and the distance from every register to
-# its nearest group
+# Spare groups of the final layout: each whole and unused, on an ECO level but for the cells that
+# its patch lists, and the distance from every register to its nearest group
 .PHONY: check-spares
 check-spares: $(addprefix check-spares-,$(LEVEL))
 
 check-spares-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/spares
 	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/spares \
+	$(if $($*.frozen),USED_SPARES=$(USED_SPARES)) \
 	$(PNR) $(PNR_FLAGS) scripts/spare_reach.tcl > $(BUILD)/$*/checks/spares/spare_reach.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" $(BUILD)/$*/checks/spares/spare_reach.log; \
 	test $$status -eq 0 && grep -q "^PASS spares: " $(BUILD)/$*/checks/spares/spare_reach.log

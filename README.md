@@ -78,7 +78,7 @@ Other targets, each for all three levels unless `LEVEL=...` names some (`gadwall
 | `make signoff` | `make gds` and `make views`, then a whole sign-off of every level, three side by side (`SIGNOFF_JOBS`), and our own checks (`scan-sim`, `four-state`, `check-targets`, `check-views`, `check-footprint`, `check-layout`, `check-spares`, `check-clock-slew`, `check-clock-polarity`); `SIGNOFF_FLAGS=--record` or `--release` reach the sign-off command |
 | `make check-layout` | the floorplan check of the final layout, with the accumulator flops in their slices |
 | `make check-clock-polarity` | every accumulator mask flop and bank gate clocked on the rising edge of `clk` through buffers and gates alone, the gates of each row and the design file's grouping against the specification (`POLARITY_STAGE=synth` or `final`) |
-| `make check-spares` | every spare group of the final layout whole and unused, and the distance from every register to its nearest group |
+| `make check-spares` | every spare group of the final layout whole and unused, and the distance from every register to its nearest group. On an ECO level the cells that `eco/LEVEL/used_spares.txt` lists must be used, and no others. |
 | `make clock-groups` | a report of the accumulator's gate subtrees in the final layout: leaves and flops under each gate, leaf spans across the fold |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC; `make update-views` copies the LEF and Liberty into `views/`, and `make check-views` times them at a small top level |
 | `make equivalence` | proves a netlist equal to the RTL (`NETLIST=synth`, `place` or a file) |
