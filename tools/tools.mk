@@ -54,6 +54,18 @@ prove-rollin-%:
 	LIBS='$($($*.kit).slow_libs)' \
 	tools/eqcheck/rollin.sh $* $(BUILD)/$*/rollin
 
+# Release 2.1's RTL patch: the patched RTL proved equal to the working tree's, both with the level's
+# defines, register by register, with only the data inputs of cand_data[28:26] cut, and the planted
+# faults seen to fail or, inside the field, to pass
+.PHONY: prove-eco-rtl
+prove-eco-rtl: $(addprefix prove-eco-rtl-,$(LEVEL))
+
+prove-eco-rtl-%:
+	TOP=$(TOP) THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+	FILES='$(call rtl_files,$*)' DEFINES='$(call rtl_defines,$*)' PARAMETERS='$(if $(ROWS),ROWS=$(ROWS))' \
+	LIBS='$($($*.kit).slow_libs)' \
+	tools/eqcheck/eco_rtl.sh $* $(BUILD)/$*/eco_rtl
+
 # The four tools must be on the path
 .PHONY: tool-check
 tool-check:
