@@ -45,6 +45,7 @@ done
 run place make place LEVEL="$levels" THREADS=4 -j2
 
 run rollin make -k prove-rollin LEVEL="$levels" THREADS=4
+run eco_rtl make -k -j3 prove-eco-rtl LEVEL="$levels" THREADS=1
 
 for level in $levels; do
     run "four_state_$level" make "four-state-rtl-$level"
