@@ -106,16 +106,44 @@ check-spares-%: $(BUILD)/%/final/$(TOP).def
 	test $$status -eq 0 && grep -q "^PASS spares: " $(BUILD)/$*/checks/spares/spare_reach.log
 
 # Report of the accumulator's gate subtrees in the final layout: leaves and flops under each gate,
-# leaf spans of the groups across the fold, and each row gate against its group gates
+# leaf spans of the groups across the fold, the span and clock arrival spread of each gate's flops
+# at the slow corner, and each row gate against its group gates
 .PHONY: clock-groups
 clock-groups: $(addprefix clock-groups-,$(LEVEL))
 
 clock-groups-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/clock_groups
 	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/clock_groups \
+	CONSTRAINTS_DIR=$(CONSTRAINTS) \
 	$(PNR) $(PNR_FLAGS) scripts/clock_groups.tcl > $(BUILD)/$*/checks/clock_groups/clock_groups.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/$*/checks/clock_groups/clock_groups.log; exit 1; }
 	@grep -h "^clock groups:" $(BUILD)/$*/checks/clock_groups/clock_groups.log
+
+# GDS layers that a metal-only change touches, for the chip team's mask list
+# Each level's final GDS is compared with that of its ECO level (LEVEL_eco). GDS_LAYERS_FROM and
+# GDS_LAYERS_TO name other files, with one LEVEL for the kit's layer names. The report reads the
+# files as they stand and builds neither.
+asap7.lyp := $(asap7.platform)/KLayout/asap7.lyp
+ihp.lyp := $(ihp.platform)/sg13g2.lyp
+PYTHON_EXE ?= python3
+GDS_LAYERS_FROM ?=
+GDS_LAYERS_TO ?=
+
+.PHONY: gds-layers
+# An ECO level in LEVEL stands for its frozen level.
+gds-layers: $(addprefix gds-layers-,$(sort $(foreach level,$(LEVEL),$(call settings_level,$(level)))))
+
+gds-layers-%:
+	@test -z "$(GDS_LAYERS_FROM)$(GDS_LAYERS_TO)" -o $(words $(LEVEL)) -eq 1 \
+	    || { echo "gds-layers: GDS_LAYERS_FROM and GDS_LAYERS_TO take one LEVEL"; exit 1; }
+	@test -n "$($($*.kit).lyp)" || { echo "gds-layers: $* has no kit with layer names"; exit 1; }
+	mkdir -p $(BUILD)/$*/checks/gds_layers
+	$(PYTHON_EXE) scripts/gds_layers.py $(or $(GDS_LAYERS_FROM),$(BUILD)/$*/final/$(TOP).gds) \
+	    $(or $(GDS_LAYERS_TO),$(BUILD)/$*_eco/final/$(TOP).gds) --layer-properties $($($*.kit).lyp) \
+	    --threads $(THREADS) --tsv $(BUILD)/$*/checks/gds_layers/gds_layers.tsv \
+	    > $(BUILD)/$*/checks/gds_layers/gds_layers.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$*/checks/gds_layers/gds_layers.log; exit 1; }
+	@grep -h "^gds layers:" $(BUILD)/$*/checks/gds_layers/gds_layers.log
 
 # Clock polarity of the accumulator: every mask flop and bank clock gate on the rising edge of clk,
 # through buffers and clock gates alone

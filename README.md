@@ -79,7 +79,8 @@ Other targets, each for all three levels unless `LEVEL=...` names some (`gadwall
 | `make check-layout` | the floorplan check of the final layout, with the accumulator flops in their slices |
 | `make check-clock-polarity` | every accumulator mask flop and bank gate clocked on the rising edge of `clk` through buffers and gates alone, the gates of each row and the design file's grouping against the specification (`POLARITY_STAGE=synth` or `final`) |
 | `make check-spares` | every spare group of the final layout whole and unused, and the distance from every register to its nearest group. On an ECO level the cells that `eco/LEVEL/used_spares.txt` lists must be used, and no others. |
-| `make clock-groups` | a report of the accumulator's gate subtrees in the final layout: leaves and flops under each gate, leaf spans across the fold |
+| `make clock-groups` | a report of the accumulator's gate subtrees in the final layout: leaves and flops under each gate, leaf spans across the fold, and the span and clock arrival spread of each gate's flops at the slow corner |
+| `make gds-layers` | the GDS layers, by the kit's names, in which each ECO level's final GDS differs from its frozen level's, for the mask list (`GDS_LAYERS_FROM` and `GDS_LAYERS_TO` with one `LEVEL` compare two other files) |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC; `make update-views` copies the LEF and Liberty into `views/`, and `make check-views` times them at a small top level |
 | `make equivalence` | proves a netlist equal to the RTL (`NETLIST=synth`, `place` or a file) |
 | `make prove-gating` | proves each clock-gated unit equal to release 1.0 at its outputs after a minimum-length reset, the accumulator once for each grouping of the bank gates, and the row order that the candidate queue's proof assumes |
@@ -94,4 +95,4 @@ Other targets, each for all three levels unless `LEVEL=...` names some (`gadwall
 
 Our own checks cover what sign-off does not measure: the floorplan and scan targets (`make check-floorplan`, `make check-layout`), a scan shift through every chain of the final netlist (`make scan-sim`), a four-state start-up with every control output known after reset (`make four-state`), the SLVT share, L utilization, tie cells with no buffer or inverter carrying their constant, one load on each release tie, clock skew and insertion and the IHP grid's current densities (`make check-targets`), the clock slew at the slow corner after the tree and after routing (`make check-clock-slew`), each spare group whole and unused with its reach from every register (`make check-spares`), and each footprint against its release 1.2 abstract in `footprint/`, which no view update rewrites (`make check-pins` after placement, `make check-footprint` after routing). Unused spare cells (`spare_*`, inputs tied, outputs open), which release 2.0 places in the base layers, are exempt from the scan, clock and tie rules, and a spare put to use is not. The blocks are flat, so no timing across a hierarchy is needed.
 
-The project needs the `signoff` command installed on the machine, which judges every level, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The open tools it uses are OpenROAD (pictures and our own checks), KLayout (the GDS merge), Verilator (through sign-off), and Python 3 for reports. The kits are ASAP7 and IHP SG13G2 as installed under `$FLOW_HOME` and `$PDK_ROOT`.
+The project needs the `signoff` command installed on the machine, which judges every level, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The open tools it uses are OpenROAD (pictures and our own checks), KLayout (the GDS merge and the layer comparison of an ECO), Verilator (through sign-off), and Python 3 for reports. The kits are ASAP7 and IHP SG13G2 as installed under `$FLOW_HOME` and `$PDK_ROOT`.
