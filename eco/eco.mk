@@ -53,7 +53,8 @@ $(call eco_targets,final/$(TOP).def): $(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/
 	mkdir -p $(@D)
 	cp $(BUILD)/$*_eco/round/$(TOP).odb $(BUILD)/$*_eco/round/$(TOP).v $(BUILD)/$*_eco/round/chains.tsv $(@D)/
 	cp $(BUILD)/$*_eco/round/$(TOP).def $@.new && mv $@.new $@
-	python3 eco/rerouted.py $(BUILD)/$*/final/$(TOP).def $@ --patch-nets $(BUILD)/$*_eco/round/patch_nets.txt > $(@D)/rerouted.txt \
+	python3 eco/rerouted.py $(BUILD)/$*/final/$(TOP).def $@ --patch-nets $(BUILD)/$*_eco/round/patch_nets.txt \
+	    --way-nets $(BUILD)/$*_eco/round/way_nets.txt > $(@D)/rerouted.txt \
 	    || { cat $(@D)/rerouted.txt; exit 1; }
 	@head -n 1 $(@D)/rerouted.txt
 	LEVEL=$* STAGE_DIR=$(@D) PICTURE_WIDTH=800 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/picture.tcl \
