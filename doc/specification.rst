@@ -530,7 +530,7 @@ A spare gate of a group takes its unused inputs from the group's input ties, so 
 
 The patch files pick each net by the function that it carries and check it, so a rebuilt start with other net names stops the patch rather than connecting the wrong net. The true enable is the data input of ``cand_valid``, which the RTL loads with exactly the enable, and on ``gadwall_asap7`` the inverted enable is the output of the one inverter that it drives towards the word's NOR2 gates. The index is the output of the ``drain_index`` flop (its QN on ASAP7). Equivalence of the final netlist with the synthesis of the patched RTL then proves each connection.
 
-The round reads the frozen final database and first checks that it is the signed-off one, by the sum of the DEF that it writes from it. It then applies the patch, removes the wires of every net whose pins changed (the new gate outputs, the flops' old tie nets, the group input ties that lost a pin and the source nets that gained one), routes them incrementally, repairs antennas by layer changes alone, and lets the router clean up. Every other net must keep its wires. The router also rewires neighbouring nets, whatever their wire type or don't-touch flag, so the round holds the other nets' wiring fixed while it routes and fails if a clock net or any net outside the patch's list changes. The goal on rerouted nets is the length of the patch's own list, which the patch file fixes before the run: the three gate outputs, the old tie nets, the three index nets, the enable nets, the group's input-tie nets that lost pins and the release bit's two nets, about 15 on each level. The round works on the flow's own extraction, as the release 2.0 ECO stage does, and gives the same database from an empty build folder.
+The round reads the frozen final database and first checks that it is the signed-off one, by the sum of the DEF that it writes from it. It then applies the patch, removes the wires of every net whose pins changed (the new gate outputs, the flops' old tie nets, the group input ties that lost a pin and the source nets that gained one), routes them incrementally, repairs antennas by layer changes alone, and lets the router clean up. Every other net must keep its wires. The router also rewires neighbouring nets, whatever their wire type or don't-touch flag, so the round makes every other net special while the router works, and fails if any net outside the patch's list changes. Where another net's wire covers a spare's pin so that the router can't reach it, the patch file names that pin, and the round moves the covering net too and lists it apart. The goal on rerouted nets is the length of these lists, which the patch files fix before the run: the three gate outputs, the old tie nets, the three index nets, the enable nets, the group's input-tie nets that lost pins and the release bit's two nets, 15 on ``gadwall_asap7``, 14 on the grade, and 14 and one covering net on IHP. The round works on the flow's own extraction, as the release 2.0 ECO stage does, and gives the same database from an empty build folder.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~

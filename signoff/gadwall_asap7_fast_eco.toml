@@ -137,3 +137,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# 14 nets whose pins the patch changes
+[[goal]]
+figure = "nets_rerouted"
+max = 14

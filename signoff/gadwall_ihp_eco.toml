@@ -137,3 +137,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# 14 nets whose pins the patch changes and one Metal2 net that covered the tie-high's output pin
+[[goal]]
+figure = "nets_rerouted"
+max = 15
