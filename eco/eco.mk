@@ -49,7 +49,10 @@ $(call eco_targets,round/$(TOP).odb): $(BUILD)/%_eco/round/$(TOP).odb: $(BUILD)/
 	    || { tail -n 30 $(@D)/round.log; exit 1; }
 	@grep -h "^eco:" $(@D)/round.log
 
-$(call eco_targets,final/$(TOP).def): $(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb eco/rerouted.py
+# Sign-off compares the final netlist with the synthesis of the patched RTL, so the final layout
+# is not ready without it; the synthesis is order-only, since the round doesn't read it.
+$(call eco_targets,final/$(TOP).def): $(BUILD)/%_eco/final/$(TOP).def: $(BUILD)/%_eco/round/$(TOP).odb eco/rerouted.py \
+    | $(BUILD)/%_eco/synth/$(TOP).v
 	mkdir -p $(@D)
 	cp $(BUILD)/$*_eco/round/$(TOP).odb $(BUILD)/$*_eco/round/$(TOP).v $(BUILD)/$*_eco/round/chains.tsv $(@D)/
 	cp $(BUILD)/$*_eco/round/$(TOP).def $@.new && mv $@.new $@
