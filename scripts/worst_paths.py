@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""Worst setup and hold path of each level and mode, from sign-off's timing reports.
+
+Reads build/signoff/LEVEL/timing/MODE/CORNER/{setup,hold}.rpt of a sign-off run, takes the path of
+least slack over every corner and path group, and prints a table of them in reStructuredText, each
+with its start, end, slack, corner and the unit that it sits in, and a short excerpt of the report
+(the path's head, its last cells and its slack). A report that is missing, holds no path or a path
+without a slack line stops the script.
+"""
+import argparse
+import os
+import re
+import sys
+
+# Units by the hierarchy of a register's name, the first match wins
+UNITS = [
+    (r"^core\.accumulator\.", "accumulator"),
+    (r"^core\.front\d", "row-value front end"),
+    (r"^core\.slice\[", "row slice"),
+    (r"^core\.input_stage\.", "input stage"),
+    (r"^core\.row_scanner\.", "row scanner"),
+    (r"^core\.peak_finder\.", "peak finder"),
+    (r"^core\.candidate_queue\.", "candidate queue"),
+    (r"^core_control\.", "core control"),
+    (r"^config_slave\.", "configuration slave"),
+    (r"^core_reset_sync\.|^cfg_reset_sync\.", "reset synchronizer"),
+    (r"^core\.", "core"),
+]
+
+
+class ReportError(Exception):
+    pass
+
+
+def unit_of(point, kind):
+    if "port" in kind:
+        return "port"
+    for pattern, unit in UNITS:
+        if re.search(pattern, point):
+            return unit
+    return "top"
+
+
+def read_paths(path):
+    """Paths of one report: start, end, group, slack and the report's lines of the path."""
+    if not os.path.isfile(path):
+        raise ReportError(f"{path} is missing")
+    text = open(path).read()
+    blocks = [block for block in re.split(r"\n(?=Startpoint: )", text) if block.startswith("Startpoint: ")]
+    if not blocks:
+        raise ReportError(f"{path} holds no path")
+    paths = []
+    for block in blocks:
+        start = re.match(r"Startpoint: (\S+)(?:\s*\(([^)]*)\))?", block)
+        end = re.search(r"^Endpoint: (\S+)(?:\s*\(([^)]*)\))?", block, re.M)
+        group = re.search(r"^Path Group: (.+)$", block, re.M)
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not (start and end and group and slack):
+            raise ReportError(f"{path}: a path without start, end, group or slack: {block[:120]!r}")
+        paths.append({
+            "start": start.group(1), "start_kind": start.group(2) or "",
+            "end": end.group(1), "end_kind": end.group(2) or "",
+            "group": group.group(1).strip(), "slack": float(slack.group(1)),
+            "lines": block.rstrip().splitlines(),
+        })
+    return paths
+
+
+def excerpt(lines, tail_cells=3):
+    """The path's head, the last cells before its arrival, and its slack line."""
+    head = [line for line in lines[:6] if line.strip()]
+    arrival = next((index for index, line in enumerate(lines) if line.strip().endswith("data arrival time")), None)
+    table = next((index for index, line in enumerate(lines) if line.startswith("-----")), None)
+    body = []
+    if arrival is not None and table is not None:
+        cells = lines[table + 1:arrival]
+        if len(cells) > tail_cells + 1:
+            body = [cells[0], "   ..."] + cells[-tail_cells:]
+        else:
+            body = cells
+        body.append(lines[arrival])
+    slack = [line for line in lines if "slack (" in line]
+    return head + body + slack
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--run", required=True, help="the sign-off run folder, holding LEVEL/timing/")
+    parser.add_argument("--run-name", required=True, help="the run's name, for the table's title")
+    parser.add_argument("--excerpts", action="store_true", help="add each path's report excerpt")
+    parser.add_argument("levels", nargs="+")
+    arguments = parser.parse_args()
+
+    rows = []  # level, mode, check, the worst path
+    try:
+        for level in arguments.levels:
+            timing = os.path.join(arguments.run, level, "timing")
+            for mode in ("func", "shift"):
+                folder = os.path.join(timing, mode)
+                if not os.path.isdir(folder):
+                    raise ReportError(f"{folder} is missing")
+                corners = sorted(os.listdir(folder))
+                if not corners:
+                    raise ReportError(f"{folder} holds no corner")
+                for check in ("setup", "hold"):
+                    worst = None
+                    for corner in corners:
+                        for path in read_paths(os.path.join(folder, corner, f"{check}.rpt")):
+                            if worst is None or path["slack"] < worst["slack"]:
+                                worst = dict(path, corner=corner)
+                    rows.append((level, mode, check, worst))
+    except (ReportError, OSError) as error:
+        print(f"worst paths: {error}", file=sys.stderr)
+        sys.exit(1)
+
+    print(f".. Generated by scripts/worst_paths.py from sign-off run {arguments.run_name}. Do not edit.")
+    print()
+    print(f".. list-table:: Worst path of each level, mode and check over every corner ({arguments.run_name})")
+    print("   :header-rows: 1")
+    print()
+    print("   * - level\n     - mode\n     - check\n     - slack\n     - corner\n     - start\n     - end\n     - unit")
+    for level, mode, check, path in rows:
+        # the reports give ns on both kits; ASAP7's figures are given in ps
+        scale = 1000 if "asap7" in level else 1
+        slack_unit = "ps" if "asap7" in level else "ns"
+        value = path["slack"] * scale
+        units = list(dict.fromkeys([unit_of(path["start"], path["start_kind"]), unit_of(path["end"], path["end_kind"])]))
+        print(f"   * - ``{level}``\n     - {mode}\n     - {check}\n     - {value:+.{1 if scale > 1 else 3}f} {slack_unit}"
+              f"\n     - {path['corner']}\n     - ``{path['start']}``\n     - ``{path['end']}``"
+              f"\n     - {' to '.join(units) if len(units) > 1 else units[0]}")
+    if arguments.excerpts:
+        for level, mode, check, path in rows:
+            print()
+            print(f"``{level}``, {mode}, {check}, {path['corner']}:")
+            print()
+            print("::")
+            print()
+            for line in excerpt(path["lines"]):
+                print(f"   {line}")
+
+
+if __name__ == "__main__":
+    main()
