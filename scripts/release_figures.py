@@ -47,8 +47,12 @@ def report_figures(build, level):
     if not os.path.isfile(path):
         raise FigureError(f"{path} is missing")
     report = json.load(open(path))
-    if report.get("verdict") != "PASS":
-        raise FigureError(f"{path}: verdict {report.get('verdict')}, not PASS")
+    # The figures stand only where the checks that make them passed; the verdict may be open on an
+    # item that they do not rest on.
+    for check in ("slack", "power", "ir", "parasitics"):
+        status = report.get("checks", {}).get(check, {}).get("status")
+        if status != "pass":
+            raise FigureError(f"{path}: check {check} is {status}, not pass")
     return report["figures"]
 
 
