@@ -581,37 +581,37 @@ The plan of release 2.1 (specification, section Release 2.1) was reviewed before
      - On ``gadwall_asap7`` the release bit's gate sits 3 to 4 um from the level's three worst hold endpoints (+6.8 to +7.3 ps, ``config_slave.threshold`` and ``base``). The router rewires neighbouring nets whatever their wire type or don't-touch flag, and the plan bounded the rerouted nets by its own list of what the router did, which cannot fail.
      - moderate
      - The round holds every net outside the patch's list and fails if a clock net or any other net changes. The rerouted-net goal is the length of that list, fixed before the run.
-     - the round's rerouted-net list, the ``nets_rerouted`` goal, sign-off hold at every corner in both modes
+     - the round's rerouted-net list and the ``nets_rerouted`` goal (signoff-13: 15, 15 and 14 nets, every one on the lists), sign-off hold at every corner in both modes (signoff-13, ECO record of release 2.1); a wire moved on a net outside the lists is counted and named (round-faults-1)
    * - R2
      - On ``gadwall_asap7`` the enable taken from ``cand_data[24]``'s gate is the inverted one, so bit 28's AO21, which needs the true enable, can't be found by that rule.
      - low
      - The true enable is the data input of ``cand_valid`` on every level, and the inverted one on ``gadwall_asap7`` is the inverter that it drives. The patch checks that one is the other's inverse.
-     - the patch's own net checks, then sign-off's ``equiv``
+     - the patch's own net checks, then sign-off's ``equiv`` on all three ECO levels (signoff-13)
    * - R3
      - Figures of the plan were off: the IHP enable has 6 loads (9 with the gates, 7 with the buffer), the ASAP7 group lies north of the index flops and the word's flops, bit 24's path has the same single NOR2, the estimate gives 30 to 34 ps less setup than bit 24's path, the IHP transitions are about 40% of the limit, and IHP's old tie keeps bits 29 to 31. This near fix with stronger drivers can't stand in for C4's far-fix estimate.
      - low
      - Figures corrected in the specification. C4 stays the far-fix estimate, and the ECO record gives this fix's figures beside it.
-     - the ECO record's new-path table
+     - the ECO record of release 2.1, section The new paths
    * - R4
      - The ECO design files name ``build/eco/source``, while the build patches into ``$(BUILD)/eco/source``. With another build folder, synthesis and sign-off read a stale or missing copy.
      - low
      - The patched copy is refused when the build folder is not ``build``.
-     - ``make eco-sources BUILD=other`` stops with that message
+     - ``make eco-sources BUILD=/tmp/otherbuild`` stopped with that message on the working checkout
    * - R5
      - While an ECO input was missing, make chose the frozen flow's stage rules for an ECO level's final DEF and failed late and obscurely.
      - low
      - The ECO stages are static pattern rules, so a missing input stops make with "No rule to make target".
-     - ``make -n`` on an ECO level's final DEF with ``eco/rerouted.py`` absent
+     - ``make -n`` on ``gadwall_asap7_eco``'s final DEF with ``eco/rerouted.py`` moved away stopped with "No rule to make target 'eco/rerouted.py'"
    * - R6
      - The checks took the ECO level's name from the generic variable ``NAME``, which an inherited environment could set, so a release 2.0 level's floorplan check could read another level's limits.
      - low
      - The name is ``LEVEL_NAME``, set only by the make rules, and the Makefile never exports it from the environment.
-     - the release 2.0 levels' own checks in the release run, equal to release-6's
+     - the release 2.0 levels' own checks in signoff-13 and the release run, with the final DEFs of release-6
    * - R7
      - The start guard sums the frozen final DEF, but the round reads the database beside it, so a changed database next to an unchanged DEF would pass.
      - low
      - The round writes the DEF of the database that it loaded and compares its sum with the kept one before it patches.
-     - a planted edit of the start database stops the round
+     - round-faults-1: a start database that is another layout, beside the signed-off DEF, stopped the round (``tests/cases/eco_round``)
    * - R8
      - The RTL patch's comment stood above the drain index's read rather than above the output register that it describes.
      - low

@@ -1,11 +1,11 @@
 GADWALL-HTF integration notes
 =============================
 
-GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification. The figures of ``gadwall_ihp`` and of the speed grade come from release-4, the release run of release 1.2 at commit 06a0962. The figures of ``gadwall_asap7`` come from release-2, the release run of release 1.1. Release 1.3 delivers each level as an ECO level with an identification register and spare cells (section Release 1.3), whose figures come from release-5, the release run of release 1.3 at commit 28c6aa6. The ECO moved no cell, so the release 1.2 figures below stand for the ECO levels too, except where that section says otherwise. Release 2.0 rebuilt all three levels on the same outline and pins (section Release 2.0). Its views, ID values, clock gates, spares and power are given in that section; the port slacks, clock arrivals and drop figures in the sections before it are those of the earlier releases named here and have not been re-measured for release 2.0.
+GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification.
 
-Release 1.2 changed the IHP layout. Tie cells now drive the flops' reset pins in place of buffer trees. Each tie cell stands where the last buffer or inverter of its tree stood, the cells above it were taken out, and the views were rebuilt. The ``gadwall_asap7`` layout did not change. Its final DEF in release 1.2 is byte for byte that of release 1.1 (SHA-256 c4bbbce2c128cdbdde0fcf6d563dddd58e879e998b8f231bd7b86f86d7aceca1), so its figures stand from release-2.
+The current release is 2.1, delivered as the three ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco`` (section Release 2.1). Release 2.0's levels ``gadwall_asap7``, ``gadwall_ihp`` and ``gadwall_asap7_fast`` build unchanged from the same commit and are the base layers of release 2.1. All six share the outline, pins, supply straps, budgets, modes, resets and scan ports below.
 
-release-2 built the final layouts of both levels from a clean clone of commit f1dcbef, built and checked the views, and judged both levels with the whole sign-off (SIGNOFF PASS on each). In release 1.2 the release run release-4 built the layouts, and they are byte for byte those of two record runs: signoff-8 for ``gadwall_ihp`` (final DEF SHA-256 889f4c135a4f189f09981190d7d29c1f5a91b125eff50943b18fcd301a7d0be7), and signoff-7 for the speed grade and ``gadwall_asap7``. The IHP figures were read from the views, view check and whole sign-off of signoff-8, and the speed grade's from those of signoff-7, each with SIGNOFF PASS. In both releases the timing figures were taken on the final layouts with sign-off's extracted parasitics and the functional constraints, as sign-off times them, and the model figures come from the view check of the same run.
+Every measured figure in these notes (clock arrivals, clock pin loads, port slack, the timing models against the block, static drop and power) comes from the release run of release 2.1, release-7, for all six levels. Those tables are generated from the run's reports by ``scripts/release_figures.py`` and say so in a comment; no table carries an earlier release's figures. Sign-off measured arrivals, drop and power on its own extraction; the port slack and the model comparison come from our view check, on the views' parasitics, since that is how the chip will time the block.
 
 Outline
 -------
@@ -104,23 +104,10 @@ The block's grid ends in vertical supply straps on its top supply layer, and the
 
 On ASAP7 the chip's supply comes down from the Pad layer (bumps or pad straps) through V9 onto each M9 strap. On IHP the chip runs horizontal TopMetal2 straps across the block with a TopVia2 array at each crossing. Every layer below these is blocked over the L: M1 to M9 on ASAP7, Metal1 to TopMetal1 on IHP. The chip may route signals over the block only on Pad and TopMetal2.
 
-Sign-off measures the block's own static drop with every strap held at the rail's voltage along its whole length, so the figure counts the block's grid alone. Drops of the two levels add, and the rest of each limit is the share left to the chip's grid, from the bump to the block's straps.
+Sign-off measures the block's own static drop with every strap held at the rail's voltage along its whole length, so the figure counts the block's grid alone. Drops of the two levels add, and the rest of each limit (2% per rail on ASAP7, 3% on IHP) is the share left to the chip's grid, from the bump to the block's straps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - gadwall_asap7
-     - gadwall_ihp
-   * - limit per rail
-     - 2%
-     - 3%
-   * - block's own drop, worst rail
-     - 0.28% (1.99 mV of 0.7 V)
-     - 0.04% (0.51 mV of 1.2 V)
-   * - left to the chip's grid
-     - 1.72%
-     - 2.96%
+.. begin figures drop-power
+.. end figures drop-power
 
 Clocks
 ------
@@ -149,94 +136,58 @@ Clocks
 
 Every port budget counts from the mean arrival of the port's clock at the block's registers, which sits this far after the block's clock pin (the constraints take the register nearest the mean):
 
-.. list-table::
-   :header-rows: 1
+.. begin figures arrivals
+.. end figures arrivals
 
-   * - clock
-     - ASAP7 SS / TT / FF
-     - IHP slow / typical / fast
-   * - ``clk``
-     - 193.6 / 141.7 / 112.1 ps
-     - 1.502 / 0.946 / 0.626 ns
-   * - ``cfg_clk``
-     - 109.1 / 79.9 / 63.4 ps
-     - 0.992 / 0.627 / 0.421 ns
+The clock pins load the chip's tree as each level's timing model gives it:
 
-The clock pins load the chip's tree with 4.6 fF (``clk``) and 2.4 fF (``cfg_clk``) on ASAP7 SS, and 0.107 pF and 0.044 pF on IHP slow, as the views' Liberty models give them.
+.. begin figures pin-loads
+.. end figures pin-loads
 
 Clock gating and power
 ----------------------
 
 Release 1.1 gates the clocks of the units that idle for part of each region. The block now contains 32 integrated clock gates: the 16 accumulator row gates and the three gates of the configuration crossing, as in release 1.0, and 13 new gates on the hit lanes, the row scanner, the peak finder, the candidate queue, the status counters and the configuration staging registers. Every gate sits inside the block's own tree, so the clock pin loads, arrivals and budgets above already include them, and the chip sees no new pin or mode.
 
-Every gate takes ``scan_en`` as its test enable, so all 32 are open while ``scan_en`` is high in shift. In capture they follow their own enables, so a scan pattern must load the valid bits that it needs. The synchronized reset holds the 13 new gates open, so a reset of the minimum length given under Resets reaches every register behind them. Against release 1.0 the gating lowers the power at the bench workload by 24% on ASAP7 and 29% on IHP:
-
-.. list-table::
-   :header-rows: 1
-
-   * - power at the bench workload
-     - gadwall_asap7
-     - gadwall_ihp
-   * - release 1.0 (run release-1)
-     - 9.84 mW
-     - 48.6 mW
-   * - release 1.1 (run release-2)
-     - 7.46 mW
-     - 34.6 mW
+Every gate takes ``scan_en`` as its test enable, so all 32 are open while ``scan_en`` is high in shift. In capture they follow their own enables, so a scan pattern must load the valid bits that it needs. The synchronized reset holds the 13 new gates open, so a reset of the minimum length given under Resets reaches every register behind them. Against release 1.0 the gating of release 1.1 lowered the power at the bench workload by 24% on ASAP7 and 29% on IHP (run record of the power work), and the group gates of release 2.0 took it down further on IHP and the grade. The power of each level at the bench workload is in the table of section Supply and grid.
 
 Port budgets
 ------------
 
-Every input was timed with the kit's driving cell (``BUFx4_ASAP7_75t_L``, ``sg13g2_buf_4``) and every output into 5 fF or 20 fF. The budget is what the neighbour's path may take, counted from the mean clock arrival above, and the minimum delay is 0 on every port. The block's own slack is what it leaves on top of the budget, worst over the group, setup at the slow corner and hold at the fast one. A neighbour that uses less than its budget can spend that slack only after flat timing across both.
+Every input was timed with the kit's driving cell (``BUFx4_ASAP7_75t_L``, ``sg13g2_buf_4``) and every output into 5 fF or 20 fF. The budget is what the neighbour's path may take, counted from the mean clock arrival above, and the minimum delay is 0 on every port. The budgets are the same shares of the period on every level, so the grade's are shorter (section Speed grade).
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - neighbour
-     - budget, ASAP7 / IHP
-     - block's setup slack
-     - block's hold slack
+     - budget, ASAP7 1.06 GHz / IHP
    * - hits, inputs
      - link decoder
      - 424 ps / 2.57 ns after the edge (45%)
-     - 335.6 ps / 1.632 ns
-     - 9.6 ps / 0.094 ns
    * - candidates, outputs
      - sector sorter
      - 377 ps / 2.29 ns before the edge (40%)
-     - 391.7 ps / 2.447 ns
-     - 45.2 ps / 0.111 ns
-   * - AXI4-Lite inputs
+   * - AXI4-Lite inputs and outputs
      - configuration master
      - 943 ps / 5.7 ns (50% of ``cfg_clk``)
-     - 436.6 ps / 2.839 ns
-     - 7.7 ps / 0.110 ns
-   * - AXI4-Lite outputs
-     - configuration master
-     - 943 ps / 5.7 ns
-     - 611.1 ps / 4.061 ns
-     - 47.7 ps / 0.166 ns
    * - ``scan_in[6:0]``, ``scan_out[6:0]``, functional
      - tester
      - half the ``clk`` period
-     - 245.2 and 193.6 ps / 1.448 and 0.954 ns
-     - 13.9 and 61.9 ps / 0.086 and 0.269 ns
    * - ``scan_in[7]``, ``scan_out[7]``, functional
      - tester
      - half the ``cfg_clk`` period
-     - 747.4 and 681.8 ps / 4.424 and 4.078 ns
-     - 23.0 and 93.3 ps / 0.211 and 0.420 ns
    * - ``scan_in``, ``scan_out``, shift
      - tester
      - 5 ns / 20 ns (half the shift period)
-     - met (shift setup slack 4.72 ns / 18.10 ns overall)
-     - met
    * - ``rst_n``, ``cfg_rst_n``
      - reset sources
      - asynchronous, wire delay within one period of the port's clock
-     -
-     -
+
+The block's own slack is what it leaves on top of the budget, worst over the group, setup at the slow corner and hold at the fast one, from the view check of each level's final layout with its views' parasitics. A neighbour that uses less than its budget can spend that slack only after flat timing across both. In shift mode sign-off times the scan ports against the shift budget on every level and finds them met.
+
+.. begin figures port-slack
+.. end figures port-slack
 
 Resets
 ------
@@ -314,8 +265,11 @@ The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C on ASAP7, and 
 One model holds both modes. It was written from the functional constraints with ``scan_en`` and ``scan_mode`` left free, so it carries every functional arc, the scan ports' arcs (which are the same in both modes), and setup and hold checks on ``scan_en`` and ``scan_mode``. Three things follow for the chip's timing:
 
 * The model's setup and hold checks already carry the block's 5% on-chip variation, but its clock-to-output arcs do not. Derate cell delays at the top by 5% (``set_timing_derate -cell_delay``), which reaches the model's delay arcs and leaves its checks alone, and never derate the model's checks (``-cell_check``).
-* The reset pins' setup checks are those of the synchronizer bypass, up to 527 ps on ASAP7 SS. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only.
-* The model reads up to 14 ps (ASAP7) and 0.11 ns (IHP) less slack than the block on its outputs, and at most 0.5 ps and 0.012 ns more on its inputs.
+* The reset pins' setup checks are those of the synchronizer bypass, which the table below gives at the slow corner. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only.
+* The model reads a little less slack than the block on its outputs and a little more on its inputs, by at most the figures below.
+
+.. begin figures model
+.. end figures model
 
 Speed grade
 -----------
@@ -324,41 +278,9 @@ Speed grade
 
 The grades differ in their timing views and in the layout behind them, so the views must not be mixed. ``views/gadwall_asap7/`` and ``build/gadwall_asap7/views/`` belong to the 1.06 GHz grade, and ``views/gadwall_asap7_fast/`` and ``build/gadwall_asap7_fast/views/`` to the 1.2 GHz grade: GDS, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of both modes. The chip reads the Liberty, SPEF and GDS of the grade that it places.
 
-At the ports, the grade's budgets are the same shares of its shorter periods. Its own slack on top of each budget, from the grade's view check on its final layout (the views' parasitics, not sign-off's), is:
+At the ports, the grade's budgets are the same shares of its shorter periods: hits 375 ps after the edge, candidates 333 ps before it, AXI4-Lite 833 ps, and half of each clock's period on the scan ports in functional mode. Its own slack on top of each budget is in the port slack table of section Port budgets, beside ``gadwall_asap7``'s.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - budget
-     - block's setup slack (SS)
-     - block's hold slack (FF)
-   * - hits, inputs
-     - 375 ps after the edge
-     - 254.8 ps
-     - 12.1 ps
-   * - candidates, outputs
-     - 333 ps before the edge
-     - 294.4 ps
-     - 27.2 ps
-   * - AXI4-Lite inputs
-     - 833 ps
-     - 339.0 ps
-     - 9.3 ps
-   * - AXI4-Lite outputs
-     - 833 ps
-     - 514.1 ps
-     - 41.2 ps
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``, functional
-     - 416.5 ps
-     - 168.8 and 102.4 ps
-     - 16.2 and 48.3 ps
-   * - ``scan_in[7]``, ``scan_out[7]``, functional
-     - 833 ps
-     - 640.2 and 562.4 ps
-     - 23.4 and 83.1 ps
-
-Scan shift at 100 MHz, the resets, the chains' count and clocks, and the reset lengths in cycles are the same as on ``gadwall_asap7``. The chains are stitched for each grade's own placement. Their lengths come out the same (862 or 863 flops on the seven ``clk`` chains, 419 on the ``cfg_clk`` chain), but their flops and order differ, so the tester takes each grade's chain table from its own build (``build/LEVEL/final/chains.tsv``). At the workload the grade draws 8.53 mW, about the same energy per cycle as ``gadwall_asap7``, and its static drop is 0.38%.
+Scan shift at 100 MHz, the resets, the chains' count and clocks, and the reset lengths in cycles are the same as on ``gadwall_asap7``. The chains are stitched for each grade's own placement. Their lengths come out the same (862 or 863 flops on the seven ``clk`` chains, 419 on the ``cfg_clk`` chain), but their flops and order differ, so the tester takes each grade's chain table from its own build (``build/LEVEL/final/chains.tsv``). Its power at the workload and its static drop are in the table of section Supply and grid.
 
 Release 1.3: identification register and spares
 -------------------------------------------------
@@ -430,7 +352,7 @@ Release 2.0
 
 Release 2.0 rebuilds the three levels from the RTL, so each has a new netlist, placement, clock tree, GDS and parasitics, and its views replace release 1.2's in ``views/gadwall_asap7/``, ``views/gadwall_ihp/`` and ``views/gadwall_asap7_fast/`` (LEF and Liberty at each corner), with the full set (GDS, netlist, SPEF at each corner, SDC of both modes) in ``build/LEVEL/views/`` of a build of the release commit. The views of release 2.0 must not be mixed with those of releases 1.2 and 1.3.
 
-What stays is the footprint. Each level's outline, pins, supply straps and obstructions are those of its release 1.2 abstract, which ``footprint/`` keeps, and ``make check-footprint`` holds the new abstracts equal to them, so release 2.0 drops into the same hole in all twelve sector positions and on the chamber chip. Only the antenna figures of the IHP pins differ, since they follow the new wiring. The port budgets, modes, resets, scan ports and chain count are unchanged. The chains are restitched on the new placement, so the tester takes each level's chain table from the release build (``build/LEVEL/final/chains.tsv``). The clock pins now load the chip's tree with 4.6 fF and 2.5 fF on ``gadwall_asap7`` (SS), 5.3 fF and 2.3 fF on the grade (SS), and 0.086 pF and 0.026 pF on ``gadwall_ihp`` (slow), as the release 2.0 Liberty gives them.
+What stays is the footprint. Each level's outline, pins, supply straps and obstructions are those of its release 1.2 abstract, which ``footprint/`` keeps, and ``make check-footprint`` holds the new abstracts equal to them, so release 2.0 drops into the same hole in all twelve sector positions and on the chamber chip. Only the antenna figures of the IHP pins differ, since they follow the new wiring. The port budgets, modes, resets, scan ports and chain count are unchanged. The chains are restitched on the new placement, so the tester takes each level's chain table from the release build (``build/LEVEL/final/chains.tsv``). The clock pin loads of every level are in section Clocks.
 
 ``ID`` reads the release as 2.0:
 
@@ -440,33 +362,104 @@ What stays is the footprint. Each level's outline, pins, supply straps and obstr
    * - level
      - ``ID``
      - clock gates of the accumulator
-     - power at the workload
    * - ``gadwall_asap7``
      - 0x48540020
      - 16 row gates
-     - 7.57 mW
    * - ``gadwall_ihp``
      - 0x48541020
      - 16 row gates, each over 4 group gates of 8 bins
-     - 28.74 mW
    * - ``gadwall_asap7_fast``
      - 0x48540120
      - 16 row gates, each over 8 group gates of 4 bins
-     - 6.83 mW
 
-A group gate opens for a set into its bins or for the row's clear, and the row gate above it for any set into the row. Like every gate, they take ``scan_en`` as their test enable, so all are open while the chains shift, and a reset of the minimum length reaches every mask flop through the clear. Nothing at the ports changes with them. The power figures are sign-off's at the bench workload, 18% and 20% below release 1.3 on the gated levels. IHP's clock tree now draws 6.57 mW at the workload.
+A group gate opens for a set into its bins or for the row's clear, and the row gate above it for any set into the row. Like every gate, they take ``scan_en`` as their test enable, so all are open while the chains shift, and a reset of the minimum length reaches every mask flop through the clear. Nothing at the ports changes with them. In release 2.0's record the power at the bench workload fell by 18% and 20% against release 1.3 on the gated levels; each level's power now is in section Supply and grid.
 
 Spare cells stand in the base layers on a grid of tiles over the L, one group at the centre of each tile's part in the L: 8 groups on a 40 um grid (3 x 3 tiles of 36.1 x 26.9 um) on both ASAP7 levels, and 18 groups on a 300 um grid (5 x 4 tiles of 264.4 x 246.6 um) on IHP. A group holds half of release 1.3's island mix. On ASAP7 that is two NAND2, two NOR2, two inverters, one each of buffer, AO21, OA21, AO22, XOR2 and flop, and a spare tie-high and tie-low, with tie-low cells on its inputs (18 cells, 1.58 um2). On IHP it is four each of nand2, nor2 and inv, two each of buf, a21o, o21ai, mux2 and xor2, one flop and a spare tiehi and tielo, with their input ties (31 cells, 318 um2). Every register has a group within 22.2 um on ``gadwall_asap7`` (95% within 18.7 um), 22.3 um on the grade and 181 um on IHP (95% within 149 um), as ``make check-spares`` reads the release layouts. Each spare is named ``spare_xCyR_FUNCTIONn`` after its tile's column and row, has its inputs tied low and its output open, is on no scan chain and no clock net, and is marked don't-touch except for the flop, which stays free so that the tree builder runs.
 
-A metal-only fix uses the group nearest the logic that it changes: it disconnects the spare's inputs from their ties, wires them and its output on the routing layers, and leaves every base layer as it is, so the new masks are the metal and via layers alone. A fix that needs more cells of one kind takes them from the next group, one pitch away. A change of the release number in ``ID`` moves the release bits' inputs between their own tie cells and a group's spare tie-high and tie-low, since each release bit has its own tie cell driving one input. No metal-only change has been made with the release 2.0 spares.
+A metal-only fix uses the group nearest the logic that it changes: it disconnects the spare's inputs from their ties, wires them and its output on the routing layers, and leaves every base layer as it is, so the new masks are the metal and via layers alone. A fix that needs more cells of one kind takes them from the next group, one pitch away. A change of the release number in ``ID`` moves the release bits' inputs between their own tie cells and a group's spare tie-high and tie-low, since each release bit has its own tie cell driving one input. Release 2.1 is the first change made that way (section Release 2.1).
+
+Release 2.1
+-----------
+
+Release 2.1 is delivered as the three ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco``. Each is its release 2.0 level with the same base layers, cells, places, clock tree, scan chains, ports and pins: a metal-only ECO rewired four or five spare cells of release 2.0's groups (specification, section Release 2.1; ECO record of release 2.1). A chip that already holds release 2.0 needs new metal and via masks only.
+
+The candidate word gains a sequence field. Bits 28:26 of ``cand_data`` carry the candidate's place among its region's candidates: 0 for the first and one more for each next, so the last of a region with n candidates carries n - 1, and 7 for an overflowed region, which sends eight. A sector sorter that counts along can see a lost or doubled word on the link. Bits 31:29 stay zero, and the whole word reads zero while ``cand_valid`` is low. Timing, order, latency (33 cycles) and region period (40 cycles) are those of release 2.0, and the interface document gives the word in full. On the release 2.0 levels bits 28:26 read zero.
+
+``ID`` tells the two releases apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit and grade
+     - release 2.1 level, ``ID``
+     - release 2.0 level, ``ID``
+   * - ASAP7, 1.06 GHz
+     - ``gadwall_asap7_eco``, 0x48540021
+     - ``gadwall_asap7``, 0x48540020
+   * - IHP SG13G2, 175 MHz
+     - ``gadwall_ihp_eco``, 0x48541021
+     - ``gadwall_ihp``, 0x48541020
+   * - ASAP7, 1.2 GHz
+     - ``gadwall_asap7_fast_eco``, 0x48540121
+     - ``gadwall_asap7_fast``, 0x48540120
+
+Masks
+~~~~~
+
+Every base layer of the three ECO levels' GDS equals release 2.0's, layer by layer (``make gds-layers``). The layers that differ, and so the masks that a chip at release 2.0 must replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers that differ from release 2.0
+   * - ``gadwall_asap7_eco``, ``gadwall_asap7_fast_eco``
+     - M2 to M7 and V1 to V6
+   * - ``gadwall_ihp_eco``
+     - Metal2 to Metal5 and Via1 to Via4
+
+Front-end layers, V0 and M1 on ASAP7, Metal1 on IHP, the layers above M7 and Metal5, and every pin and label layer are unchanged.
+
+Views
+~~~~~
+
+``views/gadwall_asap7_eco/``, ``views/gadwall_ihp_eco/`` and ``views/gadwall_asap7_fast_eco/`` hold the abstracts and the timing models of release 2.1, with the full set (GDS, netlist, SPEF at each corner, SDC of both modes) in ``build/LEVEL_eco/views/`` of a build of the release commit. Each abstract equals its release 2.0 level's except for the header line, and ``make check-footprint`` holds it to ``footprint/``. The timing models, SPEF, netlist and GDS differ from release 2.0's, since three flops now take a gate's output and the new wires load their neighbours, so a chip takes the views of the release that it places and never mixes them. The scan chains, their order and their inversions are release 2.0's, which the round checks, so the tester's chain tables of release 2.0 stand; ``build/LEVEL_eco/final/chains.tsv`` holds the same table.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Spares used and left, from ``make check-spares`` on the final layouts (signoff-13)
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - level
+     - spares left
+     - used
+     - left in the groups used
+   * - ``gadwall_asap7_eco``
+     - 108 of 112 in 8 groups
+     - x2y0: both NOR2 and the AO21; x0y0: the tie-high
+     - x2y0: two NAND2, two inverters, buffer, OA21, AO22, XOR2, flop, tie-high, tie-low; x0y0: all but the tie-high
+   * - ``gadwall_ihp_eco``
+     - 445 of 450 in 18 groups
+     - x4y0: one buf, both a21o and one mux2; x0y0: the tiehi
+     - x4y0: four each of nand2, nor2 and inv, one buf, two o21ai, one mux2, two xor2, flop, tiehi, tielo; x0y0: all but the tiehi
+   * - ``gadwall_asap7_fast_eco``
+     - 108 of 112 in 8 groups
+     - x2y0: the AO21, OA21 and AO22; x0y0: the tie-high
+     - x2y0: two each of NAND2, NOR2 and inverter, buffer, XOR2, flop, tie-high, tie-low; x0y0: all but the tie-high
+
+Every other group is whole. The check holds the used cells to ``eco/LEVEL_eco/used_spares.txt`` and every other spare to release 2.0's rule (inputs on ties, output open), and the reach from every register to its nearest group is release 2.0's: 22.2 um (95% within 18.7 um), 181.1 um (148.8 um) and 22.3 um (18.8 um), since a used group still counts as a group.
+
+A later metal-only fix takes its cells from the groups that keep their whole mix first. The tie-high of group x0y0 is used on every level, so a second release bit that must go high takes the tie-high of the next group. A fix that needs a spare flop must also do what release 2.1 did not have to: move the flop's reset pin off its input tie onto the reset that its neighbours use, clock it from a leaf of the right domain with room under the fanout limit (the flop is on no clock net today), and put it on a scan chain or list it for the scan check, since the flow's chain tracer follows scan data pins only and an unchained flop fails our scan shift check.
 
 Not checked
 -----------
 
 * No chip-level placer or router has used the abstracts, so access to the pins from outside, the ASAP7 notch without an OVERLAP layer, and the chip's grid over the straps are untried.
 * The block has not been timed flat with a chip. Its budgets are met at its ports, and a neighbour's share has not been checked against the block's on any real top.
-* The IHP views rest on the router's extraction, whose mean ``clk`` arrival at the slow corner is 2.5% below sign-off's (1.464 against 1.502 ns). The model's IHP output arcs are short by about that much.
+* The views rest on the router's extraction, not sign-off's. The table in section Views gives the ``clk`` arrival at the views' reference register beside sign-off's mean arrival, and how far the model reads from the block.
 * The SPEF files of all ASAP7 corners carry the same wires, since the kit's extraction rules hold one process corner. On IHP the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off does.
 * The shift-mode arcs, the reset arcs and the ``scan_en`` and ``scan_mode`` arcs of the models were not compared with the block.
-* No metal-only change has been made with the spare cells, so the timing of a fix through them is an estimate. Their reach is measured on the release layouts.
+* Release 2.1 is the only metal-only change so far, through the groups nearest its flops. A fix through a far group, or one that uses a spare flop, has been estimated (design review, row C4) but not made.
 * The drop figures assume every strap fed along its length. A chip grid that feeds the straps at fewer points adds its own drop to the block's, which the chip must take from its share.

@@ -549,6 +549,13 @@ Verification of the ECO
 * Sign-off proves each ECO level's final netlist equal to the synthesis of the patched RTL, runs the bench on the final netlist, and times it. The scan shift check runs on every chain of the final netlists.
 * On the ECO levels the release-ties step of our layout checks accepts a release bit whose gate input sits on a spare tie of the other value with its own tie left open, and the spare check holds the used spares to the patch's list and every other spare to release 2.0's rule.
 
+As delivered
+~~~~~~~~~~~~
+
+The rounds used the cells of the patch plan and no others: on ``gadwall_asap7`` the two NOR2 and the AO21 of x2y0 and the tie-high of x0y0, on IHP the buf_2, the two a21o_1 and the mux2_1 of x4y0 and the tie-high of x0y0, and on the grade the AO21, OA21 and AO22 of x2y0 and the tie-high of x0y0. No cell was added, moved, resized or removed, fill included, and the router rewired only the nets of the patch's lists: 15, 14 and 14, and on IHP the one Metal2 net over the tie-high's pin. Every base layer of the final GDS equals release 2.0's; the new wires change M2 to M7 and V1 to V6 on ASAP7 and Metal2 to Metal5 and Via1 to Via4 on IHP, so those are the masks of release 2.1.
+
+On the flow's extraction the worst new path keeps +272.6 ps of setup at SS on ``gadwall_asap7``, +2.502 ns at the slow corner on IHP and +194.4 ps on the grade, 11.7 ps, 0.424 ns and 28.8 ps less than bit 24's paths; the worst is the reset term of the enable, from the core reset synchronizer. Hold at the fast corner keeps at least +51.0 ps, +0.306 ns and +57.5 ps, and the longest IHP gate output, 241 um, reaches 0.216 ns of transition, 34% of the limit. Setup and transition came out better than the estimates above, and hold a little lower (+51.0 ps against the estimated +57 ps on ``gadwall_asap7``, +0.306 ns against +0.33 ns on IHP), still far above each level's worst hold path. The ECO record of release 2.1 gives each path, sign-off's slack at every corner in both modes, and the checks with their planted faults.
+
 Release 2.0 plan
 ----------------
 
