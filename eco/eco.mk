@@ -69,3 +69,18 @@ $(addprefix check-layout-,$(ECO_LEVELS)): check-layout-%_eco: $(BUILD)/%_eco/fin
 	STITCH_DIR=$(BUILD)/$*/stitch \
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/$*_eco/final/check_floorplan.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*_eco/final/check_floorplan.log; exit $$status
+
+# Pictures of each round's patch for the documents: the final layout around the patch's gates and
+# flops, with only the patch's nets drawn
+.PHONY: eco-pictures
+eco-pictures: $(foreach level,$(filter $(ECO_LEVELS),$(LEVEL)),doc/images/$(level)_patch.png)
+
+doc/images/%_eco_patch.png: $(BUILD)/%_eco/final/$(TOP).def eco/picture.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* STAGE_DIR=$(BUILD)/$*_eco/final PATCH_NETS=$(BUILD)/$*_eco/round/patch_nets.txt \
+	OUT=$(abspath $(BUILD)/$*_eco/final/patch.png) \
+	PICTURE_WIDTH=800 PICTURE_MARGIN_UM=$(if $(filter ihp,$($*.kit)),30,4) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -gui eco/picture.tcl > $(BUILD)/$*_eco/final/patch_picture.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$*_eco/final/patch_picture.log; exit 1; }
+	@test -s $(BUILD)/$*_eco/final/patch.png || { echo "eco-pictures: $(BUILD)/$*_eco/final/patch.png not drawn"; exit 1; }
+	convert $(BUILD)/$*_eco/final/patch.png -colors 64 -strip $@
