@@ -726,3 +726,63 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 23 passed, 0 failed in 21 minutes (roll-in of every level with its faults, clock polarity, function checks)
      - release.rst, section Release 2.0
+   * - eco-round-1
+     - ECO levels
+     - the release 2.1 round on each frozen final database, twice from the same start, before the bench patch landed
+     - +272.6 ps / +2.502 ns / +194.4 ps (new paths, flow)
+     - 0
+     - +51.0 ps / +0.306 ns / +57.5 ps (new paths, flow)
+     -
+     - 0 router and antenna faults
+     - 0 cells changed; 15 / 14 + 1 / 14 nets rerouted; the same DEF twice
+     - eco_2_1.rst
+   * - signoff-13
+     - all six
+     - the three release 2.0 levels rebuilt from an empty build folder with release-6's DEFs, the three rounds, views, whole sign-off and our own checks (``make signoff``)
+     - +62.3 ps, +0.584 ns, +33.0 ps; ECO +62.3 ps, +0.584 ns, +32.5 ps
+     - 0
+     - +6.8 ps, +0.076 ns, +6.4 ps; ECO +6.5 ps, +0.076 ns, +6.4 ps
+     -
+     - clean
+     - SIGNOFF PASS on the release 2.0 levels; ECO levels fail goals (cells added 1 / 1 / 1, removed 4 / 1 / 4, tool rows) and record (no rows yet); own checks pass on all six
+     - eco_2_1.rst
+   * - signoff-14
+     - ECO levels
+     - whole sign-off with ``--record`` and the tool rows in ``signoff/pending``
+     - as signoff-13
+     - 0
+     - as signoff-13
+     -
+     - clean
+     - SIGNOFF OPEN on each (goals: the tool rows), 7.569 / 28.738 / 6.835 mW; rows added to ``signoff.csv``
+     - eco_2_1.rst
+   * - sequence-faults-1
+     - gadwall_asap7_eco
+     - ``tests/cases/sequence_faults/plant.sh -j 3``: design and bench on copies of the patched sources
+     -
+     -
+     -
+     -
+     -
+     - clean copy 16 of 16 items; 8 of 8 faults fail the bench, the two model faults on the sequence check alone
+     - eco_2_1.rst, section Checks of the ECO
+   * - round-faults-1
+     - gadwall_asap7_eco
+     - ``tests/cases/eco_round/plant.sh`` on copies with ``gadwall_asap7``'s final layout
+     -
+     -
+     -
+     -
+     -
+     - clean copy 15 nets; 6 of 6 faults caught (four stop the round, one counted, one fails the rerouted-net check)
+     - eco_2_1.rst, section Checks of the ECO
+   * - eco-checks-1
+     - gadwall_asap7_eco, gadwall_asap7_fast_eco
+     - ``tests/cases/eco_checks/plant.sh`` on hand patches of each frozen final layout, run again on signoff-13's layouts
+     -
+     -
+     -
+     -
+     -
+     - 15 verdicts of 15 as expected on each level: the clean patch passes both checks and each of 11 planted faults fails its item
+     - eco_2_1.rst, section Checks of the ECO

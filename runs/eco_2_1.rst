@@ -10,7 +10,7 @@ Runs
 * signoff-13: the three release 2.0 levels rebuilt from synthesis in an empty build folder, the three rounds on their final databases, ``make views``, and the whole sign-off of all six levels followed by our own checks (``make signoff``, three runs side by side at four threads).
 * sequence-faults-1: ``tests/cases/sequence_faults/plant.sh -l gadwall_asap7_eco -j 3``, the bench on eight planted faults and one clean copy.
 * round-faults-1: ``tests/cases/eco_round/plant.sh``, the round's guards on six planted faults and one clean copy, on ``gadwall_asap7``'s final layout.
-* eco-checks-1: ``tests/cases/eco_checks/plant.sh``, our layout and spare checks on 15 planted faults of hand patches of both ASAP7 levels.
+* eco-checks-1: ``tests/cases/eco_checks/plant.sh``, our layout and spare checks on a clean hand patch and 11 planted faults of each ASAP7 level.
 
 The start
 ---------
@@ -447,7 +447,7 @@ Checks of the ECO and their planted faults
 * The RTL patch: ``make prove-eco-rtl`` proves the patched RTL, with release 2.0's defines, equal to release 2.0's register by register from the first frame with only ``cand_data[28:26]`` cut, on all three levels, and fails on a planted STATUS bit, bit 25 and bit 29 change (tools README, section Equivalence). CI runs it.
 * The bench patch: sequence-faults-1 ran the bench of ``gadwall_asap7_eco`` on copies of the patched sources. The clean copy passed (16 of 16 items). Each of eight faults failed the bench: a counter that runs on across regions, the index plus one, bit 29 set, the index left on the bits between candidates, a design file at release 2.0 (7 of 12 runs fail on the ``ID`` value, the runs that read ``ID``), the index plus one and bit 29 in the model as well as in the queue, so that only the sequence check can see them (240 failures of the sequence check each, and none of the others), and release 2.0's queue under the patched bench.
 * The round: round-faults-1 on copies with ``gadwall_asap7``'s final layout. The clean copy gave the same 15 nets. A start database next to the signed-off DEF that is another layout (the ECO's own), a start DEF with one added line, a list of used spares without its last cell and a patch that takes one spare twice each stopped the round with its message. A final DEF with one wire of a net outside the patch moved by one unit was counted and named as one other start net (16 rerouted, which the goal of 15 fails), and one with a pin taken off a net outside the patch failed the rerouted-net check.
-* Our layout checks: eco-checks-1 planted 15 faults in hand patches of each ASAP7 level's frozen layout: a used gate or tie missing from the list, a listed spare left unused, release bit 0 on a spare buffer, on the spare tie-low or left on its own tie, a release tie with a load too many in three ways, and a list that is missing or holds a line of anything else. The clean patch passed, and each fault failed its item of the release-ties step, the spare check or the floorplan check, on both levels. IHP is left out of that driver, since our layout check's grid currents need a sign-off run of the very layout, which a hand patch has not had; the IHP rules are the same code.
+* Our layout checks: eco-checks-1 ran ``tests/cases/eco_checks/plant.sh`` on hand patches of each ASAP7 level's frozen layout, again on signoff-13's layouts. On each level the clean patch passed ``check-targets`` and ``check-spares``, and each of 11 planted faults failed its item of the release-ties step or the spare check (15 verdicts, all as expected): a used gate or tie missing from the list, a listed spare left unused, release bit 0 on a spare buffer, on the spare tie-low or left on its own tie, a release tie with a load too many in three ways, and a list that is missing or holds a line of anything else. IHP is left out of that driver, since our layout check's grid currents need a sign-off run of the very layout, which a hand patch has not had; the IHP rules are the same code.
 
 Sign-off and our own checks on the ECO levels
 ---------------------------------------------

@@ -1,12 +1,17 @@
 Releases
 ========
 
-Each release builds from its own commit, with the command that its release run ran. Release 2.0 is commit 202cfd3::
+Each release builds from its own commit, with the command that its release run ran. Release 2.1 is commit @@COMMIT@@::
 
-   git clone REPOSITORY gadwall && cd gadwall && git checkout 202cfd3
+   git clone REPOSITORY gadwall && cd gadwall && git checkout @@COMMIT@@
    make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4
 
-The build folder must start empty. Release 1.3 rebuilds the same way from 28c6aa6, which still carries its ECO levels, in about an hour (release-5 took 58 minutes on 15 cores).
+The build folder must start empty. The same command builds release 2.0's three levels, bit for bit, and release 2.1's three ECO levels on them. Release 2.0 also rebuilds from 202cfd3 the same way, and release 1.3 from 28c6aa6, which still carries its own ECO levels, in about an hour (release-5 took 58 minutes on 15 cores).
+
+Release 2.1
+-----------
+
+@@RELEASE21@@
 
 Release 2.0
 -----------

@@ -1,47 +1,59 @@
 # GADWALL-HTF
 
-GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a Level-1 muon trigger. Hits arrive on two 16-bit lanes, vote into a grid of 16 slope rows by 32 intercept bins, and once a region ends the grid is scanned for local maxima, which leave the block as 32-bit candidates, up to eight per region, one region every 40 cycles. One SystemVerilog RTL is hardened into two macros: `gadwall_asap7` (ASAP7, 1.06 GHz core clock) and `gadwall_ihp` (IHP SG13G2, 175 MHz), with a 1.2 GHz grade of the ASAP7 macro, `gadwall_asap7_fast`. The current release is 2.0.
+GADWALL-HTF is a Hough-transform muon track finder for one detector sector of a Level-1 muon trigger. Hits arrive on two 16-bit lanes, vote into a grid of 16 slope rows by 32 intercept bins, and once a region ends the grid is scanned for local maxima, which leave the block as 32-bit candidates, up to eight per region, one region every 40 cycles. One SystemVerilog RTL is hardened into two macros: `gadwall_asap7` (ASAP7, 1.06 GHz core clock) and `gadwall_ihp` (IHP SG13G2, 175 MHz), with a 1.2 GHz grade of the ASAP7 macro, `gadwall_asap7_fast`. The current release is 2.1, delivered as the three ECO levels `gadwall_asap7_eco`, `gadwall_ihp_eco` and `gadwall_asap7_fast_eco`.
 
-![Routed ASAP7 layout of release 2.0, the L outline with the accumulator's slices in its west arm and under the notch](doc/images/gadwall_asap7.png)
+![The release 2.1 patch of gadwall_asap7_eco: only the patch's nets are drawn, from the spare gates of group x2y0 (top left) to the three candidate-word flops (right)](doc/images/gadwall_asap7_eco_patch.png)
 
-The routed `gadwall_asap7` of release 2.0 (release-6). `doc/images/` holds a picture of every level.
+The metal-only patch of `gadwall_asap7_eco` in release 2.1 (signoff-13's layout, `make eco-pictures`): the new wires run from the spare gates of group x2y0 and the index flops to the flops of candidate bits 26 to 28 at the right. `doc/images/` holds a picture of every level and of each patch.
 
 ## Status
 
-Release 2.0 is commit 202cfd3. It rebuilds all three levels from the RTL on release 1.2's outlines and pins, so each drops into the same hole as every earlier release. Against release 1.3 it has the identification register in the RTL (0x48540020, 0x48541020 and 0x48540120), clock gates on groups of accumulator bins below the row gates on `gadwall_ihp` (4 groups of 8 bins) and `gadwall_asap7_fast` (8 groups of 4), spare cells in the base layers on a grid (40 um on ASAP7, 300 um on IHP), and fixed leaf buffers in the IHP clock tree. `gadwall_asap7` keeps its row gates alone and spends its room on the spares. Power at the workload fell by 18% on IHP and 20% on the grade (`runs/power.rst`).
+Release 2.1 puts each candidate's place in its region on bits 28:26 of the candidate word (0 for the first, one more for each next, so a sector sorter sees a lost or doubled word) and raises `ID` to 0x48540021, 0x48541021 and 0x48540121. Both go in as a metal-only ECO on the base layers of release 2.0: the round rewires four spare cells on each ASAP7 level and five on IHP, adds, moves, resizes and removes no cell, fill included, and reroutes only the nets of the patch's lists (15, 14 and 14, and one net on IHP that gives way over a spare's pin). Every base layer of the GDS equals release 2.0's; the new masks are M2 to M7 and V1 to V6 on ASAP7 and Metal2 to Metal5 and Via1 to Via4 on IHP. `rtl/`, `tb/`, `constraints/`, `designs/`, `flow/` and the three release 2.0 configurations keep release 2.0's content; the RTL and bench changes are patches in `eco/`, which the build applies to a copy (specification, section Release 2.1; `runs/eco_2_1.rst`).
 
-The release run release-6, from a clean clone of 202cfd3 with an empty build folder, ran `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4` in 30 minutes. It gave SIGNOFF PASS under the release bars on all three levels with the power goals met and nothing open, our own checks passed, and its final DEFs and figures equal those of the record run signoff-12 in the working checkout (`runs/release.rst`). The gating proofs and the roll-in proof passed on the release's RTL: each grouping's accumulator against release 1.0's (`make prove-gating`, gating-proofs-2), and each level against release 1.3's patched RTL with the release defines at 1.3, register by register on `gadwall_asap7` and after a 16-cycle reset on the two gated levels (`make prove-rollin`, rollin-2). Their scripts, and our clock-polarity check, landed in the commits after the release commit, which change no file that the release builds from. `views/` holds release 2.0's abstracts and timing models.
+@@RELEASE_RUN@@
 
-Release 1.3 is commit 28c6aa6 and rebuilds from a clone of that commit with `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4` (`runs/release.rst`). Release 1.2 is commit 06a0962, release 1.1 f1dcbef and release 1.0 1aca42a. Each still builds from its commit. `doc/integration.rst` is for the chip teams and says which views belong to which release and grade.
-
-| target | `gadwall_asap7` | `gadwall_ihp` | `gadwall_asap7_fast` | run |
+| target | `gadwall_asap7_eco` | `gadwall_ihp_eco` | `gadwall_asap7_fast_eco` | run |
 |---|---|---|---|---|
 | core clock | 0.943 ns | 5.714 ns | 0.833 ns | |
-| `ID` read at 0x38 | 0x48540020 | 0x48541020 | 0x48540120 | release-6 (bench) |
-| setup at the slow corner (slack >= 0) | +62.3 ps | +0.584 ns | +33.0 ps | release-6 |
-| hold at the fast corner, functional and shift (slack >= 0) | +6.8 ps, +7.1 ps | +0.076 ns, +0.076 ns | +6.4 ps, +6.4 ps | release-6 |
-| power at the workload | 7.57 mW (<= 7.87) | 28.74 mW (<= 31.6) | 6.83 mW (<= 7.68) | release-6 |
-| data transition at the slow corner | met (<= 160 ps) | met (<= 0.64 ns) | met (<= 160 ps) | release-6 |
-| clock slew at the slow corner, after routing | 53.2 ps (<= 80) | 0.095 ns (<= 0.25) | 56.5 ps (<= 80) | release-6 (check-clock-slew) |
-| cells, synthesized / routed with taps and spares (estimate 46,000 / 32,000) | 25,682 / 31,782 | 31,300 / 39,880 | 26,216 / 31,779 | release-6 |
-| latency, last hit to last candidate (<= 36 cycles) | 33 | 33 | 33 | release-6 (bench) |
-| region period, sustained (<= 40 cycles) | 40 | 40 | 40 | release-6 (bench) |
-| SLVT share of cells (<= 35%) | 2.7% | | 1.9% | release-6 (check-targets) |
-| share of the L, start / routed with spares | 58.5% / 65.7% (<= 59% / 66%) | 58.7% / 65.7% (<= 59% / 66%) | 59.4% / 66.1% (<= 63% / 70%) | release-6 (check-layout, check-targets) |
-| spare groups, reach from every register (worst / 95%) | 8 groups, 22.2 / 18.7 um | 18 groups, 181.1 / 148.8 um | 8 groups, 22.3 / 18.8 um | release-6 (check-spares) |
-| static IR drop, worst rail | 0.32% (<= 2%) | 0.04% (<= 3%) | 0.32% (<= 2%) | release-6 |
-| DRC | clean (stock classes only) | 0 markers | clean | release-6 |
-| LVS | clean | clean | clean | release-6 |
-| line and branch coverage (>= 90%) | 100% and 100% | 100% and 100% | 100% and 100% | release-6 |
-| mutants caught, all and control (>= 85%, >= 70%) | 90.0%, 75% | 93.3%, 75% | 90.0%, 75% | release-6 |
-| accumulator flops in their slices after routing | 3,072 of 3,072 | 3,072 of 3,072 | 3,072 of 3,072 | release-6 (check-layout) |
-| scan chains shifting on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | release-6 (scan-sim) |
-| hand-off views checked at a top level | 59 of 59 items | 59 of 59 items | 59 of 59 items | release-6 (check-views) |
-| footprint equal to release 1.2's | 218 of 218 items | 213 of 213 items | 218 of 218 items | release-6 (check-footprint) |
+| `ID` read at 0x38 | 0x48540021 | 0x48541021 | 0x48540121 | @@R@@ (bench) |
+| sequence field on bits 28:26, checked on every candidate | yes | yes | yes | @@R@@ (bench, gatesim) |
+| setup at the slow corner (slack >= 0) | +62.3 ps | +0.584 ns | +32.5 ps | @@R@@ |
+| hold at the fast corner, functional and shift (slack >= 0) | +6.5 ps, +7.2 ps | +0.076 ns, +0.076 ns | +6.4 ps, +6.4 ps | @@R@@ |
+| new paths, worst setup (slow) and hold (fast); review row C4 estimated about 0.12 ns and 0.9 ns of setup for a far fix | +282.9 ps, +50.0 ps | +2.512 ns, +0.312 ns | +197.1 ps, +57.6 ps | signoff-13 (`scripts/new_paths.py`) |
+| power at the workload | 7.57 mW (<= 7.87) | 28.74 mW (<= 31.6) | 6.83 mW (<= 7.68) | @@R@@ |
+| data transition at the slow corner | met (<= 160 ps) | met (<= 0.64 ns) | met (<= 160 ps) | @@R@@ |
+| clock slew at the slow corner, after routing | 53.2 ps (<= 80) | 0.095 ns (<= 0.25) | 56.5 ps (<= 80) | @@R@@ (check-clock-slew) |
+| cells, synthesized from the patched RTL / routed with taps and spares (estimate 46,000 / 32,000) | 25,789 / 31,782 | 31,490 / 39,880 | 26,255 / 31,779 | @@R@@ |
+| latency, last hit to last candidate (<= 36 cycles) | 33 | 33 | 33 | @@R@@ (bench) |
+| region period, sustained (<= 40 cycles) | 40 | 40 | 40 | @@R@@ (bench) |
+| SLVT share of cells (<= 35%) | 2.7% | | 1.9% | @@R@@ (check-targets) |
+| share of the L, routed with spares | 65.7% (<= 66%) | 65.7% (<= 66%) | 66.1% (<= 70%) | @@R@@ (check-targets) |
+| static IR drop, worst rail | 0.32% (<= 2%) | 0.04% (<= 3%) | 0.32% (<= 2%) | @@R@@ |
+| DRC, LVS | clean, clean | clean, clean | clean, clean | @@R@@ |
+| equivalence of the final netlist with the patched synthesis and RTL | proved | proved | proved | @@R@@ (equiv, rtl) |
+| line and branch coverage (>= 90%) | 100% and 100% | 100% and 100% | 100% and 100% | @@R@@ |
+| mutants caught, all and control (>= 85%, >= 70%) | 90.0%, 75% | 93.3%, 75% | 90.0%, 75% | @@R@@ |
+| base layers, placement, ports, pins, outline and clock tree against release 2.0 | 0 changes | 0 changes | 0 changes | @@R@@ (frozen) |
+| nets rerouted (goal: the patch's lists) | 15 (<= 15) | 15 (<= 15) | 14 (<= 14) | @@R@@ (frozen) |
+| cells added / removed as sign-off counts them (goal 0 / 0) | 1 / 4, open: tool | 1 / 1, open: tool | 1 / 4, open: tool | @@R@@ (frozen; `signoff/pending`) |
+| accumulator flops in their slices after routing | 3,072 of 3,072 | 3,072 of 3,072 | 3,072 of 3,072 | @@R@@ (check-layout) |
+| scan chains shifting on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | @@R@@ (scan-sim) |
+| spares: used, left, and reach from every register | 4 used in x2y0 and x0y0, 108 left; 22.2 um | 5 used in x4y0 and x0y0, 445 left; 181.1 um | 4 used in x2y0 and x0y0, 108 left; 22.3 um | @@R@@ (check-spares) |
+| hand-off views checked at a top level | 59 of 59 items | 59 of 59 items | 59 of 59 items | @@R@@ (check-views) |
+| footprint equal to release 1.2's | 218 of 218 items | 213 of 213 items | 218 of 218 items | @@R@@ (check-footprint) |
 
-The runs are listed in `runs/README.rst`, each with its record; the layouts and closure of release 2.0 are in `runs/release_2_0.rst`.
+Closed in release 2.1: the change itself on all three levels with every release 2.0 target held on the ECO levels; the proof that the RTL patch changes only `cand_data[28:26]` (`make prove-eco-rtl`, in CI); the bench patch with its planted faults (`tests/cases/sequence_faults`, 8 of 8 caught); the round's guards (`tests/cases/eco_round`, 6 of 6 caught) and our ECO layout checks (`tests/cases/eco_checks`, 11 of 11 faults caught on both ASAP7 levels); the worst setup and hold path of each level and mode with report excerpts (`runs/release.rst`); the integration notes' arrival, pin-load, port-slack, model, drop and power tables re-measured from the release run for all six levels; each accumulator clock group's span and arrival spread (`make clock-groups`).
 
-Open points of release 2.0: IHP's global route ends with 2 gcell edges one track over the adjusted capacity, at the fold of the slice plan, where free tracks remain and detailed routing is clean; one trial setting did not clear it (`runs/release_2_0.rst`). A one-gate fix through the farthest spare group costs about 0.12 ns of setup on ASAP7 and 0.9 ns on IHP, so a metal-only fix far from a group needs that much slack (design review, row C4). The cell estimate of 46,000 on ASAP7 is not reached: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size.
+Open:
+
+- Sign-off counts a placed cell with no connected pin as absent, so the spare tie-high that takes release bit 0 counts as an added cell and each tie that the patch leaves open as a removed one, although the same run's frozen check finds every start cell in its place with its master. The goals of 0 cells added and removed therefore fail on the three ECO levels, and stand as rows in `signoff/pending` whose reason starts with "tool:". The round's own comparison of every instance's name, master, place and orientation (0 changes) stands in. While the rows stand, sign-off of the ECO levels is OPEN, and under `--release` it is not signed off (`runs/eco_2_1.rst`, section `frozen`'s figures).
+- IHP's global route of release 2.0 ends with 2 gcell edges one track over the adjusted capacity at the fold of the slice plan, where free tracks remain and detailed routing is clean. The base layers are frozen, so it stays in release 2.1; the fix for the next base release (routability-driven placement with the router's adjustments and a partial blockage over the fold) is in the ECO record, untried.
+- This fix used the nearest groups and strong AND-OR gates, so it gives the near case of review row C4. A fix through a far group or a spare flop is still an estimate.
+- The cell estimate of 46,000 on ASAP7 is not reached: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size.
+
+### Earlier releases
+
+Release 2.0's three levels build unchanged from the same commit as release 2.1 (`make signoff LEVEL="gadwall_asap7 gadwall_ihp gadwall_asap7_fast"`), with the final DEFs of its release run release-6, and they are the start that each ECO round checks by its DEF's SHA-256. Release 2.0 is also commit 202cfd3, release 1.3 is 28c6aa6 (with its own ECO levels), release 1.2 06a0962, release 1.1 f1dcbef and release 1.0 1aca42a; each rebuilds from a clone of its commit with `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4` (`runs/release.rst`). `views/` holds the abstracts and timing models of release 2.1 (`views/LEVEL_eco/`) and of release 2.0 (`views/LEVEL/`). `doc/integration.rst` is for the chip teams and says which views belong to which release and grade.
 
 ## Layout of the repository
 
@@ -51,12 +63,13 @@ Open points of release 2.0: IHP's global route ends with 2 gcell edges one track
 | `tb/` | the reference model, the self-checking testbench and the benches of our own scan and four-state checks |
 | `constraints/` | the timing constraints by mode, shared by both kits |
 | `flow/` | the layout flow: a shared Tcl library and each block's setup, floorplan, clock and ECO files |
+| `eco/` | release 2.1: the RTL and bench patches, each ECO level's design file, netlist patch, used spares and start checksum, the round, the rerouted-net check and the patch picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `designs/`, `signoff/` | the design files of the three levels, their sign-off configurations and the locked limits; `signoff/pending` lists open items when there are any |
+| `designs/`, `signoff/` | the design files of the three release 2.0 levels, the sign-off configurations of all six and the locked limits; `signoff/pending` lists the open items |
 | `footprint/` | release 1.2's abstracts of the three levels, copied from commit 06a0962 with their sums: the pins and outline that every later release keeps |
-| `views/` | the committed LEF abstract and per-corner Liberty models of each level, generated by `make views` and `make update-views` from release 2.0's layouts |
-| `tests/cases/` | the property proofs of the clock gates against release 1.0 (`make prove-gating`), of the row slice and of the candidate queue's equivalent mutants |
-| `scripts/` | the project's own checks and the CI driver |
+| `views/` | the committed LEF abstract and per-corner Liberty models of each level, generated by `make views` and `make update-views`: release 2.0's in `views/LEVEL/`, release 2.1's in `views/LEVEL_eco/` |
+| `tests/cases/` | the property proofs of the clock gates against release 1.0 (`make prove-gating`), of the row slice and of the candidate queue's equivalent mutants, and the planted-fault drivers of our checks (release 2.1: `sequence_faults`, `eco_round`, `eco_checks`) |
+| `scripts/` | the project's own checks, the CI driver and the report generators of the records |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
 
@@ -66,16 +79,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage and mutants) on the three levels, the roll-in proof of each level with its planted faults, the clock polarity of the synthesized netlists, takes the levels through global placement, compares their pins with `footprint/`, proves the placed netlists equal to the RTL, runs sign-off's early checks on the placed layouts, our own floorplan check and the four-state start-up of the RTL, and ends with a line `N passed, N failed`.
+It runs sign-off's function checks (lock, design, bench, coverage and mutants) on all six levels, the ECO levels on the patched copy of the RTL and bench (`make eco-sources`), the roll-in proof of each level with its planted faults, the proof that release 2.1's RTL patch changes only `cand_data[28:26]` with its planted faults, the clock polarity of the synthesized netlists, takes the levels through global placement, compares their pins with `footprint/`, proves the placed netlists equal to the RTL, runs sign-off's early checks on the placed layouts, our own floorplan check and the four-state start-up of the RTL, and ends with a line `N passed, N failed`.
 
-Other targets, each for all three levels unless `LEVEL=...` names some (`gadwall_asap7`, `gadwall_ihp`, `gadwall_asap7_fast`):
+Other targets, each for all six levels unless `LEVEL=...` names some (`gadwall_asap7`, `gadwall_ihp`, `gadwall_asap7_fast` and their ECO levels `gadwall_asap7_eco`, `gadwall_ihp_eco`, `gadwall_asap7_fast_eco`):
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis |
 | `make place` | floorplan, scan-flop swap, slice placement and global placement |
-| `make gds` | scan stitching, clock trees, routing, filler, the ECO stage and the GDS |
-| `make signoff` | `make gds` and `make views`, then a whole sign-off of every level, three side by side (`SIGNOFF_JOBS`), and our own checks (`scan-sim`, `four-state`, `check-targets`, `check-views`, `check-footprint`, `check-layout`, `check-spares`, `check-clock-slew`, `check-clock-polarity`); `SIGNOFF_FLAGS=--record` or `--release` reach the sign-off command |
+| `make gds` | scan stitching, clock trees, routing, filler, the ECO stage and the GDS; on an ECO level, the patched copy's synthesis, the round on the frozen level's final database (after checking its DEF's SHA-256), the rerouted-net check and the GDS |
+| `make eco-sources` | the patched copy of `rtl/` and `tb/` in `build/eco/source`, which the ECO levels' design files name |
+| `make prove-eco-rtl` | proves the patched RTL, with release 2.0's defines, equal to release 2.0's register by register with only `cand_data[28:26]` cut, with planted faults that must fail |
+| `make eco-pictures` | a picture of each ECO level's patch in `doc/images/` |
+| `make signoff` | `make gds` and `make views`, then a whole sign-off of every level, three side by side (`SIGNOFF_JOBS`, the IHP levels first), and our own checks (`scan-sim`, `four-state`, `check-targets`, `check-views`, `check-footprint`, `check-layout`, `check-spares`, `check-clock-slew`, `check-clock-polarity`); `SIGNOFF_FLAGS=--record` or `--release` reach the sign-off command |
 | `make check-layout` | the floorplan check of the final layout, with the accumulator flops in their slices |
 | `make check-clock-polarity` | every accumulator mask flop and bank gate clocked on the rising edge of `clk` through buffers and gates alone, the gates of each row and the design file's grouping against the specification (`POLARITY_STAGE=synth` or `final`) |
 | `make check-spares` | every spare group of the final layout whole and unused, and the distance from every register to its nearest group. On an ECO level the cells that `eco/LEVEL/used_spares.txt` lists must be used, and no others. |
