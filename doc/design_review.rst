@@ -550,8 +550,8 @@ The closure of release 2.0 (commit 80d6bb8) was reviewed the same way, from the 
    * - P8
      - The slice rule with the gates, the straddling group's leaf and the order in which gates move.
      - minor
-     - All 3,072 flops stay in their slices after routing on every level, and each row gate stands at the median of its group gates. The straddling group still spans the fold (row 15 on IHP has bin 22 at y 965.8 um and bin 23 at y 546.2 um), but the tree balances it, and its sampled flops take their clock within 9 ps of each other at the slow corner. The clock-groups report gives the half-perimeter of each leaf net (84.5 um at most), which cannot show the straddle. Fix: the report gives each group's span over all its flops and the spread of their clock arrivals.
-     - floorplan check after routing; ``make clock-groups``
+     - All 3,072 flops stay in their slices after routing on every level, and each row gate stands at the median of its group gates. The straddling group still spans the fold (row 15 on IHP has bin 22 at y 965.8 um and bin 23 at y 546.2 um), but the tree balances it, and its sampled flops take their clock within 9 ps of each other at the slow corner. The clock-groups report gives the half-perimeter of each leaf net (84.5 um at most), which cannot show the straddle. Fix: the report gives each group's span over all its flops and the spread of their clock arrivals. On the release 2.0 layouts it gives the straddling group a span of 684.6 um and a spread of 0.011 ns on IHP and 47.1 um and 4.3 ps on the grade, and the worst spread under a row gate is 11.2 ps, 0.044 ns and 10.1 ps on the three levels, at the slow corner on the flow's extraction.
+     - floorplan check after routing; ``make clock-groups`` (on the release 2.0 layouts, which release 2.1 keeps)
    * - P13
      - The gating proved equal to release 1.3.
      - serious
