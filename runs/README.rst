@@ -786,3 +786,13 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 15 verdicts of 15 as expected on each level: the clean patch passes both checks and each of 11 planted faults fails its item
      - eco_2_1.rst, section Checks of the ECO
+   * - release-7
+     - all six
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`` from a clean clone of 8d61666 (release 2.1); ``gadwall_asap7``'s sign-off, killed by the kernel for lack of memory while CI ran beside it, was run again alone in the same build folder
+     - +62.3 ps / +0.584 ns / +33.0 ps; ECO +62.3 ps / +0.584 ns / +32.5 ps
+     - 0
+     - +6.8 ps / +0.076 ns / +6.4 ps; ECO +6.5 ps / +0.076 ns / +6.4 ps
+     - 0 / 2 edges / 0 (release 2.0's base layers)
+     - 0
+     - SIGNOFF PASS on the three release 2.0 levels (``gadwall_asap7`` on its rerun); the ECO levels fail only ``goals`` on the tool rows; record passes on all six; own checks pass; DEFs equal to release-6's and the working checkout's; 146 min
+     - release.rst, section Release 2.1

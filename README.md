@@ -10,37 +10,37 @@ The metal-only patch of `gadwall_asap7_eco` in release 2.1 (signoff-13's layout,
 
 Release 2.1 puts each candidate's place in its region on bits 28:26 of the candidate word (0 for the first, one more for each next, so a sector sorter sees a lost or doubled word) and raises `ID` to 0x48540021, 0x48541021 and 0x48540121. Both go in as a metal-only ECO on the base layers of release 2.0: the round rewires four spare cells on each ASAP7 level and five on IHP, adds, moves, resizes and removes no cell, fill included, and reroutes only the nets of the patch's lists (15, 14 and 14, and one net on IHP that gives way over a spare's pin). Every base layer of the GDS equals release 2.0's; the new masks are M2 to M7 and V1 to V6 on ASAP7 and Metal2 to Metal5 and Via1 to Via4 on IHP. `rtl/`, `tb/`, `constraints/`, `designs/`, `flow/` and the three release 2.0 configurations keep release 2.0's content; the RTL and bench changes are patches in `eco/`, which the build applies to a copy (specification, section Release 2.1; `runs/eco_2_1.rst`).
 
-@@RELEASE_RUN@@
+Release 2.1 is commit 8d61666. The release run release-7, from a clean clone of that commit with an empty build folder, ran `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`: it rebuilt the three release 2.0 levels from synthesis with the final DEFs of release-6, ran the three rounds on them to the working checkout's ECO DEFs, and judged all six levels. The release 2.0 levels are SIGNOFF PASS under the release bars. The ECO levels are not signed off: every check passes except the goals on cells added and removed, which sign-off's count misstates for a metal-only ECO (Open, below), and the release bars allow no open row. Our own checks passed on all six. The kernel killed `gadwall_asap7`'s sign-off for lack of memory while CI ran beside the run; it passed when run again alone in the same build folder. CI on a clean clone of the release commit: ci-9, in the release record (`runs/release.rst`).
 
 | target | `gadwall_asap7_eco` | `gadwall_ihp_eco` | `gadwall_asap7_fast_eco` | run |
 |---|---|---|---|---|
 | core clock | 0.943 ns | 5.714 ns | 0.833 ns | |
-| `ID` read at 0x38 | 0x48540021 | 0x48541021 | 0x48540121 | @@R@@ (bench) |
-| sequence field on bits 28:26, checked on every candidate | yes | yes | yes | @@R@@ (bench, gatesim) |
-| setup at the slow corner (slack >= 0) | +62.3 ps | +0.584 ns | +32.5 ps | @@R@@ |
-| hold at the fast corner, functional and shift (slack >= 0) | +6.5 ps, +7.2 ps | +0.076 ns, +0.076 ns | +6.4 ps, +6.4 ps | @@R@@ |
+| `ID` read at 0x38 | 0x48540021 | 0x48541021 | 0x48540121 | release-7 (bench) |
+| sequence field on bits 28:26, checked on every candidate | yes | yes | yes | release-7 (bench, gatesim) |
+| setup at the slow corner (slack >= 0) | +62.3 ps | +0.584 ns | +32.5 ps | release-7 |
+| hold at the fast corner, functional and shift (slack >= 0) | +6.5 ps, +7.2 ps | +0.076 ns, +0.076 ns | +6.4 ps, +6.4 ps | release-7 |
 | new paths, worst setup (slow) and hold (fast); review row C4 estimated about 0.12 ns and 0.9 ns of setup for a far fix | +282.9 ps, +50.0 ps | +2.512 ns, +0.312 ns | +197.1 ps, +57.6 ps | signoff-13 (`scripts/new_paths.py`) |
-| power at the workload | 7.57 mW (<= 7.87) | 28.74 mW (<= 31.6) | 6.83 mW (<= 7.68) | @@R@@ |
-| data transition at the slow corner | met (<= 160 ps) | met (<= 0.64 ns) | met (<= 160 ps) | @@R@@ |
-| clock slew at the slow corner, after routing | 53.2 ps (<= 80) | 0.095 ns (<= 0.25) | 56.5 ps (<= 80) | @@R@@ (check-clock-slew) |
-| cells, synthesized from the patched RTL / routed with taps and spares (estimate 46,000 / 32,000) | 25,789 / 31,782 | 31,490 / 39,880 | 26,255 / 31,779 | @@R@@ |
-| latency, last hit to last candidate (<= 36 cycles) | 33 | 33 | 33 | @@R@@ (bench) |
-| region period, sustained (<= 40 cycles) | 40 | 40 | 40 | @@R@@ (bench) |
-| SLVT share of cells (<= 35%) | 2.7% | | 1.9% | @@R@@ (check-targets) |
-| share of the L, routed with spares | 65.7% (<= 66%) | 65.7% (<= 66%) | 66.1% (<= 70%) | @@R@@ (check-targets) |
-| static IR drop, worst rail | 0.32% (<= 2%) | 0.04% (<= 3%) | 0.32% (<= 2%) | @@R@@ |
-| DRC, LVS | clean, clean | clean, clean | clean, clean | @@R@@ |
-| equivalence of the final netlist with the patched synthesis and RTL | proved | proved | proved | @@R@@ (equiv, rtl) |
-| line and branch coverage (>= 90%) | 100% and 100% | 100% and 100% | 100% and 100% | @@R@@ |
-| mutants caught, all and control (>= 85%, >= 70%) | 90.0%, 75% | 93.3%, 75% | 90.0%, 75% | @@R@@ |
-| base layers, placement, ports, pins, outline and clock tree against release 2.0 | 0 changes | 0 changes | 0 changes | @@R@@ (frozen) |
-| nets rerouted (goal: the patch's lists) | 15 (<= 15) | 15 (<= 15) | 14 (<= 14) | @@R@@ (frozen) |
-| cells added / removed as sign-off counts them (goal 0 / 0) | 1 / 4, open: tool | 1 / 1, open: tool | 1 / 4, open: tool | @@R@@ (frozen; `signoff/pending`) |
-| accumulator flops in their slices after routing | 3,072 of 3,072 | 3,072 of 3,072 | 3,072 of 3,072 | @@R@@ (check-layout) |
-| scan chains shifting on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | @@R@@ (scan-sim) |
-| spares: used, left, and reach from every register | 4 used in x2y0 and x0y0, 108 left; 22.2 um | 5 used in x4y0 and x0y0, 445 left; 181.1 um | 4 used in x2y0 and x0y0, 108 left; 22.3 um | @@R@@ (check-spares) |
-| hand-off views checked at a top level | 59 of 59 items | 59 of 59 items | 59 of 59 items | @@R@@ (check-views) |
-| footprint equal to release 1.2's | 218 of 218 items | 213 of 213 items | 218 of 218 items | @@R@@ (check-footprint) |
+| power at the workload | 7.57 mW (<= 7.87) | 28.74 mW (<= 31.6) | 6.83 mW (<= 7.68) | release-7 |
+| data transition at the slow corner | met (<= 160 ps) | met (<= 0.64 ns) | met (<= 160 ps) | release-7 |
+| clock slew at the slow corner, after routing | 53.2 ps (<= 80) | 0.095 ns (<= 0.25) | 56.5 ps (<= 80) | release-7 (check-clock-slew) |
+| cells, synthesized from the patched RTL / routed with taps and spares (estimate 46,000 / 32,000) | 25,789 / 31,782 | 31,490 / 39,880 | 26,255 / 31,779 | release-7 |
+| latency, last hit to last candidate (<= 36 cycles) | 33 | 33 | 33 | release-7 (bench) |
+| region period, sustained (<= 40 cycles) | 40 | 40 | 40 | release-7 (bench) |
+| SLVT share of cells (<= 35%) | 2.7% | | 1.9% | release-7 (check-targets) |
+| share of the L, routed with spares | 65.7% (<= 66%) | 65.7% (<= 66%) | 66.1% (<= 70%) | release-7 (check-targets) |
+| static IR drop, worst rail | 0.32% (<= 2%) | 0.04% (<= 3%) | 0.32% (<= 2%) | release-7 |
+| DRC, LVS | clean, clean | clean, clean | clean, clean | release-7 |
+| equivalence of the final netlist with the patched synthesis and RTL | proved | proved | proved | release-7 (equiv, rtl) |
+| line and branch coverage (>= 90%) | 100% and 100% | 100% and 100% | 100% and 100% | release-7 |
+| mutants caught, all and control (>= 85%, >= 70%) | 90.0%, 75% | 93.3%, 75% | 90.0%, 75% | release-7 |
+| base layers, placement, ports, pins, outline and clock tree against release 2.0 | 0 changes | 0 changes | 0 changes | release-7 (frozen) |
+| nets rerouted (goal: the patch's lists) | 15 (<= 15) | 15 (<= 15) | 14 (<= 14) | release-7 (frozen) |
+| cells added / removed as sign-off counts them (goal 0 / 0) | 1 / 4, open: tool | 1 / 1, open: tool | 1 / 4, open: tool | release-7 (frozen; `signoff/pending`) |
+| accumulator flops in their slices after routing | 3,072 of 3,072 | 3,072 of 3,072 | 3,072 of 3,072 | release-7 (check-layout) |
+| scan chains shifting on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | release-7 (scan-sim) |
+| spares: used, left, and reach from every register | 4 used in x2y0 and x0y0, 108 left; 22.2 um | 5 used in x4y0 and x0y0, 445 left; 181.1 um | 4 used in x2y0 and x0y0, 108 left; 22.3 um | release-7 (check-spares) |
+| hand-off views checked at a top level | 59 of 59 items | 59 of 59 items | 59 of 59 items | release-7 (check-views) |
+| footprint equal to release 1.2's | 218 of 218 items | 213 of 213 items | 218 of 218 items | release-7 (check-footprint) |
 
 Closed in release 2.1: the change itself on all three levels with every release 2.0 target held on the ECO levels; the proof that the RTL patch changes only `cand_data[28:26]` (`make prove-eco-rtl`, in CI); the bench patch with its planted faults (`tests/cases/sequence_faults`, 8 of 8 caught); the round's guards (`tests/cases/eco_round`, 6 of 6 caught) and our ECO layout checks (`tests/cases/eco_checks`, 11 of 11 faults caught on both ASAP7 levels); the worst setup and hold path of each level and mode with report excerpts (`runs/release.rst`); the integration notes' arrival, pin-load, port-slack, model, drop and power tables re-measured from the release run for all six levels; each accumulator clock group's span and arrival spread (`make clock-groups`).
 
