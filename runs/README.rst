@@ -796,3 +796,13 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - SIGNOFF PASS on the three release 2.0 levels (``gadwall_asap7`` on its rerun); the ECO levels fail only ``goals`` on the tool rows; record passes on all six; own checks pass; DEFs equal to release-6's and the working checkout's; 146 min
      - release.rst, section Release 2.1
+   * - ci-9
+     - all six
+     - ``make ci`` on a clean clone of 8d61666 (the release commit) with an empty HOME and environment, beside release-7
+     -
+     -
+     -
+     -
+     -
+     - 28 passed, 0 failed in 54 minutes on a shared machine
+     - release.rst, section Release 2.1

@@ -10,7 +10,7 @@ The metal-only patch of `gadwall_asap7_eco` in release 2.1 (signoff-13's layout,
 
 Release 2.1 puts each candidate's place in its region on bits 28:26 of the candidate word (0 for the first, one more for each next, so a sector sorter sees a lost or doubled word) and raises `ID` to 0x48540021, 0x48541021 and 0x48540121. Both go in as a metal-only ECO on the base layers of release 2.0: the round rewires four spare cells on each ASAP7 level and five on IHP, adds, moves, resizes and removes no cell, fill included, and reroutes only the nets of the patch's lists (15, 14 and 14, and one net on IHP that gives way over a spare's pin). Every base layer of the GDS equals release 2.0's; the new masks are M2 to M7 and V1 to V6 on ASAP7 and Metal2 to Metal5 and Via1 to Via4 on IHP. `rtl/`, `tb/`, `constraints/`, `designs/`, `flow/` and the three release 2.0 configurations keep release 2.0's content; the RTL and bench changes are patches in `eco/`, which the build applies to a copy (specification, section Release 2.1; `runs/eco_2_1.rst`).
 
-Release 2.1 is commit 8d61666. The release run release-7, from a clean clone of that commit with an empty build folder, ran `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`: it rebuilt the three release 2.0 levels from synthesis with the final DEFs of release-6, ran the three rounds on them to the working checkout's ECO DEFs, and judged all six levels. The release 2.0 levels are SIGNOFF PASS under the release bars. The ECO levels are not signed off: every check passes except the goals on cells added and removed, which sign-off's count misstates for a metal-only ECO (Open, below), and the release bars allow no open row. Our own checks passed on all six. The kernel killed `gadwall_asap7`'s sign-off for lack of memory while CI ran beside the run; it passed when run again alone in the same build folder. CI on a clean clone of the release commit: ci-9, in the release record (`runs/release.rst`).
+Release 2.1 is commit 8d61666. The release run release-7, from a clean clone of that commit with an empty build folder, ran `make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`: it rebuilt the three release 2.0 levels from synthesis with the final DEFs of release-6, ran the three rounds on them to the working checkout's ECO DEFs, and judged all six levels. The release 2.0 levels are SIGNOFF PASS under the release bars. The ECO levels are not signed off: every check passes except the goals on cells added and removed, which sign-off's count misstates for a metal-only ECO (Open, below), and the release bars allow no open row. Our own checks passed on all six. The kernel killed `gadwall_asap7`'s sign-off for lack of memory while CI ran beside the run; it passed when run again alone in the same build folder. CI on a clean clone of the release commit itself (ci-9) gave 28 passed, 0 failed (`runs/release.rst`).
 
 | target | `gadwall_asap7_eco` | `gadwall_ihp_eco` | `gadwall_asap7_fast_eco` | run |
 |---|---|---|---|---|
