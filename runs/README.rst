@@ -806,3 +806,13 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 28 passed, 0 failed in 54 minutes on a shared machine
      - release.rst, section Release 2.1
+   * - ci-10
+     - all six
+     - ``make ci`` as ci-9, on the idle machine after release-7
+     -
+     -
+     -
+     -
+     -
+     - 28 passed, 0 failed in 39 minutes, 18 more than ci-8 (listed as open)
+     - release.rst, section Release 2.1
