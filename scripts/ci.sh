@@ -16,12 +16,16 @@ passed=0
 failed=0
 failures=()
 
+# The six function checks are the longest chain, so they keep the normal priority and the steps
+# below, which finish well ahead of them, take the cores that the checks leave idle.
+step_priority=${STEP_PRIORITY:-10}
+
 # run NAME COMMAND...: one step, its output in build/ci/NAME.log
 run() {
     local name=$1
     shift
     local start=$SECONDS
-    if "$@" >"$log/$name.log" 2>&1; then
+    if nice -n "$step_priority" "$@" >"$log/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS  $name ($((SECONDS - start)) s)"
     else
