@@ -84,3 +84,29 @@ doc/images/%_eco_patch.png: $(BUILD)/%_eco/final/$(TOP).def eco/picture.tcl
 	    || { tail -n 5 $(BUILD)/$*_eco/final/patch_picture.log; exit 1; }
 	@test -s $(BUILD)/$*_eco/final/patch.png || { echo "eco-pictures: $(BUILD)/$*_eco/final/patch.png not drawn"; exit 1; }
 	convert $(BUILD)/$*_eco/final/patch.png -colors 64 -strip $@
+
+# Far-fix trial
+# On each release 2.0 level, the buffer of the nearest group goes into the data input of the
+# register farthest from every spare group, as a round on the frozen final database. It measures
+# the cost of a far fix on routed wires (design review, row C4) and builds no level.
+far_fix_levels := gadwall_asap7 gadwall_ihp gadwall_asap7_fast
+far_fix_register.gadwall_asap7 := core.accumulator.bank[3].row_bank.masks[71]
+far_fix_register.gadwall_ihp := core.slice[1].lane1_slice.difference[9]
+far_fix_register.gadwall_asap7_fast := core_control.regions[31]
+
+.PHONY: eco-trial-far
+eco-trial-far: $(foreach level,$(filter $(far_fix_levels),$(LEVEL)),$(BUILD)/trials/far_fix/$(level)/summary.txt)
+
+$(BUILD)/trials/far_fix/%/summary.txt: $(BUILD)/%/final/$(TOP).def eco/round.tcl eco/trials/far_fix/before.tcl \
+    eco/trials/far_fix/%/patch.tcl eco/trials/far_fix/%/used_spares.txt
+	@test "$$(sha256sum < $< | cut -d ' ' -f 1)" = "$$(cat eco/$*_eco/start.sha256)" \
+	    || { echo "eco-trial-far: $< is not the release 2.0 layout of $*"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	LEVEL=$* KIT=$($*.kit) STAGE_DIR=$(@D)/before START_DB=$(BUILD)/$*/final/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	TRIAL_REGISTER='$(far_fix_register.$*)' $(PNR) $(PNR_FLAGS) eco/trials/far_fix/before.tcl > $(@D)/before.log 2>&1 \
+	    || { tail -n 20 $(@D)/before.log; exit 1; }
+	LEVEL=$* ECO_LEVEL=trials/far_fix/$* KIT=$($*.kit) STAGE_DIR=$(@D)/round START_DB=$(BUILD)/$*/final/$(TOP).odb \
+	CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) eco/round.tcl > $(@D)/round.log 2>&1 \
+	    || { tail -n 30 $(@D)/round.log; exit 1; }
+	grep -h -e "^trial:" -e "^eco:" $(@D)/before.log $(@D)/round.log > $@.new && mv $@.new $@
+	@cat $@

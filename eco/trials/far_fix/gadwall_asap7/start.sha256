@@ -1,0 +1,1 @@
+../../../gadwall_asap7_eco/start.sha256

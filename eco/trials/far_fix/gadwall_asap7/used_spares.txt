@@ -1,0 +1,1 @@
+spare_x1y0_buf0

@@ -1,0 +1,1 @@
+../../../gadwall_asap7_fast_eco/start.sha256

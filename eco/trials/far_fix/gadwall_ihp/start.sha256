@@ -1,0 +1,1 @@
+../../../gadwall_ihp_eco/start.sha256
