@@ -496,7 +496,7 @@ The closure of release 2.0 (commit 80d6bb8) was reviewed the same way, from the 
      - A one-gate fix at the register farthest from any spare group: the buffer of the nearest half group put into that register's data input.
      - moderate
      - On ``gadwall_asap7`` (bank 3, mask bit 71, 22.2 um from group x1y0) the buffer costs 118 ps of setup behind an AO332x1. On the grade (``core_control.regions[31]``, 22.3 um from x1y0) it costs 88 ps, from +92.8 to +5.1 ps, more than the grade's worst slack of +33 ps. On IHP (``core.slice[1].lane1_slice.difference[9]``, 181 um from x1y1, 264 um of Manhattan distance) it costs 0.86 ns, from +1.82 to +0.96 ns, and the xor2_1 that drives the detour reaches a 0.66 ns transition against the 0.64 ns limit. A far fix therefore serves only a path with about 0.12 ns (ASAP7) or 0.9 ns (IHP) of slack, and not a size-1 driver on IHP. A 200 um IHP grid (32 groups, about 10,200 um2) does not fit the 9,100 um2 of routed room that the gates leave. No layout change. The specification gives this cost beside the reach, and a metal-only fix is planned from it.
-     - none. ``make check-spares`` measures distance only.
+     - ``make eco-trial-far`` (far-fix trial record), the same fix routed as a metal-only round on each release 2.0 layout and timed on the flow's extraction: it costs 124.8 ps, 0.931 ns and 64.4 ps of setup, and IHP's xor2_1 reaches 0.731 ns against the 0.64 ns limit. ``make check-spares`` measures distance only.
    * - C5
      - A design file left at release 1.3: its defines at 1.3, its bank-gates file missing, or the wrong bank-gates file.
      - minor

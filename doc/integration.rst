@@ -683,5 +683,5 @@ Not checked
 * The views rest on the router's extraction, not sign-off's. The table in section Views gives the ``clk`` arrival at the views' reference register beside sign-off's mean arrival, and how far the model reads from the block.
 * The SPEF files of all ASAP7 corners carry the same wires, since the kit's extraction rules hold one process corner. On IHP the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off does.
 * The shift-mode arcs, the reset arcs and the ``scan_en`` and ``scan_mode`` arcs of the models were not compared with the block.
-* Release 2.1 is the only metal-only change so far, through the groups nearest its flops. A fix through a far group, or one that uses a spare flop, has been estimated (design review, row C4) but not made.
+* Release 2.1 is the only metal-only change delivered so far, through the groups nearest its flops. A fix through a far group was tried on the release 2.0 layouts without being delivered (run far-fix-1): a buffer of the nearest group at the register farthest from every group costs 125 ps of setup on ``gadwall_asap7``, 0.93 ns on ``gadwall_ihp`` and 64 ps on ``gadwall_asap7_fast``, and on IHP a size-1 driver of the detour breaks the transition limit. A fix that uses a spare flop has been estimated (design review, row C4) but not made.
 * The drop figures assume every strap fed along its length. A chip grid that feeds the straps at fewer points adds its own drop to the block's, which the chip must take from its share.

@@ -537,7 +537,7 @@ Timing of the new paths
 
 Each new path starts at a ``drain_index`` flop or at the enable's driver and ends at a ``cand_data`` flop on the same clock. On ASAP7 the index flops sit about 9 um from group x2y0, which lies north of both them and the flops, 26 to 28 um from the three ``cand_data`` flops. The path is a flop, one gate and about 35 um of wire in all. Release 2.0's path into ``cand_data[24]`` has the same single NOR2 from ``drain_overflow`` with less wire. An estimate on the release 2.0 parasitics gives 255 and 252 ps of setup slack into bits 26 and 27 at SS, against 286 ps for bit 24, and well above the level's +62.3 ps (+33.0 ps on the grade).
 
-On IHP the path is a flop, about 40 um to the group, the enable's buffer where it applies, the gate, and about 190 um to the flop. The estimate gives about +2.3 ns of setup and 0.23 to 0.26 ns of transition. Review row C4 estimated a far fix at 0.9 ns of setup and an xor2_1 driver at 0.66 ns of transition over 264 um. This fix uses the nearest group with stronger AND-OR and multiplexer drivers over a shorter distance, so it does not replace that estimate for a far register, and the ECO record gives both. Hold at the fast corner is estimated at +57 to +80 ps on the ASAP7 levels and +0.33 to +0.36 ns on IHP, far above release 2.0's worst (+6.8 ps, +0.076 ns, +6.4 ps), although on ASAP7 the capturing leaf is 18 ps later than the launching one. Sign-off times every new path in both modes at every corner, and the ECO record gives each path's setup, hold and transition against these estimates.
+On IHP the path is a flop, about 40 um to the group, the enable's buffer where it applies, the gate, and about 190 um to the flop. The estimate gives about +2.3 ns of setup and 0.23 to 0.26 ns of transition. Review row C4 estimated a far fix at 0.9 ns of setup and an xor2_1 driver at 0.66 ns of transition over 264 um, and a later trial of that fix on the routed layout (run far-fix-1) measured 0.93 ns and 0.73 ns. This fix uses the nearest group with stronger AND-OR and multiplexer drivers over a shorter distance, so it does not replace that estimate for a far register, and the ECO record gives both. Hold at the fast corner is estimated at +57 to +80 ps on the ASAP7 levels and +0.33 to +0.36 ns on IHP, far above release 2.0's worst (+6.8 ps, +0.076 ns, +6.4 ps), although on ASAP7 the capturing leaf is 18 ps later than the launching one. Sign-off times every new path in both modes at every corner, and the ECO record gives each path's setup, hold and transition against these estimates.
 
 In shift mode the three flops take their scan input, and their data pins are not used, so the shift paths are release 2.0's. In capture the flops take the gate's output, which is the function of the patched RTL.
 

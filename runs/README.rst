@@ -816,3 +816,33 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 28 passed, 0 failed in 39 minutes, 18 more than ci-8 (listed as open)
      - release.rst, section Release 2.1
+   * - goals-retry-1
+     - ``gadwall_ihp_eco``
+     - ``signoff run --only frozen,goals`` on release 2.1's final layout, the tool rows tried again with the same sign-off version
+     -
+     -
+     -
+     -
+     -
+     - frozen 7 of 7 items, 0 changes; cells added 1 and removed 1 as before, so the two rows stay open
+     - eco_2_1.rst, section ``frozen``'s figures
+   * - ci-11
+     - all six
+     - ``make ci`` as ci-10 on a clean clone of e8acb4d, with the steps beside the six function checks at a lower priority
+     -
+     -
+     -
+     -
+     -
+     - 28 passed, 0 failed in 29 minutes, 8 more than ci-8 (listed as open)
+     - release.rst, section Release 2.1
+   * - far-fix-1
+     - release 2.0 levels
+     - ``make eco-trial-far``: the nearest group's buffer in the data input of the register farthest from every group, routed as a metal-only round, twice
+     - +307.1 ps / +0.818 ns / +27.3 ps into the far register (round timer)
+     -
+     - +105.1 ps / +0.595 ns / +76.9 ps
+     -
+     - 0
+     - setup cost 124.8 ps / 0.931 ns / 64.4 ps against review row C4's 118 ps / 0.86 ns / 88 ps; IHP's xor2_1 at 114% of the transition limit
+     - far_fix.rst

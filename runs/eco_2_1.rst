@@ -415,6 +415,8 @@ The nets rerouted equal the round's own count on every level. The cells added an
 
 The goals stay as the statement of work set them, and the two figures stand in ``signoff/pending`` as tool rows on the three ECO levels, so their sign-off is OPEN rather than PASS until the count is settled. The round's own comparison of every instance's name, master, place and orientation (0 cells added, removed, moved or resized on each level, ``round/round.log``) and sign-off's ``base_layers`` and ``placement`` items stand in.
 
+The rows were tried again after the release on ``gadwall_ihp_eco`` (run goals-retry-1, ``signoff run signoff/gadwall_ihp_eco.toml --only frozen,goals``) with the same sign-off version, 1.6d. ``frozen`` passed its 7 items with 0 changes, and the goals counted 1 cell added and 1 removed, as before, so the rows stay open.
+
 Spares used and left
 --------------------
 
