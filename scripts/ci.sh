@@ -20,6 +20,10 @@ failures=()
 # below, which finish well ahead of them, take the cores that the checks leave idle.
 step_priority=${STEP_PRIORITY:-10}
 
+# Cores of each function check. Each runs three builds of the bench side by side, so six checks
+# with two cores each already fill the machine's 15 cores and 30 GB at the builds' peak.
+function_cores=${FUNCTION_CORES:-2}
+
 # run NAME COMMAND...: one step, its output in build/ci/NAME.log
 run() {
     local name=$1
@@ -40,7 +44,7 @@ run eco_sources make eco-sources
 
 # function checks on the RTL, every level side by side with the layout
 for level in $levels $eco_levels; do
-    signoff run "signoff/$level.toml" --only "$function_checks" -j 2 \
+    signoff run "signoff/$level.toml" --only "$function_checks" -j "$function_cores" \
         --out "build/signoff/$level.function" >"$log/function_$level.log" 2>&1 &
     eval "function_pid_$level=$!"
 done
