@@ -21,7 +21,8 @@ failures=()
 step_priority=${STEP_PRIORITY:-10}
 
 # Cores of each function check. Each runs three builds of the bench side by side, so six checks
-# with two cores each already fill the machine's 15 cores and 30 GB at the builds' peak.
+# with two cores each already fill a 15-core machine. With three, the checks took longer and CI
+# went from 29 to 42 minutes.
 function_cores=${FUNCTION_CORES:-2}
 
 # run NAME COMMAND...: one step, its output in build/ci/NAME.log
