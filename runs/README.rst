@@ -836,6 +836,16 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 28 passed, 0 failed in 29 minutes, 8 more than ci-8 (listed as open)
      - release.rst, section Release 2.1
+   * - ci-12
+     - all six
+     - ``make ci`` as ci-11 on a clean clone of b0fdfe5, with three cores for each function check instead of two
+     -
+     -
+     -
+     -
+     -
+     - 28 passed, 0 failed in 42 minutes; the checks took 31 minutes and the other steps waited for cores, so CI keeps two
+     - release.rst, section Release 2.1
    * - far-fix-1
      - release 2.0 levels
      - ``make eco-trial-far``: the nearest group's buffer in the data input of the register farthest from every group, routed as a metal-only round, twice
