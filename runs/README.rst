@@ -856,3 +856,43 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - setup cost 124.8 ps / 0.931 ns / 64.4 ps against review row C4's 118 ps / 0.86 ns / 88 ps; IHP's xor2_1 at 114% of the transition limit
      - far_fix.rst
+   * - fold-rd
+     - ``gadwall_ihp``
+     - routing, on a copy of release 2.0's flow with routability-driven placement alone (``runs/ihp_fold_trial.patch``)
+     - +0.400 ns
+     - 0
+     - +0.063 ns
+     - 6 gcell edges (7 before repair)
+     - 0
+     - the base-layer fix proposed in the ECO record does not clear the overflow
+     - ihp_fold.rst
+   * - fold-1
+     - ``gadwall_ihp``
+     - routing, on a copy of release 2.0's flow with routability-driven placement and a 45% density cap over the fold (``runs/ihp_fold_trial.patch``)
+     - +0.600 ns
+     - 0
+     - +0.071 ns
+     - 1 gcell edge (2 before repair)
+     - 0
+     - the base-layer fix proposed in the ECO record does not clear the overflow
+     - ihp_fold.rst
+   * - fold-2
+     - ``gadwall_ihp``
+     - routing, on a copy of release 2.0's flow with as fold-1, a wider box at a 40% cap (``runs/ihp_fold_trial.patch``)
+     - +0.568 ns
+     - 0
+     - +0.065 ns
+     - 11 gcell edges (11)
+     - 0
+     - the base-layer fix proposed in the ECO record does not clear the overflow
+     - ihp_fold.rst
+   * - fold-3
+     - ``gadwall_ihp``
+     - routing, on a copy of release 2.0's flow with as fold-1, the box extended south (``runs/ihp_fold_trial.patch``)
+     - +0.685 ns
+     - 0
+     - +0.066 ns
+     - 1 gcell edge (4)
+     - 0
+     - the base-layer fix proposed in the ECO record does not clear the overflow
+     - ihp_fold.rst

@@ -462,5 +462,5 @@ Open
 ----
 
 * ``cells_added`` and ``cells_removed`` on the three ECO levels: sign-off counts a cell with no connected pin as absent (section ``frozen``'s figures). The rows in ``signoff/pending`` start with "tool:", so the ECO levels' sign-off is OPEN and not PASS while they stand; the round's own cell comparison and sign-off's ``base_layers`` and ``placement`` items stand in.
-* IHP's global route of release 2.0 ends with 2 gcell edges one track over their adjusted capacity (release 2.0 record, section IHP global route), where free tracks remain and detailed routing is clean. The base layers are frozen in release 2.1, so they stay. The fix for the next base release is in the placement, where the cause is: routability-driven global placement with the router's layer adjustments, so that the placer sees the same capacity as the router, and a partial placement blockage over the fold at bins 23 and 24 of rows 4 and 5 (x 871 to 878 um, y 245 to 288 um), where repair strings 34 rebuffer cells on the broadcast set nets. Neither has been tried.
+* IHP's global route of release 2.0 ends with 2 gcell edges one track over their adjusted capacity (release 2.0 record, section IHP global route), where free tracks remain and detailed routing is clean. The base layers are frozen in release 2.1, so they stay. The fix for the next base release is in the placement, where the cause is: routability-driven global placement with the router's layer adjustments, so that the placer sees the same capacity as the router, and a partial placement blockage over the fold at bins 23 and 24 of rows 4 and 5 (x 871 to 878 um, y 245 to 288 um), where repair strings 34 rebuffer cells on the broadcast set nets. Both were tried after the release on a copy of the flow (IHP fold overflow trials record): the best trial left 1 edge, and a cap only moves the crowded edge along rows 4 and 5 of the east arm, so the fix is not enough.
 * The ASAP7 rounds' wires reach M7, so release 2.1 needs 12 new masks on ASAP7 and 8 on IHP. Bounding the round's top routing layer would cut that at the cost of a harder route; not tried.
