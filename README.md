@@ -64,7 +64,7 @@ Release 2.0's three levels build unchanged from the same commit as release 2.1 (
 | `tb/` | the reference model, the self-checking testbench and the benches of our own scan and four-state checks |
 | `constraints/` | the timing constraints by mode, shared by both kits |
 | `flow/` | the layout flow: a shared Tcl library and each block's setup, floorplan, clock and ECO files |
-| `eco/` | release 2.1: the RTL and bench patches, each ECO level's design file, netlist patch, used spares and start checksum, the round, the rerouted-net check and the patch picture |
+| `eco/` | release 2.1: the RTL and bench patches, each ECO level's design file, netlist patch, used spares and start checksum, the round, the rerouted-net check and the patch picture; `eco/trials/far_fix/` holds the far-fix trial's patches |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `designs/`, `signoff/` | the design files of the three release 2.0 levels, the sign-off configurations of all six and the locked limits; `signoff/pending` lists the open items |
 | `footprint/` | release 1.2's abstracts of the three levels, copied from commit 06a0962 with their sums: the pins and outline that every later release keeps |
@@ -97,6 +97,7 @@ Other targets, each for all six levels unless `LEVEL=...` names some (`gadwall_a
 | `make check-clock-polarity` | every accumulator mask flop and bank gate clocked on the rising edge of `clk` through buffers and gates alone, the gates of each row and the design file's grouping against the specification (`POLARITY_STAGE=synth` or `final`) |
 | `make check-spares` | every spare group of the final layout whole and unused, and the distance from every register to its nearest group. On an ECO level the cells that `eco/LEVEL/used_spares.txt` lists must be used, and no others. |
 | `make clock-groups` | a report of the accumulator's gate subtrees in the final layout: leaves and flops under each gate, leaf spans across the fold, and the span and clock arrival spread of each gate's flops at the slow corner |
+| `make eco-trial-far` | the far-fix trial on each release 2.0 level: the nearest group's buffer in the data input of the register farthest from every group, as a round on the frozen final database, with that register's timing before and after (`build/trials/far_fix/LEVEL/summary.txt`); it builds no level |
 | `make gds-layers` | the GDS layers, by the kit's names, in which each ECO level's final GDS differs from its frozen level's, for the mask list (`GDS_LAYERS_FROM` and `GDS_LAYERS_TO` with one `LEVEL` compare two other files) |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC; `make update-views` copies the LEF and Liberty into `views/`, and `make check-views` times them at a small top level |
 | `make equivalence` | proves a netlist equal to the RTL (`NETLIST=synth`, `place` or a file) |
