@@ -846,6 +846,26 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 28 passed, 0 failed in 42 minutes; the checks took 31 minutes and the other steps waited for cores, so CI keeps two
      - release.rst, section Release 2.1
+   * - ci-13, ci-14
+     - all six
+     - ``make ci`` as ci-11 on clean clones of 44655a9 and 7eed770, whose CI is ci-11's
+     -
+     -
+     -
+     -
+     -
+     - 28 passed, 0 failed in 44 minutes each, on a machine then about 1.5 times slower (function-alone-2)
+     - release.rst, section Release 2.1
+   * - function-alone-1, function-alone-2
+     - ``gadwall_ihp_eco``
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 4`` alone on the idle machine, before ci-11 and after ci-14
+     -
+     -
+     -
+     -
+     -
+     - 17 minutes and 2,968 processor-seconds, then 25 minutes and 4,375 processor-seconds for the same work: the machine's speed varies by about 1.5 times between runs
+     - release.rst, section Release 2.1
    * - far-fix-1
      - release 2.0 levels
      - ``make eco-trial-far``: the nearest group's buffer in the data input of the register farthest from every group, routed as a metal-only round, twice

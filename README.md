@@ -48,7 +48,7 @@ Open:
 
 - Sign-off counts a placed cell with no connected pin as absent, so the spare tie-high that takes release bit 0 counts as an added cell and each tie that the patch leaves open as a removed one, although the same run's frozen check finds every start cell in its place with its master. The goals of 0 cells added and removed therefore fail on the three ECO levels, and stand as rows in `signoff/pending` whose reason starts with "tool:". The round's own comparison of every instance's name, master, place and orientation (0 changes) stands in. While the rows stand, sign-off of the ECO levels is OPEN, and under `--release` it is not signed off (`runs/eco_2_1.rst`, section `frozen`'s figures).
 - IHP's global route of release 2.0 ends with 2 gcell edges one track over the adjusted capacity at the fold of the slice plan, where free tracks remain and detailed routing is clean. The base layers are frozen, so it stays in release 2.1. The fix that the ECO record proposed for the next base release (routability-driven placement with the router's adjustments and a density cap over the fold) was tried on a copy of the flow and leaves at best 1 edge, since the band of rows 4 and 5 across the east arm lacks a track over some 130 um (`runs/ihp_fold.rst`). No fix is known yet.
-- CI takes 29 minutes on the idle machine (ci-11), 8 more than release 2.0's 21, though its other steps now yield the cores to the function checks. The ECO levels' function checks with coverage and mutants double the checks' 150 processor-minutes, and the statement of work allows a few minutes (`runs/release.rst`, section Release 2.1).
+- CI takes 29 minutes on the idle machine (ci-11), 8 more than release 2.0's 21, though its other steps now yield the cores to the function checks. Later runs took 44 minutes while the machine ran the same work about 1.5 times slower (ci-13, ci-14 and function-alone-2). The ECO levels' function checks with coverage and mutants double the checks' 150 processor-minutes, and the statement of work allows a few minutes (`runs/release.rst`, section Release 2.1).
 - This fix used the nearest groups and strong AND-OR gates, so it gives the near case of review row C4. A far fix was since tried on the routed release 2.0 layouts (`runs/far_fix.rst`, far-fix-1): a buffer at the farthest register costs 125 ps, 0.93 ns and 64 ps of setup, and on IHP its xor2_1 driver breaks the transition limit by 14%, as C4 expected. A fix that uses a spare flop is still untried.
 - The cell estimate of 46,000 on ASAP7 is not reached: the kit's wide AND-OR cells hold the accumulator's set logic in few cells, and the design adds no logic to reach a size.
 
