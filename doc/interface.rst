@@ -283,7 +283,7 @@ The edges in the table count rising edges of ``cfg_clk`` from the one that compl
 Configuration reset during an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Here edge 1 is the first rising edge of ``cfg_clk`` that samples ``cfg_rst_n`` low, and rise edge 1 is the first that samples it high again. The slave's reset passes a two-flop synchronizer, so at edges 1 and 2 the slave still works as without the reset. The reset acts at edge 3 and ends at rise edge 3. No channel takes a transfer at edge 3, at rise edge 3 or between them, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at each of those edges. ``s_axi_bvalid`` and ``s_axi_rvalid`` may still be high at edge 3 and are low from edge 4 to rise edge 3. The first transfer after the reset can complete at rise edge 4. In scan mode the reset comes straight from the port, so it acts at edge 1 and ends at rise edge 1, and the first transfer can complete at rise edge 2.
+Here edge 1 is the first rising edge of ``cfg_clk`` that samples ``cfg_rst_n`` low, and rise edge 1 is the first that samples it high again. ``s_axi_bvalid`` and ``s_axi_rvalid`` are cleared by the port itself, as an asynchronous clear would clear them, so they are low at every edge that samples ``cfg_rst_n`` low, and a response that is still held when the port falls is lost. The rest of the slave's reset passes a two-flop synchronizer, so at edges 1 and 2 the slave still works as without the reset, with both valids held low. The reset acts at edge 3 and ends at rise edge 3. No channel takes a transfer at edge 3, at rise edge 3 or between them, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at each of those edges. Both valids stay low until the first access after the reset raises one. The first transfer after the reset can complete at rise edge 4. In scan mode the reset comes straight from the port, so it acts at edge 1 and ends at rise edge 1, and the first transfer can complete at rise edge 2. Releases up to 2.1 clear the two valids only with the rest of the slave, so there they may still be high at edges 1 to 3.
 
 An access that is in flight when ``cfg_rst_n`` falls ends in one of these ways:
 
@@ -293,16 +293,14 @@ An access that is in flight when ``cfg_rst_n`` falls ends in one of these ways:
 
    * - access
      - what the master sees
-   * - address and data taken at edge 1 or 2, response taken by edge 3
-     - the normal response. A write to a staging register is then cleared by the reset.
-   * - address and data taken at edge 1 or 2, response not taken by edge 3
-     - no response, the access is lost
-   * - a counter read still waiting for its snapshot at edge 3
-     - no response, the access is lost
-   * - valid first offered at edge 2 or later and held
+   * - response taken at edge 0 or earlier
+     - the normal response
+   * - response not taken by edge 0, or address and data taken at edge 1 or 2
+     - no response, the access is lost. A write to a staging register is cleared by the reset.
+   * - valid first sampled high at edge 2 or later and held
      - taken at rise edge 4 and answered as after any reset
 
-An access has no other outcome, so a master that is not reset together with the slave must give up every access whose response it has not taken by edge 3.
+An access has no other outcome, so a master that is not reset together with the slave must give up every access whose response it has not taken by edge 0.
 
 Commit
 ------
@@ -343,7 +341,7 @@ Where requests meet
    * - a commit turns the enable from 1 to 0 inside a framing window
      - the hits and ``hit_eor`` judged before the load count as framing errors, later ones are discarded without a count. When the commit waited for the region whose ``hit_eor`` opened the window, cycles 1 and 2 of the window count and cycles 3 to 20 do not
    * - an AXI access in flight when ``cfg_rst_n`` falls
-     - as in section Configuration reset during an access: answered if its response is taken by edge 3, taken at rise edge 4 if its valid is first offered at edge 2 or later and held, lost otherwise
+     - as in section Configuration reset during an access: answered if its response is taken by edge 0, taken at rise edge 4 if its valid is first sampled high at edge 2 or later and held, lost otherwise
    * - a hit or ``hit_eor`` in the cycle in which ``rst_n`` rises, or in the cycle after it
      - discarded in functional mode, because the core is still in reset. In scan mode the core leaves reset in the cycle in which ``rst_n`` rises, and the rule of the next row applies from that cycle on
    * - a ``hit_eor`` in the first cycle in which the core is out of reset, after a core reset of the minimum length with the configuration side idle
@@ -352,7 +350,7 @@ Where requests meet
 Resets
 ------
 
-Each reset is sampled by a two-flop synchronizer, so it takes effect on the third edge of its clock after the port falls, and ends the same way after the port rises. Until then the logic behind it runs on, so in the first two cycles after the port falls candidates and AXI responses may still appear as they would without the reset, including the first candidate of a region whose drain falls due then.
+Each reset is sampled by a two-flop synchronizer, so it takes effect on the third edge of its clock after the port falls, and ends the same way after the port rises. Until then the logic behind it runs on, so in the first two cycles after the port falls candidates may still appear as they would without the reset, including the first candidate of a region whose drain falls due then. The two AXI response valids are the exception: ``cfg_rst_n`` clears them at once (section Configuration reset during an access).
 
 ``rst_n`` resets the core alone. The region in flight, the candidates not yet sent and the counters are lost, the core's configuration returns to the reset values, and the core then reloads the last committed configuration from the configuration side. Hits are accepted again only from the region after the first ``hit_eor`` that follows that reload.
 

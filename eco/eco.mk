@@ -1,5 +1,5 @@
-# Release 2.1 ECO levels: a patched copy of the RTL and bench, and a metal-only round on each
-# frozen level's final database
+# ECO levels: a patched copy of the RTL and bench, and a metal-only round on each frozen level's
+# final database
 
 $(foreach level,$(ECO_LEVELS), \
     $(eval $(level).frozen := $(level:_eco=)) \
@@ -13,7 +13,7 @@ $(foreach level,$(ECO_LEVELS), \
 # The frozen rtl/ and tb/ are copied into the build folder and patched there. The ECO levels'
 # design files name the copy.
 eco_source := $(BUILD)/eco/source
-eco_patches := eco/rtl.patch $(wildcard eco/tb.patch)
+eco_patches := eco/rtl.patch $(wildcard eco/tb.patch) eco/rtl_2_2.patch $(wildcard eco/tb_2_2.patch)
 
 .PHONY: eco-sources
 eco-sources: $(eco_source)/applied

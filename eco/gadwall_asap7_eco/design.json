@@ -71,7 +71,7 @@
       "GADWALL_ID_KIT=0",
       "GADWALL_ID_GRADE=0",
       "GADWALL_ID_MAJOR=2",
-      "GADWALL_ID_MINOR=1"
+      "GADWALL_ID_MINOR=2"
     ]
   },
   "spec": "doc/specification.rst",
@@ -93,6 +93,6 @@
     "GADWALL_ID_KIT=0",
     "GADWALL_ID_GRADE=0",
     "GADWALL_ID_MAJOR=2",
-    "GADWALL_ID_MINOR=1"
+    "GADWALL_ID_MINOR=2"
   ]
 }
