@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Proof of release 2.1's RTL patch on one level, run by tools/tools.mk: the patched RTL against the
-# working tree's RTL, both with the level's own defines, register by register from the first frame,
-# with only the data inputs of core.candidate_queue.cand_data[28:26] cut
+# Proof of the ECO levels' RTL patches on one level, run by tools/tools.mk: the RTL patched for
+# releases 2.1 and 2.2 against the working tree's RTL, both with the level's own defines, register by
+# register from the first frame, with only the data inputs of core.candidate_queue.cand_data[28:26]
+# cut, and the working tree's s_axi_bvalid and s_axi_rvalid each taken through an AND with cfg_rst_n
 # Usage: eco_rtl.sh LEVEL WORK_FOLDER
 set -uo pipefail
 level=$1
@@ -22,13 +23,15 @@ mkdir -p "$work/in" "$work/copies/eco"
 
 # Patched copy of the RTL
 cp -r rtl "$work/copies/eco/rtl"
-if ! patch -d "$work/copies/eco" -p1 --quiet --forward --no-backup-if-mismatch < eco/rtl.patch; then
-    echo "FAIL $level: eco/rtl.patch does not apply to rtl/"
-    exit 1
-fi
+for rtl_patch in eco/rtl.patch eco/rtl_2_2.patch; do
+    if ! patch -d "$work/copies/eco" -p1 --quiet --forward --no-backup-if-mismatch < $rtl_patch; then
+        echo "FAIL $level: $rtl_patch does not apply to rtl/"
+        exit 1
+    fi
+done
 changed=$(diff -rq rtl "$work/copies/eco/rtl" | sed -n "s|^Files \(rtl/[^ ]*\) and .* differ$|\1|p")
 if [ -z "$changed" ] || diff -rq rtl "$work/copies/eco/rtl" | grep -qv '^Files '; then
-    echo "FAIL $level: eco/rtl.patch changes no file of rtl/, or adds or removes one"
+    echo "FAIL $level: the RTL patches change no file of rtl/, or add or remove one"
     exit 1
 fi
 
@@ -41,7 +44,7 @@ for file in $FILES; do
     esac
 done
 if ! printf '%s\n' $FILES | grep -qxF "$changed"; then
-    echo "FAIL $level: the level reads none of the files that eco/rtl.patch changes ($changed)"
+    echo "FAIL $level: the level reads none of the files that the RTL patches change ($changed)"
     exit 1
 fi
 
@@ -58,20 +61,21 @@ for define in $DEFINES; do
     define_flags="$define_flags -D $define"
 done
 
-# reference NAME FOLDER: the flat word-level design of the level's files in FOLDER, in which the data
-# inputs of the cut bits come from a new input port (cut_data) instead of their own logic
+# reference NAME FOLDER [GATED]: the flat word-level design of the level's files in FOLDER, in which
+# the data inputs of the cut bits come from a new input port (cut_data) instead of their own logic.
+# With GATED, each of the two response valids leaves through an AND with cfg_rst_n.
 reference() {
-    local name=$1 folder=$2
+    local name=$1 folder=$2 gated=${3:-}
     if ! (cd "$folder" && $SYNTH ref --top "$TOP" $lib_flags $parameter_flags $define_flags --threads "$THREADS" \
         --findings "$work/$name.findings" --json "$work/$name.json" -o "$work/$name.ref.v" $FILES) \
         > "$work/$name.ref.log" 2>&1; then
         echo "FAIL $level: no reference of $name, $(grep -m 1 -i error "$work/$name.ref.log")"
         return 1
     fi
-    python3 - "$work/$name.json" "$work/$name.cut.json" "$TOP" "$cut_register" $cut_bits <<'PYTHON'
+    python3 - "$work/$name.json" "$work/$name.cut.json" "$TOP" "$cut_register" "$gated" $cut_bits <<'PYTHON'
 import json, re, sys
-source, target, top, register = sys.argv[1:5]
-bits = [int(bit) for bit in sys.argv[5:]]
+source, target, top, register, gated = sys.argv[1:6]
+bits = [int(bit) for bit in sys.argv[6:]]
 design = json.load(open(source))
 module = design["modules"][top]
 if "cut_data" in module["ports"]:
@@ -92,6 +96,25 @@ for output, new in zip(outputs, cut):
     found += 1
 module["ports"]["cut_data"] = {"direction": "input", "bits": cut}
 module["netnames"]["cut_data"] = {"bits": cut, "hide_name": 0}
+
+if gated:
+    width = format(1, "032b")
+    reset = module["ports"]["cfg_rst_n"]["bits"]
+    next_bit = max(cut) + 1
+    for port in ("s_axi_bvalid", "s_axi_rvalid"):
+        old = module["ports"][port]["bits"]
+        if len(old) != 1 or module["netnames"][port]["bits"] != old:
+            sys.exit(f"port {port} is not one bit of its own net")
+        module["cells"][f"gated_{port}"] = {
+            "hide_name": 0, "type": "$and", "attributes": {},
+            "parameters": {"A_SIGNED": format(0, "032b"), "A_WIDTH": width, "B_SIGNED": format(0, "032b"),
+                           "B_WIDTH": width, "Y_WIDTH": width},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": old, "B": reset, "Y": [next_bit]}}
+        module["ports"][port]["bits"] = [next_bit]
+        module["netnames"][port]["bits"] = [next_bit]
+        next_bit += 1
+    print("s_axi_bvalid and s_axi_rvalid gated with cfg_rst_n")
 
 # The reader's own wire names (_123_) are dropped, so that every flop is named after its RTL
 # register and the checker pairs all of them by name.
@@ -122,7 +145,7 @@ candidate() {
         || { echo "FAIL $level: the candidate $name was not written, see $work/$name.yosys.log"; return 1; }
 }
 
-golden release_2_0 "$root" || exit 1
+golden release_2_0 "$root" gated || exit 1
 candidate eco "$work/copies/eco" || exit 1
 
 # planted NAME FILE SED: the patched copy with one file changed further
@@ -138,8 +161,8 @@ planted() {
     candidate $name "$copy"
 }
 
-# Planted faults: STATUS.core_ready inverted and the neighbours of the field changed must differ, the
-# field itself changed must not
+# Planted faults: STATUS.core_ready inverted, the neighbours of the field changed and either valid
+# without its gate or on the core's reset must differ, the field itself changed must not
 planted status rtl/gadwall_config_slave.sv \
     's/register_value\[1\] = ready_synced;/register_value[1] = !ready_synced;/' || exit 1
 planted bit_29 rtl/gadwall_candidate_queue.sv \
@@ -148,6 +171,10 @@ planted bit_25 rtl/gadwall_candidate_queue.sv \
     "s/cand_data <= {3'b0, drain_index, drain_index == drain_final, /cand_data <= {3'b0, drain_index, drain_index != drain_final, /" || exit 1
 planted field rtl/gadwall_candidate_queue.sv \
     "s/cand_data <= {3'b0, drain_index, /cand_data <= {3'b0, ~drain_index, /" || exit 1
+planted bvalid rtl/gadwall_htf.sv \
+    's/assign s_axi_bvalid = slave_bvalid & cfg_rst_n;/assign s_axi_bvalid = slave_bvalid;/' || exit 1
+planted rvalid rtl/gadwall_htf.sv \
+    's/assign s_axi_rvalid = slave_rvalid & cfg_rst_n;/assign s_axi_rvalid = slave_rvalid \& rst_n;/' || exit 1
 
 liberty=$(for lib in $LIBS; do printf "'%s', " "$lib"; done | sed 's/, $//')
 output_bits=$(python3 -c '
@@ -233,4 +260,8 @@ job bit_25 bit_25
 run bit_25 fails
 job field field
 run field proved
+job bvalid bvalid
+run bvalid fails
+job rvalid rvalid
+run rvalid fails
 exit $status
