@@ -57,6 +57,8 @@ design_file = $(or $($(1).design),designs/$(1).json)
 # An ECO level's layout scripts and checks run on the settings of its frozen level, under the
 # name that LEVEL_NAME gives them. It is never taken from the environment.
 settings_level = $(or $($(1).frozen),$(1))
+# The constraints that a level's layout steps and checks read: an ECO level's come from its patched copy.
+level_constraints = $(or $($(1).constraints),$(CONSTRAINTS))
 unexport LEVEL_NAME
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))"))["files"]))')
 rtl_defines = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))")).get("defines") or []))')

@@ -7,25 +7,26 @@ $(foreach level,$(ECO_LEVELS), \
     $(eval $(level).grade := $($(level:_eco=).grade)) \
     $(eval $(level).design := eco/$(level)/design.json) \
     $(eval $(level).sources := $(BUILD)/eco/source/applied) \
+    $(eval $(level).constraints := $(BUILD)/eco/source/constraints) \
     $(eval $(level).footprint := $(strip $(level:_eco=) $($(level:_eco=).footprint))))
 
 # Patched sources
-# The frozen rtl/ and tb/ are copied into the build folder and patched there. The ECO levels'
-# design files name the copy.
+# The frozen rtl/, tb/ and constraints/ are copied into the build folder and patched there. The ECO
+# levels' design files, sign-off configurations and layout steps name the copy.
 eco_source := $(BUILD)/eco/source
-eco_patches := eco/rtl.patch $(wildcard eco/tb.patch) eco/rtl_2_2.patch $(wildcard eco/tb_2_2.patch)
+eco_patches := eco/rtl.patch $(wildcard eco/tb.patch) eco/rtl_2_2.patch $(wildcard eco/tb_2_2.patch) eco/constraints_2_2.patch
 
 .PHONY: eco-sources
 eco-sources: $(eco_source)/applied
 
 $(eco_source)/inputs.sha1: FORCE
-	$(call update_stamp,$(sort $(shell find rtl tb -type f)) $(eco_patches),)
+	$(call update_stamp,$(sort $(shell find rtl tb constraints -type f)) $(eco_patches),)
 
 # The ECO levels' design files name the copy under build/, so another build folder can't serve them.
 $(eco_source)/applied: $(eco_source)/inputs.sha1
 	@test "$(BUILD)" = build || { echo "eco: the ECO levels' design files name build/eco/source, so BUILD must be build"; exit 1; }
-	rm -rf $(eco_source)/rtl $(eco_source)/tb
-	cp -r rtl tb $(eco_source)/
+	rm -rf $(eco_source)/rtl $(eco_source)/tb $(eco_source)/constraints
+	cp -r rtl tb constraints $(eco_source)/
 	for patch in $(eco_patches); do patch -d $(eco_source) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
@@ -38,14 +39,14 @@ eco_round_scripts = eco/round.tcl eco/$(1)_eco/patch.tcl eco/$(1)_eco/used_spare
 # Static pattern rules, so that no other rule can build an ECO level's stages
 eco_targets = $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/$(1))
 
-$(call eco_targets,round/inputs.sha1): $(BUILD)/%_eco/round/inputs.sha1: $(BUILD)/%/final/$(TOP).def FORCE
+$(call eco_targets,round/inputs.sha1): $(BUILD)/%_eco/round/inputs.sha1: $(BUILD)/%/final/$(TOP).def $(eco_source)/applied FORCE
 	@test "$$(sha256sum < $< | cut -d ' ' -f 1)" = "$$(cat eco/$*_eco/start.sha256)" \
 	    || { echo "eco: $< is not the release 2.0 layout of $* (eco/$*_eco/start.sha256)"; exit 1; }
-	$(call update_stamp,$< eco/$*_eco/start.sha256 $(call eco_round_scripts,$*) $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
+	$(call update_stamp,$< eco/$*_eco/start.sha256 $(call eco_round_scripts,$*) $(call level_constraints,$*_eco)/func.sdc $(call mode_constraints,$*),$(FLOW_HOME) $(PNR_FLAGS))
 
 $(call eco_targets,round/$(TOP).odb): $(BUILD)/%_eco/round/$(TOP).odb: $(BUILD)/%_eco/round/inputs.sha1
-	LEVEL=$* ECO_LEVEL=$*_eco KIT=$($*.kit) STAGE_DIR=$(@D) START_DB=$(BUILD)/$*/final/$(TOP).odb CONSTRAINTS_DIR=$(CONSTRAINTS) \
-	$(PNR) $(PNR_FLAGS) eco/round.tcl > $(@D)/round.log 2>&1 \
+	LEVEL=$* ECO_LEVEL=$*_eco KIT=$($*.kit) STAGE_DIR=$(@D) START_DB=$(BUILD)/$*/final/$(TOP).odb \
+	CONSTRAINTS_DIR=$(call level_constraints,$*_eco) $(PNR) $(PNR_FLAGS) eco/round.tcl > $(@D)/round.log 2>&1 \
 	    || { tail -n 30 $(@D)/round.log; exit 1; }
 	@grep -h "^eco:" $(@D)/round.log
 

@@ -261,6 +261,41 @@ proc drive {inst pin loads} {
   return $net
 }
 
+# A gate in front of an output port: the port's driver moves to a new net INSTANCE_in, which the
+# given input of the gate takes, and the gate drives the port's own net.
+set new_port_ends {}
+
+proc drive_port {inst input output port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { error "eco: no output port $port" }
+  set port_net [$bterm getNet]
+  set driver_pin [$port_net getFirstOutput]
+  if {$driver_pin eq "NULL"} { error "eco: port $port has no driving cell" }
+  set name [$inst getName]_in
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} { error "eco: net $name exists" }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  move_pin $driver_pin $net
+  move_pin [pin_of $inst $input] $net
+  move_pin [pin_of $inst $output] $port_net
+  lappend ::new_port_ends $port
+  return $net
+}
+
+# the cell that drives an output port, and the one cell that an input port drives
+proc port_driver {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "eco: no port $port" }
+  driver [$bterm getNet]
+}
+
+proc port_load {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "eco: no port $port" }
+  set iterms [loads [$bterm getNet]]
+  if {[llength $iterms] != 1} { error "eco: port $port drives [llength $iterms] pins, not one" }
+  [lindex $iterms 0] getInst
+}
+
 # patch
 # Routing layers and capacities are the route stage's. The incremental session opens before the
 # edits, so that the global router follows every net that they touch.
@@ -460,8 +495,9 @@ proc worst_paths {to} {
   return $worst
 }
 
-# setup at both corners, then hold at both corners, from one start or from any (*)
-proc slack_figures {worst from} {
+# setup at both corners, then hold at both corners, from one start or from any (*). An input port
+# whose hold is not timed (a reset port) has no hold path, which shows as "none".
+proc slack_figures {worst from {untimed_hold 0}} {
   set figures {}
   foreach delay {max min} {
     foreach corner $::corners {
@@ -470,6 +506,10 @@ proc slack_figures {worst from} {
         if {$from in [list * [lindex $key 0]] && [lrange $key 1 2] eq [list $corner $delay]} {
           lappend slacks [lindex $value 0]
         }
+      }
+      if {![llength $slacks] && $delay eq "min" && $untimed_hold} {
+        lappend figures none
+        continue
       }
       if {![llength $slacks]} { error "eco: no path from $from at $corner ($delay)" }
       lappend figures [format %+.3f [tcl::mathfunc::min {*}$slacks]]
@@ -499,6 +539,29 @@ foreach end $new_ends {
       }
     }
     puts "eco: new path from $from_name to $to_name: [slack_figures $worst $from_name]"
+  }
+}
+# Paths into an output port that the patch drives. A start that is an input port with no hold path
+# is one whose hold the constraints don't time, such as a reset port.
+foreach port $new_port_ends {
+  set to [get_ports $port]
+  set worst [worst_paths $to]
+  foreach from_name [lsort -unique [lmap key [dict keys $worst] { lindex $key 0 }]] {
+    set untimed_hold [expr {[llength [get_ports -quiet $from_name]] > 0}]
+    foreach delay {max min} {
+      foreach corner $corners {
+        set key [list $from_name $corner $delay]
+        if {![dict exists $worst $key] && $delay eq "min" && $untimed_hold} continue
+        if {![dict exists $worst $key]} { error "eco: no path from $from_name to $port at $corner ($delay)" }
+        puts $report "[expr {$delay eq "max" ? "Setup" : "Hold"}] at $corner, from $from_name to $port"
+        with_output_to_variable text {
+          report_checks -from [lindex [dict get $worst $key] 1] -to $to -path_delay $delay -scenes $corner \
+            -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 -no_line_splits
+        }
+        puts $report $text
+      }
+    }
+    puts "eco: new path from $from_name to $port: [slack_figures $worst $from_name $untimed_hold]"
   }
 }
 foreach bit {24 25} {

@@ -87,7 +87,7 @@ check-targets: $(addprefix layout-targets-,$(LEVEL))
 layout-targets-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/layout
 	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) FINAL_DIR=$(BUILD)/$*/final OUT_DIR=$(BUILD)/$*/checks/layout \
-	IR_DIR=$(or $(IR_DIR),$(BUILD)/signoff/$*/ir) CONSTRAINTS_DIR=$(CONSTRAINTS) $(call eco_check_settings,$*) \
+	IR_DIR=$(or $(IR_DIR),$(BUILD)/signoff/$*/ir) CONSTRAINTS_DIR=$(call level_constraints,$*) $(call eco_check_settings,$*) \
 	$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl > $(BUILD)/$*/checks/layout/check_layout.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/layout/check_layout.log; \
 	test $$status -eq 0 && grep -q "^layout targets of $*: [1-9][0-9]* passed, 0 failed$$" $(BUILD)/$*/checks/layout/check_layout.log
@@ -114,7 +114,7 @@ clock-groups: $(addprefix clock-groups-,$(LEVEL))
 clock-groups-%: $(BUILD)/%/final/$(TOP).def
 	mkdir -p $(BUILD)/$*/checks/clock_groups
 	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) LAYOUT_DB=$(BUILD)/$*/final/$(TOP).odb OUT_DIR=$(BUILD)/$*/checks/clock_groups \
-	CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	CONSTRAINTS_DIR=$(call level_constraints,$*) \
 	$(PNR) $(PNR_FLAGS) scripts/clock_groups.tcl > $(BUILD)/$*/checks/clock_groups/clock_groups.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/$*/checks/clock_groups/clock_groups.log; exit 1; }
 	@grep -h "^clock groups:" $(BUILD)/$*/checks/clock_groups/clock_groups.log
@@ -178,7 +178,7 @@ check-clock-slew-%: $$(call clock_stage_file,$$*)
 	rm -rf $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)
 	mkdir -p $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)
 	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) STAGE_DIR=$(BUILD)/$*/$(CLOCK_STAGE) OUT_DIR=$(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE) \
-	CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) scripts/check_clock_slew.tcl \
+	CONSTRAINTS_DIR=$(call level_constraints,$*) $(PNR) $(PNR_FLAGS) scripts/check_clock_slew.tcl \
 	    > $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log 2>&1; \
 	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "passed," $(BUILD)/$*/checks/clock_slew/$(CLOCK_STAGE)/check_clock_slew.log; \
 	test $$status -eq 0 && grep -q "^clock slew of $* at [^:]*: [1-9][0-9]* passed, 0 failed," \
@@ -195,7 +195,7 @@ view_files = $(TOP).gds $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc \
 # $(1) level, $(2) log name, $(3) settings of the session
 define write_view
 LEVEL=$(call settings_level,$(1)) LEVEL_NAME=$(1) KIT=$($(1).kit) FINAL_DIR=$(BUILD)/$(1)/final VIEWS_DIR=$(BUILD)/$(1)/views \
-WORK_DIR=$(BUILD)/$(1)/checks/views CONSTRAINTS_DIR=$(CONSTRAINTS) $(3) \
+WORK_DIR=$(BUILD)/$(1)/checks/views CONSTRAINTS_DIR=$(call level_constraints,$(1)) $(3) \
 $(PNR) $(PNR_FLAGS) scripts/views.tcl > $(BUILD)/$(1)/checks/views/$(2).log 2>&1 \
     || { tail -n 20 $(BUILD)/$(1)/checks/views/$(2).log; exit 1; }
 
@@ -239,7 +239,7 @@ check-views: $(addprefix check-views-,$(LEVEL))
 define check_view
 LEVEL=$(call settings_level,$(1)) LEVEL_NAME=$(1) KIT=$($(1).kit) STEP=$(2) CORNER=$(3) FINAL_DIR=$(BUILD)/$(1)/final \
 VIEWS_DIR=$(or $(CHECK_VIEWS_DIR),$(BUILD)/$(1)/views) OUT_DIR=$(BUILD)/$(1)/checks/view_check \
-CONSTRAINTS_DIR=$(CONSTRAINTS) $(PNR) $(PNR_FLAGS) scripts/check_views.tcl \
+CONSTRAINTS_DIR=$(call level_constraints,$(1)) $(PNR) $(PNR_FLAGS) scripts/check_views.tcl \
     >> $(BUILD)/$(1)/checks/view_check/check_views.log 2>&1 || status=1;
 endef
 
@@ -287,7 +287,7 @@ path-classes: $(addprefix path-classes-,$(LEVEL))
 path-classes-%:
 	@test -s $(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb || { echo "path-classes: no $(CLASS_STAGE) stage of $*"; exit 1; }
 	mkdir -p $(BUILD)/$*/classes
-	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) STAGE_DB=$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) STAGE_DB=$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).odb OUT_DIR=$(BUILD)/$*/classes/$(CLASS_STAGE) CONSTRAINTS_DIR=$(call level_constraints,$*) \
 	MARGIN=$(MARGIN) PROPAGATED=$(if $(filter floorplan place,$(CLASS_STAGE)),0,1) \
 	GLOBAL_ROUTE=$(if $(filter floorplan place stitch,$(CLASS_STAGE)),0,1) \
 	SPEF=$(if $(filter route eco,$(CLASS_STAGE)),$(BUILD)/$*/$(CLASS_STAGE)/$(TOP).spef) \
@@ -307,7 +307,7 @@ clock-tree: $(addprefix clock-tree-,$(LEVEL))
 clock-tree-%:
 	mkdir -p $(BUILD)/$*/clock_tree
 	LEVEL=$(call settings_level,$*) LEVEL_NAME=$* KIT=$($*.kit) ODB=$(or $(CLOCK_TREE_DB),$(BUILD)/$*/final/$(TOP).odb) \
-	OUT_DIR=$(BUILD)/$*/clock_tree CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	OUT_DIR=$(BUILD)/$*/clock_tree CONSTRAINTS_DIR=$(call level_constraints,$*) \
 	$(PNR) $(PNR_FLAGS) scripts/clock_tree_compare.tcl > $(BUILD)/$*/clock_tree/clock_tree.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$*/clock_tree/clock_tree.log; exit 1; }
 	@grep -v -e "^\[" -e "^generated-by" $(BUILD)/$*/clock_tree/clock_tree.log | tail -n 40

@@ -1,4 +1,4 @@
-# Sign-off of release 2.1 of the asap7 speed grade hard macro: the sequence-field ECO on the frozen gadwall_asap7_fast
+# Sign-off of release 2.2 of the asap7 speed grade hard macro: the sequence-field and response-valid ECO on the frozen gadwall_asap7_fast
 include = "signoff/gadwall_asap7_fast_eco.limits.toml"
 design = "eco/gadwall_asap7_fast_eco/design.json"
 
@@ -13,12 +13,12 @@ gds = "$build/gadwall_asap7_fast_eco/final/gadwall_htf.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/eco/source/constraints/func.sdc"]
 vars = { KIT = "asap7", GRADE = "fast" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/eco/source/constraints/shift.sdc"]
 vars = { KIT = "asap7", GRADE = "fast" }
 
 # hand-off views: the committed abstract and timing models equal the ones built from this layout
@@ -102,7 +102,7 @@ reason = "the request and acknowledge levels of the commit and snapshot handshak
 [[crossing]]
 scheme = "qualified"
 from = ["config_slave.hold_base", "config_slave.hold_step", "config_slave.hold_shift", "config_slave.hold_threshold", "config_slave.hold_enable"]
-reason = "the hold register does not change while the commit request or its synchronized acknowledge is high, and the core loads it only while it sees the synchronized request"
+reason = "the hold register changes only on a commit, while the handshake is idle, and on the configuration reset's clear, three cycles after the request has fallen, when the core no longer samples it"
 
 [[crossing]]
 scheme = "qualified"
@@ -121,7 +121,7 @@ figure = "power_mw"
 max = 7.68
 
 # The ECO's own bounds on the start: no cell added, removed, moved or resized, and only the nets
-# that the patch reconnects rerouted (the release 2.1 ECO record)
+# that the patch reconnects rerouted (the ECO records of releases 2.1 and 2.2)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -138,7 +138,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 14 nets whose pins the patch changes
+# 21 nets whose pins the patch changes
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 21

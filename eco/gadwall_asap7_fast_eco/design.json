@@ -81,7 +81,7 @@
   "flow": {
     "config": "flow/gadwall_asap7_fast/setup.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "build/eco/source/constraints/func.sdc"
     ]
   },
   "goal": null,

@@ -1,4 +1,4 @@
-# Netlist patch of gadwall_asap7_fast_eco: sequence field in candidate bits 28:26, release 2.1
+# Netlist patch of gadwall_asap7_fast_eco, release 2.2: the sequence field in candidate bits 28:26 of release 2.1, release 2.2 in ID, and the response valids cleared by cfg_rst_n
 # The register flops have only QN, so each index bit is taken behind its existing inverter.
 
 # enable: cand_valid's data input, as bit 24's AND2 takes it with the overflow flop's QN inverted
@@ -32,11 +32,32 @@ connect $gate A1 $enable
 connect $gate A2 [inverter_output [pin_net [register {core.candidate_queue.drain_index[2]}] QN]]
 drive $gate Y [list [pin_of $flop D]]
 
-# release bit 0: the read multiplexer's input leaves release_tie[0] for the tie-high of x0y0
-set release_tie [instance {config_slave.release_tie[0].tie.low.tie}]
+# release bit 1: the read multiplexer's input leaves release_tie[1] for the tie-high of x0y0
+set release_tie [instance {config_slave.release_tie[1].tie.low.tie}]
 check_cell $release_tie TIELO*
 set release_input [loads [pin_net $release_tie L]]
-if {[llength $release_input] != 1} { error "eco: release_tie\[0\] drives [llength $release_input] pins" }
+if {[llength $release_input] != 1} { error "eco: release_tie\[1\] drives [llength $release_input] pins" }
 set tie [spare spare_x0y0_tiehi0 TIEHIx1_*]
 check_nearest $tie [[lindex $release_input 0] getInst]
 drive $tie H $release_input
+
+# Response valids
+# Each valid's port buffer now feeds an AND of x0y0 with the buffered cfg_rst_n, which drives the
+# port. The AND is an AO22 with B1 and B2, or an OA21 with A2, on the group's tie. The group's
+# AO21 sits where its pins leave the router no clean way past the tie's wire.
+set reset [pin_net [port_load cfg_rst_n] Y]
+check_cell [port_load cfg_rst_n] BUF*
+
+set buffer [port_driver s_axi_bvalid]
+check_cell $buffer BUF*
+set gate [spare spare_x0y0_ao220 AO22x1_*]
+check_nearest $gate $buffer
+connect $gate A2 $reset
+drive_port $gate A1 Y s_axi_bvalid
+
+set buffer [port_driver s_axi_rvalid]
+check_cell $buffer BUF*
+set gate [spare spare_x0y0_oa210 OA21x2_*]
+check_nearest $gate $buffer
+connect $gate B $reset
+drive_port $gate A1 Y s_axi_rvalid

@@ -81,7 +81,7 @@
   "flow": {
     "config": "flow/gadwall_ihp/setup.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "build/eco/source/constraints/func.sdc"
     ]
   },
   "goal": null,

@@ -1,4 +1,4 @@
-# Netlist patch of gadwall_ihp_eco: sequence field in candidate bits 28:26, release 2.1
+# Netlist patch of gadwall_ihp_eco, release 2.2: the sequence field in candidate bits 28:26 of release 2.1, release 2.2 in ID, and the response valids cleared by cfg_rst_n
 # The gate-to-flop nets take 185 to 241 um of wire. In this patch's round they reach at most 0.22 ns
 # of transition at the slow corner, under 80% of the 0.64 ns limit, so no second buf_2 follows a gate.
 
@@ -39,14 +39,39 @@ connect $gate S $enable_copy
 connect $gate A1 [pin_net [register {core.candidate_queue.drain_index[2]}] Q]
 drive $gate X [list [pin_of $flop D]]
 
-# release bit 0: the read multiplexer's input leaves release_tie[0] for the tie-high of x0y0
-set release_tie [instance {config_slave.release_tie[0].tie.low.tie}]
+# release bit 1: the read multiplexer's input leaves release_tie[1] for the tie-high of x0y0
+set release_tie [instance {config_slave.release_tie[1].tie.low.tie}]
 check_cell $release_tie sg13g2_tielo
 set release_input [loads [pin_net $release_tie L_LO]]
-if {[llength $release_input] != 1} { error "eco: release_tie\[0\] drives [llength $release_input] pins" }
+if {[llength $release_input] != 1} { error "eco: release_tie\[1\] drives [llength $release_input] pins" }
 set tie [spare spare_x0y0_tiehi0 sg13g2_tiehi]
 check_nearest $tie [[lindex $release_input 0] getInst]
 drive $tie L_HI $release_input
 
 # The one Metal2 track over the tie-high's output carries another net, which moves to open the pin.
 give_way $tie L_HI
+
+# Response valids
+# cfg_rst_n enters at the far end of the AXI ports, so a buffer of x1y0 beside its port buffer
+# repeats it to x0y0, whose AND gates (a21o with B1 on the group's tie) then drive the ports from
+# each valid's port buffer.
+set port_buffer [port_load cfg_rst_n]
+check_cell $port_buffer sg13g2_buf_*
+set repeater [spare spare_x1y0_buf0 sg13g2_buf_2]
+check_nearest $repeater $port_buffer
+connect $repeater A [pin_net $port_buffer X]
+set reset [drive $repeater X {}]
+
+set buffer [port_driver s_axi_bvalid]
+check_cell $buffer sg13g2_buf_*
+set gate [spare spare_x0y0_ao210 sg13g2_a21o_1]
+check_nearest $gate $buffer
+connect $gate A2 $reset
+drive_port $gate A1 X s_axi_bvalid
+
+set buffer [port_driver s_axi_rvalid]
+check_cell $buffer sg13g2_buf_*
+set gate [spare spare_x0y0_ao211 sg13g2_a21o_1]
+check_nearest $gate $buffer
+connect $gate A2 $reset
+drive_port $gate A1 X s_axi_rvalid
