@@ -261,24 +261,17 @@ proc drive {inst pin loads} {
   return $net
 }
 
-# A gate in front of an output port: the port's driver moves to a new net INSTANCE_in, which the
-# given input of the gate takes, and the gate drives the port's own net.
+# A gate in front of an output port's buffer: the gate's input takes the buffer's input net, and
+# the buffer's input moves to the gate's new output net, so the port keeps its buffer.
 set new_port_ends {}
 
-proc drive_port {inst input output port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { error "eco: no output port $port" }
-  set port_net [$bterm getNet]
-  set driver_pin [$port_net getFirstOutput]
-  if {$driver_pin eq "NULL"} { error "eco: port $port has no driving cell" }
-  set name [$inst getName]_in
-  if {[[ord::get_db_block] findNet $name] ne "NULL"} { error "eco: net $name exists" }
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  move_pin $driver_pin $net
-  move_pin [pin_of $inst $input] $net
-  move_pin [pin_of $inst $output] $port_net
+proc drive_port_buffer {inst input output port} {
+  set buffer [port_driver $port]
+  if {[cell_kind [$buffer getMaster]] ne "buffer"} { error "eco: port $port comes from [$buffer getName], no buffer" }
+  set inputs [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  connect $inst $input [[lindex $inputs 0] getNet]
+  drive $inst $output $inputs
   lappend ::new_port_ends $port
-  return $net
 }
 
 # the cell that drives an output port, and the one cell that an input port drives

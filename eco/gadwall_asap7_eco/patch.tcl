@@ -44,21 +44,16 @@ check_nearest $tie [[lindex $release_input 0] getInst]
 drive $tie H $release_input
 
 # Response valids
-# Each valid's port buffer now feeds an AND of x0y0 with the buffered cfg_rst_n, which drives the
-# port. The AND is an AO21 or AO22 whose other inputs stay on the group's tie.
+# Each valid's port buffer now takes an AND of x0y0 on the valid and the buffered cfg_rst_n. The AND is an AO21 or AO22 whose other inputs stay on the group's tie.
 set reset [pin_net [port_load cfg_rst_n] Y]
 check_cell [port_load cfg_rst_n] BUF*
 
-set buffer [port_driver s_axi_bvalid]
-check_cell $buffer BUF*
 set gate [spare spare_x0y0_ao210 AO21x1_*]
-check_nearest $gate $buffer
+check_nearest $gate [port_driver s_axi_bvalid]
 connect $gate A2 $reset
-drive_port $gate A1 Y s_axi_bvalid
+drive_port_buffer $gate A1 Y s_axi_bvalid
 
-set buffer [port_driver s_axi_rvalid]
-check_cell $buffer BUF*
 set gate [spare spare_x0y0_ao220 AO22x1_*]
-check_nearest $gate $buffer
+check_nearest $gate [port_driver s_axi_rvalid]
 connect $gate A2 $reset
-drive_port $gate A1 Y s_axi_rvalid
+drive_port_buffer $gate A1 Y s_axi_rvalid

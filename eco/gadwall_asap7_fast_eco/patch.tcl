@@ -42,22 +42,17 @@ check_nearest $tie [[lindex $release_input 0] getInst]
 drive $tie H $release_input
 
 # Response valids
-# Each valid's port buffer now feeds an AND of x0y0 with the buffered cfg_rst_n, which drives the
-# port. The AND is an AO22 with B1 and B2, or an OA21 with A2, on the group's tie. The group's
+# Each valid's port buffer now takes an AND of x0y0 on the valid and the buffered cfg_rst_n. The AND is an AO22 with B1 and B2, or an OA21 with A2, on the group's tie. The group's
 # AO21 sits where its pins leave the router no clean way past the tie's wire.
 set reset [pin_net [port_load cfg_rst_n] Y]
 check_cell [port_load cfg_rst_n] BUF*
 
-set buffer [port_driver s_axi_bvalid]
-check_cell $buffer BUF*
 set gate [spare spare_x0y0_ao220 AO22x1_*]
-check_nearest $gate $buffer
+check_nearest $gate [port_driver s_axi_bvalid]
 connect $gate A2 $reset
-drive_port $gate A1 Y s_axi_bvalid
+drive_port_buffer $gate A1 Y s_axi_bvalid
 
-set buffer [port_driver s_axi_rvalid]
-check_cell $buffer BUF*
 set gate [spare spare_x0y0_oa210 OA21x2_*]
-check_nearest $gate $buffer
+check_nearest $gate [port_driver s_axi_rvalid]
 connect $gate B $reset
-drive_port $gate A1 Y s_axi_rvalid
+drive_port_buffer $gate A1 Y s_axi_rvalid

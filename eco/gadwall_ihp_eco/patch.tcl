@@ -53,8 +53,8 @@ give_way $tie L_HI
 
 # Response valids
 # cfg_rst_n enters at the far end of the AXI ports, so a buffer of x1y0 beside its port buffer
-# repeats it to x0y0, whose AND gates (a21o with B1 on the group's tie) then drive the ports from
-# each valid's port buffer.
+# repeats it to x0y0, whose AND gates (a21o with B1 on the group's tie) feed the valids' port
+# buffers.
 set port_buffer [port_load cfg_rst_n]
 check_cell $port_buffer sg13g2_buf_*
 set repeater [spare spare_x1y0_buf0 sg13g2_buf_2]
@@ -62,16 +62,12 @@ check_nearest $repeater $port_buffer
 connect $repeater A [pin_net $port_buffer X]
 set reset [drive $repeater X {}]
 
-set buffer [port_driver s_axi_bvalid]
-check_cell $buffer sg13g2_buf_*
 set gate [spare spare_x0y0_ao210 sg13g2_a21o_1]
-check_nearest $gate $buffer
+check_nearest $gate [port_driver s_axi_bvalid]
 connect $gate A2 $reset
-drive_port $gate A1 X s_axi_bvalid
+drive_port_buffer $gate A1 X s_axi_bvalid
 
-set buffer [port_driver s_axi_rvalid]
-check_cell $buffer sg13g2_buf_*
 set gate [spare spare_x0y0_ao211 sg13g2_a21o_1]
-check_nearest $gate $buffer
+check_nearest $gate [port_driver s_axi_rvalid]
 connect $gate A2 $reset
-drive_port $gate A1 X s_axi_rvalid
+drive_port_buffer $gate A1 X s_axi_rvalid
