@@ -51,22 +51,23 @@ proc new_net {name driver} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
-# release bit 0: its gate input off its own tie
-set release_tie [find_inst {*release_tie\[0\]*}]
+# the moved release bit: its gate input off its own tie
+set moved_bit $::env(MOVED_BIT)
+set release_tie [find_inst "*release_tie\\\[$moved_bit\\\]*"]
 set release_net [[lindex [pins $release_tie OUTPUT] 0] getNet]
 set release_input [lindex [lmap iterm [$release_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
 set release_spare [spare $::env(RELEASE_SPARE)]
 switch $fault {
   unmoved {}
-  buffer { move $release_input [new_net eco_release_bit0 [spare $::env(BUFFER_SPARE)]] }
-  same_value { move $release_input [new_net eco_release_bit0 [spare $::env(SAME_VALUE_SPARE)]] }
+  buffer { move $release_input [new_net eco_release_bit$moved_bit [spare $::env(BUFFER_SPARE)]] }
+  same_value { move $release_input [new_net eco_release_bit$moved_bit [spare $::env(SAME_VALUE_SPARE)]] }
   shorted { move [lindex [pins $release_spare OUTPUT] 0] $release_net }
-  default { move $release_input [new_net eco_release_bit0 $release_spare] }
+  default { move $release_input [new_net eco_release_bit$moved_bit $release_spare] }
 }
-# a spare's input on a release tie: bit 0's after its move, or bit 1's beside its gate input
+# a spare's input on a release tie: the moved bit's after its move, or the other bit's beside its gate input
 if {$fault in {tie_loaded second_load}} {
   set loaded_net $release_net
-  if {$fault eq "second_load"} { set loaded_net [[lindex [pins [find_inst {*release_tie\[1\]*}] OUTPUT] 0] getNet] }
+  if {$fault eq "second_load"} { set loaded_net [[lindex [pins [find_inst "*release_tie\\\[$::env(OTHER_BIT)\\\]*"] OUTPUT] 0] getNet] }
   move [lindex [pins [spare $::env(LOADING_SPARE)] INPUT] 0] $loaded_net
 }
 
@@ -110,4 +111,4 @@ file mkdir $::env(OUT_DIR)
 write_db $::env(OUT_DIR)/gadwall_htf.odb
 write_def $::env(OUT_DIR)/gadwall_htf.def
 write_verilog $::env(OUT_DIR)/gadwall_htf.v
-puts "patch: $fault, bit 0 input [plain [[$release_input getInst] getName]]/[[$release_input getMTerm] getName], cand_data\[26\] on [$gate getName]"
+puts "patch: $fault, bit $moved_bit input [plain [[$release_input getInst] getName]]/[[$release_input getMTerm] getName], cand_data\[26\] on [$gate getName]"

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Planted faults of an ECO level's release ties and used spares. Each case patches a copy of the
-# frozen level's final database by hand (patch.tcl: release bit 0 onto a spare tie-high,
+# frozen level's final database by hand (patch.tcl: the release bit that release 2.2 moves, bit 1, onto a spare tie-high,
 # cand_data[26] onto a spare gate), writes its own list of used spares and runs our layout checks
 # on it through make. The clean patch must pass, and each fault must fail on its item. The frozen
 # final layout is the build folder's unless START_DIR names another folder with its database and
@@ -51,6 +51,14 @@ if [ -z "$start" ] || [ ! -s "$start/gadwall_htf.odb" ] || [ ! -s "$start/gadwal
 fi
 
 tie=spare_${release_group}_tiehi0
+# The checks read the ECO level's patched copy of the constraints from this checkout's build folder.
+if [ ! -s "$root/build/eco/source/constraints/func.sdc" ]; then
+  echo "eco checks: no patched constraints in $root/build/eco/source, run make eco-sources"
+  exit 1
+fi
+# Release 2.2 moves bit 1 of the release field from its tie-low to a spare tie-high, and keeps bit 0.
+moved_bit=1
+other_bit=0
 
 # The layout tool's command line comes from the make include that names it.
 layout_tool=$(make -s -C "$root" --no-print-directory --eval 'layout-tool: ; @echo $(PNR) $(PNR_FLAGS)' layout-tool THREADS=4)
@@ -63,8 +71,10 @@ prepare() {
   rm -rf "$build"
   mkdir -p "$build/$frozen" "$build/$level/final"
   ln -s "$start" "$build/$frozen/final"
+  mkdir -p "$build/eco/source"
+  ln -s "$root/build/eco/source/constraints" "$build/eco/source/constraints"
   printf '%s\n' "$@" > "$build/used_spares.txt"
-  (cd "$root" && LEVEL=$frozen START_DB="$start/gadwall_htf.odb" OUT_DIR="$build/$level/final" FAULT=$fault \
+  (cd "$root" && LEVEL=$frozen START_DB="$start/gadwall_htf.odb" OUT_DIR="$build/$level/final" FAULT=$fault MOVED_BIT=$moved_bit OTHER_BIT=$other_bit \
     RELEASE_SPARE=$tie SAME_VALUE_SPARE=spare_${release_group}_tielo0 BUFFER_SPARE=spare_${release_group}_buf0 \
     LOADING_SPARE=spare_${release_group}_nand20 GATE_SPARE=$gate $layout_tool tests/cases/eco_checks/patch.tcl) \
     > "$build/patch.log" 2>&1
@@ -103,7 +113,7 @@ if prepare list_without_gate none $tie; then
   expect list_without_gate check-spares fail "^FAIL spares: $gate is used but not in the patch's list"
 fi
 if prepare list_without_tie none $gate; then
-  expect list_without_tie check-targets fail "^FAIL release-ties: .*spare tie $tie of bit 0 is not in the patch's list"
+  expect list_without_tie check-targets fail "^FAIL release-ties: .*spare tie $tie of bit $moved_bit is not in the patch's list"
   expect list_without_tie check-spares fail "^FAIL spares: $tie is used but not in the patch's list"
 fi
 
@@ -112,27 +122,27 @@ if prepare list_with_unused none $tie $gate spare_${gate_group}_nor21; then
   expect list_with_unused check-spares fail "^FAIL spares: spare_${gate_group}_nor21 is in the patch's list of used spares but unused"
 fi
 
-# release bit 0 on a spare buffer's output, on the spare tie-low and left on its own tie
+# the moved release bit on a spare buffer's output, on the spare tie-low and left on its own tie
 if prepare bit_on_buffer buffer spare_${release_group}_buf0 $gate; then
-  expect bit_on_buffer check-targets fail "^FAIL release-ties: .*bit 0's gate input .* is driven by spare_${release_group}_buf0"
+  expect bit_on_buffer check-targets fail "^FAIL release-ties: .*bit $moved_bit's gate input .* is driven by spare_${release_group}_buf0"
 fi
 if prepare bit_on_same_value same_value spare_${release_group}_tielo0 $gate; then
-  expect bit_on_same_value check-targets fail "^FAIL release-ties: .*bit 0 is on spare tie spare_${release_group}_tielo0, of the same value as its own tie"
+  expect bit_on_same_value check-targets fail "^FAIL release-ties: .*bit $moved_bit is on spare tie spare_${release_group}_tielo0, of the same value as its own tie"
 fi
 if prepare bit_unmoved unmoved $gate; then
-  expect bit_unmoved check-targets fail "^FAIL release-ties: .*bit 0 reads 0 where the design file's release wants 1"
+  expect bit_unmoved check-targets fail "^FAIL release-ties: .*bit $moved_bit reads 0 where the design file's release wants 1"
 fi
 
-# a release tie with a load too many: bit 0's own after its move, bit 1's beside its gate, or bit
-# 0's joined to the spare tie on the gate's net
+# a release tie with a load too many: the moved bit's own after its move, the other bit's beside its
+# gate, or the moved bit's joined to the spare tie on the gate's net
 if prepare tie_loaded tie_loaded $tie spare_${release_group}_nand20 $gate; then
-  expect tie_loaded check-targets fail "^FAIL release-ties: .*release_tie\\[0\\][^ ]* is not open after bit 0 moved"
+  expect tie_loaded check-targets fail "^FAIL release-ties: .*release_tie\\[$moved_bit\\][^ ]* is not open after bit $moved_bit moved"
 fi
 if prepare second_load second_load $tie spare_${release_group}_nand20 $gate; then
-  expect second_load check-targets fail "^FAIL release-ties: .*release_tie\\[1\\][^ ]* drives 2 pins"
+  expect second_load check-targets fail "^FAIL release-ties: .*release_tie\\[$other_bit\\][^ ]* drives 2 pins"
 fi
 if prepare tie_shorted shorted $tie $gate; then
-  expect tie_shorted check-targets fail "^FAIL release-ties: .*bit 0's gate input .* has 2 drivers"
+  expect tie_shorted check-targets fail "^FAIL release-ties: .*bit $moved_bit's gate input .* has 2 drivers"
 fi
 
 # a list that is missing, or that holds a line of anything else

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Planted faults in the release 2.1 round's guards: each must stop the round or the rerouted-net
+# Planted faults in the ECO round's guards: each must stop the round or the rerouted-net
 # check, and the copy without a fault must pass both. Each case is a copy of the repository whose
 # build folder holds only the frozen level's final layout, taken from this checkout's build folder,
 # and make's -o keeps make from rebuilding that layout.
@@ -105,6 +105,33 @@ if wanted spare_twice; then
   second=$(grep -o 'spare_x[0-9]*y[0-9]*_[a-z0-9]*' "$patch_file" | grep -v -x "$first" | grep -v tie | head -n 1)
   sed -i "s/$second/$first/g" "$patch_file"
   expect_stop spare_twice "is in use at"
+fi
+
+# edit NAME SED: the copy's patch file changed by SED, which must change it
+edit_patch() {
+  local name=$1 edit=$2
+  local patch_file=$work/$name/project/eco/${level}_eco/patch.tcl
+  cp "$patch_file" "$work/$name/patch.original"
+  sed -i "$edit" "$patch_file"
+  ! cmp -s "$patch_file" "$work/$name/patch.original"
+}
+
+if wanted reset_port; then
+  copy reset_port
+  if edit_patch reset_port 's/\[port_load cfg_rst_n\]/[port_load s_axi_rvalid]/g'; then
+    expect_stop reset_port "drives 0 pins, not one"
+  else
+    echo "FAIL reset_port: the edit changes nothing in the patch file"; status=1
+  fi
+fi
+
+if wanted valid_port; then
+  copy valid_port
+  if edit_patch valid_port 's/\(drive_port_buffer .*\) s_axi_bvalid$/\1 s_axi_bready/'; then
+    expect_stop valid_port "has no driving cell"
+  else
+    echo "FAIL valid_port: the edit changes nothing in the patch file"; status=1
+  fi
 fi
 
 # edit_def NAME MODE: a copy of the baseline round's DEF with the first routed net outside the patch
