@@ -61,7 +61,7 @@
       "+test=framing +seed=4 +cfg_jitter=3",
       "+test=commit +seed=5 +cfg_jitter=3",
       "+test=core_reset +seed=6 +verilator+rand+reset+2",
-      "+test=cfg_reset +seed=7 +cfg_ratio=2.02 +verilator+rand+reset+2",
+      "+test=cfg_reset+axi_reset +seed=7 +cfg_ratio=2.02 +verilator+rand+reset+2",
       "+test=resets_min +seed=8 +verilator+rand+reset+2",
       "+test=resets_min +seed=9 +cfg_ratio=2.05 +cfg_jitter=3 +verilator+rand+reset+2",
       "+test=snapshot +seed=10 +cfg_jitter=2",
