@@ -106,7 +106,7 @@ Ports
      -
      - scan chain outputs, as ``scan_in``
 
-In functional use ``scan_en`` and ``scan_mode`` are held low. Both reset ports are sampled by their own clock, so both clocks must run while either reset is asserted.
+In functional use ``scan_en`` and ``scan_mode`` are held low. Both reset ports are sampled by their own clock, so both clocks must run while either reset is asserted. Outside a reset, ``cfg_clk`` may stop while no AXI access is open.
 
 Hits and regions
 ----------------
@@ -158,7 +158,7 @@ For each region the core sends up to eight candidates, one per cycle in consecut
      - the region's final candidate
    * - 28:26
      - sequence
-     - release 2.1: the candidate's place in its region, 0 for the first and one more for each next, so the last of n candidates carries n - 1. Release 2.0: zero
+     - release 2.1 and later: the candidate's place in its region, 0 for the first and one more for each next, so the last of n candidates carries n - 1. Release 2.0: zero
    * - 31:29
      -
      - zero
@@ -230,7 +230,7 @@ The register file is on ``cfg_clk``. Addresses are byte addresses and every regi
      - block code[31:16], kit[15:12], grade[11:8], release major[7:4], release minor[3:0]
      - the level's constant
 
-``ID`` gives block code 0x4854, kit 0 for ASAP7 and 1 for IHP SG13G2, grade 0 for the kit's base clock and 1 for the 1.2 GHz grade, and the release. Release 2.1 reads 0x48540021 on ``gadwall_asap7``, 0x48541021 on ``gadwall_ihp`` and 0x48540121 on ``gadwall_asap7_fast``. Release 2.0 reads 0x48540020, 0x48541020 and 0x48540120 on the same levels. Release 1.3, where the register first came in on the ECO levels, read 0x48540013, 0x48541013 and 0x48540113, and releases up to 1.2 answer SLVERR at 0x38. The register reads the same in every state of the core, in and out of a core reset and with the core clock stopped.
+``ID`` gives block code 0x4854, kit 0 for ASAP7 and 1 for IHP SG13G2, grade 0 for the kit's base clock and 1 for the 1.2 GHz grade, and the release. Release 2.2 reads 0x48540022 on ``gadwall_asap7``, 0x48541022 on ``gadwall_ihp`` and 0x48540122 on ``gadwall_asap7_fast``. Release 2.1 read 0x48540021, 0x48541021 and 0x48540121, and release 2.0 reads 0x48540020, 0x48541020 and 0x48540120 on the same levels. Release 1.3, where the register first came in on the ECO levels, read 0x48540013, 0x48541013 and 0x48540113, and releases up to 1.2 answer SLVERR at 0x38. The register reads the same in every state of the core, in and out of a core reset and with the core clock stopped.
 
 A write to SCAN with a shift above 4 stores 4. The registers from 0x00 to 0x1C are staging registers. They take effect in the core only through a commit. Writes honour ``s_axi_wstrb`` byte by byte.
 
@@ -241,7 +241,7 @@ STATUS.core_ready is 1 when the core is out of reset and has loaded its configur
 AXI4-Lite behaviour
 -------------------
 
-The slave serves one transaction at a time. A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle, and the response is held on the B channel until ``s_axi_bready``. A read is taken on ``s_axi_arvalid`` and its data is held on the R channel until ``s_axi_rready``. When a write and a read are both waiting in the same cycle, the write is served first, so the read returns the value just written.
+The slave serves one transaction at a time. A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle, and the response is held on the B channel until ``s_axi_bready``. A read is taken on ``s_axi_arvalid`` and its data is held on the R channel until ``s_axi_rready``. The slave chooses at each rising edge at which it is idle. A write whose address and data are both valid at that edge goes before a read, and the read then returns the value just written. A read chosen alone at an earlier edge is served first.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -278,6 +278,8 @@ The slave serves one transaction at a time. A write is taken when both ``s_axi_a
      - SLVERR
      - none, rdata 0
 
+Every write, and every read other than a counter read, raises its valid at edge 0.
+
 The edges in the table count rising edges of ``cfg_clk`` from the one that completes the read address transfer (edge 0). ``s_axi_rvalid`` is raised at an edge and is first seen high at the next one, so a register read can complete its data transfer at edge 1 and a timed-out counter read at edge 17. The time-out counts from the address transfer even when the previous snapshot has not yet returned to idle.
 
 Configuration reset during an access
@@ -305,7 +307,7 @@ An access has no other outcome, so a master that is not reset together with the 
 Commit
 ------
 
-A write to CONTROL with ``s_axi_wstrb[0]`` set and commit = 1 first stores its enable bit, then copies all staging registers into the hold register and sends a request to the core. The write answers OKAY at once. The core loads the new configuration only while no region is open. A region opens when its first accepted hit enters the core and closes when its ``hit_eor`` has passed the row-value generator, about four cycles later. When no region is open the load takes place within a few cycles of the request. The threshold is taken from the configuration in force when a region's ``hit_eor`` is accepted, and stays with that region. Every region is therefore judged wholly under one configuration, the old one or the new one.
+A write to CONTROL with ``s_axi_wstrb[0]`` set and commit = 1 first stores its enable bit, then copies all staging registers into the hold register and sends a request to the core. The write answers OKAY at once. The core loads the new configuration only while no region is open. A region opens when its first accepted hit enters the core and closes when its ``hit_eor`` has passed the row-value generator, about four cycles later. When no region is open the core loads at the third ``clk`` edge after the write's address transfer, or the fourth where its synchronizer takes the request an edge late, and at the 2:1 ratio STATUS.commit_pending reads 0 by edge 10 after it. The threshold is taken from the configuration in force when a region's ``hit_eor`` is accepted, and stays with that region. Every region is therefore judged wholly under one configuration, the old one or the new one.
 
 Where requests meet
 -------------------
@@ -320,16 +322,16 @@ Where requests meet
      - the layer bits merge by OR, so the result does not depend on lane or order
    * - a commit arrives as a region opens
      - the load happens either before the first hit of that region is looked up, and the region uses the new configuration, or after the region closes, and it uses the old one; which one is free
-   * - an AXI read and write to one register wait in the same cycle
+   * - an AXI read and a write to one register are both valid at an edge at which the slave is idle
      - the write goes first and the read returns the new value
-   * - an AXI read and write of ID wait in the same cycle
+   * - an AXI read and a write of ID are both valid at an edge at which the slave is idle
      - the write goes first and answers SLVERR, then the read answers OKAY with the unchanged value
    * - a read of ID during a core reset, or with the core clock stopped
      - OKAY with the level's value, as at any other time
    * - a counter read during a core reset, or before the reload after it has finished
      - SLVERR with rdata 0
    * - a counter read that is under way when a core reset starts
-     - SLVERR with rdata 0, or OKAY with the value from before the reset; which one is free
+     - SLVERR with rdata 0, or OKAY with the value from before the reset; which one is free. Either answer comes by edge 16.
    * - a counter read while an event is counted in the core
      - the value before or after the event; which one is free
    * - a commit while one is pending

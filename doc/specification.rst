@@ -56,7 +56,7 @@ Clocks
      - 11.428 ns
      - 10 ns / 40 ns
 
-The two clocks are asynchronous in every mode. The slow corners are SS 0.63 V 100 C on ASAP7 and 1.08 V 125 C on IHP, and hold is also met at the fast corners. Setup uncertainty is 28 ps and 170 ps, hold uncertainty 8 ps and 50 ps, with 5% on-chip variation on cells and wires, early and late.
+The two clocks are asynchronous in every mode. Only the 2:1 ratio is supported. The slow corners are SS 0.63 V 100 C on ASAP7 and 1.08 V 125 C on IHP, and hold is also met at the fast corners. Setup uncertainty is 28 ps and 170 ps, hold uncertainty 8 ps and 50 ps, with 5% on-chip variation on cells and wires, early and late.
 
 The port budgets are shares of the period of the port's clock, counted from the mean clock arrival at the registers. Hits arrive 45% of the period after the clock edge (424 ps, 2.57 ns), candidates must leave 40% of the period before it (377 ps, 2.29 ns), and the AXI4-Lite port has 50% of the ``cfg_clk`` period on both sides (943 ps, 5.7 ns). This leaves about half a period for logic on each port path. The hit and candidate ports are therefore registered right at the port, with no logic between pin and flop. On the AXI4-Lite port the handshake inputs (valid and ready), the address and the data enter the slave's logic directly, and each ready output is a gate of two flops, because a handshake seen a cycle late would keep a response valid for one more edge, which the protocol forbids. Half of the ``cfg_clk`` period leaves room for that logic.
 
@@ -219,9 +219,9 @@ The register file on ``cfg_clk`` holds staging registers for the six layers' bas
 Commit handshake
 ~~~~~~~~~~~~~~~~
 
-The request and its acknowledgement are levels, each passed through a two-flop synchronizer, in a four-phase handshake. The hold register never changes while the request or the synchronized acknowledgement is high, so the core samples it only while it is stable. This qualifies the wide crossing.
+The request and its acknowledgement are levels, each passed through a two-flop synchronizer, in a four-phase handshake. The hold register changes only on a commit, while the handshake is idle, and on the configuration reset's clear, three cycles after the request has fallen, when the core no longer samples it. This qualifies the wide crossing.
 
-The core loads base, step and shift only while no region is open. A region opens in the cycle in which the input stage accepts its first hit from the input register, and closes when its ``hit_eor`` has left the row-value generator. When no region is open, the load happens as soon as the request arrives. The threshold is not read from the shadow during the scan. It is sampled when a region's ``hit_eor`` is accepted and travels with the region down to the peak finder. So a commit between two regions changes the second region only, even when it comes 21 cycles after the first and the first is still in its last rows.
+The core loads base, step and shift only while no region is open. A region opens in the cycle in which the input stage accepts its first hit from the input register, and closes when its ``hit_eor`` has left the row-value generator. When no region is open the core loads at the third ``clk`` edge after the write's address transfer, or the fourth where its synchronizer takes the request an edge late, and at the 2:1 ratio STATUS.commit_pending reads 0 by edge 10 after it. The threshold is not read from the shadow during the scan. It is sampled when a region's ``hit_eor`` is accepted and travels with the region down to the peak finder. So a commit between two regions changes the second region only, even when it comes 21 cycles after the first and the first is still in its last rows.
 
 A commit write while a commit is pending, or while the core reloads after its reset, answers SLVERR and changes nothing. Software must poll STATUS.commit_pending, or accept the error and try again.
 
@@ -234,7 +234,7 @@ Status counters
 
 The counters (regions, candidates, overflowed regions, dropped hits, framing errors) live in the core and count there. A read of a counter sends a snapshot request with the counter's index, the core copies that counter into a snapshot register that it holds stable, and acknowledges. The configuration side then returns the value. The same four-phase handshake and two-flop synchronizers serve, and the index and the snapshot register are held stable while their request or acknowledgement is high.
 
-A read while the core is not ready answers SLVERR at once. A read that gets no acknowledgement within 16 ``cfg_clk`` cycles of its address transfer answers SLVERR, so a stopped core clock can't hang the AXI port. The 16 cycles include any wait for the previous snapshot to return to idle. A counter read normally returns four or five ``cfg_clk`` cycles after its address, and the counters register their inputs once, so a value may lag an event by a few ``clk`` cycles.
+A read while the core is not ready answers SLVERR at once. A read that gets no acknowledgement within 16 ``cfg_clk`` cycles of its address transfer answers SLVERR, so a stopped core clock can't hang the AXI port. The 16 cycles include any wait for the previous snapshot to return to idle. At the 2:1 ratio, with the previous snapshot idle, a counter read raises rvalid at edge 3 or 4, or an edge later where a synchronizer takes a level an edge late, and the counters register their inputs once, so a value may lag an event by a few ``clk`` cycles.
 
 A core reset should follow every restart of a stopped core clock. Otherwise a counter read that races the restart can return a stale value.
 
@@ -264,9 +264,9 @@ Identification register
      - 2 in release 2.0 (``GADWALL_ID_MAJOR``)
    * - 3:0
      - release, minor
-     - 0 in release 2.0, 1 in release 2.1 (``GADWALL_ID_MINOR``)
+     - 0 in release 2.0, 1 in release 2.1, 2 in release 2.2 (``GADWALL_ID_MINOR``)
 
-Release 2.0 therefore reads 0x48540020 on ``gadwall_asap7``, 0x48541020 on ``gadwall_ihp`` and 0x48540120 on ``gadwall_asap7_fast``, and release 2.1 reads 0x48540021, 0x48541021 and 0x48540121. Kit, grade and release come from the four defines named in the table, which each level's design file gives to the RTL. The block code is fixed in the RTL. The testbench takes kit and grade from the same design file, holds the grade to the run's core period, and has the release written in itself, so a design file left at another release fails the bench.
+Release 2.0 therefore reads 0x48540020 on ``gadwall_asap7``, 0x48541020 on ``gadwall_ihp`` and 0x48540120 on ``gadwall_asap7_fast``, release 2.1 reads 0x48540021, 0x48541021 and 0x48540121, and release 2.2 reads 0x48540022, 0x48541022 and 0x48540122. Kit, grade and release come from the four defines named in the table, which each level's design file gives to the RTL. The block code is fixed in the RTL. The testbench takes kit and grade from the same design file, holds the grade to the run's core period, and has the release written in itself, so a design file left at another release fails the bench.
 
 A read of ``ID`` is a register read like one of STATUS. The slave's own decode answers it, with ``s_axi_rvalid`` raised at the edge that completes the address transfer, and it needs nothing from the core. It therefore answers OKAY with the value while the core is in reset, while its clock is stopped and while a commit or a counter read of an earlier access is still settling. Address bits 1:0 are ignored as for every register, so 0x39 to 0x3B are ``ID`` too. The design file may give kit 0 with grade 0 or 1, and kit 1 with grade 0 only. A write to ``ID`` answers SLVERR and changes nothing, whatever its strobes, as writes to STATUS and the counters do. In a configuration reset ``ID`` behaves as every other register, since the slave itself is in reset. Offsets 0x3C to 0xFC answer SLVERR with zero data.
 
@@ -318,7 +318,7 @@ The core side alone needs only two ``clk`` cycles, but the two resets can be ass
      - 16
      - 8
 
-Because ``cfg_clk`` runs at half the core clock in both kits, each row's two figures describe the same time. The figures assume that the ``clk`` period is the shorter one.
+Because ``cfg_clk`` runs at half the core clock in both kits, each row's two figures describe the same time.
 
 RTL freeze
 ----------
@@ -473,6 +473,54 @@ The start and routed shares are both measured as the floorplan check measures th
 The grid is that of ``gadwall_asap7``. The static drop scales with the current, and the released level's 0.28% at 7.46 mW would become about 0.32% at the grade's 8.5 mW, far below 2%.
 
 The two-flop synchronizers of the commit and snapshot handshakes, the core's ready flag and both resets resolve in one period of the receiving clock, 0.833 ns on ``clk`` and 1.666 ns on ``cfg_clk``, less the first stage's clock-to-output and the second stage's setup (about 0.71 ns and 1.54 ns at SS). The ASAP7 Liberty gives no metastability figures for its flops (no resolution time constant or metastability window), so no MTBF is stated for either grade.
+
+Release 2.2: response valids cleared by the reset port
+------------------------------------------------------
+
+The AMBA AXI protocol specification, section Reset, lets ARESETn be asserted asynchronously and asks that a slave drive RVALID and BVALID low during reset. Up to release 2.1 the slave's two valids came straight from their response flops, which clear only through the reset synchronizer, so they could stay high for the first three edges that sample ``cfg_rst_n`` low. Release 2.2 clears both with the port itself and raises the release number to 2.2. Like release 2.1, it goes in through metal and vias alone, on the base layers of release 2.0, which stay exactly as signed off.
+
+The change
+~~~~~~~~~~
+
+At the top, ``s_axi_bvalid`` and ``s_axi_rvalid`` are the slave's valids ANDed with ``cfg_rst_n``. Both are therefore low at every edge that samples the port low, and a response that is still held when the port falls is lost, as the interface describes in section Configuration reset during an access. The slave's synchronized reset then clears the response flops at the third edge, as before, so a ready that the master raises in between completes nothing. The AND acts in scan mode too, where the port is the reset. The readies, the data and every other output have no rule of the standard in reset and stay as they were, and so does the synchronous reset of everything else, for the reasons of section Resets.
+
+``ID`` reads release 2.2: 0x48540022 on ``gadwall_asap7``, 0x48541022 on ``gadwall_ihp`` and 0x48540122 on ``gadwall_asap7_fast``. Against release 2.0, bit 1 of the release field changes from 0 to 1, and bit 0 stays on its own tie-low. The release 2.0 levels keep their valids and ``ID`` values.
+
+The form of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is one round on release 2.0's final databases, with the same start sums, which carries release 2.1's sequence field and this change together. Its RTL, bench and constraint changes are patches in ``eco/`` (``rtl_2_2.patch``, ``tb_2_2.patch`` and ``constraints_2_2.patch``), which the build applies to the copy after release 2.1's. The ECO levels' layout steps, checks and sign-off read the patched copy of the constraints. Release 2.1's netlist patches and lists of used spares, as they ran, are kept in ``eco/release_2_1/`` and run at commit 8d61666. Each level's patch file keeps release 2.1's gates for the sequence field unchanged, drops release 2.1's move of release bit 0, and adds the two AND gates and the move of release bit 1.
+
+.. list-table:: Patch plan of release 2.2, beside release 2.1's gates
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - level
+     - group
+     - cells
+   * - ``gadwall_asap7``
+     - x0y0 (19, 15 um)
+     - ``s_axi_bvalid``: the AO21, B on its tie. ``s_axi_rvalid``: the AO22, B1 and B2 on their tie. Release bit 1: the tie-high, 12 um from its gate.
+   * - ``gadwall_ihp``
+     - x0y0 (140, 132 um), x1y0 (405, 129 um)
+     - ``s_axi_bvalid`` and ``s_axi_rvalid``: the two a21o_1 of x0y0, B1 on the tie. ``cfg_rst_n``: the buf_2 of x1y0, beside the port's buffer, which repeats the reset over the 280 um to x0y0. Release bit 1: the tie-high of x0y0, 59 um from its gate.
+   * - ``gadwall_asap7_fast``
+     - x0y0 (19, 15 um)
+     - ``s_axi_bvalid``: the AO22. ``s_axi_rvalid``: the OA21, A2 on its tie. The group's AO21 is left, since the router found no clean way past its input tie's wire there. Release bit 1: the tie-high, 12 um from its gate.
+
+Each AND takes the net that fed the valid's port buffer and the output of ``cfg_rst_n``'s port buffer, and drives the port buffer's input, so every port keeps its buffer. The valids' flops, the slave's logic and its clock and scan connections are release 2.0's. The patch picks each net through the port that it serves and checks the cells on the way, so a rebuilt start with other names stops the patch.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each valid now has two paths to its port. The one from its flop keeps the AXI output budget of 50% of the ``cfg_clk`` period. The one from ``cfg_rst_n`` is a combinational path from port to port. A reset that reaches the pin at a ``cfg_clk`` edge must clear both valids before the master's next edge, so the constraints bound it to one ``cfg_clk`` period from the pin, of which the output's budget takes half. The block therefore has 0.943 ns for it on ``gadwall_asap7``, 0.833 ns on the grade and 5.714 ns on IHP, and the path through the reset's port buffer, the repeater on IHP, the gate and the valid's port buffer takes about a tenth of that. The hold of a reset pin is not timed, as before. The chip times the reset arcs of the timing models against its own reset tree (integration notes, section Resets).
+
+Verification of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench patch adds a test of a response held on B, and separately on R for reads of each kind, when ``cfg_rst_n`` falls, with both valids checked at every edge that samples the port low, and it checks ``ID``'s release 2.2 value wherever the bench reads ``ID``. The test fails on release 2.1's RTL and on planted faults.
+* A proof compares the RTL patched for both releases, with release 2.0's defines, with release 2.0's RTL register by register, with only ``cand_data[28:26]`` left out and the two valids of release 2.0 taken through an AND with ``cfg_rst_n``, so the patches change nothing else. It is seen to fail on a valid without its gate and on a valid gated by the core reset.
+* Sign-off proves each ECO level's final netlist equal to the synthesis of the patched RTL, runs the bench on the final netlist, and times the new paths in both modes at every corner.
 
 Release 2.1: the sequence field by a metal-only ECO
 ---------------------------------------------------

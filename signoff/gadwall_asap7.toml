@@ -96,7 +96,7 @@ reason = "the request and acknowledge levels of the commit and snapshot handshak
 [[crossing]]
 scheme = "qualified"
 from = ["config_slave.hold_base", "config_slave.hold_step", "config_slave.hold_shift", "config_slave.hold_threshold", "config_slave.hold_enable"]
-reason = "the hold register does not change while the commit request or its synchronized acknowledge is high, and the core loads it only while it sees the synchronized request"
+reason = "the hold register changes only on a commit, while the handshake is idle, and on the configuration reset's clear, three cycles after the request has fallen, when the core no longer samples it"
 
 [[crossing]]
 scheme = "qualified"
