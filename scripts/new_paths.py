@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Sign-off's slack at the data pins of chosen registers, in every mode and at every corner.
+"""Sign-off's slack at the data pins of chosen registers, in every mode and at every corner, and at
+chosen output ports in functional mode.
 
 Reads the endpoint table (sta.tsv, rows 'slack max setup' and 'slack min hold') of each mode and
 corner of a sign-off run, BUILD/signoff/LEVEL/timing/MODE/CORNER/sta.tsv, and prints, in
 reStructuredText, the worst setup and hold slack at each register's data pin with the start of that
 path. A missing table, or a register whose data pin has no setup or no hold row in a mode and
-corner, stops the script: every pin named must be timed.
+corner, stops the script: every pin named must be timed. Each port given with --port gets the
+worst setup ('max setup' or 'max output setup') and hold ('min output hold') of each start in
+functional mode; a port with no setup row, or with no start that has a hold row, stops the script.
 """
 import argparse
 import os
@@ -44,6 +47,38 @@ def read_table(path, pins):
     return worst
 
 
+def read_port_table(path, ports):
+    if not os.path.isfile(path):
+        raise TableError(f"{path} is missing")
+    worst = {}
+    ended = False
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "end":
+            ended = True
+        if fields[0] != "slack" or len(fields) < 7 or fields[5] not in ports:
+            continue
+        kind = (fields[1], fields[2])
+        if kind in (("max", "setup"), ("max", "output setup")):
+            check = "setup"
+        elif kind == ("min", "output hold"):
+            check = "hold"
+        else:
+            continue
+        key = (fields[5], fields[6], check)
+        slack = float(fields[4])
+        if key not in worst or slack < worst[key]:
+            worst[key] = slack
+    if not ended:
+        raise TableError(f"{path} has no end line")
+    for port in ports:
+        if not any(key[0] == port and key[2] == "setup" for key in worst):
+            raise TableError(f"{path} times no setup at {port}")
+        if not any(key[0] == port and key[2] == "hold" for key in worst):
+            raise TableError(f"{path} times no hold at {port}")
+    return worst
+
+
 def corner_order(name):
     """Slow, typical, fast: SS, TT, FF on ASAP7 and slow_, typ_, fast_ on IHP."""
     for index, prefix in enumerate(("SS", "TT", "FF", "slow", "typ", "fast")):
@@ -57,6 +92,7 @@ def main():
     parser.add_argument("--run", required=True, help="the sign-off run folder, holding LEVEL/timing/")
     parser.add_argument("--run-name", required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--port", action="append", default=[], help="an output port, timed in functional mode")
     parser.add_argument("registers", nargs="+", help="register instance names, whose D pin is read")
     arguments = parser.parse_args()
     pins = [f"{register}/D" for register in arguments.registers]
@@ -81,6 +117,25 @@ def main():
                 rows.append((mode, pin, " / ".join(f"{slack * scale:+.{digits}f}" for slack, _ in setups),
                              " / ".join(f"{slack * scale:+.{digits}f}" for slack, _ in holds),
                              worst_setup[1], worst_hold[1], corners))
+        port_rows = []
+        if arguments.port:
+            folder = os.path.join(timing, "func")
+            corners = sorted(os.listdir(folder), key=corner_order)
+            tables = {corner: read_port_table(os.path.join(folder, corner, "sta.tsv"), arguments.port)
+                      for corner in corners}
+            for port in arguments.port:
+                starts = sorted({key[1] for table in tables.values() for key in table if key[0] == port})
+                for start in starts:
+                    figures = []
+                    for check in ("setup", "hold"):
+                        slacks = [tables[corner].get((port, start, check)) for corner in corners]
+                        if all(slack is None for slack in slacks):
+                            figures.append("not timed")
+                        elif any(slack is None for slack in slacks):
+                            raise TableError(f"{port} from {start} has {check} at some corners only")
+                        else:
+                            figures.append(" / ".join(f"{slack * scale:+.{digits}f}" for slack in slacks))
+                    port_rows.append((port, start, figures[0], figures[1], corners))
     except (TableError, OSError, ValueError) as error:
         print(f"new paths: {error}", file=sys.stderr)
         sys.exit(1)
@@ -95,6 +150,15 @@ def main():
     for mode, pin, setups, holds, setup_start, hold_start, _ in rows:
         print(f"   * - {mode}\n     - ``{pin}``\n     - {setups}\n     - ``{setup_start}``\n     - {holds}"
               f"\n     - ``{hold_start}``")
+    if port_rows:
+        print()
+        print(f".. list-table:: Sign-off's slack at the output ports of ``{arguments.level}`` in functional mode, "
+              f"by start, in {unit}, corners {' / '.join(port_rows[0][4])} ({arguments.run_name})")
+        print("   :header-rows: 1")
+        print()
+        print("   * - port\n     - from\n     - setup\n     - hold")
+        for port, start, setups, holds, _ in port_rows:
+            print(f"   * - ``{port}``\n     - ``{start}``\n     - {setups}\n     - {holds}")
 
 
 if __name__ == "__main__":
