@@ -3,7 +3,7 @@ GADWALL-HTF integration notes
 
 GADWALL-HTF is a flat hard macro with two clock domains, an L-shaped outline and its pins on three edges. The ASAP7 macro ``gadwall_asap7`` is placed twelve times in the Level-1 muon trigger processor, one per sector, with the link receiver in its notch. The IHP macro ``gadwall_ihp`` is the single engine of the on-chamber trigger chip, with the readout serializer in its notch. Both are built from the same RTL and share their port list, pin plan and budgets. The behaviour at the ports is given in the interface document, and the reasons behind the sizes and budgets in the specification.
 
-The current release is 2.1, delivered as the three ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco`` (section Release 2.1). Release 2.0's levels ``gadwall_asap7``, ``gadwall_ihp`` and ``gadwall_asap7_fast`` build unchanged from the same commit and are the base layers of release 2.1. All six share the outline, pins, supply straps, budgets, modes, resets and scan ports below.
+The current release is 2.2, delivered as the three ECO levels ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco`` (section Release 2.2). Release 2.0's levels ``gadwall_asap7``, ``gadwall_ihp`` and ``gadwall_asap7_fast`` build unchanged from the same commit and are the base layers of releases 2.1 and 2.2. All six share the outline, pins, supply straps, budgets, modes, resets and scan ports below.
 
 Every measured figure in these notes (clock arrivals, clock pin loads, port slack, the timing models against the block, static drop and power) comes from the release run of release 2.1, release-7, for all six levels. Those tables are generated from the run's reports by ``scripts/release_figures.py`` and say so in a comment; no table carries an earlier release's figures. Sign-off measured arrivals, drop and power on its own extraction; the port slack and the model comparison come from our view check, on the views' parasitics, since that is how the chip will time the block.
 
@@ -380,6 +380,8 @@ Both resets are active low and asynchronous at the pins. Each passes through a t
 3. Release both. The core leaves reset two ``clk`` cycles after ``rst_n`` rises and reloads the last committed configuration, which after a configuration reset is the reset values.
 4. Program the layers, shift and threshold over AXI4-Lite and commit with the enable set. The core takes hits from the region after the next ``hit_eor``.
 
+On the release 2.2 levels ``cfg_rst_n`` also clears ``s_axi_bvalid`` and ``s_axi_rvalid`` through one gate each, so both valids are low at every ``cfg_clk`` edge that samples the pin low, as the AXI standard asks of a slave in reset. The pin's fall reaches them without a clock, so this path is timed as data. The block's constraints give it one ``cfg_clk`` period from the pin, of which the outputs' budget takes half, and the timing models carry it as an arc from ``cfg_rst_n`` to each valid. A reset that reaches the pin later in the cycle than the edge may clear the valids only after the master's next edge, so the chip must time its reset source through these arcs to the master.
+
 A reset of one domain alone, and the outcome of requests that meet a reset, are given in the interface document, section Resets. After a core reset of the minimum length with the configuration side idle, the core loads at its first edge out of reset, and a ``hit_eor`` at the port from then on is the region boundary.
 
 Scan
@@ -446,7 +448,7 @@ The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C on ASAP7, and 
 One model holds both modes. It was written from the functional constraints with ``scan_en`` and ``scan_mode`` left free, so it carries every functional arc, the scan ports' arcs (which are the same in both modes), and setup and hold checks on ``scan_en`` and ``scan_mode``. Three things follow for the chip's timing:
 
 * The model's setup and hold checks already carry the block's 5% on-chip variation, but its clock-to-output arcs do not. Derate cell delays at the top by 5% (``set_timing_derate -cell_delay``), which reaches the model's delay arcs and leaves its checks alone, and never derate the model's checks (``-cell_check``).
-* The reset pins' setup checks are those of the synchronizer bypass, which the table below gives at the slow corner. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only.
+* The reset pins' setup checks are those of the synchronizer bypass, which the table below gives at the slow corner. In functional mode time both reset pins as asynchronous, with a bound on their wire delay only, except for the arcs from ``cfg_rst_n`` to ``s_axi_bvalid`` and ``s_axi_rvalid`` of the release 2.2 models, which are data paths to the master (section Resets).
 * The model reads a little less slack than the block on its outputs and a little more on its inputs, by at most the figures below.
 
 .. begin figures model
@@ -600,6 +602,68 @@ Spare cells stand in the base layers on a grid of tiles over the L, one group at
 
 A metal-only fix uses the group nearest the logic that it changes: it disconnects the spare's inputs from their ties, wires them and its output on the routing layers, and leaves every base layer as it is, so the new masks are the metal and via layers alone. A fix that needs more cells of one kind takes them from the next group, one pitch away. A change of the release number in ``ID`` moves the release bits' inputs between their own tie cells and a group's spare tie-high and tie-low, since each release bit has its own tie cell driving one input. Release 2.1 is the first change made that way (section Release 2.1).
 
+Release 2.2
+-----------
+
+Release 2.2 is delivered as the same three ECO levels, ``gadwall_asap7_eco``, ``gadwall_ihp_eco`` and ``gadwall_asap7_fast_eco``, again on release 2.0's base layers, cells, places, clock tree, scan chains, ports and pins. One metal-only round on release 2.0's final layouts carries both release 2.1's sequence field and release 2.2's change, through six or eight spare cells of release 2.0's groups (specification, section Release 2.2; ECO record of release 2.2). A chip that holds release 2.0 or 2.1 needs new metal and via masks only.
+
+The AXI4-Lite slave now drives ``s_axi_bvalid`` and ``s_axi_rvalid`` low at every ``cfg_clk`` edge that samples ``cfg_rst_n`` low, from the moment the pin falls, as the AXI standard asks of a slave in reset, and a response still held when the pin falls is lost. Section Resets gives the timing of the new path from ``cfg_rst_n`` to the two valids, and the interface document the outcome of an access that meets a configuration reset. Nothing else changes at the ports, and the candidate word keeps release 2.1's sequence field.
+
+``ID`` tells the releases apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit and grade
+     - release 2.2 level, ``ID``
+     - release 2.1
+     - release 2.0 level, ``ID``
+   * - ASAP7, 1.06 GHz
+     - ``gadwall_asap7_eco``, 0x48540022
+     - 0x48540021
+     - ``gadwall_asap7``, 0x48540020
+   * - IHP SG13G2, 175 MHz
+     - ``gadwall_ihp_eco``, 0x48541022
+     - 0x48541021
+     - ``gadwall_ihp``, 0x48541020
+   * - ASAP7, 1.2 GHz
+     - ``gadwall_asap7_fast_eco``, 0x48540122
+     - 0x48540121
+     - ``gadwall_asap7_fast``, 0x48540120
+
+Every base layer of the three ECO levels' GDS equals release 2.0's, layer by layer (``make gds-layers``). The round routes release 2.1's nets again with the new ones, so against release 2.1 the same metal and via layers change:
+
+.. list-table:: Layers that differ, by the kit's names
+   :header-rows: 1
+
+   * - level
+     - against release 2.0
+     - against release 2.1
+   * - ``gadwall_asap7_eco``
+     - M2 to M6 and V1 to V5
+     - M2 to M7 and V1 to V6
+   * - ``gadwall_asap7_fast_eco``
+     - M2 to M7 and V1 to V6
+     - M2 to M7 and V1 to V6
+   * - ``gadwall_ihp_eco``
+     - Metal2 to Metal5 and Via1 to Via4
+     - Metal2 to Metal5 and Via1 to Via4
+
+``views/gadwall_asap7_eco/``, ``views/gadwall_ihp_eco/`` and ``views/gadwall_asap7_fast_eco/`` now hold release 2.2's abstracts and timing models, with the full set in ``build/LEVEL_eco/views/`` of a build of the release commit. The abstracts equal release 2.1's, and the models differ in the arcs of the two valids, which now include ``cfg_rst_n``. The scan chains, their order and inversions are release 2.0's. The spares used are these:
+
+.. list-table:: Spares used by the round of release 2.2, from the patch's lists
+   :header-rows: 1
+   :widths: 22 78
+
+   * - level
+     - used
+   * - ``gadwall_asap7_eco``
+     - x2y0: both NOR2 and the AO21 (release 2.1's gates); x0y0: the AO21, the AO22 and the tie-high
+   * - ``gadwall_ihp_eco``
+     - x4y0: one buf, both a21o and one mux2 (release 2.1's gates); x0y0: both a21o and the tiehi; x1y0: one buf
+   * - ``gadwall_asap7_fast_eco``
+     - x2y0: the AO21, OA21 and AO22 (release 2.1's gates); x0y0: the AO22, the OA21 and the tie-high
+
 Release 2.1
 -----------
 
@@ -645,7 +709,7 @@ Front-end layers, V0 and M1 on ASAP7, Metal1 on IHP, the layers above M7 and Met
 Views
 ~~~~~
 
-``views/gadwall_asap7_eco/``, ``views/gadwall_ihp_eco/`` and ``views/gadwall_asap7_fast_eco/`` hold the abstracts and the timing models of release 2.1, with the full set (GDS, netlist, SPEF at each corner, SDC of both modes) in ``build/LEVEL_eco/views/`` of a build of the release commit. Each abstract equals its release 2.0 level's except for the header line, and ``make check-footprint`` holds it to ``footprint/``. The timing models, SPEF, netlist and GDS differ from release 2.0's, since three flops now take a gate's output and the new wires load their neighbours, so a chip takes the views of the release that it places and never mixes them. The scan chains, their order and their inversions are release 2.0's, which the round checks, so the tester's chain tables of release 2.0 stand; ``build/LEVEL_eco/final/chains.tsv`` holds the same table.
+Release 2.1's abstracts and timing models are in ``views/gadwall_asap7_eco/``, ``views/gadwall_ihp_eco/`` and ``views/gadwall_asap7_fast_eco/`` at commit 8d61666, with the full set (GDS, netlist, SPEF at each corner, SDC of both modes) in ``build/LEVEL_eco/views/`` of a build of that commit. Each abstract equals its release 2.0 level's except for the header line, and ``make check-footprint`` holds it to ``footprint/``. The timing models, SPEF, netlist and GDS differ from release 2.0's, since three flops now take a gate's output and the new wires load their neighbours, so a chip takes the views of the release that it places and never mixes them. The scan chains, their order and their inversions are release 2.0's, which the round checks, so the tester's chain tables of release 2.0 stand; ``build/LEVEL_eco/final/chains.tsv`` holds the same table.
 
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
@@ -673,7 +737,7 @@ Spares used and left
 
 Every other group is whole. The check holds the used cells to ``eco/LEVEL_eco/used_spares.txt`` and every other spare to release 2.0's rule (inputs on ties, output open), and the reach from every register to its nearest group is release 2.0's: 22.2 um (95% within 18.7 um), 181.1 um (148.8 um) and 22.3 um (18.8 um), since a used group still counts as a group.
 
-A later metal-only fix takes its cells from the groups that keep their whole mix first. The tie-high of group x0y0 is used on every level, so a second release bit that must go high takes the tie-high of the next group. A fix that needs a spare flop must also do what release 2.1 did not have to: move the flop's reset pin off its input tie onto the reset that its neighbours use, clock it from a leaf of the right domain with room under the fanout limit (the flop is on no clock net today), and put it on a scan chain or list it for the scan check, since the flow's chain tracer follows scan data pins only and an unchained flop fails our scan shift check.
+A later metal-only fix takes its cells from the groups that keep their whole mix first. The tie-high of group x0y0 is used on every level (by release 2.2 as by release 2.1), so a second release bit that must go high takes the tie-high of the next group. A fix that needs a spare flop must also do what release 2.1 did not have to: move the flop's reset pin off its input tie onto the reset that its neighbours use, clock it from a leaf of the right domain with room under the fanout limit (the flop is on no clock net today), and put it on a scan chain or list it for the scan check, since the flow's chain tracer follows scan data pins only and an unchained flop fails our scan shift check.
 
 Not checked
 -----------
@@ -683,5 +747,5 @@ Not checked
 * The views rest on the router's extraction, not sign-off's. The table in section Views gives the ``clk`` arrival at the views' reference register beside sign-off's mean arrival, and how far the model reads from the block.
 * The SPEF files of all ASAP7 corners carry the same wires, since the kit's extraction rules hold one process corner. On IHP the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off does.
 * The shift-mode arcs, the reset arcs and the ``scan_en`` and ``scan_mode`` arcs of the models were not compared with the block.
-* Release 2.1 is the only metal-only change delivered so far, through the groups nearest its flops. A fix through a far group was tried on the release 2.0 layouts without being delivered (run far-fix-1): a buffer of the nearest group at the register farthest from every group costs 125 ps of setup on ``gadwall_asap7``, 0.93 ns on ``gadwall_ihp`` and 64 ps on ``gadwall_asap7_fast``, and on IHP a size-1 driver of the detour breaks the transition limit. A fix that uses a spare flop has been estimated (design review, row C4) but not made.
+* Releases 2.1 and 2.2 are the only metal-only changes delivered so far, through the groups nearest their logic. A fix through a far group was tried on the release 2.0 layouts without being delivered (run far-fix-1): a buffer of the nearest group at the register farthest from every group costs 125 ps of setup on ``gadwall_asap7``, 0.93 ns on ``gadwall_ihp`` and 64 ps on ``gadwall_asap7_fast``, and on IHP a size-1 driver of the detour breaks the transition limit. A fix that uses a spare flop has been estimated (design review, row C4) but not made.
 * The drop figures assume every strap fed along its length. A chip grid that feeds the straps at fewer points adds its own drop to the block's, which the chip must take from its share.
