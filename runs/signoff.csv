@@ -21,8 +21,8 @@ gadwall_asap7_eco,bench_region_cycles,40
 gadwall_asap7_eco,cell_area_um2,4874.08
 gadwall_asap7_eco,core_area_um2,8745
 gadwall_asap7_eco,die_area_um2,9158.02
-gadwall_asap7_eco,excepted_endpoints,2988
-gadwall_asap7_eco,exceptions,24
+gadwall_asap7_eco,excepted_endpoints,2998
+gadwall_asap7_eco,exceptions,25
 gadwall_asap7_eco,hold_slack_ns,0.006537
 gadwall_asap7_eco,max_delays_ns,12.829
 gadwall_asap7_eco,period_ns,0.943
@@ -53,8 +53,8 @@ gadwall_asap7_fast_eco,bench_region_cycles,40
 gadwall_asap7_fast_eco,cell_area_um2,4905.12
 gadwall_asap7_fast_eco,core_area_um2,8745
 gadwall_asap7_fast_eco,die_area_um2,9158.02
-gadwall_asap7_fast_eco,excepted_endpoints,2990
-gadwall_asap7_fast_eco,exceptions,24
+gadwall_asap7_fast_eco,excepted_endpoints,3000
+gadwall_asap7_fast_eco,exceptions,25
 gadwall_asap7_fast_eco,hold_slack_ns,0.006373
 gadwall_asap7_fast_eco,max_delays_ns,12.499
 gadwall_asap7_fast_eco,period_ns,0.833
@@ -85,8 +85,8 @@ gadwall_ihp_eco,bench_region_cycles,40
 gadwall_ihp_eco,cell_area_um2,733351
 gadwall_ihp_eco,core_area_um2,1.30418e+06
 gadwall_ihp_eco,die_area_um2,1.33955e+06
-gadwall_ihp_eco,excepted_endpoints,2982
-gadwall_ihp_eco,exceptions,24
+gadwall_ihp_eco,excepted_endpoints,2992
+gadwall_ihp_eco,exceptions,25
 gadwall_ihp_eco,hold_slack_ns,0.076456
 gadwall_ihp_eco,max_delays_ns,57.142
 gadwall_ihp_eco,period_ns,5.714
