@@ -916,3 +916,73 @@ Each row is a run that decided something, with the stage it reached and its main
      - 0
      - the base-layer fix proposed in the ECO record does not clear the overflow
      - ihp_fold.rst
+   * - eco-round-2
+     - the three ECO levels
+     - the release 2.2 round with each AND driving its valid's pin, then sign-off without the function checks (pre-1)
+     - as release 2.1
+     - 0
+     - as release 2.1
+     - 0 / 2 edges / 0 (release 2.0's base layers)
+     - 0
+     - ``electrical`` fails ``port_buffers`` on both valids of two levels: a port must meet a buffer, so the AND moves in front of the port buffer
+     - eco_2_2.rst
+   * - eco-round-3, pre-2
+     - the three ECO levels
+     - the release 2.2 round with each AND in front of the valid's port buffer, then sign-off without the function checks
+     - +62.3 ps / +0.584 ns / +32.4 ps
+     - 0
+     - +6.5 ps / +0.076 ns / +6.4 ps
+     - 0 / 2 edges / 0 (release 2.0's base layers)
+     - 0
+     - every check passes but the goals that need the bench (not run) and the two tool rows; 22, 24 and 21 nets rerouted
+     - eco_2_2.rst
+   * - function-1
+     - the three ECO levels
+     - sign-off's lock, design, bench, coverage and mutants with the release 2.2 bench, side by side at four threads
+     -
+     -
+     -
+     -
+     -
+     - all pass; coverage 100% and 100%, mutants 90.0% / 93.3% / 90.0% and 75% (control)
+     - eco_2_2.rst
+   * - axi-reset-faults-1, round-faults-2, eco-checks-2, eco-rtl-2
+     - ``gadwall_asap7_eco``; ``gadwall_asap7``; both ASAP7 ECO levels; the three release 2.0 levels
+     - planted faults of the new bench test, of the round's guards, of our layout checks with bit 1 moved, and of the proof of the RTL patches
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7, 9 of 9, 15 and 15 of 15, 21 of 21 as expected
+     - eco_2_2.rst
+   * - interface-figures-1
+     - ``gadwall_asap7_eco`` and ``gadwall_asap7`` (RTL)
+     - ``tests/cases/interface_figures/run.sh``, 72 runs of 40 trials over clock ratios, jitter and phases
+     -
+     -
+     -
+     -
+     -
+     - the configuration port's figures that the documents give; releases 2.2 and 2.0 equal in every cell
+     - eco_2_2.rst
+   * - release-8
+     - all six
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release THREADS=4`` from a clean clone of 054c174 (release 2.2), alone on the machine
+     - +62.3 ps / +0.584 ns / +33.0 ps; ECO +62.3 ps / +0.584 ns / +32.4 ps
+     - 0
+     - +6.8 ps / +0.076 ns / +6.4 ps; ECO +6.5 ps / +0.076 ns / +6.4 ps
+     - 0 / 2 edges / 0 (release 2.0's base layers)
+     - 0
+     - SIGNOFF PASS on the three release 2.0 levels; the ECO levels fail only ``goals`` on the tool rows; record passes on all six; own checks pass; DEFs equal to release-6's and the working checkout's; 60 min
+     - release.rst, section Release 2.2
+   * - ci-15
+     - all six
+     - ``make ci`` on a clean clone of 054c174 (the release commit) with an empty HOME and environment, alone after release-8
+     -
+     -
+     -
+     -
+     -
+     - 28 passed, 0 failed in 21 minutes (1,278 s)
+     - release.rst, section Release 2.2
