@@ -986,3 +986,13 @@ Each row is a run that decided something, with the stage it reached and its main
      -
      - 28 passed, 0 failed in 21 minutes (1,278 s)
      - release.rst, section Release 2.2
+   * - ci-16
+     - all six
+     - ``make ci`` on a clean clone of 7760bc3 (records and README after the release commit) with an empty HOME and environment, alone
+     -
+     -
+     -
+     -
+     -
+     - 28 passed, 0 failed in 19 minutes (1,158 s)
+     - release.rst, section Release 2.2
